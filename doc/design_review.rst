@@ -1,0 +1,137 @@
+=========================
+Hokkaido-NR design review
+=========================
+
+Before design work the first plan was reviewed by engineers who had only the requirements and the plan. They
+worked concrete cases through it (area and pin counts, timing budgets, clocks, power and the design's hazards)
+and reported the faults they could show, DR-1 to DR-13, each with its failing case and severity. Cases R2-1 to
+R2-5 were found later, on the revised plan, and each changed the interface. The fixes are part of *Hokkaido-NR
+block specification* and *Hokkaido-NR interface*.
+
+The last column names the testbench run (workload, loop, resets, streams, ahb, saturation) or the flow run
+(placement, global route, fast-corner sign-off) that covers the case. Runs marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Between hops the engine clock is gated, so a minimum-length ``rst_n`` reaches only the free-clock logic,
+       and a weight load with no hop pending fills the write FIFO and holds ``ahb_hreadyout`` low for ever.
+     - serious
+     - The gate opens during either synchronized reset, the state clear and the load grant, and while the write
+       FIFO is not empty or a read is pending.
+     - resets, ahb (planned)
+   * - DR-2
+     - Gains still in the FIFO when the clock stops at the end of a frame are taken again on every edge or leave
+       a hop late.
+     - serious
+     - The gain output runs on the free clock.
+     - streams (planned)
+   * - DR-3
+     - With the feature SRAMs behind the gate, a hop that arrives while the engine sleeps is not written.
+     - serious
+     - The feature SRAMs run on the free clock.
+     - streams (planned)
+   * - DR-4
+     - ``feat_tready`` and ``gain_tvalid`` stay high for up to three edges after ``rst_n`` falls, so the DSP
+       counts beats that the logic in reset drops.
+     - serious
+     - The synchronizers assert at once, and their outputs force the handshakes low at the port.
+     - resets (planned)
+   * - DR-5
+     - ``hresetn`` alone clears the write pointer of the FIFO but not the read pointer, so the engine pops stale
+       words, and ``rst_n`` alone makes it pop old entries again.
+     - serious
+     - Either reset resets both sides of each crossing, and transfers that need the engine get ERROR while it
+       is in reset.
+     - resets, ahb (planned)
+   * - DR-6
+     - Under a whole-L figure of 62%, four columns fill an arm to about 75% and the corner holds about 50%. At
+       three columns the NW arm needs more area than it has.
+     - serious
+     - Arm stations at the arm mouths, the nearest columns' logic partly in the corner, halos wide only on the
+       pin side, the outline sized for the chosen COLUMNS, and each region's utilization measured.
+     - placement, in the floorplan check (planned)
+   * - DR-7
+     - Over a macro stack only M6 runs along the arm, and about 730 bus wires meet about 1,040 usable tracks
+       (70%), less the macros' power vias.
+     - serious
+     - Buses on M6 along the arms with M5 and M7 for turns and taps, macro power vias kept out of a reserved
+       M6 band, weight writes over the broadcast, and a channel along the arm if global routing overflows.
+     - global route, arm congestion (planned)
+   * - DR-8
+     - All columns finish in the same cycle. With slots in z, r, n order and one unit a cycle at the gate unit,
+       the last unit ends 19 cycles after the last sum and R comes near 37.
+     - serious
+     - Slots ordered by unit, a gate unit of ``max(2, COLUMNS/4)`` units a cycle, and a queue row in the round
+       trip budget.
+     - loop (planned)
+   * - DR-9
+     - The frame-running flag reaches ``hclk`` two edges late, so a weight write in that window gets OKAY and
+       lands in a macro during a frame.
+     - minor
+     - Weights are written only under a load request and grant. No frame starts while the grant is out.
+     - ahb (planned)
+   * - DR-10
+     - In ONE_GROUP mode the x beats of the next step issued before the stall, so the measured R was two
+       cycles short.
+     - minor
+     - No beat of a step issues before its group's state is ready.
+     - loop (planned)
+   * - DR-11
+     - The piecewise s and tanh reach their ends exactly, so h' can be +1.0 and the gain wraps to 0x0000,
+       which mutes the band.
+     - minor
+     - s, tanh and h' saturate to the state's range, h - n has one extra bit, and the gain stops at 0xFFFF.
+     - saturation (planned)
+   * - DR-12
+     - A flip-flop driving one fakeram input has about 44 ps clock-to-output at the fast corner against 50 ps
+       of hold, about -15 ps with derate and uncertainty.
+     - minor
+     - Room for hold buffers beside each macro's pins, or an early clock on the macros.
+     - fast-corner sign-off (planned)
+   * - DR-13
+     - Upright with 2 um halos the corner's bottom edge takes eight macros and its west edge one, and an SRAM on
+       an outer edge lies 89 um from the feature pins.
+     - minor
+     - The feature SRAMs stand inland beside the receiver, and the eight banks stand back to back.
+     - placement, floorplan picture and macro check (planned)
+   * - R2-1
+     - Firmware releases LOAD.REQ while a hop waits. The engine drops the grant and starts the frame, but the
+       slave still sees the synchronized grant high, so a weight write gets OKAY and lands during the frame.
+     - serious
+     - Trust in the grant ends in the cycle in which REQ = 0 is written. After a new request it returns only
+       once the synchronized grant has been seen low and then high.
+     - ahb (planned)
+   * - R2-2
+     - Holding ``ahb_hreadyout`` low in reset does not refuse an address phase that the fabric completed in the
+       last reset cycle. That transfer still gets a data phase, and it is lost without an error.
+     - serious
+     - ``ahb_hreadyout`` stays high in reset. The address phase is sampled also in reset, and a transfer
+       sampled then holds ``ahb_hreadyout`` low until the release and ends with ERROR.
+     - resets (planned)
+   * - R2-3
+     - With hops back to back, or a grant ending while the DSP sends, a receiver write and an engine read meet
+       in one single-port feature SRAM.
+     - serious
+     - Receiver writes have priority. The engine read waits and retries.
+     - streams, workload (planned)
+   * - R2-4
+     - After ``rst_n`` in mid-hop the rest of the hop is taken as a new hop, and every later hop is out of step
+       with its band numbers.
+     - serious
+     - A hop is used only if ``feat_tlast`` comes on its 64th beat. Otherwise it is discarded, beats are
+       dropped through the next ``feat_tlast``, and HOP_DROPS counts it.
+     - streams, resets (planned)
+   * - R2-5
+     - A register read crosses by its own handshake and overtakes an earlier write still in the FIFO, so it
+       returns the old value.
+     - serious
+     - A read is launched only when the FIFO is empty as seen from ``hclk``.
+     - ahb (planned)

@@ -1,0 +1,530 @@
+=================================
+Hokkaido-NR block specification
+=================================
+
+.. |rtl| replace:: *set by the RTL*
+.. |syn| replace:: *from synthesis*
+.. |pl| replace:: *from placement*
+
+Hokkaido-NR is the frequency-domain noise suppressor of the earbud call chip. Once per 4 ms hop the audio DSP
+sends 64 bands of compressed features over a 64-bit AXI4-Stream. The engine runs two dual-path GRU blocks over
+them and returns one 16-bit suppression gain per band on a 32-bit AXI4-Stream. Firmware loads the weights and
+controls the engine over AHB-Lite. The block is one flat ASAP7 layout, clocked at 1.35 GHz, with 34 SRAM macros,
+and its outline is an L that wraps around the voice detector in the upper-right quarter of a 2:1 bounding box.
+
+The ports and registers are given in *Hokkaido-NR interface*. Figures marked |rtl|, |syn| or |pl| are entered
+from the RTL's stage tables or from the named run once it exists. Until then the estimate beside them holds.
+
+Function
+========
+
+Passes
+------
+
+Each block runs a GRU along frequency within the frame (the F pass) and then a GRU along time across frames
+(the T pass). A frame therefore has four passes, in this order.
+
+============  =====  ==========================================  =====================================
+Pass          Index  Input x of band b                           Old state of band b
+============  =====  ==========================================  =====================================
+B1-F          0      feature context of band b                   new B1-F state of band b-1, or 0
+B1-T          1      q8 of the new B1-F state of band b          B1-T state of band b, previous frame
+B2-F          2      q8 of the new B1-T state of band b          new B2-F state of band b-1, or 0
+B2-T          3      q8 of the new B2-F state of band b          B2-T state of band b, previous frame
+============  =====  ==========================================  =====================================
+
+The 64 bands fall into four groups of 16 (group of band b is b / 16), and each group has separate weights. The
+frequency recurrence runs only within a group, and the old state of the first band of a group (bands 0, 16, 32
+and 48) is 0. A T pass has no recurrence within the frame. Its old state is the state that the same pass wrote
+for the same band in the previous frame, and it is 0 after the state clear that follows ``rst_n``. The weight
+set of a step is ``pass * 4 + group``, one of 16 sets.
+
+GRU step
+--------
+
+One step computes the new 32-unit state of one band in one pass. The inputs are x (32 INT8) and h8, the
+requantized old state (32 INT8). The GRU has the reset gate after the matrix product and no bias terms. For each
+unit u, with i running over 0..31::
+
+    z_u  = sum Wz[u][i]*x_i  + sum Uz[u][i]*h8_i
+    r_u  = sum Wr[u][i]*x_i  + sum Ur[u][i]*h8_i
+    nx_u = sum Wnx[u][i]*x_i
+    nh_u = sum Wnh[u][i]*h8_i
+
+A step therefore needs 128 sums. The gate unit turns the four sums of each unit into its new state.
+
+Number formats
+--------------
+
+===============================  ================================  ==========================
+Quantity                         Format                            Range
+===============================  ================================  ==========================
+Feature                          16-bit two's complement           -32768..32767
+Activation x, h8                 INT8                              -128..127
+Weight                           INT4                              -8..7
+Sum z, r, nx, nh                 18-bit two's complement, exact    -131072..131071
+Gate s(a), the z and r factors   15-bit unsigned (Q0.15)           0..32767
+State h, tanh output n           16-bit two's complement (Q1.15)   -32768..32767
+Difference d = h - n             17-bit two's complement           -65535..65535
+Gain                             16-bit unsigned                   0..65535
+===============================  ================================  ==========================
+
+The largest product is (-128)(-8) = 1024, so a 64-input sum reaches 65,536 in magnitude and needs 18 bits. All
+products and sums are exact. No intermediate value is rounded except where a shift is written below.
+
+Arithmetic
+----------
+
+The reference model and the RTL agree bit for bit. The shifts are arithmetic (floor)::
+
+    conv(f)  = clamp(f >>> FEAT_SHIFT, -128, 127)          FEAT_SHIFT 0..15
+    s(a)     = clamp(16384 + 8*a, 0, 32767)                a = z_u or r_u
+    t(p)     = clamp(32*p, -32768, 32767)
+    p        = nx_u + ((r * nh_u) >>> 15)                  r = s(r_u), 33-bit product
+    n        = t(p)
+    d        = h - n                                       h = old 16-bit state of unit u
+    h'       = clamp(n + ((z * d) >>> 15), -32768, 32767)  z = s(z_u)
+
+s is linear for a in -2048..2047 and t for p in -1024..1023. Both reach the ends of their range, and h'
+can reach 32767. The state, the gates and the update therefore saturate rather than wrap.
+
+Requantization
+--------------
+
+Every 16-bit state that feeds a later MAC is cut to INT8 by dropping eight bits with round half to even::
+
+    q8(v) = clamp((v + 127 + v[8]) >>> 8, -128, 127)
+
+Each column applies q8 to the state on the write-back bus to form h8, and the gate unit applies it to each new
+state that a pass writes to the activation buffer.
+
+For example, q8(384) and q8(640) are both 2 (1.5 and 2.5 round to the even 2), q8(-384) is -2, q8(-128) is 0
+and q8(32767) is 127.
+
+Feature context
+---------------
+
+The input of B1-F for band b is built from the features of the eight bands b-4 to b+3. Byte ``4k + j`` of x
+(k = 0..7, j = 0..3) is ``conv(feature j of band b-4+k)``, and it is 0 where band b-4+k lies outside 0..63. For
+band 0 bytes 0 to 15 are therefore 0 and bytes 16 to 31 come from bands 0 to 3. For band 62 bytes 24 to 31 are 0.
+
+Gain
+----
+
+The gain of band b comes from unit 0 of the new B2-T state of band b::
+
+    gain = h0' + 32768     (16-bit unsigned, the sign bit of h0' inverted)
+
+This is (h0' + 1) / 2 as an unsigned fraction. A state of -32768 gives 0x0000, 0 gives 0x8000 and 32767 gives
+0xFFFF. Because h' saturates at 32767, the gain does not wrap.
+
+Schedule
+========
+
+Frame
+-----
+
+The engine builds the feature context of each hop ahead of its frame. Whenever a hop waits in the feature buffer
+and the context region of the hop's parity is free, it reads the hop's 64 feature words, converts them with
+FEAT_SHIFT, writes the 64 B1-F inputs to that region and frees the hop's slot in the feature buffer. This runs
+also during a frame, so the next hop's context is normally ready when a frame ends.
+
+A frame starts when CTRL.ENABLE is 1, the context of the next hop is built, the state clear is done, the engine's
+copy of LOAD.REQ is 0 and no frame runs. The four passes follow, each with 64 steps. The context region is freed
+when the last B1-F step starts. The frame ends when the 64th gain has been pushed into the gain FIFO. Between
+frames the engine clock is gated.
+
+Steps and groups
+----------------
+
+A T pass runs bands 0 to 63 in order. An F pass interleaves the four groups step by step. Step k (0..63) belongs
+to group ``k % 4`` and runs band ``16 * (k % 4) + k / 4``. The first steps are bands 0, 16, 32, 48, 1, 17, 33, 49
+and 2. A group's next step therefore starts 3S cycles (144 at eight columns) after its previous step ends, and the
+frequency recurrence does not stall the array in normal operation.
+
+Slots and beats
+---------------
+
+A step is 96 slots. Slot ``q = 3u + kind`` belongs to unit u, with kind 0 for z, 1 for r and 2 for the nx/nh
+pair. Each slot is four beats of 16 inputs, in the order x0, x1, h0, h1, where x0 and x1 carry inputs 0 to 15 and
+16 to 31 of x and h0 and h1 the same of h8. A z or r slot adds all four beats to its sum. The n pair adds x0 and
+x1 to nx and h0 and h1 to nh.
+
+Column c owns the slots ``c * 96 / COLUMNS`` up to ``(c + 1) * 96 / COLUMNS - 1`` of each step, and all columns run
+the same beat pattern. A step takes ``S = 384 / COLUMNS`` cycles. At eight columns a column owns 12 slots, which
+are the z, r and n slots of units 4c to 4c+3 in that order. A column thus finishes one unit every 12 cycles, and
+units complete through the step rather than all at its end.
+
+Buses and stations
+------------------
+
+Three buses join the hub and the columns, each with three stations (section Buses around the corner). The 128-bit
+broadcast carries the current x beat with the weight address, the slot kind and the step tag, and one bus serves
+all columns. Each column returns one 24-bit result word and a valid bit. The write-back carries, ahead of each
+step, the old 16-bit state of the step's band (from the gate unit's group register in an F pass, from the
+time-state banks in a T pass). Each column requantizes it into the spare half of its double-buffered h register
+while the current step runs, and supplies the h beats from that register. The broadcast and the write-back share
+their stations, so the control and the state reach a column in the same cycle. Weight writes also use the broadcast
+path. The field layout of the issue control, the result word and the write-back is |rtl|.
+
+Each arm has one down station (``g_arm[a].u_down_station``, broadcast, issue control and write-back) and one up
+station (``g_arm[a].u_up_station``, results), both at the arm's mouth in the corner. Arm 0 is the SE arm with
+columns 0 to ``ceil(COLUMNS/2) - 1``, arm 1 the NW arm with the rest.
+
+Gate unit
+---------
+
+The gate unit takes ``max(2, COLUMNS / 4)`` units a cycle (two at eight columns). For each unit it computes s for z
+and r, p, t and the update, then writes the new state to the group register (F pass) or the time-state banks (T
+pass), q8 of it to the activation buffer, and on B2-T the gain of unit 0 to the gain FIFO. It holds four state
+slots of 32 x 16 bits, which are the four groups' registers in an F pass and the states of the steps in flight in a
+T pass. At eight columns all eight columns finish a unit in the same cycle, and a burst of eight units queues for
+four cycles at the gate unit, once every 12 cycles.
+
+The sequencer issues a B2-T step only when the gain FIFO has room for its gain, counting the gains of steps still
+in flight. Back-pressure on the gain stream therefore delays B2-T steps but does not stall the array within a step.
+
+The frequency recurrence
+------------------------
+
+The round trip R is the number of issue cycles that a step adds when it waits for the new state of its group's
+previous step. Its path runs from the state register in the gate unit over the write-back to the farthest column,
+through the last dependent beat, the multiply, the adder tree and the accumulator, back over the result bus, the
+queue at the gate unit and the gate arithmetic to the state register. R must be at most 22 cycles.
+
+In ONE_GROUP mode (CTRL bit 1) each F pass issues one group's 16 steps before the next group's, and no beat of a
+step issues before its group's state is ready. Each dependent step then takes ``S + R`` cycles, and the
+first step of each group takes S. The T passes, the context build and the pass boundaries are the same in both
+modes, so a frame in ONE_GROUP mode is longer by exactly ``2 passes x 4 groups x 15 steps x R = 120 R``. The
+testbench measures R from the two frame periods at the ports (*Hokkaido-NR interface*, section Round-trip
+measurement).
+
+Derived sizes
+=============
+
+Column count
+------------
+
+The parameter ``COLUMNS`` sets most of the size. It must divide the 24 weight macros, and the legal values are 3,
+4, 6, 8 and 12. The design is built and tested at 8, and the other values are not built.
+
+===================================  ==============  ======  ======  ======
+Quantity                             Formula         3       8       12
+===================================  ==============  ======  ======  ======
+Slots of a column per step           96 / C          32      12      8
+Step length S (cycles)               384 / C         128     48      32
+Weight macros per column             24 / C          8       3       2
+Weight words per set and column      384 / C         128     48      32
+Gate unit width (units a cycle)      max(2, C / 4)   2       2       3
+Columns in the SE arm                ceil(C / 2)     2       4       6
+Column result bus (bits)             24 C            72      192     288
+Issue cycles per frame               256 S           32,768  12,288  8,192
+Frame limit (cycles)                 131,072 / C     43,690  16,384  10,922
+===================================  ==============  ======  ======  ======
+
+The ID register reads ``0x484E_0000 + COLUMNS``. At three columns roughly 40% of the cells go.
+
+Weights
+-------
+
+A set has 3 kinds x 32 units x 64 inputs = 6,144 INT4 weights, which is 24,576 bits or 384 words of 64 bits. The
+16 sets hold 98,304 weights in 6,144 words, and at 256 words a macro that is 24 macros of 256x64. Each
+column holds the words of the slots it owns, ``16 x 384 / C`` words in ``24 / C`` macros (768 words in three macros at
+eight columns).
+
+Memory maps
+-----------
+
+Weight macro m of column c holds lane i of a word in bits ``4i+3 : 4i`` (16 INT4 lanes, one beat). The word of set
+s, local slot t (``q % (96/C)``) and beat is at ``w = s * (384/C) + 4t + beat`` in the column, in macro ``w / 256``
+at row ``w % 256``. At eight columns set s fills words 48s to 48s+47, and set 5 spans macros 0 and 1. The AHB-Lite
+weight window and a worked address are in *Hokkaido-NR interface*.
+
+Each feature SRAM (128x64) holds two hop slots. Hop n (counted over the hops that the receiver keeps) goes to
+SRAM ``n % 2`` at address ``{(n / 2) % 2, band}``, and a word is the beat as received (feature j in bits
+``16j+15 : 16j``).
+
+The activation buffer is four 256x64 banks with one band per address across the banks. Bank k holds bytes 8k to
+8k+7 of the 32-byte vector. A broadcast beat x0 therefore comes from banks 0 and 1 and x1 from banks 2 and 3. The
+256 addresses hold four regions of 64 bands.
+
+===========  ==================================================  ===================
+Region       Content                                             Written by
+===========  ==================================================  ===================
+Context 0    B1-F input of even hops                             context build
+Context 1    B1-F input of odd hops                              context build
+A            q8 of the B1-F output, later of the B2-F output     gate unit
+B            q8 of the B1-T output                               gate unit
+===========  ==================================================  ===================
+
+The address is ``{region, band}`` with the regions numbered 0 to 3 in the order of the table, and the context
+regions alternate with each hop built since ``rst_n``. B1-T reads A, B2-F reads B and B2-T reads A. The B2-T
+output is not kept.
+
+The four time-state banks hold 2 T passes x 64 bands x 512 bits = 65,536 bits, which fills 4 x 256 x 64. The state
+of one band in one pass is eight words, two addresses in each bank, so a band is read or written in two cycles of
+256 bits. The address is ``{pass, band, half}`` (pass 0 for B1-T, 1 for B2-T), and half h holds units 16h to
+16h+15, unit 16h+u in bits 16u+15 to 16u of the 256-bit row. Bank k thus holds units 16h+4k to 16h+4k+3. The state
+clear writes zero to all 256 addresses of the four banks in 256 cycles.
+
+Frame time
+----------
+
+At eight columns a frame issues 256 steps of 48 cycles, 12,288 cycles, against the limit of 131,072 / 8 = 16,384.
+The remaining 4,096 cycles cover the fill and drain of each pass and the gate unit's queue, since the context build
+overlaps earlier frames.
+
+=============================================  =============  =======================
+Part of the frame period (8 columns)           Estimate       RTL and workload run
+=============================================  =============  =======================
+Context build, overlapped with earlier frames  0              |rtl|
+Issue, 256 x S                                 12,288         12,288
+Fill and drain, four passes of about R each    about 90       |rtl|
+Frame period P0 (hops back to back)            about 12,400   *from the workload run*
+Limit                                          16,384         16,384
+=============================================  =============  =======================
+
+Round trip
+----------
+
+The budget column is the plan's first budget, as reviewed in *Hokkaido-NR design review* (DR-8, DR-10). The RTL
+column is entered from the RTL's stage table and must sum to the R that the loop run measures.
+
+=============================================================  ======  ======
+Segment                                                        Budget  RTL
+=============================================================  ======  ======
+State register to write-back launch                            1       |rtl|
+Launch, arm station, column h register                         2       |rtl|
+Last dependent beat, multiply, adder tree, accumulate, result  5       |rtl|
+Result bus, arm station, hub input register                    2       |rtl|
+Queue behind the last burst (8 units at two a cycle)           3       |rtl|
+Gate arithmetic to the state register                          8       |rtl|
+Margin                                                         1
+Total R (limit 22)                                             22      *from the loop run*
+=============================================================  ======  ======
+
+Units and clocks
+================
+
+The free clock ``clk`` runs all the time. The engine clock ``engine_clk`` is ``clk`` behind the engine clock gate
+``u_clock_gate``. The AHB-Lite side runs on ``hclk``.
+
+===================================  ====================================================  ==============
+Unit (instance)                      Content                                               Clock
+===================================  ====================================================  ==============
+``u_feat_in``                        AXI4-Stream receiver, two 128x64 feature SRAMs         clk
+``u_gain_out``                       gain FIFO (32 beats) and AXI4-Stream master            clk
+``u_ahb_bridge``                     AHB-Lite slave, ID and LOAD, write FIFO, read           hclk and clk
+                                     handshake, grant synchronizer
+reset synchronizers, gate control    ``u_reset_*``, the enable of ``u_clock_gate``          clk, hclk
+``u_sequencer``                      schedule, issue, context build, engine registers,      engine_clk
+                                     weight writes, load grant, state clear
+``g_column[c].u_column``             16 INT8 x INT4 lanes, adder tree, accumulator,          engine_clk
+                                     h register, 24/C weight macros
+``u_gate_unit``                      s, t, update, group state, requantization, gains       engine_clk
+``u_act_buf``                        four 256x64 activation banks                           engine_clk
+``u_state_banks``                    four 256x64 time-state banks                           engine_clk
+``g_arm[a]`` stations                down and up stations at each arm mouth                 engine_clk
+===================================  ====================================================  ==============
+
+The receiver, the feature SRAMs and the gain output stay on the free clock so that hops arriving while the
+engine sleeps are stored and gains left in the FIFO at the end of a frame still leave. The clock-domain
+crossings are the 8-entry write FIFO (Gray pointers), the read request and acknowledge (toggles, data held
+stable), the grant synchronizer and the four reset synchronizers.
+
+Buses around the corner
+=======================
+
+The hub sits at the inside corner of the L, at (H, H/2). The SE arm runs east from it and the NW arm lies above
+the corner and runs west, and each bus to the NW arm turns the corner at the notch. No bus passes outside the L,
+and there is no feedthrough past the notch.
+
+==============  ===========  ========================  =====================================  ========
+Bus             Width        Route                     Stations                               Layers
+==============  ===========  ========================  =====================================  ========
+Broadcast       128 + ctrl   hub to all columns        launch, arm mouth, column input        M6, M5, M7
+Column result   192 + 8      each column to the hub    column output, arm mouth, hub input    M6, M5, M7
+Write-back      512          hub to all columns        launch, arm mouth, h register          M6, M5, M7
+==============  ===========  ========================  =====================================  ========
+
+Along the arms the buses run on M6. M5 and M7 are vertical in ASAP7 and carry the turns and the taps to each
+column. Because the fakeram blocks M1 to M4, only M6 runs along the arm over a macro stack. The first stack of an
+arm carries the broadcast, the write-back and the results of the arm's four columns, which is 128 + 512 + 96 plus
+control, about 740 wires. An arm H/2 = 90 um thick has about 1,400 M6 tracks at the 64 nm pitch, and the router's
+layer adjustment leaves about 1,040. The buses take about 70% of them. The macros' power via stacks are therefore
+kept out of a reserved M6 band along each arm. If global routing shows overflow there, the macro arrangement opens
+a channel along the arm.
+
+The longest station-to-station segments run from the arm stations at the mouths to the farthest column, about H
+in the SE arm and about 5H/4 in the NW arm. Repeaters on these nets are inserted by the placement repair, and
+their count and the slack of each segment at the slow corner are |pl|.
+
+Floorplan
+=========
+
+Outline and size
+----------------
+
+The bounding box is W x H with W = 2H. The upper-right quarter (x from H to 2H, y from H/2 to H) is the notch,
+so the L has area 1.5 H^2 in three regions of 0.5 H^2. The die is the rectilinear L, not a rectangle with a
+blockage. H is sized so that the cell area is 62% of the L's free area, the area left after the macros and
+their halos. Cell area counts taps, buffers and clock cells and excludes fill::
+
+    1.5 H^2 = A_macro + A_halo + A_cell / 0.62
+
+At the estimate of 82,000 cells at about 0.12 um2 (A_cell = 9,840 um2), 32 macros of 16.72 x 42.0 um and two of
+16.72 x 21.6 um (A_macro = 23,194 um2) and 2 um halos all round (A_halo = 8,368 um2), this gives
+1.5 H^2 = 47,433 um2 and H = 178 um. The final H uses the synthesized area with a stated allowance for scan
+flops, repair buffers and the clock tree, and is rounded to the placement grid. H, W, the die area and the
+allowance are |syn|.
+
+Regions
+-------
+
+=======================  =========================================================================  ===========
+Region                   Content                                                                    Macros
+=======================  =========================================================================  ===========
+SW corner, inside        the hub (gate unit, sequencer, launch and merge, arm stations),            2 x 128x64
+                         ``u_feat_in`` by the feature pins, ``u_gain_out`` by the gain pins,
+                         ``u_ahb_bridge`` by the bottom edge, the two feature SRAMs inland at
+                         the foot of the notch's west edge
+SW corner, outer edges   four activation banks and four time-state banks, back to back, pins        8 x 256x64
+                         toward the hub
+SE arm                   columns 0 to ceil(C/2) - 1, column 0 nearest the hub                       12 x 256x64
+NW arm                   the other columns, the first of them nearest the hub                       12 x 256x64
+=======================  =========================================================================  ===========
+
+Because the whole L is sized to 62%, the regions are balanced against each other. With 2 um halos all round an
+arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
+well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). The arm stations therefore
+stand at the mouths in the corner, the columns nearest the corner keep part of their logic there, and halos are
+wide only on the macros' pin side. The utilization of each region is |pl|.
+
+Macros
+------
+
+The fakeram pins are all on the macro's left edge on M4. A column's weight macros stand together in its arm, in
+R0 or MY so that their pin edge faces the column's logic. An arm is two macro heights thick (2 x 42 um = 84 um of
+90 um), so its macros stand in stacked pairs with logic channels between them. The pin-side halo leaves room
+for hold buffers on each macro input, because the fakeram's 50 ps input hold fails at the fast corner against a
+lightly loaded flip-flop. The bottom edge of the corner takes eight upright macros and its west edge only one,
+so the eight banks stand back to back and the feature SRAMs stand inland beside the receiver.
+
+Pins
+----
+
+=======================================  ==========================================================
+Pins                                     Edge
+=======================================  ==========================================================
+``feat_*``                               west inside edge of the notch (x = H, y from H/2 to H)
+``gain_*``                               south inside edge of the notch (y = H/2, x from H to 2H)
+``ahb_*``, clk, rst_n, hclk, hresetn     bottom edge
+``scan_*``                               left edge
+=======================================  ==========================================================
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+``clk`` runs at 1.35 GHz (740.7 ps) and ``hclk`` at 200 MHz, asynchronous to it. In shift mode both run at 100 MHz
+with ``scan_en`` at 1. Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV on
+cells and nets, 10% on the fakeram macros (whose only view is typical), 22 ps setup and 8 ps hold uncertainty on
+all clocks in all modes. Each port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
+
+========================  ==============  ==============
+Ports                     Input delay     Output delay
+========================  ==============  ==============
+``feat_*``, ``gain_*``    330 ps          300 ps
+``ahb_*``                 2.5 ns          2.25 ns
+``scan_*``                30% of period   30% of period
+all ports in shift        30% of period   30% of period
+========================  ==============  ==============
+
+The ``clk`` tree rises from the bottom edge below the hub and branches into both arms. The SRAM clock pins hang
+on the register tree, not on a separate tree. Insertion delay, skew and clock slew are |pl|.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each synchronizer is two non-scan flip-flops with
+asynchronous reset. Its output rises as soon as the pin falls and falls on the second clock edge after the pin
+rises. Functional flip-flops use synchronous reset from these outputs, since no ASAP7 scan flip-flop has an
+asynchronous reset. Datapath registers qualified by a valid bit have no reset.
+
+========================  =====  ===================  ======================  ================================
+Instance                  Clock  Input                Output                  Resets
+========================  =====  ===================  ======================  ================================
+``u_reset_engine``        clk    rst_n                ``engine_rst``          engine, receiver, gain output
+``u_reset_bus``           hclk   hresetn              ``bus_rst``             AHB-Lite side of the bridge
+``u_reset_cross_engine``  clk    rst_n and hresetn    ``cross_rst_engine``    clk side of each crossing
+``u_reset_cross_bus``     hclk   rst_n and hresetn    ``cross_rst_bus``       hclk side of each crossing
+========================  =====  ===================  ======================  ================================
+
+``feat_tready`` and ``gain_tvalid`` are gated with ``engine_rst`` at the port and fall in the cycle in which
+``rst_n`` falls. The engine clock gate opens while either synchronized reset is active, so gated logic sees the
+reset too. What each reset does at the ports and its minimum length are given in *Hokkaido-NR interface*, section
+Resets.
+
+Clock gating
+------------
+
+The engine clock gate ``u_clock_gate`` is the kit cell ``ICGx1_ASAP7_75t_L``. Its enable is high while:
+
+- a frame runs, or the cycles that start one
+- ``engine_rst`` or ``cross_rst_engine`` is active
+- the state clear runs
+- the load grant is out
+- the write FIFO is not empty, or a read is pending, on the clk side
+
+Between hops this stops everything except the receiver and its SRAMs, the gain output, the clk side of the
+crossings and the gate control. Fine clock gates for register enables are inferred by synthesis with the same
+kit cell. ``scan_en`` drives the test enable of all clock gates.
+
+Scan
+----
+
+All functional flip-flops are replaced by their scan equivalents after the floorplan, except the flip-flops of the
+reset synchronizers and of ``hnr_sync``. The kit's scan flip-flop has only an inverted output, and chains invert.
+After a first global placement 16 chains are stitched by location, ``scan_in[i]`` to ``scan_out[i]``. No chain
+mixes clk and hclk flip-flops (``engine_clk`` counts as clk), and no chain ends on a synchronizer's first stage.
+``scan_en`` reaches all scan enable pins through a buffer tree. In the RTL ``scan_out`` is tied to 0 and
+``scan_in`` is unread. Shift runs at 100 MHz on both clock ports with ``scan_en`` at 1. The chain lengths are |pl|.
+
+Power
+=====
+
+Grid
+----
+
+The supply rails of the cell rows are tied by via stacks to power straps on M8 and M9 that cross the whole L,
+macros included. The macros' M4 supply stripes are reached by via stacks on some of their stripes only, outside the
+reserved M6 bus band along each arm. Signals stay on M1 to M7, and no supply strap runs on M1 to M7 beyond the
+rails and the via stacks. The kit's technology view gives M8 and M9 no resistance, so the flow's drop
+analysis sets their resistance from the extraction rules.
+
+Static IR budget
+----------------
+
+The static drop on each rail (VDD and VSS separately) is at most 3% of the supply, measured at the typical corner
+(0.7 V), which allows 21 mV. The block is one level, and the whole 3% is allotted to it, from its feed points on M9 to
+each cell and macro supply pin. The feed points stand for the chip's supply connection and are set in the
+sign-off configuration, because a grid fed over all its top straps shows almost no drop.
+
+===============================  ================  ===========================
+Load                             Power             Current at 0.7 V
+===============================  ================  ===========================
+32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
+2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
+Cells, from the workload run     *power run*       *power run*
+===============================  ================  ===========================
+
+The cell power comes from the workload run on the final netlist, which streams hops back to back and therefore
+gives the highest activity the engine reaches.
+
+Threshold voltages
+==================
+
+Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
+of the cells. RVT may be used where slack allows. The share of each flavour is |syn| and, after repair, |pl|.
