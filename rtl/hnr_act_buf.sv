@@ -1,0 +1,22 @@
+// Activation buffer: four 256x64 banks, one 32-byte band vector per address
+module hnr_act_buf (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    hnr_sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (ce),
+      .we    (we),
+      .addr  (addr),
+      .wdata (wdata[64*k +: 64]),
+      .rdata (rdata[64*k +: 64])
+    );
+  end
+
+endmodule

@@ -1,0 +1,14 @@
+// Bus station: one register stage, no reset, no enable
+module hnr_pipe #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
