@@ -5,8 +5,14 @@ Hokkaido-NR design review
 Before design work the first plan was reviewed by engineers who had only the requirements and the plan. They
 worked concrete cases through it (area and pin counts, timing budgets, clocks, power and the design's hazards)
 and reported the faults they could show, DR-1 to DR-13, each with its failing case and severity. Cases R2-1 to
-R2-5 were found later, on the revised plan, and each changed the interface. The fixes are part of *Hokkaido-NR
-block specification* and *Hokkaido-NR interface*.
+R2-5 come from a second review of the revised plan. They were found by reading the plan and the requirements, and
+nothing was run to find them. Each changed the interface. The fix column gives the fix as it now stands in the
+RTL, which is also the one described in *Hokkaido-NR block specification* and *Hokkaido-NR interface*.
+
+In the RTL the fixes of R2-1, R2-2 and DR-5 went further than the plan: the arming rule of the load grant, the
+extension of the crossing reset on the ``clk`` side and the replay of LOAD.REQ after ``rst_n``. These changes
+have not had a review of their own. The restriction of the present gate unit to 4 and 8 columns is stated in
+*Hokkaido-NR block specification*, section Column count, and is not a review case.
 
 The last column names the testbench run (workload, loop, resets, streams, ahb, saturation) or the flow run
 (placement, global route, fast-corner sign-off) that covers the case. Runs marked planned do not exist yet.
@@ -49,7 +55,8 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
        words, and ``rst_n`` alone makes it pop old entries again.
      - serious
      - Either reset resets both sides of each crossing, and transfers that need the engine get ERROR while it
-       is in reset.
+       is in reset. The ``clk`` side also waits until it has seen ``cross_rst_bus`` low, so a 2-cycle ``rst_n``
+       cannot release the read side before the write side has cleared its pointer.
      - resets, ahb (planned)
    * - DR-6
      - Under a whole-L figure of 62%, four columns fill an arm to about 75% and the corner holds about 50%. At
@@ -70,7 +77,7 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
        the last unit ends 19 cycles after the last sum and R comes near 37.
      - serious
      - Slots ordered by unit, a gate unit of ``max(2, COLUMNS/4)`` units a cycle, and a queue row in the round
-       trip budget.
+       trip budget. The RTL's stage table gives R = 19, with 4 cycles for the lane register and the queue.
      - loop (planned)
    * - DR-9
      - The frame-running flag reaches ``hclk`` two edges late, so a weight write in that window gets OKAY and
@@ -106,32 +113,40 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
      - Firmware releases LOAD.REQ while a hop waits. The engine drops the grant and starts the frame, but the
        slave still sees the synchronized grant high, so a weight write gets OKAY and lands during the frame.
      - serious
-     - Trust in the grant ends in the cycle in which REQ = 0 is written. After a new request it returns only
-       once the synchronized grant has been seen low and then high.
+     - Trust ends in the cycle in which REQ = 0 is written. The slave is armed only when the write FIFO is empty
+       and the synchronized grant is seen low, and every LOAD write waits with ``ahb_hreadyout`` low until it
+       is armed. The grant leaves the engine through a flip-flop of its own, and the engine never raises it
+       while its copy of REQ is 0. A simulation assertion in the slave checks that no weight write enters the
+       FIFO without trust.
      - ahb (planned)
    * - R2-2
      - Holding ``ahb_hreadyout`` low in reset does not refuse an address phase that the fabric completed in the
        last reset cycle. That transfer still gets a data phase, and it is lost without an error.
      - serious
-     - ``ahb_hreadyout`` stays high in reset. The address phase is sampled also in reset, and a transfer
-       sampled then holds ``ahb_hreadyout`` low until the release and ends with ERROR.
+     - ``ahb_hreadyout`` is high in reset. The address-phase registers have no reset and sample whenever
+       ``ahb_hready`` is high. A transfer sampled while ``bus_rst`` is high holds ``ahb_hreadyout`` low until
+       ``bus_rst`` falls and then ends with the two-cycle ERROR. The fabric must drive ``ahb_hready`` high on
+       one ``hclk`` edge during the power-up reset.
      - resets (planned)
    * - R2-3
      - With hops back to back, or a grant ending while the DSP sends, a receiver write and an engine read meet
        in one single-port feature SRAM.
      - serious
-     - Receiver writes have priority. The engine read waits and retries.
+     - Receiver writes have priority. The engine's context read is a request that the receiver takes when the
+       SRAM is free, so it waits one cycle for each cycle of clash, and the beat on the port is never held.
      - streams, workload (planned)
    * - R2-4
      - After ``rst_n`` in mid-hop the rest of the hop is taken as a new hop, and every later hop is out of step
        with its band numbers.
      - serious
-     - A hop is used only if ``feat_tlast`` comes on its 64th beat. Otherwise it is discarded, beats are
-       dropped through the next ``feat_tlast``, and HOP_DROPS counts it.
+     - A hop is used only if ``feat_tlast`` comes on its 64th beat. An early ``feat_tlast`` ends and discards
+       the hop, a missing one makes the receiver drop beats through the next ``feat_tlast``, and HOP_DROPS
+       counts each discarded hop.
      - streams, resets (planned)
    * - R2-5
      - A register read crosses by its own handshake and overtakes an earlier write still in the FIFO, so it
        returns the old value.
      - serious
-     - A read is launched only when the FIFO is empty as seen from ``hclk``.
+     - A read is launched only when the FIFO is empty as seen from ``hclk``, with ``ahb_hreadyout`` low until
+       then. The engine applies a write on the edge that ends its pop cycle, so the read sees it.
      - ahb (planned)

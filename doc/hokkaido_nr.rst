@@ -2,7 +2,6 @@
 Hokkaido-NR block specification
 =================================
 
-.. |rtl| replace:: *set by the RTL*
 .. |syn| replace:: *from synthesis*
 .. |pl| replace:: *from placement*
 
@@ -12,8 +11,10 @@ them and returns one 16-bit suppression gain per band on a 32-bit AXI4-Stream. F
 controls the engine over AHB-Lite. The block is one flat ASAP7 layout, clocked at 1.35 GHz, with 34 SRAM macros,
 and its outline is an L that wraps around the voice detector in the upper-right quarter of a 2:1 bounding box.
 
-The ports and registers are given in *Hokkaido-NR interface*. Figures marked |rtl|, |syn| or |pl| are entered
-from the RTL's stage tables or from the named run once it exists. Until then the estimate beside them holds.
+The ports and registers are given in *Hokkaido-NR interface*. Cycle figures of the engine follow from the RTL's
+schedule and stage tables. The testbench runs that measure them at the ports (workload and loop) are planned and
+have not been run. Figures marked |syn| or |pl| are entered from the named run once it exists, and until then the
+estimate beside them holds.
 
 Function
 ========
@@ -125,14 +126,21 @@ Frame
 -----
 
 The engine builds the feature context of each hop ahead of its frame. Whenever a hop waits in the feature buffer
-and the context region of the hop's parity is free, it reads the hop's 64 feature words, converts them with
-FEAT_SHIFT, writes the 64 B1-F inputs to that region and frees the hop's slot in the feature buffer. This runs
-also during a frame, so the next hop's context is normally ready when a frame ends.
+and one of the two context regions is free, the builder reads the oldest hop's 64 feature words, converts them
+with FEAT_SHIFT, writes the 64 B1-F inputs to the next context region and frees the hop's slot in the feature
+buffer (``hop_done`` pulses one cycle after the 64th word arrives). The build takes about 330 cycles a hop and runs
+during frames, during the state clear, while ENABLE is 0 and while the load grant is out. The next hop's context
+is therefore normally ready when a frame ends, and contexts can be built up to two frames ahead.
 
-A frame starts when CTRL.ENABLE is 1, the context of the next hop is built, the state clear is done, the engine's
-copy of LOAD.REQ is 0 and no frame runs. The four passes follow, each with 64 steps. The context region is freed
-when the last B1-F step starts. The frame ends when the 64th gain has been pushed into the gain FIFO. Between
-frames the engine clock is gated.
+This has three consequences that firmware sees. FEAT_SHIFT is read when a hop's build starts, which can be two
+frames before that hop's frame. With the four receiver slots, up to six hops can wait in the block before
+``feat_tready`` falls. A reset of the engine drops built contexts along with the hops in the buffer.
+
+A frame is committed when CTRL.ENABLE is 1, a context is built, the state clear is done, the engine's copy of
+LOAD.REQ is 0, no weight write is in flight and the previous frame has pushed its last gain, so frames never
+overlap. ONE_GROUP is read at the commit. The four passes follow, each with 64 steps. The context region is freed
+when the last B1-F step starts. The frame ends when the 64th gain has been pushed into the gain FIFO, and
+STATUS.BUSY is high from the commit to that push. Between frames the engine clock is gated.
 
 Steps and groups
 ----------------
@@ -151,21 +159,23 @@ pair. Each slot is four beats of 16 inputs, in the order x0, x1, h0, h1, where x
 x1 to nx and h0 and h1 to nh.
 
 Column c owns the slots ``c * 96 / COLUMNS`` up to ``(c + 1) * 96 / COLUMNS - 1`` of each step, and all columns run
-the same beat pattern. A step takes ``S = 384 / COLUMNS`` cycles. At eight columns a column owns 12 slots, which
-are the z, r and n slots of units 4c to 4c+3 in that order. A column thus finishes one unit every 12 cycles, and
-units complete through the step rather than all at its end.
+the same beat pattern. A step takes ``S = 384 / COLUMNS`` cycles, and in normal mode the next step starts in the
+cycle after the last beat of the current one. At eight columns a column owns 12 slots, which are the z, r and n
+slots of units 4c to 4c+3 in that order. A column thus finishes one unit every 12 cycles, and units complete
+through the step rather than all at its end.
 
 Buses and stations
 ------------------
 
 Three buses join the hub and the columns, each with three stations (section Buses around the corner). The 128-bit
 broadcast carries the current x beat with the weight address, the slot kind and the step tag, and one bus serves
-all columns. Each column returns one 24-bit result word and a valid bit. The write-back carries, ahead of each
-step, the old 16-bit state of the step's band (from the gate unit's group register in an F pass, from the
-time-state banks in a T pass). Each column requantizes it into the spare half of its double-buffered h register
-while the current step runs, and supplies the h beats from that register. The broadcast and the write-back share
+all columns. Each column returns one 24-bit result word and a valid bit. The write-back carries the old 16-bit
+state of the next step's band (from the gate unit's state slot in an F pass, from the time-state banks in a T
+pass), sent while the current step runs or, when that state has only just been computed, with the next step's
+first beat. Each column requantizes it into the spare half of its double-buffered h register and supplies the h
+beats from that register. The broadcast and the write-back share
 their stations, so the control and the state reach a column in the same cycle. Weight writes also use the broadcast
-path. The field layout of the issue control, the result word and the write-back is |rtl|.
+path. The fields and widths of the three buses are given in section Buses around the corner.
 
 Each arm has one down station (``g_arm[a].u_down_station``, broadcast, issue control and write-back) and one up
 station (``g_arm[a].u_up_station``, results), both at the arm's mouth in the corner. Arm 0 is the SE arm with
@@ -177,12 +187,16 @@ Gate unit
 The gate unit takes ``max(2, COLUMNS / 4)`` units a cycle (two at eight columns). For each unit it computes s for z
 and r, p, t and the update, then writes the new state to the group register (F pass) or the time-state banks (T
 pass), q8 of it to the activation buffer, and on B2-T the gain of unit 0 to the gain FIFO. It holds four state
-slots of 32 x 16 bits, which are the four groups' registers in an F pass and the states of the steps in flight in a
-T pass. At eight columns all eight columns finish a unit in the same cycle, and a burst of eight units queues for
-four cycles at the gate unit, once every 12 cycles.
+slots of 32 x 16 bits. In an F pass slot g is the register of group g, and in a T pass band b uses slot ``b % 4``.
+A step starts only when its slot is free. At eight columns all eight columns finish a unit in the same cycle, and
+a burst of eight units queues for four cycles at the gate unit, once every 12 cycles.
 
-The sequencer issues a B2-T step only when the gain FIFO has room for its gain, counting the gains of steps still
-in flight. Back-pressure on the gain stream therefore delays B2-T steps but does not stall the array within a step.
+The results are collected per column until a unit's nh sum arrives. This assumes that a column owns whole units,
+which holds only when ``96 / COLUMNS`` is a multiple of 3 (section Column count).
+
+The gain of band b leaves the gate unit 29 cycles after the first beat of its B2-T step. The sequencer starts a
+B2-T step only while ``gain_space`` is greater than the number of gains still in flight. Back-pressure on the gain
+stream therefore delays B2-T steps but does not stall the array within a step.
 
 The frequency recurrence
 ------------------------
@@ -190,13 +204,14 @@ The frequency recurrence
 The round trip R is the number of issue cycles that a step adds when it waits for the new state of its group's
 previous step. Its path runs from the state register in the gate unit over the write-back to the farthest column,
 through the last dependent beat, the multiply, the adder tree and the accumulator, back over the result bus, the
-queue at the gate unit and the gate arithmetic to the state register. R must be at most 22 cycles.
+queue at the gate unit and the gate arithmetic to the state register. R must be at most 22 cycles, and the
+RTL has R = 19 (stage table in section Round trip).
 
 In ONE_GROUP mode (CTRL bit 1) each F pass issues one group's 16 steps before the next group's, and no beat of a
-step issues before its group's state is ready. Each dependent step then takes ``S + R`` cycles, and the
-first step of each group takes S. The T passes, the context build and the pass boundaries are the same in both
-modes, so a frame in ONE_GROUP mode is longer by exactly ``2 passes x 4 groups x 15 steps x R = 120 R``. The
-testbench measures R from the two frame periods at the ports (*Hokkaido-NR interface*, section Round-trip
+step issues before its group's state is ready. Each dependent step then takes ``S + R`` cycles, and the first step
+of each group takes S. The T passes, the context build and the pass boundaries are the same in both modes, so a
+frame in ONE_GROUP mode is longer by exactly ``2 passes x 4 groups x 15 steps x R = 120 R``, which is 2,280 cycles.
+The testbench measures R from the two frame periods at the ports (*Hokkaido-NR interface*, section Round-trip
 measurement).
 
 Derived sizes
@@ -205,24 +220,29 @@ Derived sizes
 Column count
 ------------
 
-The parameter ``COLUMNS`` sets most of the size. It must divide the 24 weight macros, and the legal values are 3,
-4, 6, 8 and 12. The design is built and tested at 8, and the other values are not built.
+The parameter ``COLUMNS`` sets most of the size. The requirements accept 3 to 12 columns where the count divides
+the 24 weight macros, which is 3, 4, 6, 8 and 12. The present gate unit supports only 4 and 8. It collects the four
+sums of a unit within one column, so a column must own whole units and ``96 / COLUMNS`` must be a multiple of 3. At
+3, 6 and 12 columns the slots of some units span two columns, and the results are wrong. The block is built and
+tested at 8, and 4 is not built.
 
-===================================  ==============  ======  ======  ======
-Quantity                             Formula         3       8       12
-===================================  ==============  ======  ======  ======
-Slots of a column per step           96 / C          32      12      8
-Step length S (cycles)               384 / C         128     48      32
-Weight macros per column             24 / C          8       3       2
-Weight words per set and column      384 / C         128     48      32
-Gate unit width (units a cycle)      max(2, C / 4)   2       2       3
-Columns in the SE arm                ceil(C / 2)     2       4       6
-Column result bus (bits)             24 C            72      192     288
-Issue cycles per frame               256 S           32,768  12,288  8,192
-Frame limit (cycles)                 131,072 / C     43,690  16,384  10,922
-===================================  ==============  ======  ======  ======
+===================================  ==============  ======  ======
+Quantity                             Formula         4       8
+===================================  ==============  ======  ======
+Slots of a column per step           96 / C          24      12
+Units of a column                    32 / C          8       4
+Step length S (cycles)               384 / C         96      48
+Weight macros per column             24 / C          6       3
+Weight words per set and column      384 / C         96      48
+Gate unit width (units a cycle)      max(2, C / 4)   2       2
+Columns in the SE arm                ceil(C / 2)     2       4
+Column result bus (bits)             24 C            96      192
+Issue cycles per frame               256 S           24,576  12,288
+Frame limit (cycles)                 131,072 / C     32,768  16,384
+===================================  ==============  ======  ======
 
-The ID register reads ``0x484E_0000 + COLUMNS``. At three columns roughly 40% of the cells go.
+The ID register reads ``0x484E_0000 + COLUMNS``. The requirements expect roughly 40% of the cells to go at three
+columns, which the present gate unit cannot build.
 
 Weights
 -------
@@ -237,8 +257,8 @@ Memory maps
 
 Weight macro m of column c holds lane i of a word in bits ``4i+3 : 4i`` (16 INT4 lanes, one beat). The word of set
 s, local slot t (``q % (96/C)``) and beat is at ``w = s * (384/C) + 4t + beat`` in the column, in macro ``w / 256``
-at row ``w % 256``. At eight columns set s fills words 48s to 48s+47, and set 5 spans macros 0 and 1. The AHB-Lite
-weight window and a worked address are in *Hokkaido-NR interface*.
+at row ``w % 256``. At eight columns the word address has 10 bits, set s fills words 48s to 48s+47, and set 5
+spans macros 0 and 1. The AHB-Lite weight window and a worked address are in *Hokkaido-NR interface*.
 
 Each feature SRAM (128x64) holds two hop slots. Hop n (counted over the hops that the receiver keeps) goes to
 SRAM ``n % 2`` at address ``{(n / 2) % 2, band}``, and a word is the beat as received (feature j in bits
@@ -257,51 +277,93 @@ A            q8 of the B1-F output, later of the B2-F output     gate unit
 B            q8 of the B1-T output                               gate unit
 ===========  ==================================================  ===================
 
-The address is ``{region, band}`` with the regions numbered 0 to 3 in the order of the table, and the context
-regions alternate with each hop built since ``rst_n``. B1-T reads A, B2-F reads B and B2-T reads A. The B2-T
-output is not kept.
+The address is ``{region[1:0], band[5:0]}`` with the regions numbered 0 to 3 in the order of the table, and the
+context regions alternate with each hop built since ``rst_n`` (the first hop after a reset goes to region 0). B1-T
+reads A, B2-F reads B and B2-T reads A. The B2-T output is not kept.
 
 The four time-state banks hold 2 T passes x 64 bands x 512 bits = 65,536 bits, which fills 4 x 256 x 64. The state
 of one band in one pass is eight words, two addresses in each bank, so a band is read or written in two cycles of
 256 bits. The address is ``{pass, band, half}`` (pass 0 for B1-T, 1 for B2-T), and half h holds units 16h to
 16h+15, unit 16h+u in bits 16u+15 to 16u of the 256-bit row. Bank k thus holds units 16h+4k to 16h+4k+3. The state
-clear writes zero to all 256 addresses of the four banks in 256 cycles.
+clear writes zero to addresses 0 to 255 of the four banks, one address a cycle, from the first edge after
+``engine_rst`` falls, and STATUS.CLEARING is high for those 256 cycles. Context builds may run during the clear,
+while frames and the load grant wait for its end.
+
+The gate unit's four state slots (4 x 32 x 16 bits) are registers, not macros. Slot g holds group g's state in an F
+pass and slot ``b % 4`` the state of band b in a T pass.
 
 Frame time
 ----------
 
-At eight columns a frame issues 256 steps of 48 cycles, 12,288 cycles, against the limit of 131,072 / 8 = 16,384.
-The remaining 4,096 cycles cover the fill and drain of each pass and the gate unit's queue, since the context build
-overlaps earlier frames.
+At eight columns a frame issues 256 steps of 48 cycles. The next step starts in the cycle after the last beat of
+the one before, also across pass boundaries, and the context build overlaps earlier frames. The last gain of a
+frame (band 63) is pushed 29 cycles after the first beat of the last B2-T step, which is before that step's issue
+ends. The next frame is committed after that push and is ready to issue when the last step's issue ends, so with
+hops back to back the frames issue without a gap::
 
-=============================================  =============  =======================
-Part of the frame period (8 columns)           Estimate       RTL and workload run
-=============================================  =============  =======================
-Context build, overlapped with earlier frames  0              |rtl|
+    P0           = 256 S           = 12,288 cycles
+    P1           = 256 S + 120 R   = 14,568 cycles  (ONE_GROUP)
+    FRAME_CYCLES = 255 S + 29      = 12,269 cycles  (14,549 in ONE_GROUP)
+
+FRAME_CYCLES counts the clock edges from the launch of the frame's first beat to the edge at which the gain FIFO
+takes band 63's gain. The period P0 is measured from one ``gain_tlast`` to the next.
+
+=============================================  =============  =============================
+Part of the frame period (8 columns)           Plan estimate  RTL
+=============================================  =============  =============================
+Context build, overlapped with earlier frames  0              0 (about 330 cycles a hop)
 Issue, 256 x S                                 12,288         12,288
-Fill and drain, four passes of about R each    about 90       |rtl|
-Frame period P0 (hops back to back)            about 12,400   *from the workload run*
+Fill and drain                                 about 90       0
+Frame period P0 (hops back to back)            about 12,400   12,288, workload run planned
 Limit                                          16,384         16,384
-=============================================  =============  =======================
+=============================================  =============  =============================
+
+The margin to the limit is 4,096 cycles at eight columns. The latency from a hop to its gains is given in
+*Hokkaido-NR interface*, section Latencies.
 
 Round trip
 ----------
 
-The budget column is the plan's first budget, as reviewed in *Hokkaido-NR design review* (DR-8, DR-10). The RTL
-column is entered from the RTL's stage table and must sum to the R that the loop run measures.
+The stage table counts from cycle L, in which the last beat of step k is in the launch register. In ONE_GROUP mode
+the next dependent step's first beat and its write-back are launched at L + 20, so the step adds R = 19 cycles over
+a back-to-back issue. The budget column is the plan's first budget as reviewed in *Hokkaido-NR design review*
+(DR-8, DR-10).
 
-=============================================================  ======  ======
-Segment                                                        Budget  RTL
-=============================================================  ======  ======
-State register to write-back launch                            1       |rtl|
-Launch, arm station, column h register                         2       |rtl|
-Last dependent beat, multiply, adder tree, accumulate, result  5       |rtl|
-Result bus, arm station, hub input register                    2       |rtl|
-Queue behind the last burst (8 units at two a cycle)           3       |rtl|
-Gate arithmetic to the state register                          8       |rtl|
-Margin                                                         1
-Total R (limit 22)                                             22      *from the loop run*
-=============================================================  ======  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Segment
+     - Budget
+     - RTL
+   * - Launch register, arm station, column input register
+     - 2
+     - 2
+   * - Column: macro read, operand select (h register), products, four partial sums, accumulator (the result
+       register)
+     - 5
+     - 5
+   * - Result bus: arm station, hub input register
+     - 2
+     - 2
+   * - Lane register and queue behind the last burst (8 units, two a cycle, fourth pair)
+     - 3
+     - 4
+   * - Gate arithmetic: r*nh in three parts, sum and shift to p, t(p) and d, z*d in three parts, sum and shift
+       to h'
+     - 8
+     - 5
+   * - State register written, step-done pulse to the issue decision
+     - 1
+     - 1
+   * - Round trip R
+     - 21
+     - 19
+   * - Margin to the limit of 22
+     - 1
+     - 3
+
+The loop run, which measures R at the ports, is planned.
 
 Units and clocks
 ================
@@ -329,8 +391,9 @@ reset synchronizers, gate control    ``u_reset_*``, the enable of ``u_clock_gate
 
 The receiver, the feature SRAMs and the gain output stay on the free clock so that hops arriving while the
 engine sleeps are stored and gains left in the FIFO at the end of a frame still leave. The clock-domain
-crossings are the 8-entry write FIFO (Gray pointers), the read request and acknowledge (toggles, data held
-stable), the grant synchronizer and the four reset synchronizers.
+crossings are the 8-entry write FIFO (Gray pointers, registered read port), the read request and acknowledge
+(toggles, data held stable), the grant (one ``clk`` flip-flop, then a two-stage synchronizer on ``hclk``) and the
+four reset synchronizers. A FIFO entry returns to the writer only when the engine pops it.
 
 Buses around the corner
 =======================
@@ -339,19 +402,81 @@ The hub sits at the inside corner of the L, at (H, H/2). The SE arm runs east fr
 the corner and runs west, and each bus to the NW arm turns the corner at the notch. No bus passes outside the L,
 and there is no feedthrough past the notch.
 
-==============  ===========  ========================  =====================================  ========
-Bus             Width        Route                     Stations                               Layers
-==============  ===========  ========================  =====================================  ========
-Broadcast       128 + ctrl   hub to all columns        launch, arm mouth, column input        M6, M5, M7
-Column result   192 + 8      each column to the hub    column output, arm mouth, hub input    M6, M5, M7
-Write-back      512          hub to all columns        launch, arm mouth, h register          M6, M5, M7
-==============  ===========  ========================  =====================================  ========
+==============  ==========  ========================  =====================================  ==========
+Bus             Width       Route                     Stations                               Layers
+==============  ==========  ========================  =====================================  ==========
+Broadcast       128 + 26    hub to all columns        launch, arm mouth, column input        M6, M5, M7
+Column result   192 + 8     each column to the hub    column output, arm mouth, hub input    M6, M5, M7
+Write-back      512 + 2     hub to all columns        launch, arm mouth, column input        M6, M5, M7
+==============  ==========  ========================  =====================================  ==========
+
+The broadcast and the write-back travel as one downstream packet of 668 bits at eight columns, through the launch
+register (``u_down_launch``), the arm's down station and the column input register. The fields are listed from the
+most significant bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``beat_valid``
+     - 1
+     - a beat is issued
+   * - ``beat_first``
+     - 1
+     - the accumulator loads instead of adding
+   * - ``beat_last``
+     - 1
+     - the slot's result leaves the column
+   * - ``beat_kind``
+     - 2
+     - 0 z, 1 r, 2 nx, 3 nh
+   * - ``beat_unit``
+     - 4
+     - unit within the column
+   * - ``beat_use_h``
+     - 1
+     - the operands come from the h register, not from ``beat_data``
+   * - ``beat_h_half``
+     - 1
+     - h beat of inputs 0 to 15 or 16 to 31
+   * - ``beat_h_buffer``
+     - 1
+     - which half of the double-buffered h register (step parity)
+   * - ``word_addr``
+     - 10
+     - weight word ``w = set * S + 4t + beat`` (``log2(16 * 384 / C)`` bits)
+   * - ``beat_data``
+     - 128
+     - x lane i in bits ``8i+7:8i``, or the weight word of a write in bits 63:0
+   * - ``write_valid``
+     - 1
+     - weight write
+   * - ``write_column``
+     - 3
+     - column of the weight write (``log2 C`` bits)
+   * - ``wb_valid``
+     - 1
+     - write-back present
+   * - ``wb_buffer``
+     - 1
+     - h buffer that the write-back fills
+   * - ``wb_state``
+     - 512
+     - old 16-bit state, unit u in bits ``16u+15:16u``
+
+The write-back is sent while the current step runs, or with the next step's first beat. Each column applies q8 to
+it in a landing register and then moves it into the named h buffer. A column returns one 24-bit result word and a
+valid bit, so the result bus is 200 bits at eight columns. The result word holds the kind in bits 23:22 (coded as
+in ``beat_kind``), the unit within the column in bits 21:18 and the 18-bit sum in bits 17:0.
 
 Along the arms the buses run on M6. M5 and M7 are vertical in ASAP7 and carry the turns and the taps to each
 column. Because the fakeram blocks M1 to M4, only M6 runs along the arm over a macro stack. The first stack of an
-arm carries the broadcast, the write-back and the results of the arm's four columns, which is 128 + 512 + 96 plus
-control, about 740 wires. An arm H/2 = 90 um thick has about 1,400 M6 tracks at the 64 nm pitch, and the router's
-layer adjustment leaves about 1,040. The buses take about 70% of them. The macros' power via stacks are therefore
+arm carries the downstream packet and the results of the arm's four columns, which is 668 + 4 x 25 = 768 wires. An
+arm H/2 = 90 um thick has about 1,400 M6 tracks at the 64 nm pitch, and the router's layer adjustment leaves about
+1,040. The buses take about 74% of them. The macros' power via stacks are therefore
 kept out of a reserved M6 band along each arm. If global routing shows overflow there, the macro arrangement opens
 a channel along the arm.
 
@@ -463,20 +588,29 @@ Instance                  Clock  Input                Output                  Re
 ========================  =====  ===================  ======================  ================================
 
 ``feat_tready`` and ``gain_tvalid`` are gated with ``engine_rst`` at the port and fall in the cycle in which
-``rst_n`` falls. The engine clock gate opens while either synchronized reset is active, so gated logic sees the
-reset too. What each reset does at the ports and its minimum length are given in *Hokkaido-NR interface*, section
-Resets.
+``rst_n`` falls. The ``clk`` side of the crossings stays in reset until it has seen ``cross_rst_bus`` low through a
+synchronizer that resets to 1, which is two ``clk`` edges after ``cross_rst_bus`` falls. A short ``rst_n`` can
+otherwise release the ``clk`` side before the ``hclk`` side has seen an edge in reset, and the FIFO's read side
+would then read stale Gray pointers. The engine clock gate opens while either synchronized reset is active, so
+gated logic sees the reset too. What each reset does at the ports and its minimum length are given in *Hokkaido-NR
+interface*, section Resets.
 
 Clock gating
 ------------
 
 The engine clock gate ``u_clock_gate`` is the kit cell ``ICGx1_ASAP7_75t_L``. Its enable is high while:
 
-- a frame runs, or the cycles that start one
 - ``engine_rst`` or ``cross_rst_engine`` is active
+- the write FIFO holds an entry (``cmd_valid``) or a read is pending (``read_valid``)
 - the state clear runs
-- the load grant is out
-- the write FIFO is not empty, or a read is pending, on the clk side
+- a frame is committed or active, a step issues or a state slot is busy
+- the engine's copy of REQ or the grant is set
+- a context build runs, or a hop waits and a context region is free
+- a weight write, a gain or a pulse to the periphery is still in flight
+- a frame could start (ENABLE set, REQ clear and a context built)
+
+The kit has no model of this cell that the simulator runs, so simulation uses a behavioural model of it (a latch
+that is open while CLK is low, ANDed with CLK).
 
 Between hops this stops everything except the receiver and its SRAMs, the gain output, the clk side of the
 crossings and the gate control. Fine clock gates for register enables are inferred by synthesis with the same

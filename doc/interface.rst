@@ -2,17 +2,17 @@
 Hokkaido-NR interface
 =======================
 
-.. |rtl| replace:: *set by the RTL*
-
 This page gives what is seen at the ports and registers of ``hokkaido_nr``. The audio DSP sends features and
 takes gains over two AXI4-Stream ports on ``clk``. Firmware loads weights and controls the engine over an AHB-Lite
 slave on ``hclk``, which is asynchronous to ``clk``. The function behind the ports is in *Hokkaido-NR block
-specification*. Figures marked |rtl| are entered from the RTL's stage tables and the bench runs that measure them.
+specification*. Cycle counts are those of the RTL. The testbench runs that check them (named in the tables) are
+planned and have not been run.
 
 Ports
 =====
 
-The top has one parameter, ``COLUMNS`` (default 8, legal 3, 4, 6, 8 and 12).
+The top has one parameter, ``COLUMNS`` (default 8). The requirements accept 3, 4, 6, 8 and 12, but the present
+gate unit gives correct results only at 4 and 8, and the block is built and tested at 8.
 
 ==================  ===  =====  =====  =========================================================
 Port                Dir  Width  Clock  Function
@@ -60,12 +60,15 @@ comes early, the hop ends on that beat. If the 64th beat has no ``feat_tlast``, 
 beats up to and including the next one with ``feat_tlast``. In both cases the next beat is band 0 of a new hop, and
 HOP_DROPS counts one per discarded hop.
 
-The feature buffer holds four complete hops. ``feat_tready`` is low while four complete hops wait that the engine
-has not finished reading, and during ``rst_n``. Otherwise it is high, also while beats are being dropped. A hop's
+The feature buffer holds four complete hops. ``feat_tready`` falls at the edge that accepts the 64th beat of the
+fourth unread hop and stays low while four complete hops wait that the engine has not finished reading. It is also
+low during ``rst_n`` and rises at the edge at which ``engine_rst`` falls. Otherwise it is high, also while beats are
+being dropped. HOP_DROPS counts up two edges after the beat that discards a hop. A hop's
 slot is freed once the engine's context build has read its 64 features. The engine builds the context of the
 oldest waiting hop whenever one of its two context regions is free, also while ENABLE is 0, during the state
 clear and while the load grant is out. With ENABLE at 0 the DSP can therefore send six hops (two built into
-contexts, four in the buffer), and the seventh waits. STATUS counts only the hops in the buffer.
+contexts, four in the buffer), and the seventh waits. STATUS counts only the hops in the buffer. A built context
+waits in the engine for its frame, so it can be up to two frames old when it is used.
 
 Gain stream
 ===========
@@ -78,8 +81,13 @@ Once ``gain_tvalid`` is high it stays high, with ``gain_tdata`` and ``gain_tlast
 takes the beat. The only exception is ``rst_n``, which drops ``gain_tvalid`` at once and empties the gain FIFO.
 
 The gain FIFO holds 32 beats, a whole hop, and runs on the free clock, and back-pressure of any length
-loses and repeats no gain. The engine issues a B2-T step only when the FIFO has room for that step's gain.
-Back-pressure therefore delays the B2-T pass and the next frame but does not stop the array within a step.
+loses and repeats no gain. The engine starts a B2-T step only while the FIFO's free places outnumber the gains still
+in flight. Back-pressure therefore delays the B2-T pass and the next frame but does not stop the array within a step.
+
+With ``gain_tready`` high, the gain of band b is pushed 29 ``clk`` cycles after the first beat of its B2-T step,
+one gain every S cycles (48 at eight columns), so beats leave about every 96 cycles. A beat is on the port 2
+cycles after the push of its second gain when the FIFO was empty. ``gain_tlast`` follows the beat count of each hop,
+which ``rst_n`` clears.
 
 AHB-Lite
 ========
@@ -92,11 +100,16 @@ an ``hclk`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or 
 OKAY. Each beat of a burst is an independent transfer. An ERROR response takes two cycles (``ahb_hreadyout`` low
 with ``ahb_hresp`` high, then both high), and a transfer with ERROR changes nothing.
 
+The address-phase registers have no reset and sample whenever ``ahb_hready`` is high, also in reset. The fabric
+must therefore hold ``ahb_hready`` high on at least one ``hclk`` edge during the power-up reset, as a default slave
+does. Otherwise, with ``ahb_hready`` fed back from ``ahb_hreadyout``, the slave never leaves its unknown start state.
+
 Address map
 -----------
 
 Bits 16:0 of ``ahb_haddr`` are decoded in full. Unused register bits read 0 and ignore writes. Writes to
-read-only registers are ignored with OKAY. The engine registers are reset by ``rst_n``, LOAD by ``hresetn``.
+read-only registers are ignored with OKAY, except in the reset cases of section ERROR. The engine registers are
+reset by ``rst_n``, LOAD by ``hresetn``.
 
 =======  ==============  ======  ===========  ==============================================================
 Offset   Name            Access  Reset        Bits
@@ -113,10 +126,14 @@ Offset   Name            Access  Reset        Bits
 =======  ==============  ======  ===========  ==============================================================
 
 All other addresses get ERROR. The ID value is given at eight columns. STATUS reads 0x2 while the state clear
-runs after ``rst_n`` and 0 once it is done with no hop waiting. BUSY is high from the start of a frame to the push of
-its last gain. LOAD.REQ is kept over ``rst_n`` and LOAD.GRANT is 0 after either reset.
+runs after ``rst_n`` and 0 once it is done with no hop waiting. BUSY is high from the cycle in which a frame is
+committed to the push of its last gain. LOAD.REQ is kept over ``rst_n`` and LOAD.GRANT is 0 after either reset.
+FRAME_CYCLES counts ``clk`` edges from the launch of the frame's first beat to the edge at which the gain FIFO takes
+band 63's gain, which is ``255 S + 29`` (12,269 at eight columns) in normal mode and ``120 R`` (2,280) more in
+ONE_GROUP mode.
 
-ONE_GROUP is taken at the start of each frame. FEAT_SHIFT is taken at the start of each hop's context build, so
+Register writes take effect on the ``clk`` edge that ends the cycle in which the engine pops them from the write
+FIFO. ONE_GROUP is taken when a frame is committed. FEAT_SHIFT is taken at the start of each hop's context build, so
 it applies to the hops whose build starts after the write, and up to two contexts may already be built with the
 old value. Firmware therefore sets FEAT_SHIFT before it lets the DSP send the hops it applies to. Clearing ENABLE
 lets a running frame finish and starts no other.
@@ -151,26 +168,35 @@ Weights are written only under the load grant, so that no weight write can meet 
 
 #. Firmware writes LOAD.REQ = 1. The slave's copy of REQ changes at once. The write also enters the write FIFO,
    so the engine sees it after all earlier writes.
-#. The engine grants when its copy of REQ is 1, no frame runs and the state clear is done. It finishes a running
-   frame first and starts no frame while its copy of REQ is 1.
-#. The grant reaches ``hclk`` through a two-stage synchronizer. The slave trusts the synchronized grant only
-   while its REQ copy is 1 and it has seen the synchronized grant low, with the FIFO empty, since REQ last fell.
-   LOAD.GRANT reads the trusted grant.
+#. The engine's copy of REQ is set on the edge after the LOAD write is popped. The engine raises ``load_grant``
+   one edge later, once nothing is committed, issuing or in the gate unit and the state clear is done, so from
+   idle the grant follows two ``clk`` edges after the pop. A frame committed before the request arrives finishes
+   first, including its last time-state write about 20 cycles after BUSY falls. The engine starts no frame while
+   its copy of REQ is 1 and never raises the grant while it is 0.
+#. The grant passes one ``clk`` flip-flop and a two-stage synchronizer on ``hclk``. The slave is armed once the
+   write FIFO is empty as seen from ``hclk`` and the synchronized grant is low. A release (an accepted LOAD write
+   with REQ = 0) and the reset of the crossings disarm it. The slave trusts the grant while its copy of REQ is 1,
+   it is armed and the synchronized grant is high. LOAD.GRANT reads the trusted grant.
 #. Weight writes get OKAY only while the slave trusts the grant and ERROR otherwise.
 #. Firmware writes LOAD.REQ = 0. Trust ends in that cycle, and weight writes after it get ERROR. The release
    follows the weight writes through the FIFO, and each weight write that got OKAY is in its macro before the
-   engine can start a frame.
+   engine can start a frame. The engine drops the grant on the edge after its copy of REQ falls.
 
-A LOAD write waits, with ``ahb_hreadyout`` low, until the FIFO is empty and the slave has seen the synchronized
-grant low since the last release (or since the crossing left reset). The engine therefore takes each release
-and drops its grant before a new request reaches it, and the slave sees the grant low before it trusts it
-again. A new request right after a release thus waits for the grant to fall and rise once more, and it is always
-granted.
+Every LOAD write, whether it sets or releases REQ, waits with ``ahb_hreadyout`` low until the slave is armed (and
+the FIFO has room). After a release the slave is therefore armed again only when the engine has taken the release
+and its grant has been seen low on ``hclk``. A request right after a release waits for that, its grant is then seen
+to rise anew, and it is always granted. Without this rule a fast 1, 0, 1 sequence on REQ could arm on an old low
+grant and let weights land during a frame, or hang when the grant is low for only one or two ``clk`` cycles.
 
-A LOAD write while the engine side is in reset gets OKAY and changes only the slave's copy of REQ. Whenever the
-crossing leaves reset with the slave's copy at 1 (after ``rst_n`` alone, for example), the slave sends REQ = 1
-to the engine again, which grants after its state clear. Weight writes get ERROR until the new grant is
-trusted.
+In the engine a weight write is the upper-word pop. It waits for an idle array, one write is in flight at a time,
+and the macro is written on the sixth edge after the pop. A pair of words arrives every two ``hclk`` cycles (about
+13 ``clk`` cycles), so weight writes at one per ``hclk`` cycle are expected to run without wait states.
+
+A LOAD write while the engine side is in reset (``cross_rst_bus`` high) gets OKAY at once and changes only the
+slave's copy of REQ. When the crossing leaves reset with the slave's copy at 1, which happens after ``rst_n``
+alone, the slave pushes LOAD with REQ = 1 into the FIFO again as soon as it is armed, so the engine grants again
+after its state clear. Weight writes get ERROR until that grant is trusted. After ``hresetn`` the slave's copy is 0
+and nothing is sent.
 
 Ordering and wait states
 ------------------------
@@ -179,19 +205,24 @@ Writes to engine registers, to LOAD and to the weight window cross in an 8-entry
 with no wait state while it is not full. The engine applies them in order. A read of an engine register is
 launched only after all earlier writes have been applied, because the slave holds ``ahb_hreadyout`` low until the
 FIFO is empty as seen from ``hclk``. It then crosses by request and acknowledge, and the data is held stable until
-it is taken. A read therefore returns the value of the last write before it. ID and LOAD are read in the slave.
+it is taken. The engine answers on the ``clk`` edge after it sees the request, and the slave takes the data with
+the acknowledge. A read therefore returns the value of the last write before it. ID and LOAD are read in the
+slave. A write enters the FIFO without a wait state while fewer than eight entries are unreleased as ``hclk``
+sees them, and an entry is released only when the engine pops it.
 
 ====================================================  ==========================================
 Transfer                                              Wait states
 ====================================================  ==========================================
 IDLE, BUSY, ``ahb_hsel`` low                          0
 Write with room in the FIFO                           0
-Write with the FIFO full                              until an entry frees, |rtl|
+Write with the FIFO full                              until the engine pops an entry
 Read of ID or LOAD                                    0
-Write of LOAD after a release                         until the grant is seen low, |rtl|
-Read of an engine register, FIFO empty                |rtl|
-Read of an engine register behind writes              the above plus the writes' draining time
+Write of LOAD while not armed                         until the FIFO is empty and the grant is seen low
+Read of an engine register, FIFO empty                4 (data phase of 5 cycles)
+Read of an engine register right after a write        6 (data phase of 7 cycles)
+Read of an engine register behind more writes         the above plus the writes' draining time
 ERROR                                                 1 (the first cycle of the two-cycle response)
+Transfer sampled in bus reset                         until ``bus_rst`` falls, then ERROR
 ====================================================  ==========================================
 
 ERROR
@@ -205,19 +236,22 @@ ERROR
      - Response
    * - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0
      - ERROR
-   * - Address outside 0x0000 to 0x001F and 0x10000 to 0x1BFFF
+   * - Address 0x0020 to 0xFFFF or 0x1C000 to 0x1FFFF
      - ERROR
    * - Read of the weight window
      - ERROR
    * - Weight write while the slave does not trust the grant
      - ERROR
-   * - Transfer to 0x0004 to 0x001C or to the weight window while the engine side is in reset
-       (``cross_rst_bus`` high, ``bus_rst`` low)
+   * - Read or write of 0x0004, 0x0008 or 0x0010 to 0x001C, or a weight write, in a data phase while the engine
+       side is in reset (``cross_rst_bus`` high, ``bus_rst`` low)
      - ERROR
    * - Engine read waiting for its data, or write waiting for room in the FIFO, when ``rst_n`` asserts
      - ERROR
    * - Transfer whose address phase was sampled while ``bus_rst`` was high
-     - ``ahb_hreadyout`` low until ``bus_rst`` falls, then ERROR
+     - ``ahb_hreadyout`` low until ``bus_rst`` falls, then the two-cycle ERROR
+
+ID and LOAD get OKAY also while the engine side is in reset. A LOAD write then changes only the slave's copy of
+REQ.
 
 A transfer counts as sampled in reset when the edge that samples its address phase is at or before the edge at
 which the synchronized reset falls.
@@ -241,14 +275,18 @@ Reset         Minimum low time      Released inside the block
 ============  ====================  ===========================================================================
 
 When both are asserted, each must be low for its minimum, and the crossings stay in reset until the second
-edge after the later one rises. The ``clk`` side always leaves reset first in functional mode, since two ``clk``
-periods are shorter than one ``hclk`` period.
+edge after the later one rises. In every case the ``clk`` side of the crossings (the FIFO's read side, the read
+handshake and the grant flip-flop) leaves reset last, on the 2nd ``clk`` edge after ``cross_rst_bus`` falls.
+It waits for the ``hclk`` side because a 2-cycle ``rst_n`` is shorter than one ``hclk`` period, and the read side
+could otherwise leave reset before the write side has cleared its pointer. Writes accepted in between wait in the
+FIFO.
 
 ``rst_n`` alone resets the engine, the feature buffer (waiting and partly received hops are dropped), the gain
 FIFO, the engine registers, the engine's copy of LOAD.REQ and both sides of all crossings (the FIFO is emptied
 and a pending read is dropped). The weight macros keep their contents. The slave keeps LOAD.REQ. After the release
-the engine clears the four time-state banks in 256 cycles (STATUS.CLEARING) before it starts a frame, and the
-receiver takes beats during the clear.
+the engine clears the four time-state banks in 256 cycles (STATUS.CLEARING) before it starts a frame or grants,
+and the receiver takes beats during the clear. Contexts already built are dropped with the hops. If the slave's
+copy of REQ is 1, it sends REQ = 1 again once the crossing leaves reset (section Load request and grant).
 
 ``hresetn`` alone resets the slave (LOAD.REQ to 0 and any captured transfer), both sides of all crossings and
 the engine's copy of LOAD.REQ, so the grant falls. A frame in progress continues, the streams are not affected
@@ -267,7 +305,7 @@ registers after ``rst_n`` and repeats a weight load that a reset interrupted.
      - During ``hresetn``
    * - ``feat_tready``
      - 0 from the cycle the pin falls
-     - 1 from the cycle after ``engine_rst`` falls
+     - 1 from the edge at which ``engine_rst`` falls
      - unchanged
    * - ``gain_tvalid``
      - 0 from the cycle the pin falls
@@ -292,8 +330,9 @@ are judged only after a reset has acted, since the block can start from any stat
 The first access after each reset is as follows.
 
 - After ``rst_n``, a feature beat is taken in the first ``clk`` cycle with ``engine_rst`` low. A transfer to an
-  engine register or the weight window gets ERROR up to the ``hclk`` edge at which ``cross_rst_bus`` falls and is
-  performed from the next one, except that weight writes get ERROR until the grant is trusted again.
+  engine register or the weight window gets ERROR while ``cross_rst_bus`` is high in its data phase and is
+  performed after that, except that weight writes get ERROR until the grant is trusted again. A write then
+  waits in the FIFO until the ``clk`` side of the crossing leaves reset, and a read waits for it.
 - After ``hresetn``, a transfer sampled in the first ``hclk`` cycle after the pin rises is captured and ends with
   ERROR once ``bus_rst`` falls. The first transfer sampled after that edge is performed.
 - After both, the later release decides, with the rules above.
@@ -308,7 +347,9 @@ Requests that meet
    * - Case
      - Outcome
    * - Receiver write and engine read in one feature SRAM in the same cycle (hops two apart share an SRAM)
-     - The write goes first. The read waits and retries the next cycle, and no beat is lost or delayed.
+     - The write goes first. The read waits and retries the next cycle, and no beat is lost or delayed at the
+       port. The engine's read data comes 3 cycles after its request is taken, plus one cycle for each cycle
+       of clash.
    * - Weight write and a frame start
      - Cannot meet. A weight write gets OKAY only under a trusted grant, and no frame starts while the engine's
        copy of REQ is 1.
@@ -360,18 +401,56 @@ groups, while the T passes, the context build and the pass boundaries are the sa
 must be an integer, equal the R of the RTL's stage table and be at most 22. P0 must be at most 131,072 / COLUMNS
 (16,384 at eight columns). FRAME_CYCLES gives the issue-to-last-gain part of each period for comparison.
 
+At eight columns the RTL gives P0 = 256 S = 12,288 and P1 = 256 S + 120 R = 14,568 cycles, so the measurement
+must give R = 2,280 / 120 = 19. The loop run that makes this measurement is planned.
+
 Latencies
 =========
 
-=================================================================  ==================================
-Quantity                                                           Value
-=================================================================  ==================================
-``rst_n`` rising to ``feat_tready`` high                           2 ``clk`` edges
-State clear after ``engine_rst`` falls                             256 ``clk`` cycles
-Last beat of a hop to its first gain, engine idle                  |rtl|
-LOAD.REQ write to LOAD.GRANT = 1, engine idle                      |rtl|
-Release (LOAD.REQ = 0) to the end of the next LOAD write           |rtl|
-Engine register read, FIFO empty                                   |rtl| ``hclk`` cycles
-Steady frame period P0 at eight columns                            *from the workload run*
-Round trip R                                                       *from the loop run*
-=================================================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Quantity
+     - Value
+     - Run
+   * - ``rst_n`` rising to ``feat_tready`` high
+     - 2 ``clk`` edges (the edge at which ``engine_rst`` falls)
+     - resets
+   * - State clear
+     - 256 ``clk`` cycles from the first edge after ``engine_rst`` falls
+     - resets
+   * - Last accepted beat of a hop to its first ``gain_tvalid``, engine idle
+     - 9,621 ``clk`` cycles
+     - workload
+   * - Gain of band b pushed after the first beat of its B2-T step
+     - 29 ``clk`` cycles
+     - streams
+   * - LOAD write popped by the engine to ``load_grant``, engine idle
+     - 2 ``clk`` edges, then one ``clk`` flip-flop and two ``hclk`` edges to the slave
+     - ahb
+   * - Release popped by the engine to ``load_grant`` low
+     - 2 ``clk`` edges
+     - ahb
+   * - Weight write (upper word) popped to the macro write
+     - 6 ``clk`` edges
+     - ahb
+   * - Engine register read, FIFO empty
+     - 5 ``hclk`` cycles of data phase
+     - ahb
+   * - Engine register read right after a write to it
+     - 7 ``hclk`` cycles of data phase
+     - ahb
+   * - Steady frame period P0 and FRAME_CYCLES, eight columns
+     - 12,288 and 12,269 ``clk`` cycles
+     - workload
+   * - Steady frame period P1 (ONE_GROUP), eight columns
+     - 14,568 ``clk`` cycles
+     - loop
+   * - Round trip R
+     - 19 ``clk`` cycles
+     - loop
+
+The values follow from the RTL. The hop-to-gain and read figures were seen in simulations of the RTL outside the
+testbench, the read figures with an engine that answers within about three ``clk`` cycles. Every run in the last
+column is planned.
