@@ -1,0 +1,64 @@
+# Hokkaido-NR flat block at 8 columns
+
+include = "signoff/hokkaido_nr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/hokkaido_nr.v"
+def = "build/flow/results/asap7/hokkaido_nr/base/6_final.def"
+gds = "build/flow/results/asap7/hokkaido_nr/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hokkaido_nr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hokkaido_nr.shift.sdc"]
+
+# SRAM macros, simulated by our own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped in and stitched after placement; the RTL reads no scan_in and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "scan_in"]
+reason = "bursts are served beat by beat, so burst type, protection and lock carry nothing; scan_in is read only once the chains are stitched"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "the reset synchronizers are not on a chain, so shift keeps the functional reset structure"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_write_fifo.write_gray*", "u_ahb_bridge.u_write_fifo.release_gray*", "u_ahb_bridge.req_toggle",
+        "u_ahb_bridge.ack_toggle", "u_ahb_bridge.grant_hold", "u_reset_cross_bus.rst_out"]
+gated_by = ["u_reset_cross_bus.rst_out", "u_reset_cross_engine.rst_out", "u_ahb_bridge.u_bus_side_sync.q"]
+reason = "Gray pointers of the write FIFO, toggles of the register read handshake, the load grant and the bus side's crossing reset, each into a two-stage hnr_sync held by the crossing resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.u_write_fifo.mem*", "u_ahb_bridge.read_addr*", "u_ahb_bridge.read_hold*"]
+reason = "FIFO words read only behind the synchronized write pointer, the read address held while the synchronized request is pending, and the read data held until the synchronized acknowledge"
