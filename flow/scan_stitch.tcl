@@ -107,8 +107,10 @@ dict for {clock members} $flops {
 }
 
 # Chain i starts at scan_in[i]; the ports climb the west edge, so the chains
-# are numbered from the south.
+# are numbered from the south. The constraints budget scan_in[0] and scan_out[0]
+# against hclk, so the hclk chain comes first.
 set groups [lsort -integer -index 0 $groups]
+set groups [lsort -decreasing -index 1 $groups]
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
