@@ -529,9 +529,13 @@ module hnr_gate_unit #(
   assign output_complete = (output_units + {4'd0, output_now}) == 6'd32;
 
   always_ff @(posedge clk) begin
+    // Each byte is picked by a compare on the unit, not by a variable part-select. Yosys turns a variable
+    // part-select on the left into a select at a negative offset, which Verilator reads as zero.
     for (int l = 0; l < LANES; l++) begin
-      if (g6_valid[l]) begin
-        out_vector[8*g6_unit[l] +: 8] <= q8(g6_h[l]);
+      for (int u = 0; u < 32; u++) begin
+        if (g6_valid[l] && g6_unit[l] == 5'(u)) begin
+          out_vector[8*u +: 8] <= q8(g6_h[l]);
+        end
       end
     end
     if (rst) begin
