@@ -14,6 +14,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs
+# have one view only, which serves at both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)dont_use.tcl
 
@@ -49,3 +55,6 @@ export MAX_ROUTING_LAYER = M7
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
+
+# clock tree, routing and finish
+include $(FLOW_DIR)route.mk

@@ -11,6 +11,10 @@ set ::pin_halo  3.24
 set ::back_halo $::env(MACRO_ROWS_HALO_X)
 set ::end_halo  $::env(MACRO_ROWS_HALO_Y)
 
+# The two macros of a stack stand apart by a few tracks: abutted, the lowest
+# pin of the upper one can only be reached too near the lower one's metal.
+set ::stack_gap 0.48
+
 # logic channel between two stacks, beside the halos
 set column_channel 9.72
 set bank_channel   2.16
@@ -57,10 +61,11 @@ set macro_width [ord::dbu_to_microns [$weight_master getWidth]]
 set macro_height [ord::dbu_to_microns [$weight_master getHeight]]
 set feature_height [ord::dbu_to_microns [[[dict get $feature_banks 0] getMaster] getHeight]]
 
-# Macro pins (M4, left edge in R0) fall on the M4 tracks when the macro's
-# y is 0.012 um off the 0.048 um track pitch.
+# Macro signal pins (M4, left edge in R0) have their centres 0.012 um above a
+# multiple of 0.048 um, as the M4 tracks do, so they fall on the tracks when
+# the macro's y is a multiple of the track pitch.
 proc track_y {y} {
-  expr {0.012 + 0.048 * ceil(($y - 0.012) / 0.048 - 1e-6)}
+  expr {0.048 * ceil($y / 0.048 - 1e-6)}
 }
 proc site_x {x} {
   expr {0.054 * round($x / 0.054)}
@@ -99,7 +104,7 @@ proc place_arm {weights arm_columns direction mouth_x end_x y_low channel pair_w
   }
   set outward [expr {$direction > 0 ? "MY" : "R0"}]
   set inward  [expr {$direction > 0 ? "R0" : "MY"}]
-  set y_high [expr {$y_low + $macro_height}]
+  set y_high [expr {$y_low + $macro_height + $::stack_gap}]
   foreach {a b} $arm_columns {
     set stacks [list \
       [list [dict get $weights $a 0] $outward [dict get $weights $a 1] $outward $::back_halo $::pin_halo] \
@@ -137,7 +142,7 @@ place_arm $weights $south_east 1 $corner_x [expr {2 * $corner_x - $margin}] \
   [track_y [expr {$margin + $::end_halo}]] $column_channel $pair_width $macro_width $macro_height
 
 # NW arm: stacks on the north edge, the first column nearest the corner
-set top_y [expr {$height - $margin - $::end_halo - 2 * $macro_height}]
+set top_y [expr {$height - $margin - $::end_halo - 2 * $macro_height - $::stack_gap}]
 set top_y [expr {[track_y $top_y] - ([track_y $top_y] > $top_y + 1e-6 ? 0.048 : 0)}]
 place_arm $weights $north_west -1 $corner_x $margin $top_y $column_channel $pair_width $macro_width $macro_height
 
@@ -150,7 +155,7 @@ set banks [list [dict get $act_banks 0] [dict get $act_banks 1] [dict get $act_b
 foreach {bottom top} $banks {
   set x [site_x $x]
   put_macro $bottom $x $bank_y MY
-  put_macro $top $x [expr {$bank_y + $macro_height}] MY
+  put_macro $top $x [expr {$bank_y + $macro_height + $::stack_gap}] MY
   set x [expr {$x + $macro_width + $::pin_halo + $bank_channel + $::back_halo}]
 }
 
@@ -160,7 +165,7 @@ set receiver_width 12.96
 set x [site_x [expr {$corner_x - $receiver_width - $::pin_halo - $macro_width}]]
 # Their halo edges are set between two rails, so that pdngen finds room for
 # the via up from the rail just below them.
-set y [expr {$corner_y - 2 * $::end_halo - 2 * $feature_height - 0.54}]
+set y [expr {$corner_y - 2 * $::end_halo - 2 * $feature_height - $::stack_gap - 0.54}]
 set y [track_y [expr {$margin + 0.27 * floor(($y - $margin) / 0.27) - 0.27 + $::end_halo + 0.135}]]
 put_macro [dict get $feature_banks 0] $x $y MY
-put_macro [dict get $feature_banks 1] $x [expr {$y + $feature_height}] MY
+put_macro [dict get $feature_banks 1] $x [expr {$y + $feature_height + $::stack_gap}] MY

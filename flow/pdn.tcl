@@ -28,43 +28,46 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 # Bus band: along each arm the middle of the macro stacks keeps its M6 tracks
-# for the buses, so no strap via stack lands there. A temporary M6 obstruction
-# steers the grid around the band and is removed once the grid is built.
+# for the buses, so no strap via stack lands on a macro there. The logic
+# channels between the stacks keep their via stacks, since the column logic
+# in them draws its current through these. The bank stacks of the corner get
+# the same band, as the nets of the western banks cross the eastern ones on M6
+# on their way to the hub. Temporary M6 obstructions over the macros steer the
+# grid and are removed once it is built.
 set block [ord::get_db_block]
 set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set band_inset 14.0
 set ::bus_band_obstructions {}
 set arm_boxes {}
+set arm_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   set path [string map {\\ {} / .} [$inst getName]]
-  if {![regexp {^g_column\[\d+\]\.} $path]} {
+  set box [$inst getBBox]
+  if {[regexp {^g_column\[\d+\]\.} $path]} {
+    set arm [expr {[ord::dbu_to_microns [$box yMin]] > $height / 2.0 ? "north_west" : "south_east"}]
+  } elseif {[regexp {^u_(act_buf|state_banks)\.} $path]} {
+    set arm south_west
+  } else {
     continue
   }
-  set box [$inst getBBox]
-  set arm [expr {[ord::dbu_to_microns [$box yMin]] > $height / 2.0 ? "north_west" : "south_east"}]
+  dict lappend arm_macros $arm $inst
   if {![dict exists $arm_boxes $arm]} {
-    dict set arm_boxes $arm [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set arm_boxes $arm [list [$box yMin] [$box yMax]]
   }
-  lassign [dict get $arm_boxes $arm] x0 y0 x1 y1
-  dict set arm_boxes $arm [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  lassign [dict get $arm_boxes $arm] y0 y1
+  dict set arm_boxes $arm [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
 }
 set m6 [[ord::get_db_tech] findLayer M6]
 set inset [ord::microns_to_dbu $band_inset]
-set die_x0 [[$block getDieArea] xMin]
-set die_x1 [[$block getDieArea] xMax]
-dict for {arm box} $arm_boxes {
-  lassign $box x0 y0 x1 y1
-  if {$arm eq "south_east"} {
-    set x0 [ord::microns_to_dbu $height]
-    set x1 $die_x1
-  } else {
-    set x0 $die_x0
-    set x1 [ord::microns_to_dbu $height]
+dict for {arm span} $arm_boxes {
+  lassign $span y0 y1
+  foreach inst [dict get $arm_macros $arm] {
+    set box [$inst getBBox]
+    lappend ::bus_band_obstructions [odb::dbObstruction_create $block $m6 \
+      [$box xMin] [expr {$y0 + $inset}] [$box xMax] [expr {$y1 - $inset}]]
   }
-  lappend ::bus_band_obstructions [odb::dbObstruction_create $block $m6 $x0 [expr {$y0 + $inset}] $x1 [expr {$y1 - $inset}]]
-  puts "Bus band $arm: y [ord::dbu_to_microns [expr {$y0 + $inset}]] to [ord::dbu_to_microns [expr {$y1 - $inset}]] um"
+  puts "Bus band $arm: y [ord::dbu_to_microns [expr {$y0 + $inset}]] to [ord::dbu_to_microns [expr {$y1 - $inset}]] um, over [llength [dict get $arm_macros $arm]] macros"
 }

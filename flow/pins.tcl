@@ -22,18 +22,21 @@ proc ports_matching {patterns} {
 }
 
 # Spread the ports evenly over [low, high] of one edge. Pins on a vertical edge
-# use M4, on a horizontal edge M5, and stand 0.48 um into the die.
-proc place_on_edge {names edge position low high} {
+# use M4, on a horizontal edge M5, and stand 0.48 um into the die. The router
+# takes the notch as an obstruction and holds a pin to the wide-metal spacing
+# of 0.072 um from it, so pins on the notch's edges stop 0.096 um short.
+proc place_on_edge {names edge position low high {inset 0.0}} {
   set count [llength $names]
   set step [expr {($high - $low) / max($count, 1)}]
   set along [expr {$low + $step / 2.0}]
+  set middle [expr {0.24 + $inset}]
   foreach name $names {
     set track [on_track $along]
     switch $edge {
-      left   { place_pin -pin_name $name -layer M4 -location [list [expr {$position + 0.24}] $track] -pin_size {0.48 0.024} }
-      right  { place_pin -pin_name $name -layer M4 -location [list [expr {$position - 0.24}] $track] -pin_size {0.48 0.024} }
-      bottom { place_pin -pin_name $name -layer M5 -location [list $track [expr {$position + 0.24}]] -pin_size {0.024 0.48} }
-      top    { place_pin -pin_name $name -layer M5 -location [list $track [expr {$position - 0.24}]] -pin_size {0.024 0.48} }
+      left   { place_pin -pin_name $name -layer M4 -location [list [expr {$position + $middle}] $track] -pin_size {0.48 0.024} }
+      right  { place_pin -pin_name $name -layer M4 -location [list [expr {$position - $middle}] $track] -pin_size {0.48 0.024} }
+      bottom { place_pin -pin_name $name -layer M5 -location [list $track [expr {$position + $middle}]] -pin_size {0.024 0.48} }
+      top    { place_pin -pin_name $name -layer M5 -location [list $track [expr {$position - $middle}]] -pin_size {0.024 0.48} }
     }
     set along [expr {$along + $step}]
   }
@@ -41,11 +44,11 @@ proc place_on_edge {names edge position low high} {
 
 # feature stream on the notch's west edge, low half, beside the receiver
 place_on_edge [ports_matching {feat_*}] right $corner_x \
-  [expr {$corner_y + 4.0}] [expr {$corner_y + 0.75 * $corner_y}]
+  [expr {$corner_y + 4.0}] [expr {$corner_y + 0.75 * $corner_y}] 0.096
 
 # gain stream on the notch's south edge, near the inside corner
 place_on_edge [ports_matching {gain_*}] top $corner_y \
-  [expr {$corner_x + 4.0}] [expr {$corner_x + 0.35 * $corner_y}]
+  [expr {$corner_x + 4.0}] [expr {$corner_x + 0.35 * $corner_y}] 0.096
 
 # AHB-Lite, its clock and reset, below the hub
 place_on_edge [concat [ports_matching {hclk hresetn}] [ports_matching {ahb_*}]] bottom 0.0 \

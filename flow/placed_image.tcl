@@ -1,4 +1,4 @@
-# Picture of the placed block
+# Picture of a saved stage, from its DEF
 
 set platform $::env(PLATFORM_DIR)
 set def_file [expr {[info exists ::env(FLOW_DEF)] ? $::env(FLOW_DEF) : "$::env(FLOW_RESULTS)/3_place.def"}]

@@ -1,0 +1,122 @@
+# SRAM clocks on the register tree, then timing repair with the tree in place
+
+set flow_dir [file dirname [info script]]
+set block [ord::get_db_block]
+
+# Leaf nets of the tree below a clock net: the nets on the way down through
+# buffers and inverters that reach flip-flop clock pins, taken only where the
+# clock is not inverted and a buffer drives them. Returns {net x y}, with the
+# place of the leaf's buffer.
+proc clock_leaves {net} {
+  set leaves {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item current inverted
+    set registers 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isSequential] && ![string match ICG* $name]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set flip [string match INV* $name]
+            lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
+          }
+        }
+      }
+    }
+    set driver [$current getFirstOutput]
+    if {$registers > 0 && !$inverted && $driver ne "NULL"
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lassign [$driver getAvgXY] found x y
+      if {$found} {
+        lappend leaves [list $current $x $y]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a clock buffer of its own, set beside the leaf buffer of its
+# clock's tree that lies nearest its pins and fed from the same net. It is
+# then clocked one buffer below that net, as the registers around it are, and
+# the net that the tree built gains one pin and no wire. An SRAM clock pin
+# loads as much as 60 flip-flops, so it never shares a leaf.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 931 "Clock net $net_name of $inst_name is gone after the tree"
+  }
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  if {![info exists leaves($net_name)]} {
+    set leaves($net_name) [clock_leaves $root]
+  }
+  set best "NULL"
+  set best_distance 0
+  foreach leaf $leaves($net_name) {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 932 "No register leaf below $net_name for $inst_name"
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed "NULL"
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set clock_net [odb::dbNet_create $block "sram_clock_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  lassign [[$best getFirstOutput] getAvgXY] found buffer_x buffer_y
+  $buffer setLocation [expr {round($buffer_x)}] [expr {round($buffer_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s on %s beside %s, %.1f um away" $inst_name [$feed getName] \
+    [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
+  incr index
+}
+detailed_placement
+
+# Constraints again, now with the tree: port budgets count from the mean
+# arrival at the registers. The scan enable is left free so that shift paths
+# get hold repair too.
+set ::clock_tree_built 1
+set ::scan_en_free 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition 60 -clock_path [all_clocks]
+estimate_parasitics -placement
+
+source [file join $flow_dir timing_report.tcl]
+write_timing_report $::env(REPORTS_DIR)/4_cts_before_repair.rpt "after the tree, before repair"
+
+# Repair: setup at the slow corner, hold at the fast one
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt "after the tree and its repair"
