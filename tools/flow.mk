@@ -1,5 +1,5 @@
 # Layout flow: OpenROAD-flow-scripts run with laypnr as the OpenROAD executable,
-# from the synthesized netlist, through placement and one global route
+# from the synthesized netlist to the GDS
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_WORK     ?= $(CURDIR)/build/flow
@@ -18,22 +18,36 @@ OPENROAD      ?= $(shell command -v openroad)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan \
-	3_3_place_gp 3_4_place_resized 3_place 3_6_place_repair_timing
+	3_3_place_gp 3_4_place_resized 3_place 3_6_place_repair_timing 4_1_cts 5_1_grt 5_2_route
+
+# Settings by the stages they feed: a change to the first set redoes the flow
+# from the floorplan, to the second from the clock tree.
+FLOW_PLACE_SETTINGS = flow/config.mk flow/dont_use.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+	flow/pdn_band.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+FLOW_ROUTE_SETTINGS = flow/route.mk flow/wire_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/fastroute.tcl \
+	flow/global_route_pre.tcl flow/global_route_post.tcl flow/final_post.tcl flow/layer_rc.tcl flow/timing_report.tcl
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-defs flow-groute flow-slack flow-image \
-	flow-check flow-check-bad eqcheck-flow flow-clean
+	flow-check flow-check-bad eqcheck-flow flow-clean flow-cts flow-grt flow-route flow-final \
+	flow-routed-image flow-route-check flow-route-check-bad
 
 # A new netlist or SDC removes the flow's database, since -o hides the change,
-# and a setting or hook whose content changed the stages from the floorplan on.
+# and a setting or hook whose content changed the stages that it feeds.
 flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	scripts/stamp.sh $(FLOW_RESULTS)/settings.sha flow/*
+	scripts/stamp.sh $(FLOW_RESULTS)/settings.sha $(FLOW_PLACE_SETTINGS)
+	scripts/stamp.sh $(FLOW_RESULTS)/route_settings.sha $(FLOW_ROUTE_SETTINGS)
 	if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && \
 	   [ $(FLOW_RESULTS)/settings.sha -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
-	  rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_*; \
+	  rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
+	fi
+	if [ -f $(FLOW_RESULTS)/4_1_cts.odb ] && \
+	   [ $(FLOW_RESULTS)/route_settings.sha -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	  rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
 	fi
 	if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
 	  rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc; \
@@ -52,7 +66,7 @@ flow-place: flow-floorplan
 # A DEF beside every saved stage, for the sign-off's early run and the open tools
 flow-defs:
 	for stage in $(FLOW_STAGES); do \
-	  if [ -f $(FLOW_RESULTS)/$$stage.odb ]; then \
+	  if [ -f $(FLOW_RESULTS)/$$stage.odb ] && [ ! $(FLOW_RESULTS)/$$stage.def -nt $(FLOW_RESULTS)/$$stage.odb ]; then \
 	    STAGE_ODB=$(FLOW_RESULTS)/$$stage.odb STAGE_DEF=$(FLOW_RESULTS)/$$stage.def \
 	      $(LAYPNR) -exit $(CURDIR)/flow/write_def.tcl > $(FLOW_LOGS)/def_$$stage.log || exit 1; \
 	  fi; \
@@ -94,6 +108,56 @@ eqcheck-flow:
 	  $(LAYPNR) -exit $(CURDIR)/flow/write_netlist.tcl > $(FLOW_LOGS)/3_netlist.log 2>&1
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck \
 	  EQ_NETLIST=$(FLOW_PLACED).v EQ_NAME=flow EQ_SCAN=1
+
+# Clock trees and their repair. The tree starts from the repaired placement,
+# which the flow keeps beside 3_place.odb.
+flow-cts: flow-place
+	cmp -s $(FLOW_PLACED).odb $(FLOW_RESULTS)/3_place.odb || cp $(FLOW_PLACED).odb $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-defs
+
+# Global route with its repair. laypnr reports gcell edges over their adjusted
+# capacity (GRT-9010) and goes on, so the detailed route waits until none are
+# left at any step of the global route.
+flow-grt: flow-cts
+	$(ORFS) grt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-defs
+	! grep 'GRT-9010' $(FLOW_LOGS)/5_1_grt.log
+
+# Detailed route and filler cells
+flow-route: flow-grt
+	$(ORFS) route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-defs
+
+# Final database and DEF (written ahead of extraction), SPEF, slack report and GDS
+flow-final: flow-route
+	$(ORFS) finish
+	test -s $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-routed-image
+
+flow-routed-image:
+	cd $(FLOW_RESULTS) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_IMAGE=$(FLOW_WORK)/routed.png \
+	  $(OPENROAD) -exit $(CURDIR)/flow/placed_image.tcl > $(FLOW_LOGS)/routed_image.log 2>&1
+	test -s $(FLOW_WORK)/routed.png
+
+# Router violations, unrouted nets and slack of the final layout, against the
+# open items of signoff/pending
+FLOW_ROUTE_CHECK = DESIGN_NAME=hokkaido_nr STAGE_ODB=$(FLOW_RESULTS)/6_final.odb
+
+flow-route-check:
+	$(FLOW_ROUTE_CHECK) TIMING_REPORT=$(FLOW_REPORTS)/6_timing.rpt DRC_REPORT=$(FLOW_REPORTS)/6_route_check_drc.rpt \
+	  PENDING=$(CURDIR)/signoff/pending $(LAYPNR) -exit $(CURDIR)/flow/route_check.tcl
+
+# The check must fail on a setup miss at the slow corner that no open item
+# lists: the final report with its first slow setup row made negative.
+flow-route-check-bad:
+	awk '!done && $$1 == "slow" && $$2 == "setup" { $$4 = "-1.0"; done = 1 } { print }' \
+	  $(FLOW_REPORTS)/6_timing.rpt > $(FLOW_WORK)/bad_timing.rpt
+	printf '' > $(FLOW_WORK)/empty_pending
+	! $(FLOW_ROUTE_CHECK) TIMING_REPORT=$(FLOW_WORK)/bad_timing.rpt DRC_REPORT=$(FLOW_WORK)/bad_drc.rpt \
+	  PENDING=$(FLOW_WORK)/empty_pending $(LAYPNR) -exit $(CURDIR)/flow/route_check.tcl > $(FLOW_WORK)/bad_route_check.log
+	grep -q 'FAIL hokkaido_nr:slack:setup/func/slow' $(FLOW_WORK)/bad_route_check.log
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
