@@ -310,9 +310,12 @@ proc on_edge {rect edge} {
   global width height corner_x corner_y
   lassign $rect x0 y0 x1 y1
   set e 0.002
+  # Pins on the notch stop short of its edge, which the router reads as an
+  # obstruction, so they may sit up to 0.1 um inside it.
+  set inset 0.1
   switch $edge {
-    feature { return [expr {abs($x1 - $corner_x) < $e && $y0 >= $corner_y - $e && $y1 <= $height + $e}] }
-    gain    { return [expr {abs($y1 - $corner_y) < $e && $x0 >= $corner_x - $e && $x1 <= $width + $e}] }
+    feature { return [expr {$x1 <= $corner_x + $e && $corner_x - $x1 < $inset && $y0 >= $corner_y - $e && $y1 <= $height + $e}] }
+    gain    { return [expr {$y1 <= $corner_y + $e && $corner_y - $y1 < $inset && $x0 >= $corner_x - $e && $x1 <= $width + $e}] }
     bottom  { return [expr {abs($y0) < $e && $x0 >= -$e && $x1 <= $width + $e}] }
     left    { return [expr {abs($x0) < $e && $y0 >= -$e && $y1 <= $height + $e}] }
   }
