@@ -35,8 +35,8 @@ reason = "the scan chains are swapped in and stitched after placement; the RTL r
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "scan_in"]
-reason = "bursts are served beat by beat, so burst type, protection and lock carry nothing; scan_in is read only once the chains are stitched"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "bursts are served beat by beat, so burst type, protection and lock carry nothing, and NONSEQ and SEQ are served alike, so only htrans[1] tells a transfer from IDLE or BUSY"
 
 # crossings
 [[crossing]]
