@@ -12,10 +12,10 @@ POPPY_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREA
 
 .PHONY: scan-shift scan-shift-bad four-state four-state-bad
 
-# Scan shift on the placed netlist. SCAN_FLOW= skips the flow, for a run on the
-# database as it stands, and SCAN_STAGE names a later stage (6_final, say).
-SCAN_FLOW ?= flow-place
-SCAN_STAGE ?= 3_6_place_repair_timing
+# Scan shift on the routed netlist. SCAN_FLOW= skips the flow, for a run on the
+# database as it stands, and SCAN_STAGE names another stage (3_place, say).
+SCAN_FLOW ?= flow-final
+SCAN_STAGE ?= 6_final
 SCAN_ODB = $(FLOW_RESULTS)/$(SCAN_STAGE).odb
 SCAN_PHYSICAL_CELLS = 'FILLER*' 'DECAP*' 'TAPCELL*'
 SCAN_DIR = $(CHECKS_DIR)/scan

@@ -103,11 +103,9 @@ flow-check-bad:
 	  $(OPENROAD) -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
-eqcheck-flow:
-	STAGE_ODB=$(FLOW_PLACED).odb STAGE_NETLIST=$(FLOW_PLACED).v \
-	  $(LAYPNR) -exit $(CURDIR)/flow/write_netlist.tcl > $(FLOW_LOGS)/3_netlist.log 2>&1
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck \
-	  EQ_NETLIST=$(FLOW_PLACED).v EQ_NAME=flow EQ_SCAN=1
+eqcheck-flow: flow-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-netlists \
+	  EQ_NETLIST=$(FLOW_RESULTS)/6_final.v EQ_NAME=final
 
 # Clock trees and their repair. The tree starts from the repaired placement,
 # which the flow keeps beside 3_place.odb.

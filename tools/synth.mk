@@ -51,3 +51,14 @@ eqcheck:
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@HINTS@|'in/hints'|" \
 		-e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' tools/eqcheck/job.yaml.in > $$dir/job.yaml; \
 	cd $$dir; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; grep Verdict run.log || tail -5 run.log; exit $$status
+
+# Equivalence of a layout netlist with the synthesized one, scan outputs taken off both. With eqcheck-synth it
+# proves the layout equal to the RTL; the layout's netlist against the RTL directly had no answer after 25 minutes.
+eqcheck-netlists: eqcheck-synth
+	set -e; dir=$$(cd $(SYNTH_DIR) && pwd -P)/eqcheck-$(EQ_NAME); rm -rf $$dir; mkdir -p $$dir/in; \
+	tclsh tools/eqcheck/strip_scan.tcl $(SYNTH_NETLIST) $$dir/in/golden.v $(DESIGN_TOP); \
+	tclsh tools/eqcheck/strip_scan.tcl $(EQ_NETLIST) $$dir/in/net.v $(DESIGN_TOP); \
+	cp $(SYNTH_DIR)/eqcheck-synth/in/ref.v.boxes $$dir/in/; \
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e "s|@LIBS@|$(EQ_LIBS)|" \
+		-e 's|@THREADS@|$(SYNTH_THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' tools/eqcheck/netlists.yaml.in > $$dir/job.yaml; \
+	cd $$dir; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; grep Verdict run.log || tail -5 run.log; exit $$status
