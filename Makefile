@@ -3,11 +3,12 @@
 SHELL := /bin/bash
 TOP := hokkaido_nr
 CONFIG := signoff/$(TOP).toml
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 12
 SIGNOFF = signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: all ci bench mutants function early docs signoff clean
 
@@ -32,7 +33,8 @@ docs:
 	  python3 -m docutils --halt=warning "$$f" /dev/null || exit 1; \
 	done
 
-ci: docs function synth flow-place flow-check flow-check-bad early eqcheck-flow flow-slack
+ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
+	eqcheck-flow four-state four-state-bad scan-shift scan-shift-bad
 
 clean:
 	rm -rf build/*
