@@ -98,7 +98,8 @@ Transfers
 The slave takes word transfers only (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0). An address phase is sampled on
 an ``hclk`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY get a zero-wait
 OKAY. Each beat of a burst is an independent transfer. An ERROR response takes two cycles (``ahb_hreadyout`` low
-with ``ahb_hresp`` high, then both high), and a transfer with ERROR changes nothing.
+with ``ahb_hresp`` high, then both high), and a transfer with ERROR changes nothing. In every cycle of a write's
+data phase, wait states and ERROR response included, ``ahb_hrdata`` is 0.
 
 The address-phase registers have no reset and sample whenever ``ahb_hready`` is high, also in reset. The fabric
 must therefore hold ``ahb_hready`` high on at least one ``hclk`` edge during the power-up reset, as a default slave

@@ -200,6 +200,10 @@ module hokkaido_nr_tb;
       cross_release_edges <= cross_release_edges + 1;
   end
 
+  // A minimum rst_n can fall and rise between two hclk edges, and the crossing synchronizers still see it
+  always @(negedge rst_n or negedge hresetn)
+    cross_release_edges = 0;
+
   // The bench samples before the edge, so these count edges already taken
   function automatic bit engine_in_reset();
     return !rst_n || engine_release_edges < 2;
@@ -209,8 +213,10 @@ module hokkaido_nr_tb;
     return !hresetn || bus_release_edges < 2;
   endfunction
 
+  // cross_rst_bus falls on the second hclk edge after the pins rise, so it is still high in the data phase
+  // of a transfer sampled on the first
   function automatic bit cross_in_reset();
-    return !(rst_n && hresetn) || cross_release_edges < 2;
+    return !(rst_n && hresetn) || cross_release_edges < 1;
   endfunction
 
   // Feature stream driver
@@ -513,6 +519,8 @@ module hokkaido_nr_tb;
       end
 
       if (ahb_data_phase != null) begin
+        if (judge && ahb_data_phase.write && ahb_data_phase.select && ahb_data_phase.trans[1] && read_data !== 32'd0)
+          fail($sformatf("ahb_hrdata %h in the data phase of a write to %h", read_data, ahb_data_phase.address));
         if (ready) begin
           ahb_data_phase.done = 1;
           ahb_data_phase.end_time = $realtime;
@@ -574,12 +582,12 @@ module hokkaido_nr_tb;
     return t;
   endfunction
 
-  task automatic ahb_wait(hnr_ahb_transfer t);
+  task automatic ahb_wait(hnr_ahb_transfer t, int limit = 20000);
     longint start;
     start = hclk_cycle;
     while (!t.done) begin
       @(posedge hclk);
-      if (hclk_cycle - start > 20000) begin
+      if (hclk_cycle - start > limit) begin
         fail($sformatf("AHB transfer to %h never ended", t.address));
         t.done = 1;
         t.aborted = 1;
@@ -664,9 +672,13 @@ module hokkaido_nr_tb;
   endtask
 
   task automatic request_grant();
+    write_expect(ADDR_LOAD, 32'd1, 0, "LOAD.REQ set");
+    wait_trusted_grant();
+  endtask
+
+  task automatic wait_trusted_grant();
     logic [31:0] load;
     longint start;
-    write_expect(ADDR_LOAD, 32'd1, 0, "LOAD.REQ set");
     start = hclk_cycle;
     load = 0;
     while (!load[1]) begin
@@ -1371,6 +1383,11 @@ module hokkaido_nr_tb;
     read_expect(ADDR_FEAT_SHIFT, 0, 32'hF, "FEAT_SHIFT after rst_n");
     wait_clear_done();
 
+    // Engine writes on the first and second hclk edge after a short rst_n
+    crossing_release_edge(1);
+    crossing_release_edge(2);
+    wait_clear_done();
+
     // Full weight load at one write per hclk, then a hop through it
     random_weights(12);
     request_grant();
@@ -1385,6 +1402,20 @@ module hokkaido_nr_tb;
     stream_hops(1, amplitude, 0);
     frames++;
     wait_drained(2 * FRAME_LIMIT, "hop after load");
+
+    // A request right behind a release waits until the slave is armed again
+    request_grant();
+    t = ahb_push(1, ADDR_LOAD, 32'h0);
+    u = ahb_push(1, ADDR_LOAD, 32'h1);
+    ahb_wait(u, 1000);
+    if (t.error || u.error)
+      fail("release and new request back to back got ERROR");
+    if (t.wait_cycles != 0)
+      fail($sformatf("release under a trusted grant took %0d wait states", t.wait_cycles));
+    if (u.wait_cycles < 2)
+      fail($sformatf("request right after a release took %0d wait states, before the slave could be armed", u.wait_cycles));
+    wait_trusted_grant();
+    release_grant();
 
     // Release with a hop waiting: writes right after it are refused, and a new request right
     // after the release is not trusted until the grant has been seen low
@@ -1458,6 +1489,38 @@ module hokkaido_nr_tb;
     end
   endtask
 
+  // A minimum rst_n that rises between two hclk edges, with an engine write sampled on the first or
+  // second edge after the rise. cross_rst_bus falls on the second, so only the first write gets ERROR.
+  task automatic crossing_release_edge(int sample_edge);
+    hnr_ahb_transfer t;
+    logic [31:0] value;
+    longint base_edge;
+    string what;
+    what = $sformatf("engine write sampled on hclk edge %0d after rst_n", sample_edge);
+    value = 32'(random_range(1, 15));
+    @(posedge hclk);
+    #0.2;
+    if (sample_edge == 1)
+      t = ahb_push(1, ADDR_FEAT_SHIFT, value);
+    @(posedge hclk);
+    base_edge = hclk_cycle;
+    #0.2;
+    if (sample_edge != 1)
+      t = ahb_push(1, ADDR_FEAT_SHIFT, value);
+    #0.3;
+    pulse_engine_reset(2 * clk_period);
+    if (hclk_cycle != base_edge)
+      fail({what, ": rst_n did not rise before the next hclk edge"});
+    ahb_wait(t);
+    if (t.address_edge != base_edge + sample_edge)
+      fail($sformatf("%s: sampled on edge %0d", what, t.address_edge - base_edge));
+    if (sample_edge == 1 && !(t.error && t.wait_cycles == 1))
+      fail($sformatf("%s: %s after %0d wait states, expected ERROR", what, t.error ? "ERROR" : "OKAY", t.wait_cycles));
+    if (sample_edge != 1 && t.error)
+      fail({what, ": ERROR after cross_rst_bus fell"});
+    read_expect(ADDR_FEAT_SHIFT, (sample_edge == 1) ? 32'd0 : value, 32'hF, what);
+  endtask
+
   // Traffic on all ports while a reset hits: streams, gain back-pressure and AHB reads
   bit background_reads;
 
@@ -1488,6 +1551,9 @@ module hokkaido_nr_tb;
     int amplitude;
     int drops;
     logic [31:0] load;
+    logic [31:0] status;
+    bit error;
+    realtime clear_end;
     hnr_ahb_transfer t;
     hnr_ahb_transfer u;
     start_up();
@@ -1607,19 +1673,38 @@ module hokkaido_nr_tb;
     if (expected_drops != 1)
       fail($sformatf("bench receiver counted %0d drops after rst_n mid-hop", expected_drops));
 
-    // rst_n while the load grant is held: LOAD.REQ stays and the grant comes back
+    // rst_n while the load grant is held: LOAD.REQ stays and the grant comes back after the state clear
     request_grant();
     clk_phase();
     pulse_engine_reset(2 * clk_period);
+    // engine_rst falls two clk edges after the pin, and the clear takes 256 cycles from there
+    clear_end = $realtime + 258 * clk_period;
     t = ahb_push(1, ADDR_WINDOW, model.window_word(0));
     u = ahb_push(1, ADDR_WINDOW + 4, model.window_word(4));
     ahb_wait(u);
     if (!t.error || !u.error)
       fail("weight write taken in the first cycles after rst_n");
     read_expect(ADDR_LOAD, 1, 32'h1, "LOAD.REQ after rst_n");
+    status = 32'h2;
+    for (int i = 0; i < 200 && status[1]; i++) begin
+      ahb_read(ADDR_STATUS, status, error);
+      if (error)
+        status = 32'h2;
+      else if (status[2] && status[1])
+        fail($sformatf("STATUS %h: grant during the state clear", status));
+    end
+    if (status[1])
+      fail("state clear never ended with LOAD.REQ set");
     load = 0;
-    for (int i = 0; i < 400 && !load[1]; i++)
-      read_register(ADDR_LOAD, load);
+    for (int i = 0; i < 400 && !load[1]; i++) begin
+      t = ahb_push(0, ADDR_LOAD, 0);
+      ahb_wait(t);
+      load = t.read_data;
+      if (t.error || t.aborted)
+        fail("read of LOAD got ERROR while the grant came back");
+      if (load[1] && t.end_time < clear_end)
+        fail($sformatf("LOAD.GRANT read %0.1f ns before the state clear could end", clear_end - t.end_time));
+    end
     if (!load[1])
       fail("grant did not come back after rst_n with LOAD.REQ set");
     rewrite_weight_set(random_range(0, 15), 12);
@@ -1757,6 +1842,13 @@ module hokkaido_nr_tb;
 
 
   // Main
+
+  // A failed run ends 20 us after its first error rather than at the watchdog
+  initial begin
+    wait (errors > 0);
+    #20000;
+    finish_run();
+  end
 
   // Watchdog
   initial begin
