@@ -1,0 +1,36 @@
+# Corner bus hops on the routed layout, timed in laypnr at the slow corner
+
+FLOW_HOME ?= /opt/orfs/flow
+BUS_RESULTS ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/asap7/hokkaido_nr/base)
+BUS_REPORTS ?= $(or $(FLOW_REPORTS),$(CURDIR)/build/flow/reports/asap7/hokkaido_nr/base)
+BUS_LOGS ?= $(or $(FLOW_LOGS),$(CURDIR)/build/flow/logs/asap7/hokkaido_nr/base)
+BUS_THREADS ?= 4
+BUS_LAYPNR ?= $(or $(LAYPNR),$(shell command -v laypnr))
+
+# BUS_FLOW= skips the flow, for a run on the routed database as it stands.
+BUS_FLOW ?= flow-final
+
+BUS_INPUTS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUS_DB=$(BUS_RESULTS)/6_final.odb \
+	BUS_SDC=$(BUS_RESULTS)/6_final.sdc BUS_SPEF=$(BUS_RESULTS)/6_final.spef BUS_THREADS=$(BUS_THREADS)
+BUS_HOPS = $(BUS_LAYPNR) -exit $(CURDIR)/scripts/bus_hops.tcl
+
+.PHONY: bus-hops bus-hops-bad
+
+bus-hops: $(BUS_FLOW)
+	@test -f $(BUS_RESULTS)/6_final.odb || { echo "bus-hops: no routed database in $(BUS_RESULTS)"; exit 1; }
+	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
+	rm -f $(BUS_REPORTS)/bus_hops.rpt
+	$(BUS_INPUTS) BUS_REPORT=$(BUS_REPORTS)/bus_hops.rpt $(BUS_HOPS) > $(BUS_LOGS)/bus_hops.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops.log || tail -20 $(BUS_LOGS)/bus_hops.log; \
+	  test $$status = 0 && grep -q '^BUS HOPS PASS' $(BUS_LOGS)/bus_hops.log
+	cat $(BUS_REPORTS)/bus_hops.rpt
+
+# The same check with the engine clock cut to 300 ps must fail on setup.
+bus-hops-bad: $(BUS_FLOW)
+	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
+	! $(BUS_INPUTS) BUS_REPORT=$(BUS_REPORTS)/bus_hops_bad.rpt BUS_CLOCK_PERIOD=300 $(BUS_HOPS) \
+	  > $(BUS_LOGS)/bus_hops_bad.log 2>&1
+	grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_bad.log | head -8
+	grep -q '^BUS HOPS FAIL' $(BUS_LOGS)/bus_hops_bad.log
+	grep -q '^FAIL .*setup -' $(BUS_LOGS)/bus_hops_bad.log
+	@echo "bus-hops-bad: the check failed on the shortened clock"
