@@ -9,6 +9,7 @@ SIGNOFF = signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/bus.mk
 
 .PHONY: all ci bench mutants function early docs signoff clean
 
@@ -34,7 +35,7 @@ docs:
 	done
 
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
-	eqcheck-flow four-state four-state-bad scan-shift scan-shift-bad
+	eqcheck-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad
 
 clean:
 	rm -rf build/*
