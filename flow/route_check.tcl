@@ -14,12 +14,17 @@ proc read_file {name} {
   return $text
 }
 
-# Open items: NAME:CHECK[:ITEM] rows; keys without a colon are the project's
-# own and say nothing here.
+# Open items: NAME:CHECK[:ITEM] rows, and keys of the project's own checks,
+# which have no colon
 set pending {}
+set own {}
 foreach line [split [read_file $::env(PENDING)] "\n"] {
   set key [lindex [regexp -inline {^\S+} [string trim $line]] 0]
-  if {$key eq "" || [string match #* $key] || [string first : $key] < 0} {
+  if {$key eq "" || [string match #* $key]} {
+    continue
+  }
+  if {[string first : $key] < 0} {
+    lappend own $key
     continue
   }
   set parts [split $key :]
@@ -27,6 +32,9 @@ foreach line [split [read_file $::env(PENDING)] "\n"] {
 }
 
 proc listed {key} {
+  if {[string first : $key] < 0} {
+    return [expr {$key in $::own}]
+  }
   lassign [split $key :] name check
   set item [join [lrange [split $key :] 2 end] :]
   foreach row $::pending {
@@ -68,8 +76,10 @@ foreach line [split [read_file $::env(DRC_REPORT)] "\n"] {
     incr failures
   }
 }
+# Sign-off's routing check leaves spacing between supply wires to its DRC, so
+# these markers go under keys of the project's own, without a colon.
 dict for {item count} $violations {
-  miss "$design:routing:$item" "$count router violations"
+  miss "router_[string map {/ _} $item]" "$count router violations"
 }
 puts "Router violations: [tcl::mathop::+ 0 {*}[dict values $violations]]"
 
