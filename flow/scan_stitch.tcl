@@ -188,6 +188,7 @@ foreach group $groups {
 # gate's SE moves to scan_en, through one buffer for every 32 gates nearby, so
 # that shift mode clocks every register behind a gate.
 set gates {}
+set tie_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -215,6 +216,7 @@ if {[llength $gates] > 0} {
     foreach member $group {
       set iterm [[lindex $member 0] findITerm SE]
       if {[$iterm getNet] ne "NULL"} {
+        lappend tie_nets [$iterm getNet]
         $iterm disconnect
       }
       $iterm connect $local
@@ -223,3 +225,27 @@ if {[llength $gates] > 0} {
   }
 }
 puts "Scan: [llength $gates] clock gates moved to scan_en through $index buffers"
+
+# Tie cells that held the gates' SE low and now drive nothing go, with their nets.
+set ties_removed 0
+foreach net [lsort -unique $tie_nets] {
+  set loads 0
+  set drivers {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    } else {
+      lappend drivers [$term getInst]
+    }
+  }
+  set masters [lmap driver $drivers {[$driver getMaster] getName}]
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || [llength [lsearch -all -inline -not $masters TIE*]] > 0} {
+    continue
+  }
+  foreach driver $drivers {
+    odb::dbInst_destroy $driver
+    incr ties_removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "Scan: $ties_removed tie cells left without a load removed"
