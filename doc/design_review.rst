@@ -11,11 +11,15 @@ RTL, which is also the one described in *Hokkaido-NR block specification* and *H
 
 In the RTL the fixes of R2-1, R2-2 and DR-5 went further than the plan: the arming rule of the load grant, the
 extension of the crossing reset on the ``clk`` side and the replay of LOAD.REQ after ``rst_n``. These changes
-have not had a review of their own. The restriction of the present gate unit to 4 and 8 columns is stated in
-*Hokkaido-NR block specification*, section Column count, and is not a review case.
+have not had a review of their own. Neither has the later support of 3, 6 and 12 columns, in which a unit's sums
+can come from two columns and the gate unit completes the unit with sums kept from the next column
+(*Hokkaido-NR block specification*, section Gate unit). A move to another column count, with its macro arrangement
+and larger outline, would be reviewed in the same way before its layout is run.
 
-The last column names the testbench run (workload, loop, resets, streams, ahb, saturation) or the flow run
-(placement, global route, fast-corner sign-off) that covers the case. Runs marked planned do not exist yet.
+The last column names the testbench run (workload, loop, saturation, streams, ahb, resets, reset_sweep) or the
+layout run (place-1, route-1, signoff-1) that tests the case. Every testbench run named here passes in the sign-off
+command. The layout runs are place-1 (placement and a first global route at eight columns), route-1 (clock trees,
+routing and GDS) and signoff-1 (the whole sign-off run on route-1's layout).
 
 .. list-table::
    :header-rows: 1
@@ -25,31 +29,31 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
    * - DR-1
      - Between hops the engine clock is gated, so a minimum-length ``rst_n`` reaches only the free-clock logic,
        and a weight load with no hop pending fills the write FIFO and holds ``ahb_hreadyout`` low for ever.
      - serious
      - The gate opens during either synchronized reset, the state clear and the load grant, and while the write
        FIFO is not empty or a read is pending.
-     - resets, ahb (planned)
+     - resets, ahb
    * - DR-2
      - Gains still in the FIFO when the clock stops at the end of a frame are taken again on every edge or leave
        a hop late.
      - serious
      - The gain output runs on the free clock.
-     - streams (planned)
+     - streams
    * - DR-3
      - With the feature SRAMs behind the gate, a hop that arrives while the engine sleeps is not written.
      - serious
      - The feature SRAMs run on the free clock.
-     - streams (planned)
+     - streams
    * - DR-4
      - ``feat_tready`` and ``gain_tvalid`` stay high for up to three edges after ``rst_n`` falls, so the DSP
        counts beats that the logic in reset drops.
      - serious
      - The synchronizers assert at once, and their outputs force the handshakes low at the port.
-     - resets (planned)
+     - resets
    * - DR-5
      - ``hresetn`` alone clears the write pointer of the FIFO but not the read pointer, so the engine pops stale
        words, and ``rst_n`` alone makes it pop old entries again.
@@ -57,58 +61,59 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
      - Either reset resets both sides of each crossing, and transfers that need the engine get ERROR while it
        is in reset. The ``clk`` side also waits until it has seen ``cross_rst_bus`` low, so a 2-cycle ``rst_n``
        cannot release the read side before the write side has cleared its pointer.
-     - resets, ahb (planned)
+     - resets, reset_sweep, ahb
    * - DR-6
      - Under a whole-L figure of 62%, four columns fill an arm to about 75% and the corner holds about 50%. At
        three columns the NW arm needs more area than it has.
      - serious
      - Arm stations at the arm mouths, the nearest columns' logic partly in the corner, halos wide only on the
        pin side, the outline sized for the chosen COLUMNS, and each region's utilization measured.
-     - placement, in the floorplan check (planned)
+     - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%)
    * - DR-7
      - Over a macro stack only M6 runs along the arm, and about 730 bus wires meet about 1,040 usable tracks
        (70%), less the macros' power vias.
      - serious
      - Buses on M6 along the arms with M5 and M7 for turns and taps, macro power vias kept out of a reserved
        M6 band, weight writes over the broadcast, and a channel along the arm if global routing overflows.
-     - global route, arm congestion (planned)
+     - place-1 (M6 at 20.7% of the tracks in the SE band and 12.6% in the NW band), route-1 (no overflow)
    * - DR-8
      - All columns finish in the same cycle. With slots in z, r, n order and one unit a cycle at the gate unit,
        the last unit ends 19 cycles after the last sum and R comes near 37.
      - serious
      - Slots ordered by unit, a gate unit of ``max(2, COLUMNS/4)`` units a cycle, and a queue row in the round
-       trip budget. The RTL's stage table gives R = 19, with 4 cycles for the lane register and the queue.
-     - loop (planned)
+       trip budget. The RTL's stage table gives R = 19 at eight columns, with 4 cycles for the lane register
+       and the queue.
+     - loop (R = 19 at eight columns)
    * - DR-9
      - The frame-running flag reaches ``hclk`` two edges late, so a weight write in that window gets OKAY and
        lands in a macro during a frame.
      - minor
      - Weights are written only under a load request and grant. No frame starts while the grant is out.
-     - ahb (planned)
+     - ahb
    * - DR-10
      - In ONE_GROUP mode the x beats of the next step issued before the stall, so the measured R was two
        cycles short.
      - minor
      - No beat of a step issues before its group's state is ready.
-     - loop (planned)
+     - loop
    * - DR-11
      - The piecewise s and tanh reach their ends exactly, so h' can be +1.0 and the gain wraps to 0x0000,
        which mutes the band.
      - minor
      - s, tanh and h' saturate to the state's range, h - n has one extra bit, and the gain stops at 0xFFFF.
-     - saturation (planned)
+     - saturation
    * - DR-12
      - A flip-flop driving one fakeram input has about 44 ps clock-to-output at the fast corner against 50 ps
        of hold, about -15 ps with derate and uncertainty.
      - minor
-     - Room for hold buffers beside each macro's pins, or an early clock on the macros.
-     - fast-corner sign-off (planned)
+     - Room for hold buffers beside each macro's pins. Hold repair keeps a 12 ps margin on the fakeram inputs.
+     - route-1 (hold +9.9 ps at the fast corner), signoff-1 (fast-corner hold at the SRAM inputs passes)
    * - DR-13
      - Upright with 2 um halos the corner's bottom edge takes eight macros and its west edge one, and an SRAM on
        an outer edge lies 89 um from the feature pins.
      - minor
      - The feature SRAMs stand inland beside the receiver, and the eight banks stand back to back.
-     - placement, floorplan picture and macro check (planned)
+     - place-1, with the floorplan check and the placed picture
    * - R2-1
      - Firmware releases LOAD.REQ while a hop waits. The engine drops the grant and starts the frame, but the
        slave still sees the synchronized grant high, so a weight write gets OKAY and lands during the frame.
@@ -118,7 +123,7 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
        is armed. The grant leaves the engine through a flip-flop of its own, and the engine never raises it
        while its copy of REQ is 0. A simulation assertion in the slave checks that no weight write enters the
        FIFO without trust.
-     - ahb (planned)
+     - ahb
    * - R2-2
      - Holding ``ahb_hreadyout`` low in reset does not refuse an address phase that the fabric completed in the
        last reset cycle. That transfer still gets a data phase, and it is lost without an error.
@@ -127,14 +132,14 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
        ``ahb_hready`` is high. A transfer sampled while ``bus_rst`` is high holds ``ahb_hreadyout`` low until
        ``bus_rst`` falls and then ends with the two-cycle ERROR. The fabric must drive ``ahb_hready`` high on
        one ``hclk`` edge during the power-up reset.
-     - resets (planned)
+     - resets, reset_sweep
    * - R2-3
      - With hops back to back, or a grant ending while the DSP sends, a receiver write and an engine read meet
        in one single-port feature SRAM.
      - serious
      - Receiver writes have priority. The engine's context read is a request that the receiver takes when the
        SRAM is free, so it waits one cycle for each cycle of clash, and the beat on the port is never held.
-     - streams, workload (planned)
+     - streams, workload
    * - R2-4
      - After ``rst_n`` in mid-hop the rest of the hop is taken as a new hop, and every later hop is out of step
        with its band numbers.
@@ -142,11 +147,11 @@ The last column names the testbench run (workload, loop, resets, streams, ahb, s
      - A hop is used only if ``feat_tlast`` comes on its 64th beat. An early ``feat_tlast`` ends and discards
        the hop, a missing one makes the receiver drop beats through the next ``feat_tlast``, and HOP_DROPS
        counts each discarded hop.
-     - streams, resets (planned)
+     - streams, resets
    * - R2-5
      - A register read crosses by its own handshake and overtakes an earlier write still in the FIFO, so it
        returns the old value.
      - serious
      - A read is launched only when the FIFO is empty as seen from ``hclk``, with ``ahb_hreadyout`` low until
        then. The engine applies a write on the edge that ends its pop cycle, so the read sees it.
-     - ahb (planned)
+     - ahb

@@ -2,9 +2,6 @@
 Hokkaido-NR block specification
 =================================
 
-.. |syn| replace:: *from synthesis*
-.. |pl| replace:: *from placement*
-
 Hokkaido-NR is the frequency-domain noise suppressor of the earbud call chip. Once per 4 ms hop the audio DSP
 sends 64 bands of compressed features over a 64-bit AXI4-Stream. The engine runs two dual-path GRU blocks over
 them and returns one 16-bit suppression gain per band on a 32-bit AXI4-Stream. Firmware loads the weights and
@@ -12,9 +9,9 @@ controls the engine over AHB-Lite. The block is one flat ASAP7 layout, clocked a
 and its outline is an L that wraps around the voice detector in the upper-right quarter of a 2:1 bounding box.
 
 The ports and registers are given in *Hokkaido-NR interface*. Cycle figures of the engine follow from the RTL's
-schedule and stage tables. The testbench runs that measure them at the ports (workload and loop) are planned and
-have not been run. Figures marked |syn| or |pl| are entered from the named run once it exists, and until then the
-estimate beside them holds.
+schedule and stage tables, and the testbench measures the main ones at the ports. Figures of the layout name the
+run that produced them (synth-1, place-1, route-1 and signoff-1, each with its record among the runs). Where no run
+exists yet, the text says so.
 
 Function
 ========
@@ -184,15 +181,27 @@ columns 0 to ``ceil(COLUMNS/2) - 1``, arm 1 the NW arm with the rest.
 Gate unit
 ---------
 
-The gate unit takes ``max(2, COLUMNS / 4)`` units a cycle (two at eight columns). For each unit it computes s for z
-and r, p, t and the update, then writes the new state to the group register (F pass) or the time-state banks (T
-pass), q8 of it to the activation buffer, and on B2-T the gain of unit 0 to the gain FIFO. It holds four state
-slots of 32 x 16 bits. In an F pass slot g is the register of group g, and in a T pass band b uses slot ``b % 4``.
-A step starts only when its slot is free. At eight columns all eight columns finish a unit in the same cycle, and
-a burst of eight units queues for four cycles at the gate unit, once every 12 cycles.
+The gate unit takes ``LANES = max(2, COLUMNS / 4)`` units a cycle (two at eight columns, three at twelve). For each
+unit it computes s for z and r, p, t and the update, then writes the new state to the group register (F pass) or the
+time-state banks (T pass), q8 of it to the activation buffer, and on B2-T the gain of unit 0 to the gain FIFO. It
+holds four state slots of 32 x 16 bits. In an F pass slot g is the register of group g, and in a T pass band b uses
+slot ``b % 4``. A step starts only when its slot is free. At eight columns all eight columns finish a unit in the
+same cycle, and a burst of eight units queues for four cycles at the gate unit, once every 12 cycles.
 
-The results are collected per column until a unit's nh sum arrives. This assumes that a column owns whole units,
-which holds only when ``96 / COLUMNS`` is a multiple of 3 (section Column count).
+The results are collected per column until a unit's last sum arrives. At 4 and 8 columns a column owns whole
+units, and that sum is nh. At 3, 6 and 12 columns ``96 / COLUMNS`` is not a multiple of 3, so a unit can begin in
+one column and end in the next. Such a column c begins with the last slots of the previous column's last unit, and
+its slots are offset by ``OFFSET = (c * 96 / COLUMNS) % 3`` from a z slot. The column shifts the kind of each
+broadcast beat by OFFSET, with a carry into the unit, so its result words carry its own slot kind. Their unit counts
+from ``(c * 96 / COLUMNS) / 3``, the first unit that the column touches. The gate unit keeps these head sums (r, nx
+and nh, or nx and nh alone when OFFSET is 2) in registers of column c. The unit is completed in the column of its z
+slot when that column's last own sum (z or r) arrives, together with the kept head sums, so no cycle is added. The
+head registers take 348 flip-flops at twelve columns and none at four and eight.
+
+For example, at twelve columns column 1 owns slots 8 to 15. Slot 8 is the n slot of unit 2, whose z and r slots
+are the last two of column 0, so OFFSET is 2 and column 1's result words name units 2 to 5 as 0 to 3. Slots 9 to 14
+are units 3 and 4, and slot 15 is the z slot of unit 5. Column 2 (OFFSET 1) supplies the r and n sums of unit 5 at
+the start of the step, and the unit is completed when column 1's z sum arrives at the end of it.
 
 The gain of band b leaves the gate unit 29 cycles after the first beat of its B2-T step. The sequencer starts a
 B2-T step only while ``gain_space`` is greater than the number of gains still in flight. Back-pressure on the gain
@@ -204,15 +213,15 @@ The frequency recurrence
 The round trip R is the number of issue cycles that a step adds when it waits for the new state of its group's
 previous step. Its path runs from the state register in the gate unit over the write-back to the farthest column,
 through the last dependent beat, the multiply, the adder tree and the accumulator, back over the result bus, the
-queue at the gate unit and the gate arithmetic to the state register. R must be at most 22 cycles, and the
-RTL has R = 19 (stage table in section Round trip).
+queue at the gate unit and the gate arithmetic to the state register. R must be at most 22 cycles. The RTL has
+``R = 15 + ceil(COLUMNS / LANES)``, which is 19 at eight columns (stage table in section Round trip).
 
 In ONE_GROUP mode (CTRL bit 1) each F pass issues one group's 16 steps before the next group's, and no beat of a
 step issues before its group's state is ready. Each dependent step then takes ``S + R`` cycles, and the first step
 of each group takes S. The T passes, the context build and the pass boundaries are the same in both modes, so a
-frame in ONE_GROUP mode is longer by exactly ``2 passes x 4 groups x 15 steps x R = 120 R``, which is 2,280 cycles.
-The testbench measures R from the two frame periods at the ports (*Hokkaido-NR interface*, section Round-trip
-measurement).
+frame in ONE_GROUP mode is longer by exactly ``2 passes x 4 groups x 15 steps x R = 120 R``, which is 2,280 cycles
+at eight columns. The testbench measures R from the two frame periods at the ports (*Hokkaido-NR interface*,
+section Round-trip measurement).
 
 Derived sizes
 =============
@@ -221,28 +230,63 @@ Column count
 ------------
 
 The parameter ``COLUMNS`` sets most of the size. The requirements accept 3 to 12 columns where the count divides
-the 24 weight macros, which is 3, 4, 6, 8 and 12. The present gate unit supports only 4 and 8. It collects the four
-sums of a unit within one column, so a column must own whole units and ``96 / COLUMNS`` must be a multiple of 3. At
-3, 6 and 12 columns the slots of some units span two columns, and the results are wrong. The block is built and
-tested at 8, and 4 is not built.
+the 24 weight macros, which is 3, 4, 6, 8 and 12. The RTL computes the function at each of these counts, and the
+testbench's eight runs pass at each of them with the parameter's default changed in a copy of the RTL. At 3, 6 and
+12 columns some units span two columns (section Gate unit).
 
-===================================  ==============  ======  ======
-Quantity                             Formula         4       8
-===================================  ==============  ======  ======
-Slots of a column per step           96 / C          24      12
-Units of a column                    32 / C          8       4
-Step length S (cycles)               384 / C         96      48
-Weight macros per column             24 / C          6       3
-Weight words per set and column      384 / C         96      48
-Gate unit width (units a cycle)      max(2, C / 4)   2       2
-Columns in the SE arm                ceil(C / 2)     2       4
-Column result bus (bits)             24 C            96      192
-Issue cycles per frame               256 S           24,576  12,288
-Frame limit (cycles)                 131,072 / C     32,768  16,384
-===================================  ==============  ======  ======
+===================================  ======================  =======  =======  =======  =======  =======
+Quantity                             Formula                 3        4        6        8        12
+===================================  ======================  =======  =======  =======  =======  =======
+Slots of a column per step           96 / C                  32       24       16       12       8
+Columns with OFFSET other than 0     (96c / C) % 3 > 0       2        0        4        0        8
+Step length S (cycles)               384 / C                 128      96       64       48       32
+Weight macros per column             24 / C                  8        6        4        3        2
+Weight words per set and column      384 / C                 128      96       64       48       32
+Gate unit lanes                      max(2, C / 4)           2        2        2        2        3
+Round trip R (cycles)                15 + ceil(C / LANES)    17       17       18       19       19
+Columns in the SE arm                ceil(C / 2)             2        2        3        4        6
+Column result bus (bits)             24 C                    72       96       144      192      288
+Frame period P0 (cycles)             255 S + max(S, 33)      32,768   24,576   16,384   12,288   8,193
+Frame limit (cycles)                 131,072 / C             43,690   32,768   21,845   16,384   10,922
+===================================  ======================  =======  =======  =======  =======  =======
 
-The ID register reads ``0x484E_0000 + COLUMNS``. The requirements expect roughly 40% of the cells to go at three
-columns, which the present gate unit cannot build.
+The ID register reads ``0x484E_0000 + COLUMNS``. The frame period is derived in section Frame time, and every
+count stays within its limit.
+
+Synthesis (synth-1) gives the size at three counts.
+
+=======  =================  =========  ============================
+Columns  Synthesized cells  Registers  Area, macros included (um2)
+=======  =================  =========  ============================
+4        47,385             14,967     30,588
+8        63,838             21,661     33,660
+12       84,306             29,224     37,306
+=======  =================  =========  ============================
+
+A column therefore costs about 4,100 cells, and the part that does not scale with the columns is about 30,900.
+Three and six columns have not been synthesized. By the same cost a three-column block would have about 43,000
+cells, about a third fewer than at eight, where the requirements expect roughly 40% fewer.
+
+The requirements estimate about 82,000 placed cells, and we take the column count whose placed cell count (fill and
+taps excluded) comes nearest that estimate, counted on a routed layout, since hold repair and the clock trees add
+a large share. At eight columns route-1 holds 88,935 such cells for 63,838 synthesized: about 15,500 hold buffers,
+2,640 clock-tree buffers, and the scan and port buffers come on top of synthesis. Scaled by that ratio, six columns
+would place about 77,600 and twelve about 117,000.
+
+=======  ====================  ===============================
+Columns  Synthesized cells     Placed cells
+=======  ====================  ===============================
+4        47,385                about 66,000 (estimate)
+6        about 55,600          about 77,600 (estimate)
+8        63,838                88,935 (route-1)
+12       84,306                about 117,000 (estimate)
+=======  ====================  ===============================
+
+Eight columns lies 8% over the estimate and six about 5% under it, but the estimate for six assumes that the hold
+buffers scale with the logic, and route-1 made no attempt to reduce them (it pads every hold path to a 12 ps
+margin). The block is therefore built at eight columns, the planned value, and all layout figures in this document
+are those of eight columns. The column count is fixed with the outline at RTL freeze, after a layout that reduces
+the hold buffers.
 
 Weights
 -------
@@ -295,75 +339,87 @@ pass and slot ``b % 4`` the state of band b in a T pass.
 Frame time
 ----------
 
-At eight columns a frame issues 256 steps of 48 cycles. The next step starts in the cycle after the last beat of
-the one before, also across pass boundaries, and the context build overlaps earlier frames. The last gain of a
-frame (band 63) is pushed 29 cycles after the first beat of the last B2-T step, which is before that step's issue
-ends. The next frame is committed after that push and is ready to issue when the last step's issue ends, so with
-hops back to back the frames issue without a gap::
+A frame issues 256 steps of S cycles. The next step starts in the cycle after the last beat of the one before, also
+across pass boundaries, and the context build overlaps earlier frames. The last gain of a frame (band 63) is pushed
+29 cycles after the first beat of the last B2-T step. The next frame is committed after that push, and its first
+beat is launched no earlier than 33 cycles after the first beat of that last step. With hops back to back the last
+step therefore takes ``max(S, 33)`` cycles of the period, which adds a cycle only at twelve columns (S = 32)::
 
-    P0           = 256 S           = 12,288 cycles
-    P1           = 256 S + 120 R   = 14,568 cycles  (ONE_GROUP)
-    FRAME_CYCLES = 255 S + 29      = 12,269 cycles  (14,549 in ONE_GROUP)
+    P0           = 255 S + max(S, 33)   = 12,288 cycles at eight columns
+    P1           = P0 + 120 R           = 14,568 cycles  (ONE_GROUP)
+    FRAME_CYCLES = 255 S + 29           = 12,269 cycles  (14,549 in ONE_GROUP)
 
 FRAME_CYCLES counts the clock edges from the launch of the frame's first beat to the edge at which the gain FIFO
 takes band 63's gain. The period P0 is measured from one ``gain_tlast`` to the next.
 
-=============================================  =============  =============================
+=============================================  =============  ==========================================
 Part of the frame period (8 columns)           Plan estimate  RTL
-=============================================  =============  =============================
+=============================================  =============  ==========================================
 Context build, overlapped with earlier frames  0              0 (about 330 cycles a hop)
 Issue, 256 x S                                 12,288         12,288
 Fill and drain                                 about 90       0
-Frame period P0 (hops back to back)            about 12,400   12,288, workload run planned
+Frame period P0 (hops back to back)            about 12,400   12,288, measured by the workload run
 Limit                                          16,384         16,384
-=============================================  =============  =============================
+=============================================  =============  ==========================================
 
-The margin to the limit is 4,096 cycles at eight columns. The latency from a hop to its gains is given in
-*Hokkaido-NR interface*, section Latencies.
+The workload run measured a steady period of 12,288 cycles and read 12,269 from FRAME_CYCLES. The margin to the
+limit is 4,096 cycles at eight columns, and 2,729 at twelve (8,193 against 10,922). The latency from a hop to its
+gains is given in *Hokkaido-NR interface*, section Latencies.
 
 Round trip
 ----------
 
 The stage table counts from cycle L, in which the last beat of step k is in the launch register. In ONE_GROUP mode
-the next dependent step's first beat and its write-back are launched at L + 20, so the step adds R = 19 cycles over
-a back-to-back issue. The budget column is the plan's first budget as reviewed in *Hokkaido-NR design review*
-(DR-8, DR-10).
+at eight columns the next dependent step's first beat and its write-back are launched at L + 20, so the step adds
+R = 19 cycles over a back-to-back issue. The budget column is the plan's first budget as reviewed in *Hokkaido-NR
+design review* (DR-8, DR-10).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 55 15 15 15
 
    * - Segment
      - Budget
-     - RTL
+     - RTL, 8 columns
+     - RTL, 12 columns
    * - Launch register, arm station, column input register
+     - 2
      - 2
      - 2
    * - Column: macro read, operand select (h register), products, four partial sums, accumulator (the result
        register)
      - 5
      - 5
+     - 5
    * - Result bus: arm station, hub input register
      - 2
      - 2
-   * - Lane register and queue behind the last burst (8 units, two a cycle, fourth pair)
+     - 2
+   * - Lane register and queue behind the last burst, ``ceil(COLUMNS / LANES)`` cycles
      - 3
+     - 4
      - 4
    * - Gate arithmetic: r*nh in three parts, sum and shift to p, t(p) and d, z*d in three parts, sum and shift
        to h'
      - 8
      - 5
+     - 5
    * - State register written, step-done pulse to the issue decision
+     - 1
      - 1
      - 1
    * - Round trip R
      - 21
      - 19
+     - 19
    * - Margin to the limit of 22
      - 1
      - 3
+     - 3
 
-The loop run, which measures R at the ports, is planned.
+Only the queue row depends on the column count, so R is 17 at three and four columns and 18 at six. The loop run
+measured ``R = (14,568 - 12,288) / 120 = 19`` at eight columns. At the other counts the loop run passes with the R
+of this formula, in a copy of the RTL with the parameter's default changed.
 
 Units and clocks
 ================
@@ -432,10 +488,10 @@ most significant bit.
      - the slot's result leaves the column
    * - ``beat_kind``
      - 2
-     - 0 z, 1 r, 2 nx, 3 nh
+     - kind of the beat in local slot t (0 z, 1 r, 2 nx, 3 nh)
    * - ``beat_unit``
      - 4
-     - unit within the column
+     - local unit t / 3 of the slot
    * - ``beat_use_h``
      - 1
      - the operands come from the h register, not from ``beat_data``
@@ -469,20 +525,25 @@ most significant bit.
 
 The write-back is sent while the current step runs, or with the next step's first beat. Each column applies q8 to
 it in a landing register and then moves it into the named h buffer. A column returns one 24-bit result word and a
-valid bit, so the result bus is 200 bits at eight columns. The result word holds the kind in bits 23:22 (coded as
-in ``beat_kind``), the unit within the column in bits 21:18 and the 18-bit sum in bits 17:0.
+valid bit, so the result bus is 200 bits at eight columns. The broadcast counts the local slot t of every column
+as if the column began with a z slot. A column with OFFSET other than 0 shifts the kind and carries into the unit
+(section Gate unit). The result word holds the column's own slot kind in bits 23:22 (coded as in ``beat_kind``),
+the unit counted from the first unit that the column touches in bits 21:18 and the 18-bit sum in bits 17:0.
 
 Along the arms the buses run on M6. M5 and M7 are vertical in ASAP7 and carry the turns and the taps to each
 column. Because the fakeram blocks M1 to M4, only M6 runs along the arm over a macro stack. The first stack of an
 arm carries the downstream packet and the results of the arm's four columns, which is 668 + 4 x 25 = 768 wires. An
 arm H/2 = 90 um thick has about 1,400 M6 tracks at the 64 nm pitch, and the router's layer adjustment leaves about
-1,040. The buses take about 74% of them. The macros' power via stacks are therefore
-kept out of a reserved M6 band along each arm. If global routing shows overflow there, the macro arrangement opens
-a channel along the arm.
+1,040. By this estimate the buses take about 74% of them. The macros' power via stacks are therefore kept out of a
+reserved M6 band along each arm. In place-1's global route the buses took 20.7% of the M6 tracks in the SE arm's
+band and 12.6% in the NW arm's, averaged over the band, with no gcell edge over capacity there, and route-1 routed
+with no overflow. No channel along the arm was needed.
 
 The longest station-to-station segments run from the arm stations at the mouths to the farthest column, about H
-in the SE arm and about 5H/4 in the NW arm. Repeaters on these nets are inserted by the placement repair, and
-their count and the slack of each segment at the slow corner are |pl|.
+in the SE arm and about 5H/4 in the NW arm. Repeaters on these nets are inserted by the placement repair. Every
+station-to-station hop closes at the slow corner on route-1's layout. The tightest is the write-back from the SE
+station to column 2 with 88.7 ps of setup slack. The repeaters and the slack of each hop are listed in
+*Hokkaido-NR bus plan*, section Hop timing.
 
 Floorplan
 =========
@@ -499,9 +560,14 @@ their halos. Cell area counts taps, buffers and clock cells and excludes fill::
 
 At the estimate of 82,000 cells at about 0.12 um2 (A_cell = 9,840 um2), 32 macros of 16.72 x 42.0 um and two of
 16.72 x 21.6 um (A_macro = 23,194 um2) and 2 um halos all round (A_halo = 8,368 um2), this gives
-1.5 H^2 = 47,433 um2 and H = 178 um. The final H uses the synthesized area with a stated allowance for scan
-flops, repair buffers and the clock tree, and is rounded to the placement grid. H, W, the die area and the
-allowance are |syn|.
+1.5 H^2 = 47,433 um2 and H = 178 um.
+
+The layout uses the synthesized area instead, with an allowance for scan flip-flops, repair buffers and the clock
+trees. At eight columns place-1 starts from 10,691 um2 of synthesized cells. The scan flip-flops add 1,582 um2,
+repair and the trees 12% of both, and the taps 276 um2, which makes 14,022 um2. At 62% that needs 22,616 um2 of
+free area, and the macros and their halos block 29,582 um2, so 1.5 H^2 = 52,198 um2. Rounded to the 0.54 um grid, H
+= 186.3 um, and the L of place-1 is a 372.6 x 186.3 um box less its upper-right quarter, 52,061.5 um2. The outline
+will be fixed together with the column count (section Column count).
 
 Regions
 -------
@@ -523,17 +589,34 @@ Because the whole L is sized to 62%, the regions are balanced against each other
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
 well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). The arm stations therefore
 stand at the mouths in the corner, the columns nearest the corner keep part of their logic there, and halos are
-wide only on the macros' pin side. The utilization of each region is |pl|.
+wide only on the macros' pin side. Placement (place-1, eight columns) gives these utilizations, counting cells,
+taps and buffers over each region less its macros and halos.
+
+===========  =========  =========  ===========
+Region       Cells um2  Free um2   Utilization
+===========  =========  =========  ===========
+NW arm       3,964      6,609      60.0%
+SW corner    5,650      9,262      61.0%
+SE arm       3,855      6,609      58.3%
+Whole L                            59.9%
+===========  =========  =========  ===========
+
+The regions lie within 2 points of each other (DR-6). The clock trees, which this count does not include, bring
+the whole L to about 62%.
 
 Macros
 ------
 
-The fakeram pins are all on the macro's left edge on M4. A column's weight macros stand together in its arm, in
-R0 or MY so that their pin edge faces the column's logic. An arm is two macro heights thick (2 x 42 um = 84 um of
-90 um), so its macros stand in stacked pairs with logic channels between them. The pin-side halo leaves room
+The fakeram pins are all on the macro's left edge on M4. A column's weight macros stand together in its arm, in R0
+or MY so that their pin edge faces the column's logic. An arm is two macro heights thick (2 x 42 um = 84 um of
+93.15 um at H = 186.3 um), so its macros stand in stacked pairs, 0.48 um apart, with logic channels between the
+pairs. Every macro sits on the routing track grid. The macro script arranges three weight macros per column in the
+arm stacks, and a twelve-column layout needs a new arrangement with two per column. The pin-side halo leaves room
 for hold buffers on each macro input, because the fakeram's 50 ps input hold fails at the fast corner against a
-lightly loaded flip-flop. The bottom edge of the corner takes eight upright macros and its west edge only one,
-so the eight banks stand back to back and the feature SRAMs stand inland beside the receiver.
+lightly loaded flip-flop (DR-12). Hold repair in route-1 keeps a 12 ps margin on the fakeram inputs, and signoff-1
+finds no hold violation at the fast corner, SRAM inputs included. The bottom edge of the corner takes eight upright
+macros and its west edge only one, so the eight banks stand back to back and the feature SRAMs stand inland beside
+the receiver.
 
 Pins
 ----
@@ -568,7 +651,14 @@ all ports in shift        30% of period   30% of period
 ========================  ==============  ==============
 
 The ``clk`` tree rises from the bottom edge below the hub and branches into both arms. The SRAM clock pins hang
-on the register tree, not on a separate tree. Insertion delay, skew and clock slew are |pl|.
+on the register tree, not on a separate tree, but each gets a ``BUFx12f`` of its own beside the nearest leaf
+buffer. Hung straight on a leaf, one SRAM clock pin loads like about 60 flip-flops and gave 317 ps of slew.
+
+In route-1 the ``clk`` tree has 21,182 sinks and 2,540 LVT buffers. Its latency is 351 to 384 ps with 34 ps of
+skew, and the worst clock-pin slew at the slow corner is 55 ps, at an SRAM clock pin. The final extracted slack of
+route-1 is +22.0 ps for setup at the slow corner and +9.9 ps for hold at the fast corner. In signoff-1, on
+route-1's layout, all 42 slack items pass in both modes at both corners. Paths through the fakeram macros rest on
+their typical-only timing view with the 10% derate, so their slack is an estimate.
 
 Resets
 ------
@@ -624,7 +714,9 @@ reset synchronizers and of ``hnr_sync``. The kit's scan flip-flop has only an in
 After a first global placement 16 chains are stitched by location, ``scan_in[i]`` to ``scan_out[i]``. No chain
 mixes clk and hclk flip-flops (``engine_clk`` counts as clk), and no chain ends on a synchronizer's first stage.
 ``scan_en`` reaches all scan enable pins through a buffer tree. In the RTL ``scan_out`` is tied to 0 and
-``scan_in`` is unread. Shift runs at 100 MHz on both clock ports with ``scan_en`` at 1. The chain lengths are |pl|.
+``scan_in`` is unread. Shift runs at 100 MHz on both clock ports with ``scan_en`` at 1. The scan shift simulation
+(``make scan-shift``) traces every chain of the laid-out netlist, reports its length and shifts a pattern through
+it, and it passes.
 
 Power
 =====
@@ -635,8 +727,13 @@ Grid
 The supply rails of the cell rows are tied by via stacks to power straps on M8 and M9 that cross the whole L,
 macros included. The macros' M4 supply stripes are reached by via stacks on some of their stripes only, outside the
 reserved M6 bus band along each arm. Signals stay on M1 to M7, and no supply strap runs on M1 to M7 beyond the
-rails and the via stacks. The kit's technology view gives M8 and M9 no resistance, so the flow's drop
-analysis sets their resistance from the extraction rules.
+rails and the via stacks. The grid vias are kept out of the bus band only where it runs over the macros, and they
+reach into the logic channels between the bank stacks of the corner. The kit's technology view gives M8 and M9 no
+resistance, so the flow's drop analysis sets their resistance from the extraction rules.
+
+On route-1 the router's checker still finds one spacing marker on M8, between a VDD strap along the notch edge and
+the notch. It is listed as an open miss, and the grid script must keep the M8 straps a spacing away from the notch
+without cutting off the top row of the SE arm.
 
 Static IR budget
 ----------------
@@ -646,19 +743,52 @@ The static drop on each rail (VDD and VSS separately) is at most 3% of the suppl
 each cell and macro supply pin. The feed points stand for the chip's supply connection and are set in the
 sign-off configuration, because a grid fed over all its top straps shows almost no drop.
 
+The present grid does not meet this budget. The flow's own drop analysis on route-1 reads 22% on VDD and 18% on
+VSS, and the sign-off figures are in the record of signoff-1. The grid must be reworked before the block can sign
+off.
+
 ===============================  ================  ===========================
 Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-Cells, from the workload run     *power run*       *power run*
+Cells, from the workload run     not entered       not entered
 ===============================  ================  ===========================
 
-The cell power comes from the workload run on the final netlist, which streams hops back to back and therefore
-gives the highest activity the engine reaches.
+The cell power is to come from the workload run's activity on the final netlist, because that run streams hops
+back to back and gives the highest activity the engine reaches. Its figure has not been entered here.
 
 Threshold voltages
 ==================
 
 Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
-of the cells. RVT may be used where slack allows. The share of each flavour is |syn| and, after repair, |pl|.
+of the cells. RVT may be used where slack allows. The share of each flavour in the routed netlist has not been
+entered here.
+
+Verification
+============
+
+The self-checking testbench compares every gain with a bit-exact reference model of section Function and checks the
+ports and registers against *Hokkaido-NR interface*. Its eight runs pass in the sign-off command's bench check,
+together in about 21 s.
+
+==============  ==============================================================================================
+Run             What it drives and checks
+==============  ==============================================================================================
+workload        hops back to back at steady state, the frame period P0 and FRAME_CYCLES, activity for power
+loop            ONE_GROUP against normal mode, the period P1 and the round trip R
+saturation      sums far beyond the ends of s and t in every pass, gains at 0x0000 and 0xFFFF
+streams         gain back-pressure, misplaced ``feat_tlast``, a full feature buffer, hops that arrive under a
+                load grant
+ahb             address map, ERROR cases, wait states, load request and grant, reads after writes
+resets          ``rst_n`` and ``hresetn`` alone and together in mid-traffic, from a scrambled start state (two
+                seeds), the first access after each, ``rst_n`` in mid-hop
+reset_sweep     a reset in each ``clk`` cycle of a write crossing and of a read crossing
+==============  ==============================================================================================
+
+At eight columns the workload run measured a steady period of 12,288 cycles (FRAME_CYCLES reads 12,269), and the
+loop run measured R = 19. The sign-off command recorded the same figures (frame cycles 12,288, 8 columns, round trip
+19). Its mutant check caught 30 of 30 mutants drawn over all modules and 20 of 20 drawn in the control logic, and
+its coverage check measured 99.4% of lines and 98.9% of branches. The scan shift simulation through all 16 chains
+and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
+``make four-state`` and pass.

@@ -5,14 +5,15 @@ Hokkaido-NR interface
 This page gives what is seen at the ports and registers of ``hokkaido_nr``. The audio DSP sends features and
 takes gains over two AXI4-Stream ports on ``clk``. Firmware loads weights and controls the engine over an AHB-Lite
 slave on ``hclk``, which is asynchronous to ``clk``. The function behind the ports is in *Hokkaido-NR block
-specification*. Cycle counts are those of the RTL. The testbench runs that check them (named in the tables) are
-planned and have not been run.
+specification*. Cycle counts are those of the RTL at eight columns unless stated. The testbench runs named in the
+tables exercise them, and all eight runs pass in the sign-off command.
 
 Ports
 =====
 
-The top has one parameter, ``COLUMNS`` (default 8). The requirements accept 3, 4, 6, 8 and 12, but the present
-gate unit gives correct results only at 4 and 8, and the block is built and tested at 8.
+The top has one parameter, ``COLUMNS`` (default 8). The requirements accept 3, 4, 6, 8 and 12, and the RTL
+computes the same function at each of them. The block is built at 8. The choice of the final count is given in
+*Hokkaido-NR block specification*, section Column count.
 
 ==================  ===  =====  =====  =========================================================
 Port                Dir  Width  Clock  Function
@@ -130,8 +131,8 @@ All other addresses get ERROR. The ID value is given at eight columns. STATUS re
 runs after ``rst_n`` and 0 once it is done with no hop waiting. BUSY is high from the cycle in which a frame is
 committed to the push of its last gain. LOAD.REQ is kept over ``rst_n`` and LOAD.GRANT is 0 after either reset.
 FRAME_CYCLES counts ``clk`` edges from the launch of the frame's first beat to the edge at which the gain FIFO takes
-band 63's gain, which is ``255 S + 29`` (12,269 at eight columns) in normal mode and ``120 R`` (2,280) more in
-ONE_GROUP mode.
+band 63's gain, which is ``255 S + 29`` (12,269 at eight columns, as the workload run reads it) in normal mode and
+``120 R`` (2,280) more in ONE_GROUP mode.
 
 Register writes take effect on the ``clk`` edge that ends the cycle in which the engine pops them from the write
 FIFO. ONE_GROUP is taken when a frame is committed. FEAT_SHIFT is taken at the start of each hop's context build, so
@@ -399,11 +400,13 @@ two successive periods are equal.
 In ONE_GROUP mode each F pass issues one group's 16 steps in turn, and no beat of a step issues before its group's
 state is ready. Each of the 15 dependent steps of a group then adds exactly R cycles, over two F passes and four
 groups, while the T passes, the context build and the pass boundaries are the same in both modes. The measured R
-must be an integer, equal the R of the RTL's stage table and be at most 22. P0 must be at most 131,072 / COLUMNS
-(16,384 at eight columns). FRAME_CYCLES gives the issue-to-last-gain part of each period for comparison.
+must be an integer, equal the R of the RTL's stage table (``15 + ceil(COLUMNS / LANES)``) and be at most 22. P0
+must be at most 131,072 / COLUMNS (16,384 at eight columns). FRAME_CYCLES gives the issue-to-last-gain part of each
+period for comparison.
 
-At eight columns the RTL gives P0 = 256 S = 12,288 and P1 = 256 S + 120 R = 14,568 cycles, so the measurement
-must give R = 2,280 / 120 = 19. The loop run that makes this measurement is planned.
+At eight columns the loop run measured P0 = 12,288 cycles (as did the workload run) and P1 = 14,568 cycles, so
+R = (14,568 - 12,288) / 120 = 19, which is the R of the stage table. At the other legal counts the loop run passes
+with R = 17 (3 and 4 columns), 18 (6) and 19 (12).
 
 Latencies
 =========
@@ -448,10 +451,11 @@ Latencies
    * - Steady frame period P1 (ONE_GROUP), eight columns
      - 14,568 ``clk`` cycles
      - loop
-   * - Round trip R
+   * - Round trip R, eight columns
      - 19 ``clk`` cycles
      - loop
 
-The values follow from the RTL. The hop-to-gain and read figures were seen in simulations of the RTL outside the
-testbench, the read figures with an engine that answers within about three ``clk`` cycles. Every run in the last
-column is planned.
+The workload and loop runs measured the last three rows. The other values follow from the RTL, and the run in the
+last column exercises them. It holds some of them to the exact cycle, such as ``feat_tready`` in the first cycle
+after ``engine_rst`` falls, and others only to a bound. The hop-to-gain and read figures were seen in simulations of
+the RTL outside the testbench, the read figures with an engine that answers within about three ``clk`` cycles.
