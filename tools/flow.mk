@@ -32,7 +32,7 @@ FLOW_ROUTE_SETTINGS = flow/route.mk flow/wire_rc.tcl flow/cts_pre.tcl flow/cts_p
 	flow/global_route_pre.tcl flow/global_route_post.tcl flow/final_post.tcl flow/layer_rc.tcl flow/timing_report.tcl
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-defs flow-groute flow-slack flow-image \
-	flow-check flow-check-bad eqcheck-flow flow-clean flow-cts flow-grt flow-route flow-final \
+	flow-check flow-check-bad equivalence-flow flow-clean flow-cts flow-grt flow-route flow-final \
 	flow-routed-image flow-route-check flow-route-check-bad
 
 # A new netlist or SDC removes the flow's database, since -o hides the change,
@@ -103,7 +103,7 @@ flow-check-bad:
 	  $(OPENROAD) -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
-eqcheck-flow: flow-final
+equivalence-flow: flow-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck-netlists \
 	  EQ_NETLIST=$(FLOW_RESULTS)/6_final.v EQ_NAME=final
 
