@@ -23,7 +23,7 @@ mutants:
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Constraints and taps on the placed layout
 early: flow-place
@@ -35,7 +35,7 @@ docs:
 	done
 
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
-	eqcheck-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad
+	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad
 
 clean:
 	rm -rf build/*
