@@ -1,13 +1,21 @@
 Runs
 ====
 
-One row a run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
-22 ps setup uncertainty unless a row says otherwise. WNS and TNS are for ``clk`` in ps; hold is the worst hold slack in
-ps at the stage's corner; overflow is global-route gcell edges over capacity; area is standard-cell area in um2.
+One row a run that decided something; each has its record beside this file. Figures are at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 22 ps setup uncertainty, for ``clk``, in ps; hold is the worst hold slack at the
+fast corner (FF) once a tree exists, and at the slow corner before. Overflow counts global-route gcell edges over
+capacity; DRC counts router markers; area is standard-cell area in um2 (macros and fill excluded).
 
-=========  ==================  ========  =======  ======  ========  =====  ========  ===============================
-Run        Stage reached       WNS       TNS      Hold    Overflow  DRC    Area      Record
-=========  ==================  ========  =======  ======  ========  =====  ========  ===============================
-synth-1    synthesis           +94       0        n/a     n/a       n/a    10,936    ``synth-1.rst``
-place-1    placement, groute   +73.9     0        +11.2   20        n/a    13,546    ``place-1.rst``
-=========  ==================  ========  =======  ======  ========  =====  ========  ===============================
+===========  ========================  ======  =====  =====  ========  =====  ======  ==================
+Run          Stage reached             WNS     TNS    Hold   Overflow  DRC    Area    Record
+===========  ========================  ======  =====  =====  ========  =====  ======  ==================
+synth-1      synthesis, 8 columns      0       0      n/a    n/a       n/a    10,957  ``synth-1.rst``
+place-1      placement, global route   +25.6   0      +14.5  20        n/a    13,400  ``place-1.rst``
+route-1      GDS                       +22.0   0      +9.9   0         1      n/a     ``route-1.rst``
+signoff-1    whole sign-off, partial   pass    0      pass   0         n/a    n/a     ``signoff-1.rst``
+===========  ========================  ======  =====  =====  ========  =====  ======  ==================
+
+synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
+repair. route-1's one marker is the M8 strap at the notch, found by a fresh run of the router's checker; the
+router's own report has none. signoff-1 passed all 42 slack items in both modes at both corners and failed the VSS
+drop (3.33%); its DRC, gate-level simulation and mutants had not finished when it was recorded.
