@@ -33,7 +33,7 @@ whole sign-off run (signoff-1); the bench figures from the sign-off command's be
 | Utilization | 62% of the L's free area | 59.9% placed, regions 58.3 to 61.0% | place-1 |
 | Layers | signals M1 to M7, power M8 and M9 | held | `make flow-check`, signoff-1 (routing) |
 | SLVT share | at most 28% of cells | 5.9% | route-1 netlist |
-| Static IR drop | 3% per rail | VDD 2.56% | signoff-1 (ir) |
+| Static IR drop | 3% per rail | missed on VSS: 3.33%; VDD 2.56% | signoff-1 (ir) |
 | Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | bench, workload run |
 | Recurrence round trip | at most 22 cycles | 19 cycles | bench, loop run |
 | Size | about 82,000 placed cells | 88,935 cells at 8 columns | route-1 |
@@ -46,7 +46,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis, the layout flow to GDS, the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout flow to GDS, the
 floorplan check, the sign-off command's early run on the placed layout, the routed-layout check (router markers,
 unrouted nets and slack at both corners against `signoff/pending`), the equivalence of the final netlist with the
 synthesized one and of that with the RTL, the scan shift through all 16 chains, the four-state reset simulation
