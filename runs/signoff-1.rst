@@ -33,9 +33,12 @@ constrained     PASS     19 of 19
 exceptions      PASS     3 of 3
 power           PASS     4 of 4 (workload activity; macro power as the specification states)
 ir              FAIL     VDD 2.56%, VSS 3.33% against 3%
-drc, gatesim,   running  not finished when this record was written
-mutants,
-macros, goals
+macros          PASS     11 of 11
+gatesim         FAIL     11 of 16: every run passed on the synthesized netlist from all four starts;
+                         on the routed netlist workload, loop and saturation passed, streams gave no
+                         verdict within 20 minutes, and the four runs after it were not run
+drc, mutants,   running  not finished when this record was written
+goals
 ==============  =======  ===========================================================================
 
 From the report::
@@ -48,6 +51,9 @@ From the report::
     PASS  slack        42 of 42 items passed, 1535 s
     FAIL  ir           1 of 2 items passed, 4479 s
             fail drop/VSS: 3.3254 % (at most 3), 23.3 mV at _074798_ (91.989, 41.58)
+
+The gate-level runs of the routed netlist (89,000 cells) took 260 to 580 s each, and the streams run, the longest of
+the bench, ran past the time-out. The configuration now sets ``patience = 3``.
 
 Fixes that followed: the unread-input list now names ``ahb_htrans[0]`` (NONSEQ and SEQ are served alike) and not
 ``scan_in``, and the crossings row left the pending list. The VSS drop is open: its worst point lies in the SW corner

@@ -3,6 +3,10 @@
 include = "signoff/hokkaido_nr.limits.toml"
 design = "design.json"
 
+# Gate-level runs of the bench on the routed netlist of 89,000 cells took up to ten minutes each, and the
+# streams run passed no verdict within the default time-out, so every tool gets three times as long.
+patience = 3
+
 [files]
 synth = "build/synth/hokkaido_nr.v"
 def = "build/flow/results/asap7/hokkaido_nr/base/6_final.def"
