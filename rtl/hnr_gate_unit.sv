@@ -1,10 +1,11 @@
 // Gate unit: turns the four sums of each unit into its new state.
-// Results from the hub input register collect per column until a unit's nh arrives; the unit then waits
-// until its lane takes it (one column a cycle per lane, lowest first). Each lane runs r*nh, t, d and z*d
-// over five register stages after the lane register and writes the new state into one of four state slots (the group register
-// in an F pass, the band's time state in a T pass). A finished step is reported to the sequencer, its q8
-// outputs go to the activation buffer, a T step's state goes back to the time-state banks, and B2-T's unit 0
-// becomes the band's gain.
+// Results from the hub input register collect per column until a unit's last sum arrives; the unit then waits
+// until its lane takes it (one column a cycle per lane, lowest first). A unit whose slots span two columns
+// completes in the column of its z slot, with the sums that the next column sent at the start of the step.
+// Each lane runs r*nh, t, d and z*d over five register stages after the lane register and writes the new state
+// into one of four state slots (the group register in an F pass, the band's time state in a T pass). A finished
+// step is reported to the sequencer, its q8 outputs go to the activation buffer, a T step's state goes back to
+// the time-state banks, and B2-T's unit 0 becomes the band's gain.
 module hnr_gate_unit #(
   parameter int COLUMNS = 8
 ) (
@@ -38,7 +39,7 @@ module hnr_gate_unit #(
 );
 
   localparam int LANES = (COLUMNS / 4 > 2) ? COLUMNS / 4 : 2;
-  localparam int UNITS_PER_COLUMN = 32 / COLUMNS;
+  localparam int SLOTS = 96 / COLUMNS;
 
   function automatic logic [14:0] gate(input logic signed [17:0] sum);
     logic signed [21:0] value;
@@ -70,16 +71,62 @@ module hnr_gate_unit #(
   end
 
   // result capture
+  // A column with a head (its first slots finish the previous column's last unit) sends that unit's sums as
+  // unit 0, and they are kept apart. A column with a tail (its last unit goes on in the next column) completes
+  // that unit on its last own sum, z or r.
   logic [1:0]         capture_kind [COLUMNS];
   logic [3:0]         capture_unit [COLUMNS];
   logic signed [17:0] capture_sum [COLUMNS];
+  logic [14:0]        capture_gate [COLUMNS];
+  logic [COLUMNS-1:0] head_sum;
+  logic [COLUMNS-1:0] tail_sum;
   logic [COLUMNS-1:0] arriving;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_capture
+    localparam int HEAD = (3 - (c * SLOTS) % 3) % 3;
+    localparam int TAIL = ((c + 1) * SLOTS) % 3;
+    localparam int TAIL_UNIT = ((c + 1) * SLOTS - 1) / 3 - (c * SLOTS) / 3;
+
     assign capture_kind[c] = capture_result[24*c+22 +: 2];
     assign capture_unit[c] = capture_result[24*c+18 +: 4];
     assign capture_sum[c] = $signed(capture_result[24*c +: 18]);
-    assign arriving[c] = capture_valid[c] && (capture_kind[c] == 2'd3);
+    assign capture_gate[c] = gate(capture_sum[c]);
+    assign head_sum[c] = (HEAD > 0) && (capture_unit[c] == 4'd0);
+    assign tail_sum[c] = (TAIL > 0) && (capture_unit[c] == 4'(TAIL_UNIT));
+    assign arriving[c] = capture_valid[c] && (tail_sum[c] ? (capture_kind[c] == 2'(TAIL - 1))
+                                                          : (capture_kind[c] == 2'd3 && !head_sum[c]));
+  end
+
+  // head sums, kept until the previous column's tail arrives
+  logic [14:0]        head_r [COLUMNS];
+  logic signed [17:0] head_nx [COLUMNS];
+  logic signed [17:0] head_nh [COLUMNS];
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_head
+    if ((c * SLOTS) % 3 == 0) begin : g_none
+      assign head_r[c] = '0;
+      assign head_nx[c] = '0;
+      assign head_nh[c] = '0;
+    end else begin : g_kept
+      logic [14:0]        kept_r;
+      logic signed [17:0] kept_nx;
+      logic signed [17:0] kept_nh;
+
+      always_ff @(posedge clk) begin
+        if (capture_valid[c] && head_sum[c]) begin
+          case (capture_kind[c])
+            2'd1: kept_r <= capture_gate[c];
+            2'd2: kept_nx <= capture_sum[c];
+            2'd3: kept_nh <= capture_sum[c];
+            default: ;
+          endcase
+        end
+      end
+
+      assign head_r[c] = kept_r;
+      assign head_nx[c] = kept_nx;
+      assign head_nh[c] = kept_nh;
+    end
   end
 
   // per-column hold
@@ -94,11 +141,19 @@ module hnr_gate_unit #(
 
   assign available = pending | arriving;
 
+  // sums of the unit that a column offers this cycle
+  // A tail unit takes the next column's head sums on arrival and copies them into its own hold registers,
+  // because the next step's head can overwrite them two cycles later, before a queued tail is taken.
+  logic [14:0]        entry_z [COLUMNS];
+  logic [14:0]        entry_r [COLUMNS];
+  logic signed [17:0] entry_nx [COLUMNS];
+  logic signed [17:0] entry_nh [COLUMNS];
+  logic [4:0]         entry_unit [COLUMNS];
+  logic [COLUMNS-1:0] tail_now;
+
   // lane pick: lane l takes columns l, l + LANES, ..., lowest first, through a one-hot select
   logic               pick_valid [LANES];
   logic               waiting_below;
-  logic signed [17:0] entry_nh [COLUMNS];
-  logic [4:0]         entry_unit [COLUMNS];
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -117,22 +172,49 @@ module hnr_gate_unit #(
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_entry
-    assign entry_nh[c] = pending[c] ? hold_nh[c] : capture_sum[c];
-    assign entry_unit[c] = 5'(c * UNITS_PER_COLUMN) + 5'(pending[c] ? hold_unit[c] : capture_unit[c]);
+    localparam int TAIL = ((c + 1) * SLOTS) % 3;
+    localparam int NEXT = (c + 1) % COLUMNS;
+
+    if (TAIL == 0) begin : g_whole
+      assign tail_now[c] = 1'b0;
+      assign entry_z[c] = hold_z[c];
+      assign entry_r[c] = hold_r[c];
+      assign entry_nx[c] = hold_nx[c];
+      assign entry_nh[c] = pending[c] ? hold_nh[c] : capture_sum[c];
+    end else begin : g_tail
+      // The selects leave out the valid bit and the kind to keep the pick path short. A column that neither
+      // arrives nor waits is not picked, and a tail unit arrives only on its last sum.
+      logic tail_entry;
+
+      assign tail_now[c] = arriving[c] && tail_sum[c];
+      assign tail_entry = !pending[c] && tail_sum[c];
+      assign entry_z[c] = (tail_entry && TAIL == 1) ? capture_gate[c] : hold_z[c];
+      assign entry_r[c] = !tail_entry ? hold_r[c] : (TAIL == 1) ? head_r[NEXT] : capture_gate[c];
+      assign entry_nx[c] = tail_entry ? head_nx[NEXT] : hold_nx[c];
+      assign entry_nh[c] = pending[c] ? hold_nh[c] : tail_sum[c] ? head_nh[NEXT] : capture_sum[c];
+    end
+
+    assign entry_unit[c] = 5'((c * SLOTS) / 3) + 5'(pending[c] ? hold_unit[c] : capture_unit[c]);
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      if (capture_valid[c]) begin
+      if (capture_valid[c] && !head_sum[c]) begin
         case (capture_kind[c])
-          2'd0: hold_z[c] <= gate(capture_sum[c]);
-          2'd1: hold_r[c] <= gate(capture_sum[c]);
+          2'd0: hold_z[c] <= capture_gate[c];
+          2'd1: hold_r[c] <= capture_gate[c];
           2'd2: hold_nx[c] <= capture_sum[c];
           default: begin
             hold_nh[c] <= capture_sum[c];
             hold_unit[c] <= capture_unit[c];
           end
         endcase
+      end
+      if (tail_now[c]) begin
+        hold_r[c] <= entry_r[c];
+        hold_nx[c] <= entry_nx[c];
+        hold_nh[c] <= entry_nh[c];
+        hold_unit[c] <= capture_unit[c];
       end
     end
     if (rst) begin
@@ -256,9 +338,9 @@ module hnr_gate_unit #(
       pick_unit = '0;
       for (int c = l; c < COLUMNS; c += LANES) begin
         if (picked[c]) begin
-          pick_z = pick_z | hold_z[c];
-          pick_r = pick_r | hold_r[c];
-          pick_nx = pick_nx | hold_nx[c];
+          pick_z = pick_z | entry_z[c];
+          pick_r = pick_r | entry_r[c];
+          pick_nx = pick_nx | entry_nx[c];
           pick_nh = pick_nh | entry_nh[c];
           pick_unit = pick_unit | entry_unit[c];
         end
@@ -285,7 +367,7 @@ module hnr_gate_unit #(
     always_comb begin
       old_state = '0;
       for (int u = 0; u < 32; u++) begin
-        if ((u / UNITS_PER_COLUMN) % LANES == l && g0_unit[l] == 5'(u)) begin
+        if (((3 * u) / SLOTS) % LANES == l && g0_unit[l] == 5'(u)) begin
           old_state = old_state | state[g0_step[l][9:8]][u];
         end
       end
@@ -423,8 +505,8 @@ module hnr_gate_unit #(
       end
     end
     for (int u = 0; u < 32; u++) begin
-      if (g5_valid[(u / UNITS_PER_COLUMN) % LANES] && g5_unit[(u / UNITS_PER_COLUMN) % LANES] == 5'(u)) begin
-        state[g5_step[(u / UNITS_PER_COLUMN) % LANES][9:8]][u] <= new_state[(u / UNITS_PER_COLUMN) % LANES];
+      if (g5_valid[((3 * u) / SLOTS) % LANES] && g5_unit[((3 * u) / SLOTS) % LANES] == 5'(u)) begin
+        state[g5_step[((3 * u) / SLOTS) % LANES][9:8]][u] <= new_state[((3 * u) / SLOTS) % LANES];
       end
     end
   end
@@ -561,7 +643,8 @@ module hnr_gate_unit #(
   // invariants
   for (genvar c = 0; c < COLUMNS; c++) begin : g_check
     hold_not_overrun: assert property (@(posedge clk) disable iff (rst)
-      !(capture_valid[c] && pending[c] && !picked[c]));
+      !(capture_valid[c] && !head_sum[c] && pending[c] && !picked[c]));
+    no_arrival_while_queued: assert property (@(posedge clk) disable iff (rst) !(arriving[c] && pending[c]));
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check_lane

@@ -32,6 +32,7 @@ module hnr_mac_column #(
 
   localparam int MACROS = 24 / COLUMNS;
   localparam int MACRO_BITS = (MACROS > 1) ? $clog2(MACROS) : 1;
+  localparam int OFFSET = (INDEX * (96 / COLUMNS)) % 3;
 
   function automatic logic [7:0] q8(input logic [15:0] value);
     logic signed [8:0] shifted;
@@ -116,6 +117,43 @@ module hnr_mac_column #(
     );
   end
 
+  // slot kind and unit of this column
+  // The broadcast counts slots from a z slot. Where the column's first slot is an r or n slot, the kind is
+  // shifted by OFFSET with a carry into the unit, so the result names the column's own slot. The unit then
+  // counts from the first unit that the column touches.
+  logic       slot_first;
+  logic       slot_last;
+  logic [1:0] slot_kind;
+  logic [3:0] slot_unit;
+
+  if (OFFSET == 0) begin : g_whole_units
+    assign slot_first = in_first;
+    assign slot_last = in_last;
+    assign slot_kind = in_kind;
+    assign slot_unit = in_unit;
+  end else begin : g_split_units
+    logic [2:0] shifted_kind;
+    logic       carry;
+    logic [1:0] own_kind;
+
+    assign shifted_kind = (in_kind[1] ? 3'd2 : {2'd0, in_kind[0]}) + 3'(OFFSET);
+    assign carry = shifted_kind >= 3'd3;
+    assign own_kind = carry ? 2'(shifted_kind - 3'd3) : shifted_kind[1:0];
+    assign slot_unit = in_unit + {3'd0, carry};
+
+    always_comb begin
+      if (own_kind == 2'd2) begin
+        slot_first = !in_h_half;
+        slot_last = in_h_half;
+        slot_kind = {1'b1, in_use_h};
+      end else begin
+        slot_first = !in_use_h && !in_h_half;
+        slot_last = in_use_h && in_h_half;
+        slot_kind = own_kind;
+      end
+    end
+  end
+
   // stage a: macro read
   logic                  a_valid;
   logic                  a_first;
@@ -134,10 +172,10 @@ module hnr_mac_column #(
     end else begin
       a_valid <= in_valid;
     end
-    a_first <= in_first;
-    a_last <= in_last;
-    a_kind <= in_kind;
-    a_unit <= in_unit;
+    a_first <= slot_first;
+    a_last <= slot_last;
+    a_kind <= slot_kind;
+    a_unit <= slot_unit;
     a_use_h <= in_use_h;
     a_h_half <= in_h_half;
     a_h_buffer <= in_h_buffer;
