@@ -12,10 +12,10 @@ Run          Stage reached             WNS     TNS    Hold   Overflow  DRC    Ar
 synth-1      synthesis, 8 columns      0       0      n/a    n/a       n/a    10,957  ``synth-1.rst``
 place-1      placement, global route   +25.6   0      +14.5  20        n/a    13,400  ``place-1.rst``
 route-1      GDS                       +22.0   0      +9.9   0         1      n/a     ``route-1.rst``
-signoff-1    whole sign-off, partial   pass    0      pass   0         n/a    n/a     ``signoff-1.rst``
+signoff-1    whole sign-off, partial   pass    0      pass   0         257    n/a     ``signoff-1.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
 repair. route-1's one marker is the M8 strap at the notch, found by a fresh run of the router's checker; the
 router's own report has none. signoff-1 passed all 42 slack items in both modes at both corners and failed the VSS
-drop (3.33%); its DRC, gate-level simulation and mutants had not finished when it was recorded.
+drop (3.33%), the DRC deck (257 M6.W.2 markers, counted in its DRC column) and the gate-level run of the routed netlist, which timed out; its mutants had not finished when it was stopped.

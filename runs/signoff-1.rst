@@ -2,9 +2,8 @@ signoff-1: the first whole sign-off run
 =======================================
 
 ``signoff run signoff/hokkaido_nr.toml -j 4`` on route-1's layout (commit 02bca60, with the constraints and
-configuration of commit f4d56af), started at once after routing. The run took over an hour; the drop, DRC,
-gate-level and mutant checks were still running when the session's results were written down, and those lines
-below say so.
+configuration of commit f4d56af), started at once after routing. After two hours and a quarter the DRC had ended
+and the mutants and goals checks had not, and the run was stopped there.
 
 ==============  =======  ===========================================================================
 Check           Verdict  Detail
@@ -37,8 +36,10 @@ macros          PASS     11 of 11
 gatesim         FAIL     11 of 16: every run passed on the synthesized netlist from all four starts;
                          on the routed netlist workload, loop and saturation passed, streams gave no
                          verdict within 20 minutes, and the four runs after it were not run
-drc, mutants,   running  not finished when this record was written
-goals
+drc             FAIL     3 of 4: 257 markers of M6.W.2 (maximum vertical M6 width, 640 nm) at a 5.4 um
+                         pitch near x = 122.7 um in the corner, on 145 of 722 windows; 57,312 markers in 16
+                         rules that stock blocks break too are not judged
+mutants, goals  stopped  the run was stopped before they ended (mutants pass in CI)
 ==============  =======  ===========================================================================
 
 From the report::
@@ -54,6 +55,9 @@ From the report::
 
 The gate-level runs of the routed netlist (89,000 cells) took 260 to 580 s each, and the streams run, the longest of
 the bench, ran past the time-out. The configuration now sets ``patience = 3``.
+
+The M6.W.2 markers repeat every 5.4 um along a line at x = 122.7 um, which points to the power grid's via stacks
+rather than to signal wires; the shapes have not been read in the layout yet.
 
 Fixes that followed: the unread-input list now names ``ahb_htrans[0]`` (NONSEQ and SEQ are served alike) and not
 ``scan_in``, and the crossings row left the pending list. The VSS drop is open: its worst point lies in the SW corner

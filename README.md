@@ -14,8 +14,8 @@ The specification is `doc/hokkaido_nr.rst`, the ports and registers are in `doc/
 the plan is `doc/design_review.rst`.
 
 **Status: not signed off.** The RTL, the testbench, the flow to GDS and a first whole sign-off run are in place.
-The static drop on VSS misses its limit, and the sign-off's DRC, gate-level and mutant checks of that run did not
-finish. The RTL is not frozen and the outline is not fixed.
+The static drop on VSS, one DRC rule and the gate-level run of the routed netlist miss, and that run was stopped
+before its mutant check ended. The RTL is not frozen and the outline is not fixed.
 
 ## Targets and results
 
@@ -84,8 +84,12 @@ the checks listed above.
 Open:
 
 - Static drop on VSS: 3.33% against 3% (signoff-1), listed in `signoff/pending`.
+- DRC: 257 markers of M6.W.2 (maximum vertical M6 width) in the corner (signoff-1), listed in `signoff/pending`.
+- Gate-level simulation of the routed netlist: the streams run timed out in signoff-1, and four runs after it did not
+  run; the synthesized netlist passed every run. Listed in `signoff/pending`; the time-outs are now three times
+  longer.
 - One M8 spacing marker where a VDD strap meets the notch (route-1), listed in `signoff/pending`.
-- The sign-off's DRC, gate-level simulation and mutant checks on the routed layout have not finished a run.
+- The whole sign-off has not yet finished a run: signoff-1 was stopped during its mutant check.
 - `make signoff`, with the project's own scripts beside the sign-off command, is not written.
 - The arm stations are not held at the arm mouths by the floorplan; the bus plan states where they stand.
 - Column count and outline: the block stays at eight columns (88,935 placed cells against the plan's 82,000; see
