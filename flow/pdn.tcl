@@ -10,8 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M5 pairs every 5.4 um, since a row that ends at a macro draws its rail
+# current from one side only and dropped 3.3% on VSS with pairs every 10.8 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+# M8 straps stay 0.6 um wide, so the M6 landing of each M5-M8 via stack keeps
+# under the 640 nm M6 width limit. The router treats the notch as a wide
+# obstruction, 1 um of spacing for a wide strap, so the offset puts the last
+# strap of the SE arm 1.17 um below the notch edge.
+set block [ord::get_db_block]
+set notch_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2.0}]
+set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set m8_offset [expr {fmod($notch_y - 1.17 - 0.3 - $core_y0, 2.7)}]
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 2.1 -pitch 5.4 -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
