@@ -23,10 +23,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)dont_use.tcl
 
-# Bounding box 2H x H with H = 186.3 um, the upper right quarter cut out for
+# Bounding box 2H x H with H = 190.08 um, the upper right quarter cut out for
 # the notch. The core is the same L, 1.08 um inside the die on every edge.
-export DIE_AREA  = 0 0 372.6 0 372.6 93.15 186.3 93.15 186.3 186.3 0 186.3
-export CORE_AREA = 1.08 1.08 371.52 1.08 371.52 92.07 185.22 92.07 185.22 185.22 1.08 185.22
+export DIE_AREA  = 0 0 380.16 0 380.16 95.04 190.08 95.04 190.08 190.08 0 190.08
+export CORE_AREA = 1.08 1.08 379.08 1.08 379.08 93.96 189.0 93.96 189.0 189.0 1.08 189.0
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl

@@ -64,3 +64,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_on_edge $scan_ports left 0.0 4.0 [expr {$height - 4.0}]
+
+# Keep-out along the notch edges that carry the streams
+# The stream nets and the inside corner's logic meet in the top rows at the
+# notch, where a gcell row is short of tracks, so global placement leaves the
+# four rows nearest each stream edge empty. The blockages are soft, since the
+# taps and end caps there stay.
+set margin 1.08
+set keep_out 1.08
+foreach {x0 y0 x1 y1} [list \
+  [expr {$corner_x - $margin - 4.0}] [expr {$corner_y - $margin - $keep_out}] \
+  [expr {$corner_x + 0.35 * $corner_y + 4.0}] [expr {$corner_y - $margin}] \
+  [expr {$corner_x - $margin - $keep_out}] [expr {$corner_y - $margin}] \
+  [expr {$corner_x - $margin}] [expr {$corner_y + 0.75 * $corner_y + 4.0}]] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
