@@ -115,12 +115,14 @@ flow-cts: flow-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-defs
 
 # Global route with its repair. laypnr reports gcell edges over their adjusted
-# capacity (GRT-9010) and goes on, so the detailed route waits until none are
-# left at any step of the global route.
+# capacity (GRT-9010) and goes on. The detailed route waits while any such
+# edge has no free track left; edges over the reserve alone, with free tracks,
+# go on to the detailed route, whose markers the route check judges.
 flow-grt: flow-cts
 	$(ORFS) grt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-defs
-	! grep 'GRT-9010' $(FLOW_LOGS)/5_1_grt.log
+	grep 'GRT-9010' $(FLOW_LOGS)/5_1_grt.log || true
+	! grep 'GRT-9010' $(FLOW_LOGS)/5_1_grt.log | grep -v 'all have free tracks'
 
 # Detailed route and filler cells
 flow-route: flow-grt

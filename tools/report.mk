@@ -1,0 +1,64 @@
+# Layout figures of the routed database, from laypnr: cells, utilization, Vt mix, clock latency, skew and slew
+
+FLOW_HOME ?= /opt/orfs/flow
+REPORT_DIR ?= $(CURDIR)/build/report
+REPORT_RESULTS ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/asap7/hokkaido_nr/base)
+REPORT_DB ?= $(REPORT_RESULTS)/6_final.odb
+REPORT_SDC ?= $(dir $(REPORT_DB))6_final.sdc
+REPORT_SPEF ?= $(dir $(REPORT_DB))6_final.spef
+REPORT_SPEF_SLOW ?= $(REPORT_SPEF)
+REPORT_SPEF_FAST ?= $(REPORT_SPEF)
+REPORT_FUNC_SDC ?= $(CURDIR)/constraints/hokkaido_nr.func.sdc
+REPORT_SHIFT_SDC ?= $(CURDIR)/constraints/hokkaido_nr.shift.sdc
+REPORT_SLVT_LIMIT ?= 28
+REPORT_LAYPNR ?= $(or $(LAYPNR),$(shell command -v laypnr))
+
+# REPORT_FLOW= skips the flow, for a run on the routed database as it stands.
+REPORT_FLOW ?= flow-final
+
+# Four sessions, one per mode and corner, side by side on one thread each
+REPORT_SESSIONS = func:slow func:fast shift:slow shift:fast
+REPORT_SCRIPT = $(CURDIR)/scripts/layout_report.tcl
+
+# $(1): output folder. Each session writes its part and log; the merge judges
+# them all, so a session that fails still leaves the rest of the report.
+define report_run
+	@$(foreach name,REPORT_DB REPORT_SDC REPORT_SPEF_SLOW REPORT_SPEF_FAST REPORT_FUNC_SDC REPORT_SHIFT_SDC, \
+	  test -f "$($(name))" || echo "layout-report: $(name) '$($(name))' is missing";) true
+	rm -rf $(1)/parts
+	mkdir -p $(1)/parts $(1)/logs
+	@pids=""; \
+	for session in $(REPORT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  if [ $$mode = func ]; then sdc=$(REPORT_FUNC_SDC); else sdc=$(REPORT_SHIFT_SDC); fi; \
+	  if [ $$corner = slow ]; then spef=$(REPORT_SPEF_SLOW); else spef=$(REPORT_SPEF_FAST); fi; \
+	  layout=0; [ $$session = func:slow ] && layout=1; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT_DB=$(REPORT_DB) REPORT_SDC=$$sdc REPORT_SPEF=$$spef \
+	    REPORT_FLOW_SDC=$(REPORT_SDC) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LAYOUT=$$layout \
+	    REPORT_SLVT_LIMIT=$(REPORT_SLVT_LIMIT) REPORT_THREADS=1 REPORT_PART=$(1)/parts/$${mode}_$$corner.part \
+	    $(REPORT_LAYPNR) -exit $(REPORT_SCRIPT) > $(1)/logs/$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	REPORT_STEP=merge REPORT_FILE=$(1)/layout.rpt REPORT_MODES="func shift" \
+	  REPORT_PARTS="$(foreach session,$(REPORT_SESSIONS),$(1)/parts/$(subst :,_,$(session)).part)" \
+	  $(REPORT_LAYPNR) -exit $(REPORT_SCRIPT) > $(1)/logs/merge.log 2>&1; status=$$?; \
+	grep -E '^FAIL|^LAYOUT REPORT' $(1)/logs/merge.log || tail -20 $(1)/logs/merge.log; \
+	test $$status = 0 && grep -q '^LAYOUT REPORT PASS' $(1)/layout.rpt
+endef
+
+.PHONY: layout-report layout-report-bad
+
+layout-report: $(REPORT_FLOW)
+	$(call report_run,$(REPORT_DIR))
+	@echo "layout-report: $(REPORT_DIR)/layout.rpt"
+
+# The report must fail with the SLVT limit cut to 1% and with the SPEF gone.
+layout-report-bad: $(REPORT_FLOW)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
+	  REPORT_DIR=$(REPORT_DIR)/bad-slvt REPORT_SLVT_LIMIT=1
+	grep -q '^FAIL .*SLVT is .* over the limit of 1%' $(REPORT_DIR)/bad-slvt/layout.rpt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
+	  REPORT_DIR=$(REPORT_DIR)/bad-spef REPORT_SPEF=$(REPORT_DIR)/bad-spef/missing.spef
+	grep -q '^FAIL .*no SPEF file' $(REPORT_DIR)/bad-spef/layout.rpt
+	@echo "layout-report-bad: the report failed on both bad inputs"
