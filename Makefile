@@ -10,8 +10,9 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/bus.mk
+include tools/report.mk
 
-.PHONY: all ci bench mutants function early docs signoff clean
+.PHONY: all ci bench mutants function early docs signoff own-checks clean
 
 all: synth flow-place
 
@@ -25,6 +26,20 @@ mutants:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# The whole sign-off of the routed layout, its figures recorded in
+# runs/signoff.csv, beside the project's own checks of the same layout. Every
+# check runs even when one before it fails.
+OWN_CHECKS = scan-shift four-state bus-hops layout-report
+
+own-checks: flow-final
+	status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_FLOW= BUS_FLOW= REPORT_FLOW= || { echo "$$check: FAIL"; status=1; }; \
+	done; exit $$status
+
+signoff: flow-final
+	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) --record || status=1; exit $$status
+
 # Constraints and taps on the placed layout
 early: flow-place
 	$(SIGNOFF) --early $(FLOW_PLACED).def --out build/signoff-early
@@ -35,7 +50,8 @@ docs:
 	done
 
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
-	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad
+	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
+	layout-report layout-report-bad
 
 clean:
 	rm -rf build/*
