@@ -3,9 +3,10 @@
 include = "signoff/hokkaido_nr.limits.toml"
 design = "design.json"
 
-# Gate-level runs of the bench on the routed netlist of 89,000 cells took up to ten minutes each, and the
-# streams run passed no verdict within the default time-out, so every tool gets three times as long.
-patience = 3
+# Gate-level runs of the bench on the routed netlist of 89,000 cells simulate about 320 ns a second, so the
+# workload run took 8 to 23 minutes with four side by side and the streams run, 2.6 times as long, passed no
+# verdict within the default time-out. Every tool gets four times as long.
+patience = 4
 
 [files]
 synth = "build/synth/hokkaido_nr.v"
