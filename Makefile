@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/bus.mk
 include tools/report.mk
+include tools/views.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks clean
 
@@ -51,7 +52,7 @@ docs:
 
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
 	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
-	layout-report layout-report-bad
+	layout-report layout-report-bad views views-check views-check-bad
 
 clean:
 	rm -rf build/*
