@@ -10,11 +10,10 @@ nothing was run to find them. Each changed the interface. The fix column gives t
 RTL, which is also the one described in *Hokkaido-NR block specification* and *Hokkaido-NR interface*.
 
 In the RTL the fixes of R2-1, R2-2 and DR-5 went further than the plan: the arming rule of the load grant, the
-extension of the crossing reset on the ``clk`` side and the replay of LOAD.REQ after ``rst_n``. These changes
-have not had a review of their own. Neither has the later support of 3, 6 and 12 columns, in which a unit's sums
-can come from two columns and the gate unit completes the unit with sums kept from the next column
-(*Hokkaido-NR block specification*, section Gate unit). A move to another column count, with its macro arrangement
-and larger outline, would be reviewed in the same way before its layout is run.
+extension of the crossing reset on the ``clk`` side and the replay of LOAD.REQ after ``rst_n``. These, and the
+later support of 3, 6 and 12 columns, in which a unit's sums can come from two columns and the gate unit completes
+the unit with sums kept from the next column (*Hokkaido-NR block specification*, section Gate unit), were read in
+a third review, R3-1 to R3-4 at the end of this document.
 
 The last column names the testbench run (workload, loop, saturation, streams, ahb, resets, reset_sweep) or the
 layout run (place-1, route-1, signoff-1) that tests the case. Every testbench run named here passes in the sign-off
@@ -155,3 +154,71 @@ routing and GDS) and signoff-1 (the whole sign-off run on route-1's layout).
      - A read is launched only when the FIFO is empty as seen from ``hclk``, with ``ahb_hreadyout`` low until
        then. The engine applies a write on the edge that ends its pop cycle, so the read sees it.
      - ahb
+
+Third review: column counts and crossings
+=========================================
+
+The third review read the gate unit, the MAC column, the sequencer and the top at every legal column count, the
+bench's handling of the column count, the bridge, the FIFO, the synchronizers and the sign-off configuration's
+crossing entries, against the specification and the interface. It ran the bench at 3, 4, 6 and 12 columns in
+scratch copies. It did not synthesize or time the other column counts, read the stream units, the model or the
+bus plan, or run a crossing check of its own.
+
+With the bench's column count set to match, the eight runs pass at every count, inside the specification's
+limits.
+
+=======  ==============  =================  ===========
+Columns  Frame (cycles)  Limit 131,072 / C  Round trip
+=======  ==============  =================  ===========
+3        32,768          43,690             17
+4        24,576          32,768             17
+6        16,384          21,845             18
+8        12,288          16,384             19
+12       8,193           10,922             19
+=======  ==============  =================  ===========
+
+No width, index or loop bound was found that holds at eight columns only. In the crossings no synchronizer lacks
+its second stage, no multi-bit value crosses without Gray code or a qualifier, no reset is released without
+synchronization, and no handshake loses or repeats an event when one side alone is reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R3-1
+     - The bench fixes the column count at 8 and the frame limit at 16,384 cycles. At 12 columns a frame up to
+       5,462 cycles over the specification's limit would pass, at 3 and 4 columns designs that meet it fail,
+       and at any other count every ID read fails.
+     - moderate
+     - The bench takes the column count from the ID register and derives the frame limit and its drain
+       time-outs from it.
+     - workload, ahb at 4, 6 and 12 columns (scratch builds)
+   * - R3-2
+     - ``cross_rst_bus`` asserts at any time in the ``hclk`` period and feeds the ERROR decision, whose result
+       lands in flip-flops (``second``, ``req_copy``) that it does not reset. If ``rst_n`` alone falls within
+       the setup window of an ``hclk`` edge during an engine transfer, the master can take OKAY while the next
+       transfer gets a one-cycle ERROR and is dropped. The window is tens of ps for each ``rst_n`` assertion.
+     - minor
+     - Not fixed. The decision would have to wait for a registered copy of the reset, which moves the ERROR one
+       ``hclk`` cycle later and changes the interface. It stands as a known limitation of the frozen RTL.
+     - reasoning only; zero-delay simulation cannot show it
+   * - R3-3
+     - The entry at the head of the write FIFO can still be applied on the ``clk`` edge at which a crossing
+       reset asserts, while the interface said that every write still in the FIFO is lost.
+     - minor
+     - The interface now says so (*Hokkaido-NR interface*, section Resets). Nothing is lost or repeated, and a
+       weight write cannot meet a frame.
+     - reasoning
+   * - R3-4
+     - The specification's reset table named ``cross_rst_engine`` for the whole ``clk`` side of the crossings,
+       while the bridge's ``clk`` side is also reset by the synchronized ``cross_rst_bus``.
+     - documentation
+     - The table and its text now name both (*Hokkaido-NR block specification*, section Resets). The two
+       hclk periods in which the sequencer's crossing registers are out of reset earlier were checked to hold
+       no event.
+     - reasoning

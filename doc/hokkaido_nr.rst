@@ -562,12 +562,26 @@ At the estimate of 82,000 cells at about 0.12 um2 (A_cell = 9,840 um2), 32 macro
 16.72 x 21.6 um (A_macro = 23,194 um2) and 2 um halos all round (A_halo = 8,368 um2), this gives
 1.5 H^2 = 47,433 um2 and H = 178 um.
 
-The layout uses the synthesized area instead, with an allowance for scan flip-flops, repair buffers and the clock
-trees. At eight columns place-1 starts from 10,691 um2 of synthesized cells. The scan flip-flops add 1,582 um2,
-repair and the trees 12% of both, and the taps 276 um2, which makes 14,022 um2. At 62% that needs 22,616 um2 of
-free area, and the macros and their halos block 29,582 um2, so 1.5 H^2 = 52,198 um2. Rounded to the 0.54 um grid, H
-= 186.3 um, and the L of place-1 is a 372.6 x 186.3 um box less its upper-right quarter, 52,061.5 um2. The outline
-will be fixed together with the column count (section Column count).
+The first layout (place-1) used the synthesized area instead, with an allowance of 12% for repair buffers and the
+clock trees, which gave H = 186.3 um. The routed layout of the frozen RTL at that size (route-2) measured 15,106
+um2 of cells and taps, 67.7% of the free area, because the hold buffers on the scan paths and at the SRAM inputs
+take more than the allowance. The macros and their halos block 29,750 um2 whatever H is, so 62% asks for
+
+    1.5 H^2 = 29,750 + 15,106 / 0.62 = 54,115 um2
+
+and H = 189.94 um. Rounded up to a multiple of 0.54 um, so that H/2 stays on the 0.27 um row grid, the outline is
+fixed at H = 190.08 um.
+
+==================================  ======================================================
+Figure                              Value
+==================================  ======================================================
+Bounding box                        380.16 x 190.08 um, 72,260.8 um2
+Notch                               x from 190.08 to 380.16 um, y from 95.04 to 190.08 um
+Die, the L (``die_area_um2``)       54,195.6 um2
+Core                                the same L, 1.08 um inside every edge
+==================================  ======================================================
+
+The outline is fixed with the RTL freeze, and the derivation is recorded in ``runs/outline.rst``.
 
 Regions
 -------
@@ -589,20 +603,20 @@ Because the whole L is sized to 62%, the regions are balanced against each other
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
 well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). The arm stations therefore
 stand at the mouths in the corner, the columns nearest the corner keep part of their logic there, and halos are
-wide only on the macros' pin side. Placement (place-1, eight columns) gives these utilizations, counting cells,
-taps and buffers over each region less its macros and halos.
+wide only on the macros' pin side. The routed layout at the fixed outline (route-3, ``make layout-report``) gives
+these utilizations, counting cells, taps, buffers and clock cells over each region less its macros and halos.
 
 ===========  =========  =========  ===========
 Region       Cells um2  Free um2   Utilization
 ===========  =========  =========  ===========
-NW arm       3,964      6,609      60.0%
-SW corner    5,650      9,262      61.0%
-SE arm       3,855      6,609      58.3%
-Whole L                            59.9%
+NW arm       4,300      7,262      59.2%
+SW corner    6,403      9,923      64.5%
+SE arm       4,312      7,262      59.4%
+Whole L      15,015     24,446     61.4%
 ===========  =========  =========  ===========
 
-The regions lie within 2 points of each other (DR-6). The clock trees, which this count does not include, bring
-the whole L to about 62%.
+The arms lie within a point of each other, and the corner about 5 points above them (DR-6), since the hub's logic
+stays in the corner while the arms grew with H.
 
 Macros
 ------
@@ -673,17 +687,20 @@ Instance                  Clock  Input                Output                  Re
 ========================  =====  ===================  ======================  ================================
 ``u_reset_engine``        clk    rst_n                ``engine_rst``          engine, receiver, gain output
 ``u_reset_bus``           hclk   hresetn              ``bus_rst``             AHB-Lite side of the bridge
-``u_reset_cross_engine``  clk    rst_n and hresetn    ``cross_rst_engine``    clk side of each crossing
+``u_reset_cross_engine``  clk    rst_n and hresetn    ``cross_rst_engine``    sequencer side of each crossing
 ``u_reset_cross_bus``     hclk   rst_n and hresetn    ``cross_rst_bus``       hclk side of each crossing
 ========================  =====  ===================  ======================  ================================
 
 ``feat_tready`` and ``gain_tvalid`` are gated with ``engine_rst`` at the port and fall in the cycle in which
-``rst_n`` falls. The ``clk`` side of the crossings stays in reset until it has seen ``cross_rst_bus`` low through a
-synchronizer that resets to 1, which is two ``clk`` edges after ``cross_rst_bus`` falls. A short ``rst_n`` can
-otherwise release the ``clk`` side before the ``hclk`` side has seen an edge in reset, and the FIFO's read side
-would then read stale Gray pointers. The engine clock gate opens while either synchronized reset is active, so
-gated logic sees the reset too. What each reset does at the ports and its minimum length are given in *Hokkaido-NR
-interface*, section Resets.
+``rst_n`` falls. The bridge's ``clk`` side (the FIFO's read side, the request synchronizer, the acknowledge toggle
+and the grant hold) is reset by ``cross_rst_engine`` or the synchronized ``cross_rst_bus``, and stays in reset
+until it has seen ``cross_rst_bus`` low through a synchronizer that resets to 1, which is two ``clk`` edges after
+``cross_rst_bus`` falls. A short ``rst_n`` can otherwise release the ``clk`` side before the ``hclk`` side has seen
+an edge in reset, and the FIFO's read side would then read stale Gray pointers. The engine clock gate opens while
+either synchronized reset is active, so gated logic sees the reset too. What each reset does at the ports and its
+minimum length are given in *Hokkaido-NR interface*, section Resets. The sequencer's crossing registers (its copy
+of LOAD.REQ, the read result and the grant) leave reset with ``cross_rst_engine`` alone, up to two ``hclk`` periods
+earlier, while the FIFO's output, the read request and the grant hold are still held at 0.
 
 Clock gating
 ------------

@@ -294,7 +294,8 @@ copy of REQ is 1, it sends REQ = 1 again once the crossing leaves reset (section
 the engine's copy of LOAD.REQ, so the grant falls. A frame in progress continues, the streams are not affected
 and the engine registers keep their values.
 
-Writes that got OKAY but were still in the FIFO when either reset asserted are lost. Firmware rewrites the engine
+Writes that got OKAY but were still in the FIFO when either reset asserted are lost, except that the entry at the
+head of the FIFO can still be applied on the ``clk`` edge at which the reset asserts. Firmware rewrites the engine
 registers after ``rst_n`` and repeats a weight load that a reset interrupted.
 
 .. list-table::
