@@ -53,7 +53,8 @@ layout-report: $(REPORT_FLOW)
 	$(call report_run,$(REPORT_DIR))
 	@echo "layout-report: $(REPORT_DIR)/layout.rpt"
 
-# The report must fail with the SLVT limit cut to 1% and with the SPEF gone.
+# The report must fail with the SLVT limit cut to 1%, with the SPEF gone and
+# with the tree's clock slew target cut to 40 ps.
 layout-report-bad: $(REPORT_FLOW)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
 	  REPORT_DIR=$(REPORT_DIR)/bad-slvt REPORT_SLVT_LIMIT=1
@@ -61,4 +62,9 @@ layout-report-bad: $(REPORT_FLOW)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
 	  REPORT_DIR=$(REPORT_DIR)/bad-spef REPORT_SPEF=$(REPORT_DIR)/bad-spef/missing.spef
 	grep -q '^FAIL .*no SPEF file' $(REPORT_DIR)/bad-spef/layout.rpt
-	@echo "layout-report-bad: the report failed on both bad inputs"
+	mkdir -p $(REPORT_DIR)/bad-slew
+	sed 's/-clock_path [0-9.]*/-clock_path 40.0/' $(REPORT_SDC) > $(REPORT_DIR)/bad-slew/flow.sdc
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
+	  REPORT_DIR=$(REPORT_DIR)/bad-slew REPORT_SDC=$(REPORT_DIR)/bad-slew/flow.sdc
+	grep -q '^FAIL .*clock pins over the SDC.s clock-path limit of 40' $(REPORT_DIR)/bad-slew/layout.rpt
+	@echo "layout-report-bad: the report failed on all three bad inputs"
