@@ -467,7 +467,7 @@ no tolerance is specified, so this figure is not judged | %s" [expr {100.0 * $to
   }
 
   # The flow's own SDC may set a clock-path slew target for the tree builder.
-  # It is shown here, and only the mode SDCs' limits are judged.
+  # It is listed here and judged with the slews below.
   set flow_sdc $::env(REPORT_FLOW_SDC)
   if {![file isfile $flow_sdc]} {
     part_fail "no flow SDC '$flow_sdc'"
@@ -477,7 +477,7 @@ no tolerance is specified, so this figure is not judged | %s" [expr {100.0 * $to
       row limits [format "%-6s %-5s %-5s no clock-path slew target in the flow SDC | %s" flow - - $flow_sdc]
     }
     foreach target $targets {
-      row limits [format "%-6s %-5s %-5s flow SDC, tree target only, not judged: %s | %s" flow - - [string trim $target] \
+      row limits [format "%-6s %-5s %-5s flow SDC, tree target: %s | %s" flow - - [string trim $target] \
         $flow_sdc]
     }
   }
@@ -630,10 +630,29 @@ foreach clock_name {clk hclk} {
     }
   }
 
-  # A clock-path limit of the mode's SDC is judged at every pin.
+  # A clock-path limit of the mode's SDC is judged at every pin, and where the
+  # mode's SDC sets none, the tree target of the flow's SDC.
   lassign [dict get $worst $clock_name all] count high name
+  set limit ""
   if {[dict exists $clock_limits $clock_name]} {
     set limit [dict get $clock_limits $clock_name]
+  } elseif {[info exists ::env(REPORT_FLOW_SDC)] && [file isfile $::env(REPORT_FLOW_SDC)]} {
+    foreach line [split [read_file $::env(REPORT_FLOW_SDC)] "\n"] {
+      if {![regexp {^\s*set_max_transition\s} $line] || ![string match "*-clock_path*" $line]} {
+        continue
+      }
+      if {![string match "*all_clocks*" $line] && ![regexp "\[{ ]$clock_name\[} \]" $line]} {
+        continue
+      }
+      foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string is double -strict $word]} {
+          set limit $word
+          break
+        }
+      }
+    }
+  }
+  if {$limit ne ""} {
     set pins_over [llength [lmap slew [dict get $over $clock_name] {if {$slew > $limit} {set slew} else continue}]]
     if {$pins_over > 0} {
       part_fail [format "%s: %d clock pins over the SDC's clock-path limit of %s ps in mode %s at the %s corner, worst %.1f ps at %s" \
