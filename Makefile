@@ -15,7 +15,8 @@ include tools/views.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks clean
 
-all: synth flow-place
+# GDS and the hand-off views from the RTL
+all: flow-final views
 
 # RTL and bench checks of the sign-off command
 bench:

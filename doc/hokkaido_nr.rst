@@ -539,11 +539,13 @@ reserved M6 band along each arm. In place-1's global route the buses took 20.7% 
 band and 12.6% in the NW arm's, averaged over the band, with no gcell edge over capacity there, and route-1 routed
 with no overflow. No channel along the arm was needed.
 
-The longest station-to-station segments run from the arm stations at the mouths to the farthest column, about H
-in the SE arm and about 5H/4 in the NW arm. Repeaters on these nets are inserted by the placement repair. Every
-station-to-station hop closes at the slow corner on route-1's layout. The tightest is the write-back from the SE
-station to column 2 with 88.7 ps of setup slack. The repeaters and the slack of each hop are listed in
-*Hokkaido-NR bus plan*, section Hop timing.
+The plan puts the arm stations at the mouths. The floorplan does not hold them there, and the placer puts the down
+stations in the corner, some 50 um from the SE mouth, and the up stations near the columns they serve. The longest
+station-to-station segments still run from a down station to the farthest column of its arm, about H in the SE arm
+and about 5H/4 in the NW arm. Repeaters on these nets are inserted by the placement repair. Every
+station-to-station hop closes at the slow corner on route-3's layout. The tightest is the write-back from the SE
+station to column 2 with 110.0 ps of setup slack. Where the stations stand, the repeaters and the slack of each hop
+are listed in *Hokkaido-NR bus plan*, sections Stations and Hop timing.
 
 Floorplan
 =========
@@ -601,9 +603,9 @@ NW arm                   the other columns, the first of them nearest the hub   
 
 Because the whole L is sized to 62%, the regions are balanced against each other. With 2 um halos all round an
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
-well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). The arm stations therefore
-stand at the mouths in the corner, the columns nearest the corner keep part of their logic there, and halos are
-wide only on the macros' pin side. The routed layout at the fixed outline (route-3, ``make layout-report``) gives
+well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason the plan put
+the arm stations at the mouths in the corner, the columns nearest the corner keep part of their logic there, and
+halos are wide only on the macros' pin side. The routed layout at the fixed outline (route-3, ``make layout-report``) gives
 these utilizations, counting cells, taps, buffers and clock cells over each region less its macros and halos.
 
 ===========  =========  =========  ===========
@@ -623,7 +625,7 @@ Macros
 
 The fakeram pins are all on the macro's left edge on M4. A column's weight macros stand together in its arm, in R0
 or MY so that their pin edge faces the column's logic. An arm is two macro heights thick (2 x 42 um = 84 um of
-93.15 um at H = 186.3 um), so its macros stand in stacked pairs, 0.48 um apart, with logic channels between the
+95.04 um at H = 190.08 um), so its macros stand in stacked pairs, 0.48 um apart, with logic channels between the
 pairs. Every macro sits on the routing track grid. The macro script arranges three weight macros per column in the
 arm stacks, and a twelve-column layout needs a new arrangement with two per column. The pin-side halo leaves room
 for hold buffers on each macro input, because the fakeram's 50 ps input hold fails at the fast corner against a
