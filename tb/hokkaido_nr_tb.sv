@@ -3,9 +3,8 @@ module hokkaido_nr_tb;
   import hnr_model_pkg::*;
   import hnr_bench_pkg::*;
 
-  localparam int COLUMNS = 8;
   localparam int HOP_BEATS = 64;
-  localparam int FRAME_LIMIT = 16384;
+  localparam int FRAME_BUDGET = 131072;
   localparam int RECURRENCE_LIMIT = 22;
   localparam int FRAME_STEPS_PER_R = 120;
 
@@ -21,7 +20,7 @@ module hokkaido_nr_tb;
   localparam logic [16:0] ADDR_FRAME_CYCLES = 17'h0_0018;
   localparam logic [16:0] ADDR_HOP_DROPS = 17'h0_001C;
   localparam logic [16:0] ADDR_WINDOW = 17'h1_0000;
-  localparam logic [31:0] ID_VALUE = 32'h484E_0000 + COLUMNS;
+  localparam logic [31:0] ID_BASE = 32'h484E_0000;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_BUSY = 2'b01;
@@ -103,6 +102,11 @@ module hokkaido_nr_tb;
   int errors;
   bit judge;
   hnr_model model;
+
+  // Design size, from the ID register at start-up
+  int columns;
+  int frame_limit;
+  logic [31:0] id_value;
 
   // Loop bounds kept in variables, so that the simulator does not unroll bench loops
   int bands;
@@ -815,7 +819,31 @@ module hokkaido_nr_tb;
     repeat (3) @(posedge clk);
     judge = 1;
     repeat (4) @(posedge hclk);
+    read_column_count();
     wait_clear_done();
+  endtask
+
+  // The netlists keep no parameter, so the column count comes from the ID register. The frame limit
+  // and every drain time-out follow from it.
+  task automatic read_column_count();
+    logic [31:0] id;
+    bit error;
+    int stated;
+    ahb_read(ADDR_ID, id, error);
+    if (error || $isunknown(id) || id[31:16] !== ID_BASE[31:16] || !(int'(id[15:0]) inside {3, 4, 6, 8, 12})) begin
+      if (error)
+        fail("ID read got ERROR");
+      else
+        fail($sformatf("ID read %h, expected %h plus a legal column count", id, ID_BASE));
+      finish_run();
+      return;
+    end
+    columns = int'(id[15:0]);
+    id_value = ID_BASE + 32'(columns);
+    frame_limit = FRAME_BUDGET / columns;
+    if ($value$plusargs("columns=%d", stated) && columns != stated)
+      fail($sformatf("ID reports %0d columns, the run states %0d", columns, stated));
+    $display("NOTE ID %h, %0d columns, frame limit %0d cycles", id, columns, frame_limit);
   endtask
 
   // Random traffic on every port after a first reset, so that the reset under test starts from an
@@ -920,7 +948,7 @@ module hokkaido_nr_tb;
   task automatic wait_gains_flowing();
     longint start;
     start = clk_cycle;
-    while (expected_beats.size() == 0 && clk_cycle - start < 3 * FRAME_LIMIT)
+    while (expected_beats.size() == 0 && clk_cycle - start < 3 * frame_limit)
       @(posedge clk);
   endtask
 
@@ -957,16 +985,20 @@ module hokkaido_nr_tb;
     configure(shift, 0);
     gain_ready_mode = 0;
     stream_hops(7, 1 << (shift + 7), 0);
-    wait_drained(8 * FRAME_LIMIT, "workload");
+    wait_drained(8 * frame_limit, "workload");
     period = steady_period("workload");
     $display("FIGURE frame_cycles %0d", period);
-    $display("FIGURE columns %0d", COLUMNS);
-    if (period > FRAME_LIMIT)
-      fail($sformatf("frame period %0d cycles over %0d", period, FRAME_LIMIT));
+    $display("FIGURE columns %0d", columns);
+    if (period > frame_limit)
+      fail($sformatf("frame period %0d cycles over %0d", period, frame_limit));
     read_register(ADDR_FRAME_CYCLES, frame_cycles);
     $display("NOTE FRAME_CYCLES register %0d", frame_cycles);
-    if (frame_cycles == 0 || frame_cycles > FRAME_LIMIT)
+    if (frame_cycles == 0 || frame_cycles > frame_limit)
       fail($sformatf("FRAME_CYCLES %0d out of range", frame_cycles));
+
+    // FRAME_CYCLES reads 255 S + 29 with S = 384 / columns, which ties the ID's column count to the schedule
+    if (frame_cycles !== 32'(255 * (384 / columns) + 29))
+      fail($sformatf("FRAME_CYCLES %0d, expected %0d at %0d columns", frame_cycles, 255 * (384 / columns) + 29, columns));
     check_counters(7, 0, "workload");
     check_idle_status("workload");
   endtask
@@ -984,7 +1016,7 @@ module hokkaido_nr_tb;
     configure(shift, 0);
     gain_ready_mode = 0;
     stream_hops(5, 1 << (shift + 7), 0);
-    wait_drained(6 * FRAME_LIMIT, "normal mode");
+    wait_drained(6 * frame_limit, "normal mode");
     normal_period = steady_period("normal mode");
 
     set_control(0, 0);
@@ -992,7 +1024,7 @@ module hokkaido_nr_tb;
     set_control(1, 1);
     tlast_cycles.delete();
     stream_hops(5, 1 << (shift + 7), 0);
-    wait_drained(8 * FRAME_LIMIT, "ONE_GROUP mode");
+    wait_drained(8 * frame_limit, "ONE_GROUP mode");
     one_group_period = steady_period("ONE_GROUP mode");
     $display("NOTE frame periods: normal %0d, ONE_GROUP %0d", normal_period, one_group_period);
 
@@ -1030,7 +1062,7 @@ module hokkaido_nr_tb;
         for (int j = 0; j < features; j++)
           hop.feature[b][j] = (f == 2) ? -shortint'(random_range(20, 30000)) : shortint'(random_range(20, 30000));
       push_hop(hop, 0);
-      wait_drained(2 * FRAME_LIMIT, "saturation");
+      wait_drained(2 * frame_limit, "saturation");
       for (int b = 0; b < bands; b++) begin
         if (f < 2 && model.pass_state[3][b][0] != 32767)
           fail($sformatf("model: B2-T h0 of band %0d is %0d, not +1", b, model.pass_state[3][b][0]));
@@ -1105,25 +1137,25 @@ module hokkaido_nr_tb;
     gain_ready_percent = 30;
     stream_hops(3, amplitude, 10);
     frames += 3;
-    wait_drained(6 * FRAME_LIMIT, "random gain_tready");
+    wait_drained(6 * frame_limit, "random gain_tready");
 
     // gain_tready low for longer than a hop, the gain FIFO full and the engine held
     gain_ready_mode = 2;
     stream_hops(3, amplitude, 0);
     frames += 3;
-    wait_cycles(2 * FRAME_LIMIT);
+    wait_cycles(2 * frame_limit);
     if (gain_tvalid !== 1'b1)
       fail("gain_tvalid low with gains held back");
     gain_ready_mode = 1;
     gain_ready_percent = 90;
-    wait_drained(6 * FRAME_LIMIT, "gain_tready held low");
+    wait_drained(6 * frame_limit, "gain_tready held low");
     gain_ready_mode = 0;
 
     // A hop after the engine has gone idle
     wait_cycles(3000);
     stream_hops(1, amplitude, 30);
     frames += 1;
-    wait_drained(2 * FRAME_LIMIT, "hop while idle");
+    wait_drained(2 * frame_limit, "hop while idle");
 
     // Misplaced feat_tlast: early, on the first beat, missing (twice)
     hop = random_hop(amplitude);
@@ -1140,7 +1172,7 @@ module hokkaido_nr_tb;
     push_hop_beats(hop, 0, 64, -1, 0);
     stream_hops(2, amplitude, 0);
     frames += 4;
-    wait_drained(6 * FRAME_LIMIT, "misplaced feat_tlast");
+    wait_drained(6 * frame_limit, "misplaced feat_tlast");
     if (expected_drops != 4)
       fail($sformatf("bench receiver counted %0d dropped hops, expected 4", expected_drops));
     check_counters(frames, expected_drops, "after misplaced feat_tlast");
@@ -1157,7 +1189,7 @@ module hokkaido_nr_tb;
     read_expect(ADDR_STATUS, 32'h40, 32'h0000_0077, "four hops waiting");
     set_control(1, 0);
     frames += 8;
-    wait_drained(10 * FRAME_LIMIT, "feature buffer full");
+    wait_drained(10 * frame_limit, "feature buffer full");
 
     // Hops arrive under a load grant; the grant ends while the next hop streams in
     request_grant();
@@ -1175,7 +1207,7 @@ module hokkaido_nr_tb;
     release_grant();
     stream_hops(4, amplitude, 0);
     frames += 8;
-    wait_drained(10 * FRAME_LIMIT, "hops after the grant");
+    wait_drained(10 * frame_limit, "hops after the grant");
     check_counters(frames, expected_drops, "streams");
     check_idle_status("streams");
   endtask
@@ -1233,7 +1265,7 @@ module hokkaido_nr_tb;
     start_up();
 
     // Reset values
-    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    read_expect(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID");
     read_expect(ADDR_CTRL, 0, 32'h3, "CTRL reset");
     read_expect(ADDR_FEAT_SHIFT, 0, 32'hF, "FEAT_SHIFT reset");
     read_expect(ADDR_LOAD, 0, 32'h3, "LOAD reset");
@@ -1284,7 +1316,7 @@ module hokkaido_nr_tb;
     write_expect(ADDR_FRAMES, $urandom, 0, "write to FRAMES");
     write_expect(ADDR_FRAME_CYCLES, $urandom, 0, "write to FRAME_CYCLES");
     write_expect(ADDR_HOP_DROPS, $urandom, 0, "write to HOP_DROPS");
-    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+    read_expect(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID after write");
     read_expect(ADDR_STATUS, 0, 32'h77, "STATUS after write");
     read_expect(ADDR_FRAMES, 0, 32'hFFFF_FFFF, "FRAMES after write");
     read_expect(ADDR_FRAME_CYCLES, 0, 32'hFFFF_FFFF, "FRAME_CYCLES after write");
@@ -1373,7 +1405,7 @@ module hokkaido_nr_tb;
       if (!checks[i].error)
         fail($sformatf("engine %s at %h got OKAY while rst_n was held", checks[i].write ? "write" : "read", checks[i].address));
     checks.delete();
-    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID while rst_n held");
+    read_expect(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID while rst_n held");
     write_expect(ADDR_LOAD, 32'h0, 0, "LOAD while rst_n held");
     read_expect(ADDR_LOAD, 32'h0, 32'h3, "LOAD while rst_n held");
     avoid_edges();
@@ -1401,7 +1433,7 @@ module hokkaido_nr_tb;
     frames = 0;
     stream_hops(1, amplitude, 0);
     frames++;
-    wait_drained(2 * FRAME_LIMIT, "hop after load");
+    wait_drained(2 * frame_limit, "hop after load");
 
     // A request right behind a release waits until the slave is armed again
     request_grant();
@@ -1440,7 +1472,7 @@ module hokkaido_nr_tb;
       fail("weight writes refused under a trusted grant");
     release_grant();
     release_time = $realtime;
-    wait_drained(2 * FRAME_LIMIT, "hop around the release");
+    wait_drained(2 * frame_limit, "hop around the release");
     if (tlast_times.size() == 0 || !(tlast_times[$] < first_okay || tlast_times[$] > release_time))
       fail("a weight write was taken while the waiting hop's frame ran");
 
@@ -1454,13 +1486,13 @@ module hokkaido_nr_tb;
     okay = 0;
     for (int i = 0; i < 8000 && okay == 0; i++)
       weight_pair_burst(4 + i % 4, 2, okay, first_okay);
-    wait_drained(2 * FRAME_LIMIT, "hop before request");
+    wait_drained(2 * frame_limit, "hop before request");
     if (okay == 0 || tlast_times.size() == 0 || first_okay < tlast_times[$])
       fail("a weight write was taken during the frame that ran when LOAD.REQ was set");
     release_grant();
     stream_hops(2, amplitude, 0);
     frames += 2;
-    wait_drained(3 * FRAME_LIMIT, "hops after the second load");
+    wait_drained(3 * frame_limit, "hops after the second load");
     check_counters(frames, 0, "ahb");
     check_idle_status("ahb");
   endtask
@@ -1579,7 +1611,7 @@ module hokkaido_nr_tb;
     engine_write_after_reset(ADDR_CTRL, 32'h1, 32'h3, "CTRL after rst_n");
     read_expect(ADDR_FEAT_SHIFT, 0, 32'hFFFF_FFFF, "FEAT_SHIFT after rst_n");
     stream_hops(2, amplitude, 0);
-    wait_drained(6 * FRAME_LIMIT, "after rst_n in traffic");
+    wait_drained(6 * frame_limit, "after rst_n in traffic");
     check_counters(frames_since_reset, expected_drops, "after rst_n in traffic");
 
     // hresetn alone at minimum length in mid-traffic; frames go on; a write sampled in the bus reset
@@ -1608,7 +1640,7 @@ module hokkaido_nr_tb;
     read_expect(ADDR_FEAT_SHIFT, 32'(shift), 32'hF, "FEAT_SHIFT after hresetn");
     read_expect(ADDR_LOAD, 0, 32'h3, "LOAD after hresetn");
     read_expect(ADDR_CTRL, 1, 32'h3, "CTRL after hresetn");
-    wait_drained(6 * FRAME_LIMIT, "after hresetn in traffic");
+    wait_drained(6 * frame_limit, "after hresetn in traffic");
 
     // A NONSEQ sampled while hresetn is still low
     hclk_phase();
@@ -1630,7 +1662,7 @@ module hokkaido_nr_tb;
     if (!t.error || t.wait_cycles < 3)
       fail($sformatf("read sampled while hresetn was low: error %b after %0d wait states", t.error, t.wait_cycles));
     ahb_abort_in_reset = 1;
-    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after hresetn");
+    read_expect(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID after hresetn");
 
     // Both resets together in mid-traffic, each at its minimum length
     stream_hops(3, amplitude, 5);
@@ -1648,7 +1680,7 @@ module hokkaido_nr_tb;
     set_feature_shift(shift);
     set_control(1, 0);
     stream_hops(2, amplitude, 0);
-    wait_drained(6 * FRAME_LIMIT, "after both resets");
+    wait_drained(6 * frame_limit, "after both resets");
     check_counters(frames_since_reset, expected_drops, "after both resets");
 
     // rst_n at minimum length while the engine is idle and its clock gated, a hop at once
@@ -1662,7 +1694,7 @@ module hokkaido_nr_tb;
       end
     join
     engine_write_after_reset(ADDR_CTRL, 32'h1, 32'h3, "CTRL after idle rst_n");
-    wait_drained(3 * FRAME_LIMIT, "hop after idle rst_n");
+    wait_drained(3 * frame_limit, "hop after idle rst_n");
     check_counters(frames_since_reset, 0, "after idle rst_n");
 
     // rst_n mid-hop with the engine idle; the DSP goes on with the rest of the hop
@@ -1722,7 +1754,7 @@ module hokkaido_nr_tb;
     set_feature_shift(shift);
     set_control(1, 0);
     stream_hops(2, amplitude, 10);
-    wait_drained(4 * FRAME_LIMIT, "after resets under grant");
+    wait_drained(4 * frame_limit, "after resets under grant");
     check_counters(frames_since_reset, expected_drops, "resets");
   endtask
 
@@ -1741,7 +1773,7 @@ module hokkaido_nr_tb;
     repeat (4) @(posedge hclk);
     set_control(1, 0);
     stream_hops(1, amplitude, 0);
-    wait_drained(3 * FRAME_LIMIT, "after the mid-hop reset");
+    wait_drained(3 * frame_limit, "after the mid-hop reset");
   endtask
 
   // One reset at each clk cycle of a write crossing and of a read crossing
@@ -1837,7 +1869,7 @@ module hokkaido_nr_tb;
     read_expect(ADDR_FEAT_SHIFT, value, 32'hF, {what, ": stale write crossed after the reset"});
     write_expect(ADDR_FEAT_SHIFT, old_value ^ 32'h3, 0, {what, ": write after the reset"});
     read_expect(ADDR_FEAT_SHIFT, old_value ^ 32'h3, 32'hF, {what, ": read after the reset"});
-    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": ID"});
+    read_expect(ADDR_ID, id_value, 32'hFFFF_FFFF, {what, ": ID"});
   endtask
 
 
@@ -1882,6 +1914,9 @@ module hokkaido_nr_tb;
     feat_accepted = 0;
     ahb_okay_waits_max = 0;
     lower_hold = 0;
+    columns = 0;
+    frame_limit = 0;
+    id_value = ID_BASE;
     engine_release_edges = 0;
     bus_release_edges = 0;
     cross_release_edges = 0;
