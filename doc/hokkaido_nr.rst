@@ -579,9 +579,9 @@ fixed at H = 190.08 um.
 ==================================  ======================================================
 Figure                              Value
 ==================================  ======================================================
-Bounding box                        380.16 x 190.08 um, 72,260.8 um2
+Bounding box (``die_area_um2``)     380.16 x 190.08 um, 72,260.8 um2
 Notch                               x from 190.08 to 380.16 um, y from 95.04 to 190.08 um
-Die, the L (``die_area_um2``)       54,195.6 um2
+Area of the L                       54,195.6 um2
 Core                                the same L, 1.08 um inside every edge
 ==================================  ======================================================
 
@@ -745,46 +745,46 @@ Power
 Grid
 ----
 
-The supply rails of the cell rows are tied by via stacks to power straps on M8 and M9 that cross the whole L,
-macros included. The macros' M4 supply stripes are reached by via stacks on some of their stripes only, outside the
-reserved M6 bus band along each arm. Signals stay on M1 to M7, and no supply strap runs on M1 to M7 beyond the
-rails and the via stacks. The grid vias are kept out of the bus band only where it runs over the macros, and they
-reach into the logic channels between the bank stacks of the corner. The kit's technology view gives M8 and M9 no
-resistance, so the flow's drop analysis sets their resistance from the extraction rules.
+The cell rows' rails on M1 and M2 are tied by via stacks to M5 strap pairs every 5.4 um, and these to M8 straps
+0.6 um wide every 2.7 um (VDD and VSS in turn) and M9 straps 1.6 um wide every 5.4 um, which cross the whole L. The
+M9 straps are the block's supply pins. Over the macros, M5 straps every 5.4 um cross the macros' M4 supply
+stripes and are tied to M8, except in the reserved M6 bus band along each arm, where no via stack lands on a macro.
+Signals stay on M1 to M7. Apart from the rails, the M5 straps and the via stacks, no supply metal lies below M8.
 
-On route-1 the router's checker still finds one spacing marker on M8, between a VDD strap along the notch edge and
-the notch. It is listed as an open miss, and the grid script must keep the M8 straps a spacing away from the notch
-without cutting off the top row of the SE arm.
+Three details are set by the kit's rules. The M8 straps are 0.6 um wide, because the M6 landing of an M5-M8 via
+stack is as tall as the M8 strap, and M6 shapes may be at most 640 nm wide across the track. The M5 pairs stand
+every 5.4 um, because a row that ends at a macro draws its rail current from one side only. The M8 offset is
+derived from the notch, so that the SE arm's last strap stands 1.17 um below it, clear of the 1 um spacing that
+the router keeps from the notch. The kit's technology view gives M8 and M9 no resistance, so the flow's own drop
+analysis sets their resistance from the extraction rules.
 
 Static IR budget
 ----------------
 
 The static drop on each rail (VDD and VSS separately) is at most 3% of the supply, measured at the typical corner
-(0.7 V), which allows 21 mV. The block is one level, and the whole 3% is allotted to it, from its feed points on M9 to
-each cell and macro supply pin. The feed points stand for the chip's supply connection and are set in the
-sign-off configuration, because a grid fed over all its top straps shows almost no drop.
-
-The present grid does not meet this budget. The flow's own drop analysis on route-1 reads 22% on VDD and 18% on
-VSS, and the sign-off figures are in the record of signoff-1. The grid must be reworked before the block can sign
-off.
+(0.7 V), which allows 21 mV. The block is one level, and the whole 3% is allotted to it, from its M9 supply pins,
+where the chip's grid lands, to each cell and macro supply pin.
 
 ===============================  ================  ===========================
 Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-Cells, from the workload run     not entered       not entered
+Cells, workload activity         177.2 mW          253.1 mA
+Total                            216.8 mW          309.7 mA
 ===============================  ================  ===========================
 
-The cell power is to come from the workload run's activity on the final netlist, because that run streams hops
-back to back and gives the highest activity the engine reaches. Its figure has not been entered here.
+The cell power comes from the sign-off command's power check on route-3 (216.76 mW in all, less the macros'
+39.6 mW), with the activity of a workload simulation of the final netlist. On route-3 the worst drop is 2.10% on
+VDD and 2.15% on VSS. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row end beside the state
+banks.
 
 Threshold voltages
 ==================
 
 Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
-of the cells. RVT may be used where slack allows. The share of each flavour in the routed netlist has not been
-entered here.
+of the cells. RVT may be used where slack allows. In route-3's routed netlist 8.6% of the cells (5.1% of the cell
+area) are SLVT and the rest LVT (``make layout-report``).
 
 Verification
 ============

@@ -8,15 +8,17 @@ upper-right quarter, which the voice detector takes.
 Figure                              Value
 ==================================  ======================================================
 H                                   190.08 um
-Bounding box                        380.16 x 190.08 um, 72,260.8 um2
+Bounding box                        380.16 x 190.08 um
+``die_area_um2``                    72,260.8 um2, the bounding box
+Area of the L                       54,195.6 um2
 Notch (upper-right quarter)         x from 190.08 to 380.16 um, y from 95.04 to 190.08 um
-Die, the L (``die_area_um2``)       54,195.6 um2
 Core                                the same L, 1.08 um inside every edge
 Die polygon (um)                    (0, 0) (380.16, 0) (380.16, 95.04) (190.08, 95.04) (190.08, 190.08) (0, 190.08)
 ==================================  ======================================================
 
-``die_area_um2`` is the area of the L, which is the die. The bounding box area is given beside it for the chip
-floorplan, which places the voice detector in the notch.
+``die_area_um2`` is the bounding box's area, as the sign-off command reports it (``die_area_um2=72261`` in the
+partial sign-off run of route-3). The L itself, which the voice detector's notch leaves to the block, is three
+quarters of it.
 
 Derivation
 ----------
