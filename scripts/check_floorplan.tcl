@@ -6,10 +6,12 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(PLATFORM_DIR)
 
 # Bounds. Utilization is cell area (taps, buffers and clock cells, no fill)
-# over the L less macros and halos. The outline is sized for 62% once the
-# clock tree is in, so a placed layout sits a few points below that.
-set utilization_low  55.0
-set utilization_high 66.0
+# over the L less macros and halos. The outline is sized for 62% of the routed
+# layout, and the clock trees and hold buffers add about 12% to the placed
+# cell area (route-3: 13,389 um2 placed, 15,015 um2 routed), so a placed
+# layout sits near 55%.
+set utilization_low  50.0
+set utilization_high 62.0
 set region_spread    12.0
 set region_high      75.0
 set pin_halo_least   3.0
