@@ -13,9 +13,15 @@ synth-1      synthesis, 8 columns      0       0      n/a    n/a       n/a    10
 place-1      placement, global route   +25.6   0      +14.5  20        n/a    13,400  ``place-1.rst``
 route-1      GDS                       +22.0   0      +9.9   0         1      n/a     ``route-1.rst``
 signoff-1    whole sign-off, partial   pass    0      pass   0         257    n/a     ``signoff-1.rst``
+route-2      GDS, grid rework          +27.6   0      +4.8   0         0      14,830  ``route-2.rst``
+route-3      GDS, H = 190.08 um        +54.1   0      +8.0   1         0      14,735  ``route-3.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
 repair. route-1's one marker is the M8 strap at the notch, found by a fresh run of the router's checker; the
 router's own report has none. signoff-1 passed all 42 slack items in both modes at both corners and failed the VSS
 drop (3.33%), the DRC deck (257 M6.W.2 markers, counted in its DRC column) and the gate-level run of the routed netlist, which timed out; its mutants had not finished when it was stopped.
+
+route-2 reworked the power grid on route-1's outline. route-3 is the layout on the outline fixed at RTL freeze
+(``outline.rst``); its one overflow edge is over the global router's reserve with tracks free, and its detailed
+route has no marker. Area from route-2 on is the routed logic cells' area from ``make layout-report``.
