@@ -2,9 +2,9 @@
 Hokkaido-NR design review
 =========================
 
-Before design work the first plan was reviewed by engineers who had only the requirements and the plan. They
-worked concrete cases through it (area and pin counts, timing budgets, clocks, power and the design's hazards)
-and reported the faults they could show, DR-1 to DR-13, each with its failing case and severity. Cases R2-1 to
+Before design work the first plan was reviewed with only the requirements and the plan at hand. The review worked
+concrete cases through it (area and pin counts, timing budgets, clocks, power and the design's hazards) and
+reported the faults it could show, DR-1 to DR-13, each with its failing case and severity. Cases R2-1 to
 R2-5 come from a second review of the revised plan. They were found by reading the plan and the requirements, and
 nothing was run to find them. Each changed the interface. The fix column gives the fix as it now stands in the
 RTL, which is also the one described in *Hokkaido-NR block specification* and *Hokkaido-NR interface*.
@@ -65,16 +65,20 @@ routing and GDS) and signoff-1 (the whole sign-off run on route-1's layout).
      - Under a whole-L figure of 62%, four columns fill an arm to about 75% and the corner holds about 50%. At
        three columns the NW arm needs more area than it has.
      - serious
-     - Arm stations at the arm mouths, the nearest columns' logic partly in the corner, halos wide only on the
-       pin side, the outline sized for the chosen COLUMNS, and each region's utilization measured.
-     - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%)
+     - The nearest columns' logic partly in the corner, halos wide only on the pin side, the outline sized for
+       the chosen COLUMNS, and each region's utilization measured. The arm stations were planned at the arm
+       mouths, but the floorplan does not hold them there (*Hokkaido-NR bus plan*, section Stations).
+     - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%); route-3, routed (NW 59.2%, SW 64.5%, SE
+       59.4%, whole L 61.4%)
    * - DR-7
      - Over a macro stack only M6 runs along the arm, and about 730 bus wires meet about 1,040 usable tracks
        (70%), less the macros' power vias.
      - serious
      - Buses on M6 along the arms with M5 and M7 for turns and taps, macro power vias kept out of a reserved
        M6 band, weight writes over the broadcast, and a channel along the arm if global routing overflows.
-     - place-1 (M6 at 20.7% of the tracks in the SE band and 12.6% in the NW band), route-1 (no overflow)
+     - place-1 (M6 at 20.7% of the tracks in the SE band and 12.6% in the NW band), route-1 (no overflow),
+       route-3 (one gcell edge over the router's reserve with tracks free, outside the arms; no marker after
+       detailed routing)
    * - DR-8
      - All columns finish in the same cycle. With slots in z, r, n order and one unit a cycle at the gate unit,
        the last unit ends 19 cycles after the last sum and R comes near 37.
@@ -106,7 +110,8 @@ routing and GDS) and signoff-1 (the whole sign-off run on route-1's layout).
        of hold, about -15 ps with derate and uncertainty.
      - minor
      - Room for hold buffers beside each macro's pins. Hold repair keeps a 12 ps margin on the fakeram inputs.
-     - route-1 (hold +9.9 ps at the fast corner), signoff-1 (fast-corner hold at the SRAM inputs passes)
+     - route-1 (hold +9.9 ps at the fast corner), signoff-1 (fast-corner hold at the SRAM inputs passes),
+       route-3 (hold +7.7 ps at the fast corner in the partial sign-off run)
    * - DR-13
      - Upright with 2 um halos the corner's bottom edge takes eight macros and its west edge one, and an SRAM on
        an outer edge lies 89 um from the feature pins.
