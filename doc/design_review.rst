@@ -16,9 +16,10 @@ the unit with sums kept from the next column (*Hokkaido-NR block specification*,
 a third review, R3-1 to R3-4 at the end of this document.
 
 The last column names the testbench run (workload, loop, saturation, streams, ahb, resets, reset_sweep) or the
-layout run (place-1, route-1, signoff-1) that tests the case. Every testbench run named here passes in the sign-off
-command. The layout runs are place-1 (placement and a first global route at eight columns), route-1 (clock trees,
-routing and GDS) and signoff-1 (the whole sign-off run on route-1's layout).
+layout run that tests the case. Every testbench run named here passes in the sign-off command. The layout runs are
+place-1 (placement and a first global route at eight columns), route-1 (clock trees, routing and GDS),
+signoff-1 (the whole sign-off run on route-1's layout) and route-3 (the layout on the outline fixed at RTL
+freeze), each with its record in ``runs/``.
 
 .. list-table::
    :header-rows: 1

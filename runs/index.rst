@@ -15,6 +15,7 @@ route-1      GDS                       +22.0   0      +9.9   0         1      n/
 signoff-1    whole sign-off, partial   pass    0      pass   0         257    n/a     ``signoff-1.rst``
 route-2      GDS, grid rework          +27.6   0      +4.8   0         0      14,830  ``route-2.rst``
 route-3      GDS, H = 190.08 um        +54.1   0      +8.0   1         0      14,735  ``route-3.rst``
+signoff-2    whole sign-off, PASS      +58.9   0      +7.7   1         0      14,735  ``signoff-2.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -24,4 +25,5 @@ drop (3.33%), the DRC deck (257 M6.W.2 markers, counted in its DRC column) and t
 
 route-2 reworked the power grid on route-1's outline. route-3 is the layout on the outline fixed at RTL freeze
 (``outline.rst``); its one overflow edge is over the global router's reserve with tracks free, and its detailed
-route has no marker. Area from route-2 on is the routed logic cells' area from ``make layout-report``.
+route has no marker. Area from route-2 on is the routed logic cells' area from ``make layout-report``. signoff-2 is the whole sign-off of route-3 and passed every check; its
+figures are in ``signoff.csv``, which the sign-off command writes.
