@@ -52,16 +52,16 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout flow to GDS, the
-floorplan check, the sign-off command's early run on the placed layout, the routed-layout check (router markers,
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout flow to GDS,
+the floorplan check, the sign-off command's early run on the placed layout, the routed-layout check (router markers,
 unrouted nets and slack at both corners against `signoff/pending`), the equivalence of the final netlist with the
-synthesized one and of that with the RTL, the scan shift through all 16 chains, the four-state reset simulation,
-the bus hop timing, the layout figures report (cells, utilization by region, Vt mix, clock latency, skew and
-slew) and the hand-off views, each written and read back. Each of the project's own checks has a `-bad` target
-that must fail. `make` builds the GDS and the hand-off views (`build/views/`). `make signoff` runs the project's
-own checks of the routed layout and then the whole sign-off, whose figures it records in `runs/signoff.csv`; it
-takes about an hour and a half on 12 cores. `make synth`, `make flow-place`, `make flow-final` and `make flow-image` run
-single stages. Results go to `build/`, which is kept out of the repository (a link to a cache folder works well).
+synthesized one and of that with the RTL, the scan shift through all 16 chains, the four-state reset simulation, the
+bus hop timing, the layout figures report (cells, utilization by region, Vt mix, clock latency, skew and slew) and
+the hand-off views, each written and read back. Each of the project's own checks has a `-bad` target that must fail.
+`make` builds the GDS and the hand-off views (`build/views/`). `make signoff` runs the project's own checks of the
+routed layout and then the whole sign-off, whose figures it records in `runs/signoff.csv`; it takes about an hour
+and a half on 12 cores. `make synth`, `make flow-place`, `make flow-final` and `make flow-image` run single stages.
+Results go to `build/`, which is kept out of the repository (a link to a cache folder works well).
 
 The project needs these tools on the path: `signoff` (the sign-off command), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` (ASAP7 platform),
