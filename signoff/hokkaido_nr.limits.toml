@@ -77,3 +77,10 @@ max = 131072
 [[goal]]
 figure = "bench_recurrence_cycles"
 max = 22
+
+# outline fixed at RTL freeze: the L of a 380.16 x 190.08 um bounding box less its
+# upper-right quarter; the figure is the bounding box's area
+[[goal]]
+figure = "die_area_um2"
+min = 72260
+max = 72262
