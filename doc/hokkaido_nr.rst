@@ -692,14 +692,21 @@ Instance                  Clock  Input                Output                  Re
 ``u_reset_engine``        clk    rst_n                ``engine_rst``          engine, receiver, gain output
 ``u_reset_bus``           hclk   hresetn              ``bus_rst``             AHB-Lite side of the bridge
 ``u_reset_cross_engine``  clk    rst_n and hresetn    ``cross_rst_engine``    sequencer side of each crossing
-``u_reset_cross_bus``     hclk   rst_n and hresetn    ``cross_rst_bus``       hclk side of each crossing
+``u_reset_cross_bus``     hclk   rst_n and hresetn    ``cross_rst_bus``       ``u_cross_rst_sync`` only
 ========================  =====  ===================  ======================  ================================
+
+``cross_rst_bus`` asserts at any point of the ``hclk`` period, so the bridge takes it through one more two-stage
+synchronizer (``u_cross_rst_sync``, reset to 1 by ``bus_rst``). Its output ``cross_rst_hclk`` resets the bridge's
+``hclk`` side of each crossing and makes every ERROR decision, so the response to the master and every flip-flop
+behind it see the engine reset from the same edge. Without it, a fall of ``rst_n`` inside the setup window of an
+``hclk`` edge could give the master OKAY for a write that the FIFO's write side then drops, and the next transfer a
+one-cycle ERROR (*Hokkaido-NR design review*, R3-2).
 
 ``feat_tready`` and ``gain_tvalid`` are gated with ``engine_rst`` at the port and fall in the cycle in which
 ``rst_n`` falls. The bridge's ``clk`` side (the FIFO's read side, the request synchronizer, the acknowledge toggle
-and the grant hold) is reset by ``cross_rst_engine`` or the synchronized ``cross_rst_bus``, and stays in reset
-until it has seen ``cross_rst_bus`` low through a synchronizer that resets to 1, which is two ``clk`` edges after
-``cross_rst_bus`` falls. A short ``rst_n`` can otherwise release the ``clk`` side before the ``hclk`` side has seen
+and the grant hold) is reset by ``cross_rst_engine`` or the synchronized ``cross_rst_hclk``, and stays in reset
+until it has seen ``cross_rst_hclk`` low through a synchronizer that resets to 1, which is two ``clk`` edges after
+``cross_rst_hclk`` falls. A short ``rst_n`` can otherwise release the ``clk`` side before the ``hclk`` side has seen
 an edge in reset, and the FIFO's read side would then read stale Gray pointers. The engine clock gate opens while
 either synchronized reset is active, so gated logic sees the reset too. What each reset does at the ports and its
 minimum length are given in *Hokkaido-NR interface*, section Resets. The sequencer's crossing registers (its copy

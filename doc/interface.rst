@@ -194,7 +194,7 @@ In the engine a weight write is the upper-word pop. It waits for an idle array, 
 and the macro is written on the sixth edge after the pop. A pair of words arrives every two ``hclk`` cycles (about
 13 ``clk`` cycles), so weight writes at one per ``hclk`` cycle are expected to run without wait states.
 
-A LOAD write while the engine side is in reset (``cross_rst_bus`` high) gets OKAY at once and changes only the
+A LOAD write while the engine side is in reset (``cross_rst_hclk`` high) gets OKAY at once and changes only the
 slave's copy of REQ. When the crossing leaves reset with the slave's copy at 1, which happens after ``rst_n``
 alone, the slave pushes LOAD with REQ = 1 into the FIFO again as soon as it is armed, so the engine grants again
 after its state clear. Weight writes get ERROR until that grant is trusted. After ``hresetn`` the slave's copy is 0
@@ -245,9 +245,9 @@ ERROR
    * - Weight write while the slave does not trust the grant
      - ERROR
    * - Read or write of 0x0004, 0x0008 or 0x0010 to 0x001C, or a weight write, in a data phase while the engine
-       side is in reset (``cross_rst_bus`` high, ``bus_rst`` low)
+       side is in reset (``cross_rst_hclk`` high, ``bus_rst`` low)
      - ERROR
-   * - Engine read waiting for its data, or write waiting for room in the FIFO, when ``rst_n`` asserts
+   * - Engine read waiting for its data, or write waiting for room in the FIFO, when ``cross_rst_hclk`` rises
      - ERROR
    * - Transfer whose address phase was sampled while ``bus_rst`` was high
      - ``ahb_hreadyout`` low until ``bus_rst`` falls, then the two-cycle ERROR
@@ -257,6 +257,18 @@ REQ.
 
 A transfer counts as sampled in reset when the edge that samples its address phase is at or before the edge at
 which the synchronized reset falls.
+
+The engine side's reset reaches the slave as ``cross_rst_hclk``, a copy of ``cross_rst_bus`` taken through a
+two-stage synchronizer on ``hclk``. ``cross_rst_bus`` asserts as soon as ``rst_n`` falls, at any point of the
+``hclk`` period, so the slave never decides from it directly. Every response, every FIFO push and the reset of the
+slave's own crossing registers follow ``cross_rst_hclk``, which rises on the 2nd ``hclk`` edge after ``rst_n``
+falls (the 3rd in silicon when the pin falls within the setup window of the first). An engine transfer whose data
+phase ends on or before that edge ends as it would without the reset. In the cycle that starts on that edge, an
+engine transfer in its data phase, new or waiting, gives the first cycle of ERROR, and the second follows. No
+transfer ends OKAY without being taken (a write into the FIFO, a read with the engine's data), and no ERROR
+reaches a transfer that was not in its data phase in that cycle. Writes taken in the cycles before the edge are in
+the FIFO when the engine side resets and are lost with it (section Resets), like any other write still in the
+FIFO.
 
 Resets
 ======
@@ -271,14 +283,16 @@ assert at once and hold for two edges of their clock. The engine clock gate open
 Reset         Minimum low time      Released inside the block
 ============  ====================  ===========================================================================
 ``rst_n``     2 ``clk`` periods     ``engine_rst`` and ``cross_rst_engine`` on the 2nd ``clk`` edge after the
-                                    pin rises, ``cross_rst_bus`` on the 2nd ``hclk`` edge
+                                    pin rises, ``cross_rst_bus`` on the 2nd ``hclk`` edge and
+                                    ``cross_rst_hclk`` on the 4th
 ``hresetn``   2 ``hclk`` periods    ``bus_rst`` and ``cross_rst_bus`` on the 2nd ``hclk`` edge after the pin
-                                    rises, ``cross_rst_engine`` on the 2nd ``clk`` edge
+                                    rises, ``cross_rst_hclk`` on the 4th, ``cross_rst_engine`` on the 2nd
+                                    ``clk`` edge
 ============  ====================  ===========================================================================
 
 When both are asserted, each must be low for its minimum, and the crossings stay in reset until the second
 edge after the later one rises. In every case the ``clk`` side of the crossings (the FIFO's read side, the read
-handshake and the grant flip-flop) leaves reset last, on the 2nd ``clk`` edge after ``cross_rst_bus`` falls.
+handshake and the grant flip-flop) leaves reset last, on the 2nd ``clk`` edge after ``cross_rst_hclk`` falls.
 It waits for the ``hclk`` side because a 2-cycle ``rst_n`` is shorter than one ``hclk`` period, and the read side
 could otherwise leave reset before the write side has cleared its pointer. Writes accepted in between wait in the
 FIFO.
@@ -319,8 +333,8 @@ registers after ``rst_n`` and repeats a weight load that a reset interrupted.
      - not valid until the first gain
      - unchanged
    * - ``ahb_hreadyout``
-     - ERROR for engine transfers, others normal
-     - normal once ``cross_rst_bus`` falls
+     - ERROR for engine transfers once ``cross_rst_hclk`` rises, others normal
+     - normal once ``cross_rst_hclk`` falls
      - high, low only for a captured transfer
    * - ``ahb_hresp``
      - 1 in ERROR responses
@@ -333,7 +347,7 @@ are judged only after a reset has acted, since the block can start from any stat
 The first access after each reset is as follows.
 
 - After ``rst_n``, a feature beat is taken in the first ``clk`` cycle with ``engine_rst`` low. A transfer to an
-  engine register or the weight window gets ERROR while ``cross_rst_bus`` is high in its data phase and is
+  engine register or the weight window gets ERROR while ``cross_rst_hclk`` is high in its data phase and is
   performed after that, except that weight writes get ERROR until the grant is trusted again. A write then
   waits in the FIFO until the ``clk`` side of the crossing leaves reset, and a read waits for it.
 - After ``hresetn``, a transfer sampled in the first ``hclk`` cycle after the pin rises is captured and ends with

@@ -4,6 +4,9 @@
 // drained, then cross by a toggle request and acknowledge. Weight writes are
 // accepted only while the synchronized load grant can be trusted, and every
 // transfer that needs the engine gets ERROR while the crossings are in reset.
+// The crossing reset asserts asynchronously, so the bus side decides and resets
+// only from a copy of it that is registered in hclk: every flip-flop and the
+// response to the master then see the reset from the same hclk edge.
 module hnr_ahb_bridge #(
   parameter int COLUMNS = 8
 ) (
@@ -110,10 +113,21 @@ module hnr_ahb_bridge #(
   logic        grant_hold;
   logic        bus_side_rst;
   logic        engine_side_rst;
+  logic        cross_rst_hclk;
+
+  // The crossing reset as the bus side sees it: set on the second hclk edge
+  // after cross_rst_bus asserts (the third if it asserts within the setup
+  // window of the first) and cleared on the second edge after it releases.
+  hnr_sync #(.RESET_VALUE(1'b1)) u_cross_rst_sync (
+    .clk (hclk),
+    .rst (bus_rst),
+    .d   (cross_rst_bus),
+    .q   (cross_rst_hclk)
+  );
 
   assign trust = req_copy && armed && grant_sync;
   assign active = cap_valid && !second && !bus_rst;
-  assign error_now = active && (cap_reset || cap_bad || (cap_engine && cross_rst_bus) || (cap_weight && !trust));
+  assign error_now = active && (cap_reset || cap_bad || (cap_engine && cross_rst_hclk) || (cap_weight && !trust));
 
   always_comb begin
     ready = 1'b1;
@@ -121,7 +135,7 @@ module hnr_ahb_bridge #(
     if (cap_push) begin
       ready = !full;
       bus_push = !full;
-    end else if (cap_load_write && !cross_rst_bus) begin
+    end else if (cap_load_write && !cross_rst_hclk) begin
       // A LOAD write waits until the engine has shown its grant low after the
       // last release, so a grant left over from an earlier request is never trusted.
       ready = !full && armed;
@@ -150,7 +164,7 @@ module hnr_ahb_bridge #(
 
   // grant seen low since the last release
   always_ff @(posedge hclk) begin
-    if (cross_rst_bus) begin
+    if (cross_rst_hclk) begin
       armed <= 1'b0;
     end else if (load_accept && !ahb_hwdata[0]) begin
       armed <= 1'b0;
@@ -161,16 +175,16 @@ module hnr_ahb_bridge #(
 
   hnr_sync u_grant_sync (
     .clk (hclk),
-    .rst (cross_rst_bus),
+    .rst (cross_rst_hclk),
     .d   (grant_hold),
     .q   (grant_sync)
   );
 
   // the engine lost its copy of REQ in its reset, so send it again
-  assign resend_push = resend && req_copy && armed && !full && !(active && bus_push) && !cross_rst_bus && !bus_rst;
+  assign resend_push = resend && req_copy && armed && !full && !(active && bus_push) && !cross_rst_hclk && !bus_rst;
 
   always_ff @(posedge hclk) begin
-    if (cross_rst_bus) begin
+    if (cross_rst_hclk) begin
       resend <= 1'b1;
     end else if (resend_push || load_accept || !req_copy) begin
       resend <= 1'b0;
@@ -182,7 +196,7 @@ module hnr_ahb_bridge #(
   hnr_sync #(.RESET_VALUE(1'b1)) u_bus_side_sync (
     .clk (clk),
     .rst (cross_rst_engine),
-    .d   (cross_rst_bus),
+    .d   (cross_rst_hclk),
     .q   (bus_side_rst)
   );
 
@@ -194,7 +208,7 @@ module hnr_ahb_bridge #(
 
   hnr_async_fifo #(.WIDTH(47), .ADDR_BITS(3)) u_write_fifo (
     .write_clk   (hclk),
-    .write_rst   (cross_rst_bus),
+    .write_rst   (cross_rst_hclk),
     .push        (push),
     .write_data  (push_word),
     .full        (full),
@@ -211,7 +225,7 @@ module hnr_ahb_bridge #(
   assign ack_seen = launched && (ack_sync == req_toggle);
 
   always_ff @(posedge hclk) begin
-    if (cross_rst_bus) begin
+    if (cross_rst_hclk) begin
       launched <= 1'b0;
       read_ready <= 1'b0;
       req_toggle <= 1'b0;
@@ -240,7 +254,7 @@ module hnr_ahb_bridge #(
 
   hnr_sync u_ack_sync (
     .clk (hclk),
-    .rst (cross_rst_bus),
+    .rst (cross_rst_hclk),
     .d   (ack_toggle),
     .q   (ack_sync)
   );
