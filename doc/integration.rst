@@ -10,35 +10,106 @@ Views
 =====
 
 ``make views`` writes every view into ``build/views/`` from the routed database, and ``make views-check`` reads
-each one back.
+each one back. The constraints and the timing models come in one file for each mode (``func``, ``shift``) and
+corner (``slow`` at SS, 0.63 V, 100 C, and ``fast`` at FF).
 
-========================================  =====================================================================
-File                                      Content
-========================================  =====================================================================
-``hokkaido_nr.gds``                       layout, top cell ``hokkaido_nr``, SRAM macros as the kit's abstracts
-``hokkaido_nr.lef``                       abstract: outline, pins, obstructions
-``hokkaido_nr_slow.lib``                  timing model at SS, 0.63 V, 100 C, functional mode
-``hokkaido_nr_fast.lib``                  timing model at FF, functional mode
-``hokkaido_nr.v``                         final netlist, scan chains stitched
-``hokkaido_nr.spef``                      extracted parasitics of the final layout
-``hokkaido_nr.func.sdc``, ``.shift.sdc``  the block's constraints by mode
-========================================  =====================================================================
+==============================================  ==============================================================
+File                                            Content
+==============================================  ==============================================================
+``hokkaido_nr.gds``                             layout, top cell ``hokkaido_nr``, SRAM macros as the kit's
+                                                abstracts
+``hokkaido_nr.lef``                             abstract: the L as overlap shapes, pins, obstructions
+``hokkaido_nr.tech_overlap.lef``                technology addition that defines the overlap layer
+``hokkaido_nr.v``                               final netlist, scan chains stitched
+``hokkaido_nr.spef``                            extracted parasitics of the final layout
+``hokkaido_nr_MODE_CORNER.sdc``                 constraints of one mode at one corner, in plain SDC
+``hokkaido_nr_MODE_CORNER.lib``                 timing model of one mode at one corner
+==============================================  ==============================================================
 
-Each timing model is written in a session of its own with only that corner's Liberty loaded, so the fast model
-carries fast clock-to-output figures, and from the functional constraints without their driving cell, which would
-otherwise be counted into every arc. On route-3 the worst ``gain_tdata`` clock-to-output is 532 ps in the slow
-model and 309 ps in the fast one. The models carry no OCV derate, so the top applies its own derate to the block.
-They hold functional mode only. ``scan_en`` and the unread AHB inputs (``ahb_hburst``, ``ahb_hprot``,
-``ahb_hmastlock``, ``ahb_htrans[0]``) have no arcs, and the bounds between ``clk`` and ``hclk``, which are given
-with ``-to``, are left out of the models, since no port arc crosses the two clocks.
+Constraints
+-----------
+
+The project's own constraint files count each port budget from the mean clock arrival at the registers. They get
+that arrival from the sign-off command's SDC procedures, which are installed on the build machine only, so they
+stay in the repository for the flow and sign-off and are not handed over. The hand-off files carry the same
+constraints with the procedure calls resolved. Each port budget is counted from the clock's arrival at the
+register nearest the mean arrival, and that arrival differs between the corners, so there is one file for each
+mode and corner. Take an input of the feature stream in functional mode at the slow corner as an example. The
+budget of 330 ps is written as ``set_input_delay -clock clk -max`` with 330 ps plus the late arrival at that
+register, and the hold side as ``-min`` with the early arrival. Outputs subtract the early arrival from their
+``-max`` budget and the late one from their ``-min`` budget. The header of each file names the register and gives
+both arrivals. Clocks, uncertainty, derates, case analysis, drivers, loads and the exceptions follow the
+project's files in the same order, and every exception keeps its reason as a comment. The clocks are set
+propagated, since the tree is built.
+
+``make views-check`` times the final netlist and SPEF at each corner twice, once with the project's file of the
+mode and once with the hand-off file. It requires the same worst setup and hold slack within 1 ps, the same
+number of endpoints with setup and with hold paths, and the same number of unconstrained endpoints. It also
+compares the worst setup and hold slack of every port within 1 ps, so that a budget left out of a hand-off file
+fails even where the block's worst paths lie elsewhere.
+
+Two differences remain, and both are on the safe side. A budget given against the reference register lets the
+timer credit the clock path that an output's launching register shares with that register (clock reconvergence
+pessimism removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that
+credit more pessimistically, and the port comparison is made with the credit off in both runs. The real receiving
+register at the top does not share the block's tree, so the top should not count on that credit either. The
+largest credit on an output path is printed by ``make views-check`` (see ``runs/index.rst`` for the final
+layout's figure). The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
+pick another register near the mean than the router's session does, so the hand-off budgets may differ from the
+sign-off's by a few ps. The reference registers of the final layout are in the headers of the hand-off files.
+
+Timing models
+-------------
+
+Each model is written in a session of its own with only that corner's Liberty loaded, so the fast model carries
+fast clock-to-output figures, and from the hand-off constraints of its mode and corner without their driving
+cell, which would otherwise be counted into every arc. ``scan_en`` and the unread AHB inputs (``ahb_hburst``,
+``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``) have no arcs, and the bounds between ``clk`` and ``hclk``,
+which are given with ``-to``, are left out of the models, since no port arc crosses the two clocks.
+
+The shift models carry the same arcs as the functional ones. ``scan_en`` is held constant in both modes, and the
+kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
+periods and budgets of the hand-off constraints, which the top applies with the model of the same mode. The
+figures of the final layout (for example the worst ``gain_tdata`` clock-to-output of each model) are recorded with
+that layout (see ``runs/index.rst``).
+
+The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
+worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
+reports. The specification asks for 5% OCV at every corner, and the block is signed off with derates of 0.95
+(early) and 1.05 (late) on the delays of its cells and nets. The top must therefore derate the block's instance by
+the same 0.95 and 1.05 on cell delays, as it derates its own cells, because each arc of the model stands for cells
+and nets of the block that the sign-off derates. The 10% derate that the project gives the SRAM macros, which have
+a typical view only, does not apply, because no port path of the block passes through a macro or ends at one
+(checked on route-3's layout with the functional constraints at the slow corner). A derated setup or
+hold check of the model is only an approximation of the checks inside the block, so a port path with little slack
+at the top is timed flat, with the netlist and SPEF.
 
 Outline and pins
 ================
 
 The block is an L, a 380.16 x 190.08 um box less its upper-right quarter, in which the voice detector and its
-microphone interface sit. The ASAP7 technology view has no overlap layer, so the abstract's SIZE is the whole box
-and the notch is covered by obstructions on every layer. The chip floorplan must let the voice detector overlap
-the block's box in the notch.
+microphone interface sit. The abstract gives the L in the form that LEF provides for a rectilinear block. SIZE is
+the bounding box, and two rectangles on the overlap layer ``OVERLAP`` cover the L exactly. Obstructions lie only
+where the block has metal, so the notch is free on every layer. ASAP7's technology LEF has no overlap layer, so
+``hokkaido_nr.tech_overlap.lef`` defines one, and it must be part of the technology before the abstract is read.
+
+The readers differ here. A reader that adds layers to the technology from a second file takes the addition as it
+is. OpenROAD (26Q2) does not. Read as a plain second file, the layer is passed over and the overlap shapes are
+then dropped as an undefined layer (ODB-0176), which leaves only the bounding box. Read with ``read_lef -tech``, it
+starts a second technology, and the next command that asks for the technology stops (ODB-0432). For OpenROAD the
+addition must be put into a run-time copy of the kit's technology LEF, in front of its ``END LIBRARY``. ``make views-check`` reads the abstract both
+ways, by the router's own reader with the addition as a second file and by OpenROAD with the merged copy. It checks
+that the overlap shapes equal the L taken from the floorplan's die area, that no pin and no obstruction on any
+layer reaches into the notch, and that every signal pin lies on an edge of the L. Whether a placer honours the
+overlap shapes when the voice detector is put into the notch has not been tried. Where a tool does not, the chip
+floorplan must let the voice detector overlap the block's bounding box in the notch.
+
+The pins on the two notch edges stand 0.096 um back from the edge, where the router kept its spacing to the
+notch's obstruction in the block's own floorplan. The top wires each of them across that strip, which holds no
+obstruction on the pin's layer. The abstract writer had turned the end of two pins' own wires beyond the pin into
+obstructions in that strip (``gain_tdata[7]`` and ``gain_tdata[23]`` on route-3's layout), which would have cut the
+pins off, so those obstructions are cut back. Nothing but the pin's own net can lie there, since other metal would
+short to the pin or break the spacing to the notch.
 
 =====================================  ==========================================================================
 Edge                                   Ports
@@ -62,9 +133,6 @@ constraints count from the registers' mean clock arrival, so the block's views a
 The block meets hold at the fast corner with 7.7 ps to spare (the partial sign-off of route-3). Flat timing of a
 block inside a top is often a few ps worse on hold than the block alone, so the top should time the block flat
 with its SPEF, or keep a margin of about 5 ps on the paths that enter it.
-
-Both constraint files source the sign-off command's SDC procedures for ``at_mean_arrival`` from this machine's
-installation. An integrator without that file replaces the two calls with the clock latencies above.
 
 Supply and power
 ================
