@@ -20,6 +20,8 @@ package hnr_bench_pkg;
     bit error_first_cycle;
     int wait_cycles;
     longint address_edge;
+    longint end_edge;
+    longint error_edge;
     realtime end_time;
 
     // Reset state seen when the address phase was taken
@@ -41,6 +43,8 @@ package hnr_bench_pkg;
       error_first_cycle = 0;
       wait_cycles = 0;
       address_edge = -1;
+      end_edge = -1;
+      error_edge = -1;
     endfunction
   endclass
 

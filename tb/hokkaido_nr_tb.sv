@@ -154,9 +154,9 @@ module hokkaido_nr_tb;
       #(clk_period / 2.0 - 0.002);
       ->clk_sample;
       #0.002;
-      clk = 1;
       clk_rise_time = $realtime;
       clk_cycle++;
+      clk = 1;
       #(clk_period / 2.0);
       clk = 0;
     end
@@ -171,9 +171,9 @@ module hokkaido_nr_tb;
       #(hclk_period / 2.0 - 0.002);
       ->hclk_sample;
       #0.002;
-      hclk = 1;
       hclk_rise_time = $realtime;
       hclk_cycle++;
+      hclk = 1;
       #(hclk_period / 2.0);
       hclk = 0;
     end
@@ -217,11 +217,33 @@ module hokkaido_nr_tb;
     return !hresetn || bus_release_edges < 2;
   endfunction
 
-  // cross_rst_bus falls on the second hclk edge after the pins rise, so it is still high in the data phase
-  // of a transfer sampled on the first
-  function automatic bit cross_in_reset();
-    return !(rst_n && hresetn) || cross_release_edges < 1;
-  endfunction
+  // Expected cross_rst_hclk, the slave's copy of the crossing reset. It rises on the 2nd hclk edge after
+  // rst_n falls, at once with hresetn, and falls on the 4th edge after both pins are high. Its value after
+  // an edge holds for the hclk cycle that the edge starts.
+  int engine_fall_edges;
+  bit cross_hclk;
+  longint cross_rise_edge;
+  longint cross_fall_edge;
+
+  always @(negedge rst_n)
+    engine_fall_edges = 0;
+
+  always @(negedge hresetn)
+    cross_hclk = 1;
+
+  always @(posedge hclk) begin
+    int released;
+    released = (rst_n && hresetn) ? cross_release_edges + 1 : 0;
+    if (engine_fall_edges < 1000)
+      engine_fall_edges = engine_fall_edges + 1;
+    if (engine_fall_edges == 2 && !cross_hclk) begin
+      cross_hclk <= 1;
+      cross_rise_edge = hclk_cycle;
+    end else if (released >= 4 && cross_hclk) begin
+      cross_hclk <= 0;
+      cross_fall_edge = hclk_cycle;
+    end
+  end
 
   // Feature stream driver
 
@@ -446,6 +468,69 @@ module hokkaido_nr_tb;
 
   // AHB-Lite master
 
+  function automatic bit word_transfer(hnr_ahb_transfer t);
+    return t.select && t.trans[1] && t.size == 3'd2 && t.address[1:0] == 2'b00;
+  endfunction
+
+  // ID and LOAD, which the slave serves itself
+  function automatic bit slave_transfer(hnr_ahb_transfer t);
+    return word_transfer(t) && (t.address == ADDR_ID || t.address == ADDR_LOAD);
+  endfunction
+
+  function automatic bit engine_register_transfer(hnr_ahb_transfer t);
+    return word_transfer(t) && t.address < 17'h0_0020 && t.address != ADDR_ID && t.address != ADDR_LOAD;
+  endfunction
+
+  function automatic bit weight_write_transfer(hnr_ahb_transfer t);
+    return word_transfer(t) && t.write && t.address >= ADDR_WINDOW && t.address < 17'h1_C000;
+  endfunction
+
+  // One data-phase cycle of a transfer for this slave, against the expected cross_rst_hclk of that cycle.
+  // A transfer sampled in the bus reset is judged by the runs instead.
+  function automatic void check_response_cycle(hnr_ahb_transfer t, bit ready, bit response, bit cross_now);
+    string what;
+    if (!t.select || !t.trans[1] || t.bus_reset_at_address)
+      return;
+    what = $sformatf("%s of %h in data cycle %0d (sampled on hclk edge %0d)", t.write ? "write" : "read", t.address,
+                     t.wait_cycles + 1, t.address_edge);
+    if (t.error_first_cycle) begin
+      if (!(ready && response))
+        fail($sformatf("%s: second cycle of ERROR has hreadyout %b hresp %b", what, ready, response));
+    end else if ((engine_register_transfer(t) || weight_write_transfer(t)) && cross_now) begin
+      if (ready || !response)
+        fail($sformatf("%s: hreadyout %b hresp %b with cross_rst_hclk high, expected the first cycle of ERROR",
+                       what, ready, response));
+    end else if (engine_register_transfer(t) && response) begin
+      fail($sformatf("%s: hreadyout %b hresp %b with cross_rst_hclk low", what, ready, response));
+    end else if (slave_transfer(t) && response) begin
+      fail($sformatf("%s: ERROR to a register of the slave", what));
+    end else if (slave_transfer(t) && cross_now && !ready) begin
+      fail($sformatf("%s: wait state with cross_rst_hclk high, expected OKAY at once", what));
+    end
+  endfunction
+
+  // An engine transfer around one rst_n: OKAY if its data phase ended on or before the edge on which
+  // cross_rst_hclk rose, otherwise ERROR from the cycle that this edge starts, or from its first cycle
+  // if it was sampled later
+  function automatic void check_reset_outcome(hnr_ahb_transfer t, longint rise_edge, longint fall_edge, string what);
+    if (t.aborted || !t.done || t.bus_reset_at_address)
+      return;
+    if (!engine_register_transfer(t) && !weight_write_transfer(t))
+      return;
+    if (t.address_edge < rise_edge && engine_register_transfer(t)) begin
+      if (!t.error && t.end_edge > rise_edge)
+        fail($sformatf("%s: OKAY on hclk edge %0d, after cross_rst_hclk rose on %0d", what, t.end_edge, rise_edge));
+      if (t.error && t.error_edge != rise_edge)
+        fail($sformatf("%s: ERROR from the cycle of edge %0d, cross_rst_hclk rose on %0d", what, t.error_edge, rise_edge));
+    end else if (t.address_edge >= rise_edge && t.address_edge < fall_edge) begin
+      if (!t.error || t.error_edge != t.address_edge)
+        fail($sformatf("%s: sampled on edge %0d with cross_rst_hclk high (edges %0d to %0d): %s, first ERROR cycle %0d",
+                       what, t.address_edge, rise_edge, fall_edge, t.error ? "ERROR" : "OKAY", t.error_edge));
+    end else if (engine_register_transfer(t) && t.error) begin
+      fail($sformatf("%s: ERROR although sampled on edge %0d, after cross_rst_hclk fell on %0d", what, t.address_edge, fall_edge));
+    end
+  endfunction
+
   hnr_ahb_transfer ahb_queue[$];
   hnr_ahb_transfer ahb_address_phase;
   hnr_ahb_transfer ahb_data_phase;
@@ -489,7 +574,7 @@ module hokkaido_nr_tb;
     bit response;
     bit in_reset;
     bit bus_reset;
-    bit cross_reset;
+    bit cross_now;
     bit pins_low;
     logic [31:0] read_data;
     ahb_address_phase = null;
@@ -506,7 +591,7 @@ module hokkaido_nr_tb;
       read_data = ahb_hrdata;
       in_reset = !hresetn;
       bus_reset = bus_in_reset();
-      cross_reset = cross_in_reset();
+      cross_now = cross_hclk;
       pins_low = !(rst_n && hresetn);
       @(posedge hclk);
       #(DRIVE_DELAY);
@@ -525,9 +610,14 @@ module hokkaido_nr_tb;
       if (ahb_data_phase != null) begin
         if (judge && ahb_data_phase.write && ahb_data_phase.select && ahb_data_phase.trans[1] && read_data !== 32'd0)
           fail($sformatf("ahb_hrdata %h in the data phase of a write to %h", read_data, ahb_data_phase.address));
+        if (judge)
+          check_response_cycle(ahb_data_phase, ready, response, cross_now);
+        if (!ready && response && !ahb_data_phase.error_first_cycle)
+          ahb_data_phase.error_edge = hclk_cycle - 1;
         if (ready) begin
           ahb_data_phase.done = 1;
           ahb_data_phase.end_time = $realtime;
+          ahb_data_phase.end_edge = hclk_cycle;
           ahb_data_phase.read_data = read_data;
           if (ahb_data_phase.select && ahb_data_phase.trans[1]) begin
             ahb_data_phase.error = response;
@@ -557,7 +647,7 @@ module hokkaido_nr_tb;
         if (ahb_data_phase != null) begin
           ahb_data_phase.address_edge = hclk_cycle;
           ahb_data_phase.bus_reset_at_address = bus_reset;
-          ahb_data_phase.cross_reset_at_address = cross_reset;
+          ahb_data_phase.cross_reset_at_address = cross_hclk;
           ahb_data_phase.pins_low_at_address = pins_low;
           if (ahb_data_phase.write)
             ahb_hwdata = ahb_data_phase.data;
@@ -1258,6 +1348,7 @@ module hokkaido_nr_tb;
     int target;
     realtime first_okay;
     realtime release_time;
+    longint release_edge;
     hnr_ahb_transfer t;
     hnr_ahb_transfer u;
     hnr_ahb_transfer checks[$];
@@ -1380,14 +1471,33 @@ module hokkaido_nr_tb;
     if (u.read_data[3:0] !== 4'h5)
       fail($sformatf("FEAT_SHIFT changed by IDLE, BUSY or unselected writes: %h", u.read_data));
 
-    // Engine transfers while rst_n is held
-    clk_phase();
+    // Engine transfers around a long rst_n. The pin falls in the data phase of the first of four
+    // back-to-back writes, so the first two end on or before the 2nd hclk edge and are taken.
+    @(posedge hclk);
+    #0.2;
+    for (int i = 0; i < 4; i++) begin
+      t = ahb_push(1, (i % 2 == 0) ? ADDR_FEAT_SHIFT : ADDR_CTRL, 32'(i % 2 == 0 ? 6 + i : 0));
+      checks.push_back(t);
+    end
+    t = ahb_push(0, ADDR_FRAMES, 0);
+    checks.push_back(t);
+    @(posedge hclk);
+    #(hclk_period + 0.05 + 0.001 * random_range(0, 4900));
     avoid_edges();
     rst_n = 0;
     reset_scoreboard();
     model.clear_state();
     model.feature_shift = 0;
-    repeat (3) @(posedge hclk);
+    ahb_wait(t);
+    foreach (checks[i]) begin
+      check_reset_outcome(checks[i], cross_rise_edge, 64'h7FFF_FFFF_FFFF_FFFF, $sformatf("transfer %0d at the fall of rst_n", i));
+      if (checks[i].error != (i >= 2) || (checks[i].error && checks[i].wait_cycles != 1))
+        fail($sformatf("transfer %0d at the fall of rst_n: %s after %0d wait states, expected %s", i,
+                       checks[i].error ? "ERROR" : "OKAY", checks[i].wait_cycles, (i >= 2) ? "ERROR" : "OKAY"));
+    end
+    checks.delete();
+
+    // Engine transfers while rst_n is held, with ID and LOAD served
     t = ahb_push(1, ADDR_CTRL, 32'h1);
     checks.push_back(t);
     t = ahb_push(0, ADDR_STATUS, 0);
@@ -1402,22 +1512,44 @@ module hokkaido_nr_tb;
     checks.push_back(t);
     ahb_wait(t);
     foreach (checks[i])
-      if (!checks[i].error)
-        fail($sformatf("engine %s at %h got OKAY while rst_n was held", checks[i].write ? "write" : "read", checks[i].address));
+      if (!checks[i].error || checks[i].wait_cycles != 1)
+        fail($sformatf("engine %s at %h while rst_n was held: %s after %0d wait states", checks[i].write ? "write" : "read",
+                       checks[i].address, checks[i].error ? "ERROR" : "OKAY", checks[i].wait_cycles));
     checks.delete();
     read_expect(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID while rst_n held");
-    write_expect(ADDR_LOAD, 32'h0, 0, "LOAD while rst_n held");
+    t = ahb_push(1, ADDR_LOAD, 32'h0);
+    ahb_wait(t);
+    if (t.error || t.wait_cycles != 0)
+      fail($sformatf("LOAD write while rst_n was held: %s after %0d wait states", t.error ? "ERROR" : "OKAY", t.wait_cycles));
     read_expect(ADDR_LOAD, 32'h0, 32'h3, "LOAD while rst_n held");
+
+    // Back-to-back writes into the release. The first is sampled on the 2nd hclk edge after the pin
+    // rises and gets ERROR, the next on the 4th, where cross_rst_hclk falls, and is taken.
+    @(posedge hclk);
+    #0.2;
+    for (int i = 0; i < 3; i++) begin
+      t = ahb_push(1, ADDR_FEAT_SHIFT, 32'(9 + i));
+      checks.push_back(t);
+    end
+    #(0.2 + 0.001 * random_range(0, 4500));
     avoid_edges();
+    release_edge = hclk_cycle;
     rst_n = 1;
-    repeat (4) @(posedge hclk);
+    ahb_wait(t);
+    foreach (checks[i]) begin
+      check_reset_outcome(checks[i], cross_rise_edge, cross_fall_edge, $sformatf("write %0d into the release of rst_n", i));
+      if (checks[i].address_edge != release_edge + ((i == 0) ? 2 : 3 + i) || checks[i].error != (i == 0))
+        fail($sformatf("write %0d into the release of rst_n: sampled on edge %0d after the rise, %s", i,
+                       checks[i].address_edge - release_edge, checks[i].error ? "ERROR" : "OKAY"));
+    end
+    checks.delete();
     read_expect(ADDR_CTRL, 0, 32'h3, "CTRL after rst_n");
-    read_expect(ADDR_FEAT_SHIFT, 0, 32'hF, "FEAT_SHIFT after rst_n");
+    read_expect(ADDR_FEAT_SHIFT, 11, 32'hF, "FEAT_SHIFT after rst_n");
     wait_clear_done();
 
-    // Engine writes on the first and second hclk edge after a short rst_n
-    crossing_release_edge(1);
-    crossing_release_edge(2);
+    // Engine writes on each of the first five hclk edges after a minimum rst_n
+    for (int edge_number = 1; edge_number <= 5; edge_number++)
+      crossing_release_edge(edge_number);
     wait_clear_done();
 
     // Full weight load at one write per hclk, then a hop through it
@@ -1521,8 +1653,10 @@ module hokkaido_nr_tb;
     end
   endtask
 
-  // A minimum rst_n that rises between two hclk edges, with an engine write sampled on the first or
-  // second edge after the rise. cross_rst_bus falls on the second, so only the first write gets ERROR.
+  // A minimum rst_n that falls and rises between two hclk edges, with an engine write sampled on the
+  // given edge after the rise. cross_rst_hclk rises on the 2nd edge and falls on the 4th, so a write on
+  // the 1st is taken and lost with the FIFO, on the 2nd and 3rd it gets ERROR, and from the 4th on it is
+  // performed.
   task automatic crossing_release_edge(int sample_edge);
     hnr_ahb_transfer t;
     logic [31:0] value;
@@ -1531,26 +1665,28 @@ module hokkaido_nr_tb;
     what = $sformatf("engine write sampled on hclk edge %0d after rst_n", sample_edge);
     value = 32'(random_range(1, 15));
     @(posedge hclk);
-    #0.2;
-    if (sample_edge == 1)
-      t = ahb_push(1, ADDR_FEAT_SHIFT, value);
-    @(posedge hclk);
-    base_edge = hclk_cycle;
-    #0.2;
-    if (sample_edge != 1)
-      t = ahb_push(1, ADDR_FEAT_SHIFT, value);
-    #0.3;
-    pulse_engine_reset(2 * clk_period);
-    if (hclk_cycle != base_edge)
-      fail({what, ": rst_n did not rise before the next hclk edge"});
+    fork
+      begin
+        repeat (sample_edge - 1) @(posedge hclk);
+        #0.2;
+        t = ahb_push(1, ADDR_FEAT_SHIFT, value);
+      end
+      begin
+        @(posedge hclk);
+        base_edge = hclk_cycle;
+        #(0.3 + 0.001 * random_range(0, 2500));
+        pulse_engine_reset(2 * clk_period);
+        if (hclk_cycle != base_edge)
+          fail({what, ": rst_n did not rise before the next hclk edge"});
+      end
+    join
     ahb_wait(t);
     if (t.address_edge != base_edge + sample_edge)
       fail($sformatf("%s: sampled on edge %0d", what, t.address_edge - base_edge));
-    if (sample_edge == 1 && !(t.error && t.wait_cycles == 1))
-      fail($sformatf("%s: %s after %0d wait states, expected ERROR", what, t.error ? "ERROR" : "OKAY", t.wait_cycles));
-    if (sample_edge != 1 && t.error)
-      fail({what, ": ERROR after cross_rst_bus fell"});
-    read_expect(ADDR_FEAT_SHIFT, (sample_edge == 1) ? 32'd0 : value, 32'hF, what);
+    check_reset_outcome(t, cross_rise_edge, cross_fall_edge, what);
+    if (t.error != (sample_edge == 2 || sample_edge == 3) || (t.error && t.wait_cycles != 1))
+      fail($sformatf("%s: %s after %0d wait states", what, t.error ? "ERROR" : "OKAY", t.wait_cycles));
+    read_expect(ADDR_FEAT_SHIFT, (sample_edge >= 4) ? value : 32'd0, 32'hF, what);
   endtask
 
   // Traffic on all ports while a reset hits: streams, gain back-pressure and AHB reads
@@ -1664,6 +1800,10 @@ module hokkaido_nr_tb;
     ahb_abort_in_reset = 1;
     read_expect(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID after hresetn");
 
+    // Engine writes after a minimum hresetn with the bus idle on the first two edges
+    bus_release_edge(3, shift);
+    bus_release_edge(4, shift);
+
     // Both resets together in mid-traffic, each at its minimum length
     stream_hops(3, amplitude, 5);
     background_reads = 1;
@@ -1758,6 +1898,29 @@ module hokkaido_nr_tb;
     check_counters(frames_since_reset, expected_drops, "resets");
   endtask
 
+  // A minimum hresetn, then IDLE until an engine write is sampled on the given edge after the rise.
+  // bus_rst falls on the 2nd edge and cross_rst_hclk on the 4th, so the write gets ERROR on the 3rd
+  // and is performed from the 4th on. The engine registers keep their values.
+  task automatic bus_release_edge(int sample_edge, int shift);
+    hnr_ahb_transfer t;
+    longint base_edge;
+    string what;
+    what = $sformatf("engine write sampled on hclk edge %0d after hresetn", sample_edge);
+    hclk_phase();
+    pulse_bus_reset(2 * hclk_period);
+    base_edge = hclk_cycle;
+    repeat (sample_edge - 2) @(posedge hclk);
+    #0.2;
+    t = ahb_push(1, ADDR_FEAT_SHIFT, 32'(shift ^ 1));
+    ahb_wait(t);
+    if (t.address_edge != base_edge + sample_edge)
+      fail($sformatf("%s: sampled on edge %0d", what, t.address_edge - base_edge));
+    if (t.error != (sample_edge < 4) || (t.error && t.wait_cycles != 1))
+      fail($sformatf("%s: %s after %0d wait states", what, t.error ? "ERROR" : "OKAY", t.wait_cycles));
+    read_expect(ADDR_FEAT_SHIFT, (sample_edge < 4) ? 32'(shift) : 32'(shift ^ 1), 32'hF, what);
+    write_expect(ADDR_FEAT_SHIFT, 32'(shift), 0, {what, ": restore"});
+  endtask
+
   // Sends part of a hop, pulses rst_n mid-hop, then lets the DSP finish that hop and send another
   task automatic hop_mid_reset(int amplitude);
     hnr_hop hop;
@@ -1776,26 +1939,129 @@ module hokkaido_nr_tb;
     wait_drained(3 * frame_limit, "after the mid-hop reset");
   endtask
 
-  // One reset at each clk cycle of a write crossing and of a read crossing
-  int sweep_okay[6];
-  int sweep_error[6];
-  int sweep_aborted[6];
+  // One reset at each clk cycle of a write crossing and of a read crossing, from the address phase on.
+  // Steps of one clk period move the fall through 27 points of the hclk period.
+  int sweep_okay[7];
+  int sweep_error[7];
+  int sweep_aborted[7];
+  int sweep_cycle_hits[7][10];
+  int sweep_phase_hits[7][5];
 
   task automatic run_reset_sweep();
     int kinds;
     int offsets;
+    string hits;
     start_up();
     kinds = 6;
     offsets = 64;
-    for (int kind = 0; kind < kinds; kind++) begin
+    for (int kind = 0; kind <= kinds; kind++) begin
       sweep_okay[kind] = 0;
       sweep_error[kind] = 0;
       sweep_aborted[kind] = 0;
-      for (int offset = 0; offset < offsets; offset += (kind >= 4) ? 3 : 1)
-        sweep_point(kind, offset);
-      $display("NOTE sweep kind %0d: %0d OKAY, %0d ERROR, %0d ended by the master's reset", kind,
-               sweep_okay[kind], sweep_error[kind], sweep_aborted[kind]);
+      for (int i = 0; i < 10; i++)
+        sweep_cycle_hits[kind][i] = 0;
+      for (int i = 0; i < 5; i++)
+        sweep_phase_hits[kind][i] = 0;
+      if (kind == kinds) begin
+        for (int offset = 0; offset < 31; offset++)
+          sweep_full_fifo(offset);
+      end else begin
+        for (int offset = -6; offset < offsets; offset += (kind >= 4) ? 3 : 1)
+          sweep_point(kind, offset);
+      end
+      hits = "";
+      for (int i = 0; i < 10; i++)
+        hits = {hits, $sformatf(" %0d", sweep_cycle_hits[kind][i])};
+      hits = {hits, ", in each ns of the hclk period:"};
+      for (int i = 0; i < 5; i++)
+        hits = {hits, $sformatf(" %0d", sweep_phase_hits[kind][i])};
+      $display("NOTE sweep kind %0d: %0d OKAY, %0d ERROR, %0d ended by the master's reset; falls in the address phase, data cycles 1 to 8 and after:%s",
+               kind, sweep_okay[kind], sweep_error[kind], sweep_aborted[kind], hits);
     end
+
+    // rst_n must have met the address phase and every data cycle of the read (five) and of the write
+    // waiting on a full FIFO (four at least), at every ns of the hclk period
+    for (int i = 0; i <= 5; i++)
+      if (sweep_cycle_hits[1][i] == 0)
+        fail($sformatf("sweep: no rst_n fell in cycle %0d of an engine read", i));
+    for (int i = 0; i <= 4; i++)
+      if (sweep_cycle_hits[6][i] == 0)
+        fail($sformatf("sweep: no rst_n fell in cycle %0d of a write waiting on the full FIFO", i));
+    for (int kind = 0; kind <= kinds; kind += (kind == 1) ? 5 : 1)
+      for (int i = 0; i < 5; i++)
+        if (sweep_phase_hits[kind][i] == 0)
+          fail($sformatf("sweep: no rst_n of kind %0d fell %0d ns into the hclk period", kind, i));
+  endtask
+
+  // Where the reset falls: the transfer's address phase (0), its data cycle, or after it (9)
+  function automatic void note_fall(int kind, hnr_ahb_transfer t);
+    int cycle;
+    int phase;
+    if (t.done)
+      cycle = 9;
+    else if (t.address_edge < 0)
+      cycle = 0;
+    else
+      cycle = (t.wait_cycles < 8) ? t.wait_cycles + 1 : 8;
+    sweep_cycle_hits[kind][cycle]++;
+    phase = int'($floor(($realtime - hclk_rise_time) / (hclk_period / 5.0)));
+    if (phase >= 0 && phase < 5)
+      sweep_phase_hits[kind][phase]++;
+  endfunction
+
+  // A write waiting on the full FIFO. The engine pops one entry per clk cycle, so at the nominal clocks
+  // the FIFO never fills. For these points clk runs at 23.7 ns, and of twelve back-to-back writes the
+  // ninth finds eight entries unreleased and waits for at least four cycles. rst_n lasts two periods of
+  // this clock and falls from the ninth write's address phase on.
+  localparam real SLOW_CLK_PERIOD = 23.7;
+
+  task automatic sweep_full_fifo(int offset);
+    hnr_ahb_transfer t;
+    hnr_ahb_transfer writes[$];
+    real nominal;
+    longint rise_before;
+    logic [31:0] expected;
+    string what;
+    what = $sformatf("rst_n %0.2f ns into the address phase of a write behind a full FIFO", 0.6 + 0.79 * offset);
+    nominal = clk_period;
+    @(posedge clk);
+    clk_period = SLOW_CLK_PERIOD;
+    wait_cycles(3);
+    @(posedge hclk);
+    #0.2;
+    for (int i = 0; i < 12; i++) begin
+      t = ahb_push(1, ADDR_FEAT_SHIFT, 32'(i + 1));
+      writes.push_back(t);
+    end
+    repeat (9) @(posedge hclk);
+    #(0.6 + 0.79 * offset);
+    avoid_edges();
+    note_fall(6, writes[8]);
+    rise_before = cross_rise_edge;
+    pulse_engine_reset(2 * clk_period);
+    @(posedge clk);
+    clk_period = nominal;
+    ahb_wait(t);
+    while (cross_hclk)
+      @(posedge hclk);
+    if (cross_rise_edge == rise_before)
+      fail({what, ": cross_rst_hclk never rose"});
+
+    // Writes taken before the rise are lost, and those sampled after the fall are performed
+    expected = 0;
+    foreach (writes[i]) begin
+      check_reset_outcome(writes[i], cross_rise_edge, cross_fall_edge, $sformatf("%s, write %0d", what, i));
+      if (!writes[i].error && writes[i].address_edge >= cross_fall_edge)
+        expected = writes[i].data;
+      if (writes[i].error)
+        sweep_error[6]++;
+      else
+        sweep_okay[6]++;
+    end
+    repeat (4) @(posedge hclk);
+    read_expect(ADDR_FEAT_SHIFT, expected, 32'hF, {what, ": FEAT_SHIFT afterwards"});
+    write_expect(ADDR_FEAT_SHIFT, 32'h3, 0, {what, ": write after the reset"});
+    read_expect(ADDR_FEAT_SHIFT, 32'h3, 32'hF, {what, ": read after the reset"});
   endtask
 
   // kind: bit 0 read, bits 2:1 reset (0 rst_n, 1 hresetn, 2 both)
@@ -1808,6 +2074,7 @@ module hokkaido_nr_tb;
     bit read;
     bit engine;
     bit bus;
+    longint rise_before;
     string what;
     read = kind[0];
     engine = kind / 2 != 1;
@@ -1819,13 +2086,15 @@ module hokkaido_nr_tb;
     write_expect(ADDR_FEAT_SHIFT, old_value, 0, {what, ": set-up"});
     read_expect(ADDR_FEAT_SHIFT, old_value, 32'hF, {what, ": set-up"});
 
-    // Transfer, with the reset a given number of clk cycles after its address phase
+    // Transfer, with the reset a given number of clk cycles after its address phase is sampled
     @(posedge hclk);
     #0.2;
     t = ahb_push(!read, ADDR_FEAT_SHIFT, new_value);
     @(posedge hclk);
-    @(posedge hclk);
-    #(0.05 + offset * clk_period);
+    #(hclk_period + 0.05 + offset * clk_period);
+    avoid_edges();
+    note_fall(kind, t);
+    rise_before = cross_rise_edge;
     if (engine && bus) begin
       fork
         pulse_engine_reset(2 * clk_period);
@@ -1838,6 +2107,13 @@ module hokkaido_nr_tb;
     end
     ahb_wait(t);
     repeat (4) @(posedge hclk);
+    if (engine && !bus) begin
+      while (cross_hclk)
+        @(posedge hclk);
+      if (cross_rise_edge == rise_before)
+        fail({what, ": cross_rst_hclk never rose"});
+      check_reset_outcome(t, cross_rise_edge, cross_fall_edge, what);
+    end
     if (t.aborted)
       sweep_aborted[kind]++;
     else if (t.error)
