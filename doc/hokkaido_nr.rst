@@ -704,10 +704,11 @@ one-cycle ERROR (*Hokkaido-NR design review*, R3-2).
 
 ``feat_tready`` and ``gain_tvalid`` are gated with ``engine_rst`` at the port and fall in the cycle in which
 ``rst_n`` falls. The bridge's ``clk`` side (the FIFO's read side, the request synchronizer, the acknowledge toggle
-and the grant hold) is reset by ``cross_rst_engine`` or the synchronized ``cross_rst_hclk``, and stays in reset
-until it has seen ``cross_rst_hclk`` low through a synchronizer that resets to 1, which is two ``clk`` edges after
-``cross_rst_hclk`` falls. A short ``rst_n`` can otherwise release the ``clk`` side before the ``hclk`` side has seen
-an edge in reset, and the FIFO's read side would then read stale Gray pointers. The engine clock gate opens while
+and the grant hold) is reset by ``cross_rst_engine`` or by ``cross_rst_bus`` or ``cross_rst_hclk`` through a
+synchronizer that resets to 1. It stays in reset until that synchronizer has seen both low, which is two ``clk``
+edges after ``cross_rst_hclk`` falls. ``cross_rst_bus`` holds it from the fall of ``rst_n`` until the registered
+copy has risen and cleared the FIFO's write pointers. A short ``rst_n`` can otherwise release the ``clk`` side
+before the ``hclk`` side has cleared its pointers, and the FIFO's read side would then replay stale entries. The engine clock gate opens while
 either synchronized reset is active, so gated logic sees the reset too. What each reset does at the ports and its
 minimum length are given in *Hokkaido-NR interface*, section Resets. The sequencer's crossing registers (its copy
 of LOAD.REQ, the read result and the grant) leave reset with ``cross_rst_engine`` alone, up to two ``hclk`` periods

@@ -255,8 +255,8 @@ ERROR
 ID and LOAD get OKAY also while the engine side is in reset. A LOAD write then changes only the slave's copy of
 REQ.
 
-A transfer counts as sampled in reset when the edge that samples its address phase is at or before the edge at
-which the synchronized reset falls.
+A transfer counts as sampled in bus reset when the edge that samples its address phase is at or before the edge
+at which ``bus_rst`` falls.
 
 The engine side's reset reaches the slave as ``cross_rst_hclk``, a copy of ``cross_rst_bus`` taken through a
 two-stage synchronizer on ``hclk``. ``cross_rst_bus`` asserts as soon as ``rst_n`` falls, at any point of the
@@ -266,9 +266,8 @@ falls (the 3rd in silicon when the pin falls within the setup window of the firs
 phase ends on or before that edge ends as it would without the reset. In the cycle that starts on that edge, an
 engine transfer in its data phase, new or waiting, gives the first cycle of ERROR, and the second follows. No
 transfer ends OKAY without being taken (a write into the FIFO, a read with the engine's data), and no ERROR
-reaches a transfer that was not in its data phase in that cycle. Writes taken in the cycles before the edge are in
-the FIFO when the engine side resets and are lost with it (section Resets), like any other write still in the
-FIFO.
+reaches a transfer that was not in its data phase in that cycle. Writes taken in the cycles before the edge are
+lost with the rest of the FIFO (section Resets).
 
 Resets
 ======
@@ -308,9 +307,11 @@ copy of REQ is 1, it sends REQ = 1 again once the crossing leaves reset (section
 the engine's copy of LOAD.REQ, so the grant falls. A frame in progress continues, the streams are not affected
 and the engine registers keep their values.
 
-Writes that got OKAY but were still in the FIFO when either reset asserted are lost, except that the entry at the
-head of the FIFO can still be applied on the ``clk`` edge at which the reset asserts. Firmware rewrites the engine
-registers after ``rst_n`` and repeats a weight load that a reset interrupted.
+Writes that got OKAY are lost if they are still in the FIFO when the crossings reset. With ``rst_n`` that covers
+every write taken up to the edge on which ``cross_rst_hclk`` rises, the last ones up to two ``hclk`` cycles after
+the pin fell, and with ``hresetn`` every write in the FIFO when the pin falls. The entry at the head of the FIFO
+can still be applied on the ``clk`` edge at which the reset asserts. Firmware rewrites the engine registers after
+``rst_n`` and repeats a weight load that a reset interrupted.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +342,8 @@ registers after ``rst_n`` and repeats a weight load that a reset interrupted.
      - normal
      - 0 until a captured transfer ends
 
-After ``hresetn`` all outputs behave normally from the first transfer sampled after ``bus_rst`` falls. Outputs
+After ``hresetn`` all outputs behave normally from the first transfer sampled after ``bus_rst`` falls, except that
+engine transfers get ERROR until ``cross_rst_hclk`` falls two edges later. Outputs
 are judged only after a reset has acted, since the block can start from any state.
 
 The first access after each reset is as follows.
@@ -351,7 +353,8 @@ The first access after each reset is as follows.
   performed after that, except that weight writes get ERROR until the grant is trusted again. A write then
   waits in the FIFO until the ``clk`` side of the crossing leaves reset, and a read waits for it.
 - After ``hresetn``, a transfer sampled in the first ``hclk`` cycle after the pin rises is captured and ends with
-  ERROR once ``bus_rst`` falls. The first transfer sampled after that edge is performed.
+  ERROR once ``bus_rst`` falls. ID and LOAD transfers sampled after that edge are performed. An engine transfer
+  gets ERROR while ``cross_rst_hclk`` is high in its data phase, up to the 4th edge after the pin rises.
 - After both, the later release decides, with the rules above.
 
 Requests that meet

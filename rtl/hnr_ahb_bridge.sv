@@ -193,10 +193,16 @@ module hnr_ahb_bridge #(
 
   // A short rst_n can release the engine side before the bus side has seen a
   // single hclk edge in reset, so the engine side also waits for the bus side.
+  // It holds from the fall of rst_n, before the registered copy has risen,
+  // until the copy has cleared the write pointers and fallen again.
+  logic bus_side_busy;
+
+  assign bus_side_busy = cross_rst_bus || cross_rst_hclk;
+
   hnr_sync #(.RESET_VALUE(1'b1)) u_bus_side_sync (
     .clk (clk),
     .rst (cross_rst_engine),
-    .d   (cross_rst_hclk),
+    .d   (bus_side_busy),
     .q   (bus_side_rst)
   );
 
