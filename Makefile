@@ -12,6 +12,7 @@ include tools/checks.mk
 include tools/bus.mk
 include tools/report.mk
 include tools/views.mk
+include tests/formal/formal.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks clean
 
@@ -53,7 +54,7 @@ docs:
 
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
 	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
-	layout-report layout-report-bad views views-check views-check-bad
+	layout-report layout-report-bad views views-check views-check-bad formal-bridge formal-bridge-bad
 
 clean:
 	rm -rf build/*

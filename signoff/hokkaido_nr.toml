@@ -61,9 +61,16 @@ scheme = "synchroniser"
 from = ["u_ahb_bridge.u_write_fifo.write_gray*", "u_ahb_bridge.u_write_fifo.release_gray*", "u_ahb_bridge.req_toggle",
         "u_ahb_bridge.ack_toggle", "u_ahb_bridge.grant_hold", "u_ahb_bridge.u_cross_rst_sync.q"]
 gated_by = ["u_ahb_bridge.u_cross_rst_sync.q", "u_reset_cross_engine.rst_out", "u_ahb_bridge.u_bus_side_sync.q"]
-reason = "Gray pointers of the write FIFO, toggles of the register read handshake, the load grant and the bus side's registered crossing reset, each into a two-stage hnr_sync held by the crossing resets"
+reason = "Gray pointers of the write FIFO, toggles of the register read handshake, the load grant and the registered copy of the bus side's crossing reset, each into a two-stage hnr_sync held by the crossing resets"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.u_write_fifo.mem*", "u_ahb_bridge.read_addr*", "u_ahb_bridge.read_hold*"]
 reason = "FIFO words read only behind the synchronized write pointer, the read address held while the synchronized request is pending, and the read data held until the synchronized acknowledge"
+
+# faults of the project's own checks
+[[fault]]
+name = "frozen_cross_decision"
+patch = "tests/faults/frozen_cross_decision.patch"
+command = "make formal-bridge"
+says = "FORMAL BRIDGE FAIL"
