@@ -59,9 +59,10 @@ reason = "the reset synchronizers are not on a chain, so shift keeps the functio
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.u_write_fifo.write_gray*", "u_ahb_bridge.u_write_fifo.release_gray*", "u_ahb_bridge.req_toggle",
-        "u_ahb_bridge.ack_toggle", "u_ahb_bridge.grant_hold", "u_ahb_bridge.u_cross_rst_sync.q"]
+        "u_ahb_bridge.ack_toggle", "u_ahb_bridge.grant_hold", "u_reset_cross_bus.rst_out",
+        "u_ahb_bridge.u_cross_rst_sync.q"]
 gated_by = ["u_ahb_bridge.u_cross_rst_sync.q", "u_reset_cross_engine.rst_out", "u_ahb_bridge.u_bus_side_sync.q"]
-reason = "Gray pointers of the write FIFO, toggles of the register read handshake, the load grant and the registered copy of the bus side's crossing reset, each into a two-stage hnr_sync held by the crossing resets"
+reason = "Gray pointers of the write FIFO, toggles of the register read handshake, the load grant, and the bus side's crossing reset and its registered copy, each into a two-stage hnr_sync held by the crossing resets"
 
 [[crossing]]
 scheme = "qualified"
