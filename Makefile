@@ -32,9 +32,9 @@ function:
 # The whole sign-off of the routed layout, its figures recorded in
 # runs/signoff.csv, beside the project's own checks of the same layout. Every
 # check runs even when one before it fails.
-OWN_CHECKS = scan-shift four-state bus-hops layout-report
+OWN_CHECKS = formal-bridge scan-shift four-state bus-hops layout-report views-check
 
-own-checks: flow-final
+own-checks: flow-final views
 	status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_FLOW= BUS_FLOW= REPORT_FLOW= || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
