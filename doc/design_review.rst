@@ -205,14 +205,20 @@ synchronization, and no handshake loses or repeats an event when one side alone 
        time-outs from it.
      - workload, ahb at 4, 6 and 12 columns (scratch builds)
    * - R3-2
-     - ``cross_rst_bus`` asserts at any time in the ``hclk`` period and feeds the ERROR decision, whose result
-       lands in flip-flops (``second``, ``req_copy``) that it does not reset. If ``rst_n`` alone falls within
-       the setup window of an ``hclk`` edge during an engine transfer, the master can take OKAY while the next
-       transfer gets a one-cycle ERROR and is dropped. The window is tens of ps for each ``rst_n`` assertion.
-     - minor
-     - Not fixed. The decision would have to wait for a registered copy of the reset, which moves the ERROR one
-       ``hclk`` cycle later and changes the interface. It stands as a known limitation of the frozen RTL.
-     - reasoning only; zero-delay simulation cannot show it
+     - ``cross_rst_bus`` asserts at any time in the ``hclk`` period and fed the ERROR decision, whose result
+       lands in flip-flops (``second``, ``req_copy``) that it does not reset. If ``rst_n`` alone fell within
+       the setup window of an ``hclk`` edge during an engine transfer, the master could take OKAY for a write
+       that the FIFO's write side dropped, while the next transfer got a one-cycle ERROR.
+     - major
+     - Fixed after the RTL freeze. The bridge decides and resets its ``hclk`` side only from ``cross_rst_hclk``,
+       a copy of ``cross_rst_bus`` through a two-stage synchronizer, so ERROR starts in the cycle that begins on
+       the 2nd ``hclk`` edge after ``rst_n`` falls (*Hokkaido-NR interface*, section ERROR). The ``clk`` side
+       waits until both are low. The first version of the fix let a short ``rst_n`` release the FIFO's read side
+       before the write pointers were cleared, and the engine replayed old writes. The reset sweep found it.
+     - ``make formal-bridge``: a proof in which every flip-flop and the master's sampling may take the old or
+       the new crossing reset in the cycle it changes. It holds on the fix (abc pdr, unbounded) and fails on the
+       frozen decision, which the sign-off's fault ``frozen_cross_decision`` restores. Bench runs ``ahb`` and
+       ``reset_sweep`` check every data-phase cycle against ``cross_rst_hclk``.
    * - R3-3
      - The entry at the head of the write FIFO can still be applied on the ``clk`` edge at which a crossing
        reset asserts, while the interface said that every write still in the FIFO is lost.
