@@ -175,8 +175,25 @@ their stations, so the control and the state reach a column in the same cycle. W
 path. The fields and widths of the three buses are given in section Buses around the corner.
 
 Each arm has one down station (``g_arm[a].u_down_station``, broadcast, issue control and write-back) and one up
-station (``g_arm[a].u_up_station``, results), both at the arm's mouth in the corner. Arm 0 is the SE arm with
-columns 0 to ``ceil(COLUMNS/2) - 1``, arm 1 the NW arm with the rest.
+station (``g_arm[a].u_up_station``, results). Arm 0 is the SE arm with columns 0 to ``ceil(COLUMNS/2) - 1``, arm 1
+the NW arm with the rest.
+
+The stations do not stand at the arm mouths, and no placement constraint holds them. The timing-driven placer puts
+both down stations in the corner between the launch register and the arms, and each up station near the columns
+that it serves, in or next to its arm. We keep this placement because it meets what the stations are for. In
+route-5 all 30 station-to-station hops close within one cycle at SS, and the tightest, the write-back from the SE
+down station to column 3, has 80.9 ps of setup slack. Each station is one register stage of the round trip
+wherever it stands, so its place changes the wire delay of its hops but not the count of 19 cycles against the 22
+allowed (section Round trip).
+
+Regions cannot hold the stations, because the placer closes every region to all other cells, whatever their type.
+A trial held the launch register and the down stations in the corner and the first 40 um of each arm, and each up
+station in its arm, as inclusive regions created before global placement. Global placement then stopped at once,
+with no free row area left for the cells outside the regions. Zones that share the corner with the gate unit and
+the hub logic therefore cannot be used. A fence around the station registers alone was not tried, since it would
+keep them apart from their output inverters and from the repeaters that repair adds. The flow is deterministic, so
+a station moves only when the netlist or a setting changes. Where each station stands in the current layout is
+given in *Hokkaido-NR bus plan*, section Stations.
 
 Gate unit
 ---------
@@ -444,7 +461,7 @@ reset synchronizers, gate control    ``u_reset_*``, the enable of ``u_clock_gate
 ``u_gate_unit``                      s, t, update, group state, requantization, gains       engine_clk
 ``u_act_buf``                        four 256x64 activation banks                           engine_clk
 ``u_state_banks``                    four 256x64 time-state banks                           engine_clk
-``g_arm[a]`` stations                down and up stations at each arm mouth                 engine_clk
+``g_arm[a]`` stations                down and up station of each arm                        engine_clk
 ===================================  ====================================================  ==============
 
 The receiver, the feature SRAMs and the gain output stay on the free clock so that hops arriving while the
@@ -457,15 +474,16 @@ Buses around the corner
 =======================
 
 The hub sits at the inside corner of the L, at (H, H/2). The SE arm runs east from it and the NW arm lies above
-the corner and runs west, and each bus to the NW arm turns the corner at the notch. No bus passes outside the L,
-and there is no feedthrough past the notch.
+the corner and runs west. Each bus leaves the hub for the NW arm across the NW mouth, the boundary between the corner
+and the arm, over most of its length (*Hokkaido-NR bus plan*, section Route). No bus passes outside the L, and
+there is no feedthrough past the notch.
 
 ==============  ==========  ========================  =====================================  ==========
 Bus             Width       Route                     Stations                               Layers
 ==============  ==========  ========================  =====================================  ==========
-Broadcast       128 + 26    hub to all columns        launch, arm mouth, column input        M6, M5, M7
-Column result   192 + 8     each column to the hub    column output, arm mouth, hub input    M6, M5, M7
-Write-back      512 + 2     hub to all columns        launch, arm mouth, column input        M6, M5, M7
+Broadcast       128 + 26    hub to all columns        launch, arm station, column input      M6, M5, M7
+Column result   192 + 8     each column to the hub    column output, arm station, hub input  M6, M5, M7
+Write-back      512 + 2     hub to all columns        launch, arm station, column input      M6, M5, M7
 ==============  ==========  ========================  =====================================  ==========
 
 The broadcast and the write-back travel as one downstream packet of 668 bits at eight columns, through the launch
@@ -541,13 +559,11 @@ reserved M6 band along each arm. In place-1's global route the buses took 20.7% 
 band and 12.6% in the NW arm's, averaged over the band, with no gcell edge over capacity there, and route-1 routed
 with no overflow. No channel along the arm was needed.
 
-The plan puts the arm stations at the mouths. The floorplan does not hold them there, and the placer puts the down
-stations in the corner, some 50 um from the SE mouth, and the up stations near the columns they serve. The longest
-station-to-station segments still run from a down station to the farthest column of its arm, about H in the SE arm
-and about 5H/4 in the NW arm. Repeaters on these nets are inserted by the placement repair. Every
-station-to-station hop closes at the slow corner on route-3's layout. The tightest is the write-back from the SE
-station to column 2 with 110.0 ps of setup slack. Where the stations stand, the repeaters and the slack of each hop
-are listed in *Hokkaido-NR bus plan*, sections Stations and Hop timing.
+The stations stand where the placer puts them (section Buses and stations). The longest station-to-station hops
+run from a down station to the farthest column of its arm, and in route-5 the centres of their register groups
+lie up to 159 um apart in the SE arm and 131 um in the NW arm. The repeaters on these hops come from synthesis and
+the repair steps of the flow. Where the stations stand, the repeaters and the slack of each hop are listed in
+*Hokkaido-NR bus plan*, sections Stations, Repeaters and Hop timing.
 
 Floorplan
 =========
@@ -605,21 +621,21 @@ NW arm                   the other columns, the first of them nearest the hub   
 
 Because the whole L is sized to 62%, the regions are balanced against each other. With 2 um halos all round an
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
-well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason the plan put
-the arm stations at the mouths in the corner, the columns nearest the corner keep part of their logic there, and
-halos are wide only on the macros' pin side. The routed layout at the fixed outline (route-3, ``make layout-report``) gives
-these utilizations, counting cells, taps, buffers and clock cells over each region less its macros and halos.
+well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason the launch
+register and the down stations stand in the corner, the columns nearest the corner keep part of their logic there,
+and halos are wide only on the macros' pin side. The final layout (route-5, ``make layout-report``) gives these
+utilizations, counting cells, taps, buffers and clock cells over each region less its macros and halos.
 
 ===========  =========  =========  ===========
 Region       Cells um2  Free um2   Utilization
 ===========  =========  =========  ===========
-NW arm       4,300      7,262      59.2%
-SW corner    6,403      9,923      64.5%
-SE arm       4,312      7,262      59.4%
-Whole L      15,015     24,446     61.4%
+NW arm       4,293      7,262      59.1%
+SW corner    6,504      9,923      65.5%
+SE arm       4,286      7,262      59.0%
+Whole L      15,083     24,446     61.7%
 ===========  =========  =========  ===========
 
-The arms lie within a point of each other, and the corner about 5 points above them (DR-6), since the hub's logic
+The arms lie within a point of each other, and the corner about 6 points above them (DR-6), since the hub's logic
 stays in the corner while the arms grew with H.
 
 Macros
