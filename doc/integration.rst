@@ -126,9 +126,16 @@ M1 to M7 only, so the chip may route over the block on M8 and M9 between its own
 Clocks and timing at the top
 ============================
 
-``clk`` reaches the registers 346 to 388 ps after the port at the slow corner and 208 to 231 ps at the fast one
-(route-3, ``make layout-report``), and ``hclk`` 156 to 164 ps and 92 to 98 ps. The port budgets of the
-constraints count from the registers' mean clock arrival, so the block's views already contain this latency.
+==========  ===========================  ===========================
+Clock       Slow corner (SS)             Fast corner (FF)
+==========  ===========================  ===========================
+``clk``     332 to 375 ps, SRAMs to 390  200 to 225 ps, SRAMs to 238
+``hclk``    148 to 155 ps                86 to 91 ps
+==========  ===========================  ===========================
+
+These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-5. The port
+budgets of the constraints count from the registers' mean clock arrival, so the block's views already contain
+this latency.
 
 The block meets hold at the fast corner with 7.7 ps to spare (the partial sign-off of route-3). Flat timing of a
 block inside a top is often a few ps worse on hold than the block alone, so the top should time the block flat
@@ -148,7 +155,20 @@ The AHB-Lite fabric must drive ``ahb_hready`` high on at least one ``hclk`` edge
 default slave does, because the block's address-phase registers have no reset (*Hokkaido-NR interface*, section
 Transfers). Each reset's minimum low time is given in *Hokkaido-NR interface*, section Resets.
 
-One known limitation stands in the frozen RTL (*Hokkaido-NR design review*, R3-2). If ``rst_n`` alone falls within
-the setup window of an ``hclk`` edge while a transfer to the engine is in its data phase, that transfer can end
-OKAY and the next one get a one-cycle ERROR and be dropped. The window is tens of ps for each ``rst_n``
-assertion.
+An engine reset reaches the AHB-Lite side through a two-stage synchronizer on ``hclk``, so engine transfers get
+ERROR from the 2nd ``hclk`` edge after ``rst_n`` falls, and writes taken just before that edge are lost with the
+rest of the write FIFO (*Hokkaido-NR interface*, sections ERROR and Resets). Firmware rewrites the engine registers
+after ``rst_n`` and repeats a weight load that a reset interrupted.
+
+Scan
+====
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 463 ``hclk`` flip-flops
+and shifts on ``hclk``. Chains 1 to 15 hold the ``clk`` flip-flops, 1,411 or 1,412 each, and shift on ``clk``.
+All chains but chain 1 invert from input to output, because the kit's scan flip-flop has only an inverted output
+(route-5, ``make scan-shift``). The flip-flops of the reset synchronizers and of the crossing synchronizers are
+on no chain. The tester shifts at 100 MHz on both clock ports with ``scan_en`` at 1, and the engine clock gate
+passes the clock while ``scan_en`` is 1. ``scan_en`` reaches every scan enable and the test enable of every clock
+gate through a buffer tree, and it must be held at 0 in functional mode. Each ``scan_in`` and ``scan_out`` is
+budgeted against the clock of its chain, and ``scan_en`` against ``clk``, in the hand-off constraints of mode
+``shift``.
