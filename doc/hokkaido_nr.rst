@@ -249,8 +249,8 @@ Column count
 The parameter ``COLUMNS`` sets most of the size. The requirements accept 3 to 12 columns where the count divides
 the 24 weight macros, which is 3, 4, 6, 8 and 12. The RTL computes the function at each of these counts, and the
 testbench reads the count from the ID register at start-up and derives the frame limit (131,072 / COLUMNS) and its
-time-outs from it. Its eight runs pass at 4, 6, 8 and 12 columns with the parameter's default changed in a copy
-of the RTL; 3 columns passed with an earlier testbench that had the count set by hand. At 3, 6 and 12 columns some
+time-outs from it. Its eight runs pass at 3, 4, 6, 8 and 12 columns, each count in a copy of the RTL with the
+parameter's default changed (run columns-1). At 3, 6 and 12 columns some
 units span two columns (section Gate unit).
 
 ===================================  ======================  =======  =======  =======  =======  =======
