@@ -278,8 +278,8 @@ Round trip R                                                   19
 The buses take 4 of the 19 cycles, one for each station hop, and a station that moves changes the delay within its
 cycle but not the count. Every hop closes within one cycle at SS in route-5, and the rest of the loop is timed with
 the block. The flow's final report on route-5 gives ``clk`` 29.3 ps of setup slack at SS and 9.2 ps of hold slack at
-FF. The sign-off's slack of route-5 is to follow (sign-off: see runs/signoff-3.rst). By the flow's figures R = 19
-holds at 1.35 GHz in this layout. The testbench's workload run measures a frame period of 12,288 cycles, which the
+FF, and its whole sign-off (signoff-3) gives 36.7 ps of setup slack at SS and 9.1 ps of hold slack at FF. So
+R = 19 holds at 1.35 GHz in this layout. The testbench's workload run measures a frame period of 12,288 cycles, which the
 stations do not lengthen, since the issue of one step overlaps the flight of the one before.
 
 What this plan does not cover

@@ -18,8 +18,9 @@ a third review, R3-1 to R3-4 at the end of this document.
 The last column names the testbench run (workload, loop, saturation, streams, ahb, resets, reset_sweep) or the
 layout run that tests the case. Every testbench run named here passes in the sign-off command. The layout runs are
 place-1 (placement and a first global route at eight columns), route-1 (clock trees, routing and GDS),
-signoff-1 (the whole sign-off run on route-1's layout) and route-3 (the layout on the outline fixed at RTL
-freeze), each with its record in ``runs/``.
+signoff-1 (the whole sign-off run on route-1's layout), route-3 (the layout on the outline fixed at RTL
+freeze), route-5 (the final layout, after the bridge's fix of R3-2) and signoff-3 (its whole sign-off), each with
+its record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +70,8 @@ freeze), each with its record in ``runs/``.
      - The nearest columns' logic partly in the corner, halos wide only on the pin side, the outline sized for
        the chosen COLUMNS, and each region's utilization measured. The arm stations were planned at the arm
        mouths, but the floorplan does not hold them there (*Hokkaido-NR bus plan*, section Stations).
-     - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%); route-3, routed (NW 59.2%, SW 64.5%, SE
-       59.4%, whole L 61.4%)
+     - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%); route-5, routed (NW 59.1%, SW 65.5%, SE
+       59.0%, whole L 61.7%)
    * - DR-7
      - Over a macro stack only M6 runs along the arm, and about 730 bus wires meet about 1,040 usable tracks
        (70%), less the macros' power vias.
@@ -78,8 +79,7 @@ freeze), each with its record in ``runs/``.
      - Buses on M6 along the arms with M5 and M7 for turns and taps, macro power vias kept out of a reserved
        M6 band, weight writes over the broadcast, and a channel along the arm if global routing overflows.
      - place-1 (M6 at 20.7% of the tracks in the SE band and 12.6% in the NW band), route-1 (no overflow),
-       route-3 (one gcell edge over the router's reserve with tracks free, outside the arms; no marker after
-       detailed routing)
+       route-5 (no gcell edge over capacity; no marker after detailed routing)
    * - DR-8
      - All columns finish in the same cycle. With slots in z, r, n order and one unit a cycle at the gate unit,
        the last unit ends 19 cycles after the last sum and R comes near 37.
@@ -112,7 +112,7 @@ freeze), each with its record in ``runs/``.
      - minor
      - Room for hold buffers beside each macro's pins. Hold repair keeps a 12 ps margin on the fakeram inputs.
      - route-1 (hold +9.9 ps at the fast corner), signoff-1 (fast-corner hold at the SRAM inputs passes),
-       route-3 (hold +7.7 ps at the fast corner in the partial sign-off run)
+       signoff-3 (hold +9.1 ps at the fast corner, worst at an SRAM data input)
    * - DR-13
      - Upright with 2 um halos the corner's bottom edge takes eight macros and its west edge one, and an SRAM on
        an outer edge lies 89 um from the feature pins.

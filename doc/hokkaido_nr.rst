@@ -794,20 +794,20 @@ Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-Cells, workload activity         177.2 mW          253.1 mA
-Total                            216.8 mW          309.7 mA
+Cells, workload activity         178.8 mW          255.4 mA
+Total                            218.4 mW          312.1 mA
 ===============================  ================  ===========================
 
-The cell power comes from the sign-off command's power check on route-3 (216.76 mW in all, less the macros'
-39.6 mW), with the activity of a workload simulation of the final netlist. On route-3 the worst drop is 2.10% on
-VDD and 2.15% on VSS. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row end beside the state
+The cell power comes from the sign-off command's power check on route-5 (218.4 mW in all, less the macros'
+39.6 mW), with the activity of a workload simulation of the final netlist. On route-5 the worst drop is 2.10% on
+VDD and 2.15% on VSS (signoff-3). signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row end beside the state
 banks.
 
 Threshold voltages
 ==================
 
 Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
-of the cells. RVT may be used where slack allows. In route-3's routed netlist 8.6% of the cells (5.1% of the cell
+of the cells. RVT may be used where slack allows. In route-5's routed netlist 6.9% of the cells (3.6% of the cell
 area) are SLVT and the rest LVT (``make layout-report``).
 
 Verification
@@ -815,7 +815,7 @@ Verification
 
 The self-checking testbench compares every gain with a bit-exact reference model of section Function and checks the
 ports and registers against *Hokkaido-NR interface*. Its eight runs pass in the sign-off command's bench check,
-together in about 21 s.
+which took 118 s with its build in signoff-3.
 
 ==============  ==============================================================================================
 Run             What it drives and checks
@@ -828,12 +828,15 @@ streams         gain back-pressure, misplaced ``feat_tlast``, a full feature buf
 ahb             address map, ERROR cases, wait states, load request and grant, reads after writes
 resets          ``rst_n`` and ``hresetn`` alone and together in mid-traffic, from a scrambled start state (two
                 seeds), the first access after each, ``rst_n`` in mid-hop
-reset_sweep     a reset in each ``clk`` cycle of a write crossing and of a read crossing
+reset_sweep     a reset in each ``clk`` cycle of a write crossing and of a read crossing, and ``rst_n`` falling in
+                each cycle of an engine transfer (address phase, data cycles, a write waiting on a full FIFO)
+                at points across the ``hclk`` period
 ==============  ==============================================================================================
 
 At eight columns the workload run measured a steady period of 12,288 cycles (FRAME_CYCLES reads 12,269), and the
 loop run measured R = 19. The sign-off command recorded the same figures (frame cycles 12,288, 8 columns, round trip
-19). Its mutant check caught 30 of 30 mutants drawn over all modules and 20 of 20 drawn in the control logic, and
-its coverage check measured 99.4% of lines and 98.9% of branches. The scan shift simulation through all 16 chains
+19). In signoff-3 its mutant check caught 29 of 30 mutants drawn over all modules and 20 of 20 drawn in the control
+logic, and its coverage check measured 99.4% of lines and 98.9% of branches. The survivor changes a comparison
+with a value of ``build_band`` above 66, which the counter never reaches, so no test can catch it. The scan shift simulation through all 16 chains
 and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
 ``make four-state`` and pass.
