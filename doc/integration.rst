@@ -53,8 +53,8 @@ timer credit the clock path that an output's launching register shares with that
 pessimism removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that
 credit more pessimistically, and the port comparison is made with the credit off in both runs. The real receiving
 register at the top does not share the block's tree, so the top should not count on that credit either. The
-largest credit on an output path is printed by ``make views-check`` (see ``runs/index.rst`` for the final
-layout's figure). The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
+largest credit on an output path is printed by ``make views-check``, and on route-5 it is 28.0 ps at the slow
+corner and 15.2 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
 pick another register near the mean than the router's session does, so the hand-off budgets may differ from the
 sign-off's by a few ps. The reference registers of the final layout are in the headers of the hand-off files.
 
@@ -69,9 +69,8 @@ which are given with ``-to``, are left out of the models, since no port arc cros
 
 The shift models carry the same arcs as the functional ones. ``scan_en`` is held constant in both modes, and the
 kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
-periods and budgets of the hand-off constraints, which the top applies with the model of the same mode. The
-figures of the final layout (for example the worst ``gain_tdata`` clock-to-output of each model) are recorded with
-that layout (see ``runs/index.rst``).
+periods and budgets of the hand-off constraints, which the top applies with the model of the same mode. On
+route-5 the worst ``gain_tdata`` clock-to-output is 513.7 ps in both slow models and 300.5 ps in both fast ones.
 
 The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
 worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
@@ -137,7 +136,9 @@ These are the clock arrivals at the registers after the port, from ``make layout
 budgets of the constraints count from the registers' mean clock arrival, so the block's views already contain
 this latency.
 
-The block meets hold at the fast corner with 7.7 ps to spare (the partial sign-off of route-3). Flat timing of a
+The block meets setup at the slow corner with 36.7 ps and hold at the fast corner with 9.1 ps to spare
+(signoff-3). The worst hold path ends at an SRAM's data input inside the block, and the worst hold path at an
+output port has 44.9 ps at the fast corner. Flat timing of a
 block inside a top is often a few ps worse on hold than the block alone, so the top should time the block flat
 with its SPEF, or keep a margin of about 5 ps on the paths that enter it.
 
@@ -145,8 +146,9 @@ Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid
-down to those pins adds its own drop. On route-3 the block drops 2.10% on VDD and 2.15% on VSS at 216.8 mW
-(177.2 mW in the cells at workload activity, 39.6 mW in the 34 macros at the powers that the requirements assume).
+down to those pins adds its own drop. On route-5 the block drops 2.10% on VDD and 2.15% on VSS at 218.4 mW
+(178.8 mW in the cells at workload activity, 39.6 mW in the 34 macros at the powers that the requirements assume),
+from signoff-3.
 
 Resets and bus
 ==============
@@ -172,3 +174,19 @@ passes the clock while ``scan_en`` is 1. ``scan_en`` reaches every scan enable a
 gate through a buffer tree, and it must be held at 0 in functional mode. Each ``scan_in`` and ``scan_out`` is
 budgeted against the clock of its chain, and ``scan_en`` against ``clk``, in the hand-off constraints of mode
 ``shift``.
+
+Known limitations
+=================
+
+- The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate and are
+  estimates, and their power is the figure that the requirements assume.
+- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. Four draws were run on
+  the final layout (signoff-3 and three more seeds), and none found a marker outside the rules that stock blocks
+  break too.
+- No placer has been seen to honour the abstract's overlap shapes, and OpenROAD reads the overlap layer only from a
+  merged copy of the technology LEF (section Outline and pins).
+- The timing models hold no on-chip variation, so the top derates them (section Timing models).
+- Writes that got OKAY in the two ``hclk`` cycles before the bridge sees an engine reset are lost with the write
+  FIFO (section Resets and bus).
+- The bus stations stand where the placer puts them, not at the arm mouths (*Hokkaido-NR bus plan*, section
+  Stations). Every hop closes at the slow corner.

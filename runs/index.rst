@@ -16,6 +16,13 @@ signoff-1    whole sign-off, partial   pass    0      pass   0         257    n/
 route-2      GDS, grid rework          +27.6   0      +4.8   0         0      14,830  ``route-2.rst``
 route-3      GDS, H = 190.08 um        +54.1   0      +8.0   1         0      14,735  ``route-3.rst``
 signoff-2    whole sign-off, PASS      +58.9   0      +7.7   1         0      14,735  ``signoff-2.rst``
+route-4      GDS, bridge fix, first    +40.2   0      +5.6   0         0      14,549  ``route-4.rst``
+stations-1   global placement, failed  n/a     n/a    n/a    n/a       n/a    n/a     ``route-4.rst``
+route-5      GDS, final layout         +29.3   0      +9.2   0         0      14,803  ``route-5.rst``
+columns-1    bench at 3 to 12 columns  n/a     n/a    n/a    n/a       n/a    n/a     ``columns-1.rst``
+signoff-3    whole sign-off, PASS      +36.7   0      +9.1   0         0      14,803  ``signoff-3.rst``
+release-1    release run               +36.7   0      +9.1   0         0      14,803  ``signoff-3.rst``
+drc-seeds    DRC sample, seeds 2 to 4  n/a     n/a    n/a    n/a       0      n/a     ``drc-seeds.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -27,3 +34,10 @@ route-2 reworked the power grid on route-1's outline. route-3 is the layout on t
 (``outline.rst``); its one overflow edge is over the global router's reserve with tracks free, and its detailed
 route has no marker. Area from route-2 on is the routed logic cells' area from ``make layout-report``. signoff-2 is the whole sign-off of route-3 and passed every check; its
 figures are in ``signoff.csv``, which the sign-off command writes.
+
+route-4 is the layout of the first version of the bridge's reset fix, which the testbench then failed; its record
+also holds the repeat run, which gave the same DEF at every stage, and stations-1, a trial that held the bus
+stations in regions and stopped at global placement. route-5 is the final layout, built again bit for bit from the
+clean checkout of release 1.0, and signoff-3 and release-1 are its whole sign-off and release runs. drc-seeds ran the
+sign-off command's DRC deck on three more samples of route-5's windows; its DRC column counts violations, since the
+markers of the stock rules are not judged.
