@@ -110,8 +110,62 @@ set_propagated_clock [all_clocks]
 set_max_transition 60 -clock_path [all_clocks]
 estimate_parasitics -placement
 
+source [file join $flow_dir scan_order.tcl]
+estimate_parasitics -placement
+
+# SRAM clocks earlier where their inputs miss hold
+# The SRAM inputs hold 50 ps after the clock, against a few ps at a register.
+# Where an SRAM's inputs miss that and their setup slack allows, its clock
+# buffer takes its input one level further up the tree, up to three levels.
+# Only buffers are climbed, so the SRAM stays behind its clock gate.
+set sram_hold_target [expr {$::env(HOLD_ECO_MARGIN) + $::env(HOLD_ECO_SRAM_EXTRA)}]
+set sram_setup_floor 60.0
+proc sram_slacks {inst} {
+  set hold 1e9
+  set setup 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set moved 0
+  foreach entry $::sram_clock_pins {
+    set inst [$block findInst [lindex $entry 0]]
+    set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+    set buffer_input [[$buffer getInst] findITerm A]
+    set feed [$buffer_input getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set driver_name [[$driver getInst] getName]
+    set gain [expr {[get_property [get_pins $driver_name/Y] arrival_max_rise]
+                    - [get_property [get_pins $driver_name/A] arrival_max_rise]}]
+    lassign [sram_slacks $inst] hold setup
+    if {$hold >= $sram_hold_target || $setup - $gain < $sram_setup_floor} {
+      continue
+    }
+    $buffer_input disconnect
+    $buffer_input connect $parent
+    puts [format "Clock tree: %s up to %s (hold %.1f ps, setup %.1f ps)" [$inst getName] [$parent getName] $hold $setup]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 source [file join $flow_dir timing_report.tcl]
 write_timing_report $::env(REPORTS_DIR)/4_cts_before_repair.rpt "after the tree, before repair"
+write_hold_endpoints $::env(REPORTS_DIR)/4_cts_hold_before_repair.tsv fast
 
 # Repair: setup at the slow corner, hold at the fast one
 repair_timing_helper
@@ -120,3 +174,4 @@ check_placement -verbose
 estimate_parasitics -placement
 
 write_timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt "after the tree and its repair"
+write_hold_endpoints $::env(REPORTS_DIR)/4_cts_hold.tsv fast

@@ -7,3 +7,4 @@ foreach corner {slow fast} {
 }
 source [file join [file dirname [info script]] timing_report.tcl]
 write_timing_report $::env(REPORTS_DIR)/6_timing.rpt "final, extracted"
+write_hold_endpoints $::env(REPORTS_DIR)/6_hold.tsv fast

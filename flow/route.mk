@@ -16,14 +16,20 @@ export CTS_BUF_LIST      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_DIR)cts_post.tcl
 export SETUP_SLACK_MARGIN = 5
-# The SRAM inputs need 50 ps of hold from a typical view at every corner, and
-# sign-off times them with a wider derate than the cells get.
-export HOLD_SLACK_MARGIN = 12
+# Before routing, hold is repaired only where the estimate misses; the margins
+# are kept by the repair on the routed layout.
+export HOLD_SLACK_MARGIN = 0
 
 # global route
 export FASTROUTE_TCL        = $(FLOW_DIR)fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
+
+# hold repair on the routed layout, ahead of the fillers
+export PRE_FILLCELL_TCL = $(FLOW_DIR)hold_eco.tcl
+export HOLD_ECO_MARGIN = 8
+export HOLD_ECO_SRAM_EXTRA = 4
+export HOLD_ECO_ARGS ?=
 
 # detailed route and fill
 # Plain fillers only: decap cells put in after routing can come too close to

@@ -71,3 +71,21 @@ proc write_timing_report {file_name stage} {
   puts [read $stream]
   close $stream
 }
+
+# Hold slack of every endpoint at one corner, one line each
+# Columns: endpoint pin, slack in ps, startpoint, launch clock, capture clock.
+# The hold-repair record and its comparison with the extracted layout read these.
+proc write_hold_endpoints {file_name corner} {
+  set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000000 -endpoint_path_count 1]
+  set stream [open $file_name w]
+  puts $stream "# hold at $corner, [llength $ends] endpoints"
+  foreach end $ends {
+    set launch [get_property $end startpoint_clock]
+    set capture [get_property $end endpoint_clock]
+    puts $stream [join [list [get_full_name [get_property $end endpoint]] \
+      [format %.2f [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
+      [expr {$launch eq "" ? "-" : [get_name $launch]}] \
+      [expr {$capture eq "" ? "-" : [get_name $capture]}]] \t]
+  }
+  close $stream
+}
