@@ -15,8 +15,11 @@ LAYPNR        ?= $(shell command -v laypnr)
 OPENROAD      ?= $(shell command -v openroad)
 
 # The netlist goes in as 1_2_yosys.v; -o keeps the flow from making it anew.
+include tools/route_options.mk
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) HOLD_ECO_ARGS="$(ROUTE_HOLD_ECO_ARGS)" \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -29,7 +32,8 @@ FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorpla
 FLOW_PLACE_SETTINGS = flow/config.mk flow/dont_use.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/pdn_band.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 FLOW_ROUTE_SETTINGS = flow/route.mk flow/wire_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/fastroute.tcl \
-	flow/global_route_pre.tcl flow/global_route_post.tcl flow/final_post.tcl flow/layer_rc.tcl flow/timing_report.tcl
+	flow/global_route_pre.tcl flow/global_route_post.tcl flow/final_post.tcl flow/layer_rc.tcl flow/timing_report.tcl \
+	flow/scan_order.tcl flow/hold_eco.tcl tools/route_options.mk
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-defs flow-groute flow-slack flow-image \
 	flow-check flow-check-bad equivalence-flow flow-clean flow-cts flow-grt flow-route flow-final \

@@ -68,3 +68,27 @@ layout-report-bad: $(REPORT_FLOW)
 	  REPORT_DIR=$(REPORT_DIR)/bad-slew REPORT_SDC=$(REPORT_DIR)/bad-slew/flow.sdc
 	grep -q '^FAIL .*clock pins over the SDC.s clock-path limit of 40' $(REPORT_DIR)/bad-slew/layout.rpt
 	@echo "layout-report-bad: the report failed on all three bad inputs"
+
+# Hold buffers of the routed database by class of path, against the endpoint
+# slacks before repair that the clock-tree stage dumps
+HOLD_REPORTS ?= $(or $(FLOW_REPORTS),$(CURDIR)/build/flow/reports/asap7/hokkaido_nr/base)
+HOLD_BEFORE ?= $(HOLD_REPORTS)/4_cts_hold_before_repair.tsv
+HOLD_AFTER ?= $(HOLD_REPORTS)/6_hold.tsv
+HOLD_CLASSES = HOLD_DB=$(REPORT_DB) HOLD_AFTER=$(HOLD_AFTER) $(REPORT_LAYPNR) -exit $(CURDIR)/scripts/hold_classes.tcl
+
+.PHONY: hold-classes hold-classes-bad
+
+hold-classes: $(REPORT_FLOW)
+	mkdir -p $(REPORT_DIR)
+	HOLD_BEFORE=$(HOLD_BEFORE) HOLD_REPORT=$(REPORT_DIR)/hold_classes.rpt $(HOLD_CLASSES) \
+	  > $(REPORT_DIR)/hold_classes.log 2>&1; status=$$?; \
+	  sed -n '/^# hold buffers/,$$p' $(REPORT_DIR)/hold_classes.log; exit $$status
+
+# The sorting must fail on a dump that lost its last thousand endpoints.
+hold-classes-bad: $(REPORT_FLOW)
+	mkdir -p $(REPORT_DIR)/bad-hold
+	head -n -1000 $(HOLD_BEFORE) > $(REPORT_DIR)/bad-hold/short.tsv
+	! HOLD_BEFORE=$(REPORT_DIR)/bad-hold/short.tsv HOLD_REPORT=$(REPORT_DIR)/bad-hold/hold_classes.rpt \
+	  $(HOLD_CLASSES) > $(REPORT_DIR)/bad-hold/hold_classes.log 2>&1
+	grep -q '^HOLD CLASSES FAIL' $(REPORT_DIR)/bad-hold/hold_classes.log
+	@echo "hold-classes-bad: the sorting failed on the short dump"
