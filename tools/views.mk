@@ -183,3 +183,22 @@ views-check-lef-bad:
 	! ( $(call views_check_lef,$(VIEWS_DIR)/bad/hokkaido_nr.outline.lef,check_lef_bad_outline,$(VIEWS_LAYPNR),0) )
 	grep -q '^FAIL the overlap shapes leave part of .* uncovered' $(VIEWS_LOGS)/check_lef_bad_outline.log
 	@echo "views-check-lef-bad: the check rejected the abstract with an obstruction in the notch and the one short of the L"
+
+# No port path of the routed layout may start or end at an SRAM macro, since the
+# timing models leave out the macros' derate. It must fail with the flip-flops
+# counted as macros.
+PORT_MACROS = PLATFORM_DIR=$(VIEWS_PLATFORM) PORT_DB=$(VIEWS_DB) PORT_SDC=$(VIEWS_FUNC_SDC) PORT_SPEF=$(VIEWS_SPEF_SLOW) \
+	$(VIEWS_LAYPNR) -exit $(CURDIR)/scripts/port_macros.tcl
+
+.PHONY: port-macros port-macros-bad
+
+port-macros:
+	mkdir -p $(VIEWS_LOGS)
+	PORT_MASTERS="fakeram*" $(PORT_MACROS) > $(VIEWS_LOGS)/port_macros.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^PORT MACROS|port paths' $(VIEWS_LOGS)/port_macros.log || tail -20 $(VIEWS_LOGS)/port_macros.log; exit $$status
+
+port-macros-bad:
+	mkdir -p $(VIEWS_LOGS)
+	! PORT_MASTERS="fakeram* *DFF* SDF*" $(PORT_MACROS) > $(VIEWS_LOGS)/port_macros_bad.log 2>&1
+	grep -q '^PORT MACROS FAIL' $(VIEWS_LOGS)/port_macros_bad.log
+	@echo "port-macros-bad: the check failed with the flip-flops counted as macros"
