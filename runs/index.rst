@@ -23,6 +23,11 @@ columns-1    bench at 3 to 12 columns  n/a     n/a    n/a    n/a       n/a    n/
 signoff-3    whole sign-off, PASS      +36.7   0      +9.1   0         0      14,803  ``signoff-3.rst``
 release-1    release run               +36.7   0      +9.1   0         0      14,803  ``signoff-3.rst``
 drc-seeds    DRC sample, seeds 2 to 4  n/a     n/a    n/a    n/a       0      n/a     ``drc-seeds.rst``
+hold-1       GDS, trial                +41.1   0      +12.0  0         0      13,803  ``hold-1.rst``
+hold-2       GDS, trial                +24.0   0      +8.2   0         0      13,699  ``hold-1.rst``
+hold-3       clock tree, two trials    n/a     n/a    n/a    n/a       n/a    n/a     ``hold-1.rst``
+hold-4       GDS, trial                +52.1   0      +8.1   0         0      13,706  ``hold-1.rst``
+route-6      GDS, release 1.1          +52.1   0      +8.1   0         0      13,706  ``hold-1.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -41,3 +46,7 @@ stations in regions and stopped at global placement. route-5 is the final layout
 clean checkout of release 1.0, and signoff-3 and release-1 are its whole sign-off and release runs. drc-seeds ran the
 sign-off command's DRC deck on three more samples of route-5's windows; its DRC column counts violations, since the
 markers of the stock rules are not judged.
+
+hold-1 to hold-4 are trials of the reworked hold repair, run from route-5's placement, and route-6 is the layout of
+release 1.1 from a clean checkout, which gave the same DEF as hold-4. Their area is the flow's final design area
+less the macros and taps. hold-3 ran the clock-tree stage twice, with one of the two changes each.
