@@ -19,7 +19,8 @@ The last column names the testbench run (workload, loop, saturation, streams, ah
 layout run that tests the case. Every testbench run named here passes in the sign-off command. The layout runs are
 place-1 (placement and a first global route at eight columns), route-1 (clock trees, routing and GDS),
 signoff-1 (the whole sign-off run on route-1's layout), route-3 (the layout on the outline fixed at RTL
-freeze), route-5 (the final layout, after the bridge's fix of R3-2) and signoff-3 (its whole sign-off), each with
+freeze), route-5 (the layout of release 1.0, after the bridge's fix of R3-2), signoff-3 (its whole sign-off),
+route-6 (the layout of release 1.1, with the reworked hold repair) and signoff-4 (its whole sign-off), each with
 its record in ``runs/``.
 
 .. list-table::
@@ -71,7 +72,8 @@ its record in ``runs/``.
        the chosen COLUMNS, and each region's utilization measured. The arm stations were planned at the arm
        mouths, but the floorplan does not hold them there (*Hokkaido-NR bus plan*, section Stations).
      - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%); route-5, routed (NW 59.1%, SW 65.5%, SE
-       59.0%, whole L 61.7%)
+       59.0%, whole L 61.7%); route-6, routed with fewer hold buffers (NW 55.1%, SW 60.9%, SE 54.3%, whole L
+       57.2%)
    * - DR-7
      - Over a macro stack only M6 runs along the arm, and about 730 bus wires meet about 1,040 usable tracks
        (70%), less the macros' power vias.
@@ -79,7 +81,7 @@ its record in ``runs/``.
      - Buses on M6 along the arms with M5 and M7 for turns and taps, macro power vias kept out of a reserved
        M6 band, weight writes over the broadcast, and a channel along the arm if global routing overflows.
      - place-1 (M6 at 20.7% of the tracks in the SE band and 12.6% in the NW band), route-1 (no overflow),
-       route-5 (no gcell edge over capacity; no marker after detailed routing)
+       route-5 and route-6 (no gcell edge over capacity; no marker after detailed routing)
    * - DR-8
      - All columns finish in the same cycle. With slots in z, r, n order and one unit a cycle at the gate unit,
        the last unit ends 19 cycles after the last sum and R comes near 37.
@@ -110,9 +112,11 @@ its record in ``runs/``.
      - A flip-flop driving one fakeram input has about 44 ps clock-to-output at the fast corner against 50 ps
        of hold, about -15 ps with derate and uncertainty.
      - minor
-     - Room for hold buffers beside each macro's pins. Hold repair keeps a 12 ps margin on the fakeram inputs.
+     - Room for hold buffers beside each macro's pins. Where an SRAM's inputs miss hold and have setup slack to
+       spare, its clock is taken from higher up the tree. Hold repair keeps 12 ps on the fakeram inputs.
      - route-1 (hold +9.9 ps at the fast corner), signoff-1 (fast-corner hold at the SRAM inputs passes),
-       signoff-3 (hold +9.1 ps at the fast corner, worst at an SRAM data input)
+       signoff-3 (hold +9.1 ps at the fast corner, worst at an SRAM data input), route-6 and signoff-4 (SRAM
+       clocks moved, hold +6.8 ps at the fast corner)
    * - DR-13
      - Upright with 2 um halos the corner's bottom edge takes eight macros and its west edge one, and an SRAM on
        an outer edge lies 89 um from the feature pins.

@@ -181,8 +181,8 @@ the NW arm with the rest.
 The stations do not stand at the arm mouths, and no placement constraint holds them. The timing-driven placer puts
 both down stations in the corner between the launch register and the arms, and each up station near the columns
 that it serves, in or next to its arm. We keep this placement because it meets what the stations are for. In
-route-5 all 30 station-to-station hops close within one cycle at SS, and the tightest, the write-back from the SE
-down station to column 3, has 80.9 ps of setup slack. Each station is one register stage of the round trip
+route-6 all 30 station-to-station hops close within one cycle at SS, and the tightest, the write-back from the NW
+down station to columns 6 and 7, has 95.1 ps of setup slack. Each station is one register stage of the round trip
 wherever it stands, so its place changes the wire delay of its hops but not the count of 19 cycles against the 22
 allowed (section Round trip).
 
@@ -304,8 +304,11 @@ Columns  Synthesized cells     Placed cells
 Eight columns lies 8% over the estimate and six about 5% under it, but the estimate for six assumes that the hold
 buffers scale with the logic, and route-1 made no attempt to reduce them (it pads every hold path to a 12 ps
 margin). The block is therefore built at eight columns, the planned value, and all layout figures in this document
-are those of eight columns. The column count is fixed with the outline at RTL freeze, after a layout that reduces
-the hold buffers.
+are those of eight columns. The column count is fixed with the outline at RTL freeze.
+
+Release 1.0 (route-5) still placed 88,111 such cells, 17,393 of them hold buffers. Once hold was repaired at its
+causes (section Hold repair), route-6 places 74,664 for the same RTL, 3,570 of them hold buffers, which is 8.9%
+under the estimate. No cells are added to make up the difference.
 
 Weights
 -------
@@ -560,7 +563,7 @@ band and 12.6% in the NW arm's, averaged over the band, with no gcell edge over 
 with no overflow. No channel along the arm was needed.
 
 The stations stand where the placer puts them (section Buses and stations). The longest station-to-station hops
-run from a down station to the farthest column of its arm, and in route-5 the centres of their register groups
+run from a down station to the farthest column of its arm, and in route-5 and route-6 the centres of their register groups
 lie up to 159 um apart in the SE arm and 131 um in the NW arm. The repeaters on these hops come from synthesis and
 the repair steps of the flow. Where the stations stand, the repeaters and the slack of each hop are listed in
 *Hokkaido-NR bus plan*, sections Stations, Repeaters and Hop timing.
@@ -591,6 +594,10 @@ take more than the allowance. The macros and their halos block 29,750 um2 whatev
 
 and H = 189.94 um. Rounded up to a multiple of 0.54 um, so that H/2 stays on the 0.27 um row grid, the outline is
 fixed at H = 190.08 um.
+
+The outline stays fixed after the hold buffers were cut. route-6 has 13,986 um2 of cells and taps, 57.2% of the
+free area against the 62% for which the outline was sized (``make layout-report``), and the spare room is left for
+later ECOs.
 
 ==================================  ======================================================
 Figure                              Value
@@ -623,17 +630,17 @@ Because the whole L is sized to 62%, the regions are balanced against each other
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
 well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason the launch
 register and the down stations stand in the corner, the columns nearest the corner keep part of their logic there,
-and halos are wide only on the macros' pin side. The final layout (route-5, ``make layout-report``) gives these
+and halos are wide only on the macros' pin side. The final layout (route-6, ``make layout-report``) gives these
 utilizations, counting cells, taps, buffers and clock cells over each region less its macros and halos.
 
-===========  =========  =========  ===========
-Region       Cells um2  Free um2   Utilization
-===========  =========  =========  ===========
-NW arm       4,293      7,262      59.1%
-SW corner    6,504      9,923      65.5%
-SE arm       4,286      7,262      59.0%
-Whole L      15,083     24,446     61.7%
-===========  =========  =========  ===========
+===========  =========  =========  ===========  ===================
+Region       Cells um2  Free um2   Utilization  Release 1.0 (route-5)
+===========  =========  =========  ===========  ===================
+NW arm       3,999      7,262      55.1%        59.1%
+SW corner    6,047      9,923      60.9%        65.5%
+SE arm       3,940      7,262      54.3%        59.0%
+Whole L      13,986     24,446     57.2%        61.7%
+===========  =========  =========  ===========  ===================
 
 The arms lie within a point of each other, and the corner about 6 points above them (DR-6), since the hub's logic
 stays in the corner while the arms grew with H.
@@ -647,8 +654,8 @@ or MY so that their pin edge faces the column's logic. An arm is two macro heigh
 pairs. Every macro sits on the routing track grid. The macro script arranges three weight macros per column in the
 arm stacks, and a twelve-column layout needs a new arrangement with two per column. The pin-side halo leaves room
 for hold buffers on each macro input, because the fakeram's 50 ps input hold fails at the fast corner against a
-lightly loaded flip-flop (DR-12). Hold repair in route-1 keeps a 12 ps margin on the fakeram inputs, and signoff-1
-finds no hold violation at the fast corner, SRAM inputs included. The bottom edge of the corner takes eight upright
+lightly loaded flip-flop (DR-12). The SRAM clocks come earlier where that helps, and hold repair keeps 12 ps at the
+fakeram inputs (section Hold repair). The bottom edge of the corner takes eight upright
 macros and its west edge only one, so the eight banks stand back to back and the feature SRAMs stand inland beside
 the receiver.
 
@@ -686,13 +693,15 @@ all ports in shift        30% of period   30% of period
 
 The ``clk`` tree rises from the bottom edge below the hub and branches into both arms. The SRAM clock pins hang
 on the register tree, not on a separate tree, but each gets a ``BUFx12f`` of its own beside the nearest leaf
-buffer. Hung straight on a leaf, one SRAM clock pin loads like about 60 flip-flops and gave 317 ps of slew.
+buffer. Hung straight on a leaf, one SRAM clock pin loads like about 60 flip-flops and gave 317 ps of slew. Where
+an SRAM's inputs miss hold, its buffer is fed from one to three buffer levels higher up (section Hold repair).
 
-In route-1 the ``clk`` tree has 21,182 sinks and 2,540 LVT buffers. Its latency is 351 to 384 ps with 34 ps of
-skew, and the worst clock-pin slew at the slow corner is 55 ps, at an SRAM clock pin. The final extracted slack of
-route-1 is +22.0 ps for setup at the slow corner and +9.9 ps for hold at the fast corner. In signoff-1, on
-route-1's layout, all 42 slack items pass in both modes at both corners. Paths through the fakeram macros rest on
-their typical-only timing view with the 10% derate, so their slack is an estimate.
+In route-6 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins. At SS the registers' latency
+is 331 to 383 ps with 52 ps of skew, and the SRAM clock pins see 270 to 379 ps, since most of them hang higher up.
+The worst clock-pin slew at the slow corner is 54 ps, below the 60 ps limit. The final extracted slack of route-6
+is +52.1 ps for setup at the slow corner and +8.1 ps for hold at the fast corner, and its whole sign-off
+(signoff-4) gives +57.9 ps and +6.8 ps, with all slack items passing in both modes at every corner. Paths
+through the fakeram macros rest on their typical-only timing view with the 10% derate, so their slack is an estimate.
 
 Resets
 ------
@@ -730,6 +739,44 @@ minimum length are given in *Hokkaido-NR interface*, section Resets. The sequenc
 of LOAD.REQ, the read result and the grant) leave reset with ``cross_rst_engine`` alone, up to two ``hclk`` periods
 earlier, while the FIFO's output, the read request and the grant hold are still held at 0.
 
+Hold repair
+-----------
+
+Hold is closed at FF and SS in both modes with the 8 ps hold uncertainty of the requirements, so a path between
+two flip-flops on the same leaf of the tree meets it without help: the kit's scan flip-flop gives 30 to 45 ps from
+clock to QN at FF against an SI or D hold time of 6 to 15 ps. Hold buffers are needed where the capture clock
+comes later than the launch clock, at the SRAM inputs, whose hold time is 50 ps, and on port paths, whose input
+and output delays the requirements set. Each of these is repaired as far as its own reason needs.
+
+The scan chains are put in clock-tree order (section Scan), since a chain stitched by location crosses from one
+clock gate's branch to another's at every few flip-flops. The SRAM clocks are taken from further up the tree where
+an SRAM's inputs miss hold: after the tree is built, the clock buffer of such an SRAM takes its input one buffer
+level higher, up to three levels, as long as the inputs keep 60 ps of setup slack at SS. Clock gates are never
+crossed, so an SRAM stays behind its gate. In route-6 the 24 weight SRAMs, whose inputs have over 200 ps of
+setup slack, climb one to three levels, two of the activation banks and both feature SRAMs one or two, and the
+state banks none.
+
+Before routing, the estimates of the placed and globally routed layout read hold too high by up to 17.8 and 13.6
+ps on ordinary endpoints, and by up to 46 ps at an SRAM input after the tree, against the sign-off's extracted
+figures on the same endpoints of release 1.0 (route-5 and signoff-3). Padding every path by such a margin is what
+put 17,393 hold buffers into release 1.0. The repairs after the tree and after global routing therefore mend only
+the endpoints that the estimate shows missing hold. The margins are kept by a hold repair on the routed layout,
+from its extracted parasitics, which read at most 7.5 ps above sign-off on ordinary endpoints and 6.2 ps at the
+SRAM inputs:
+
+=========================  ==========  ======================================================================
+Endpoints                  Margin      Reason
+=========================  ==========  ======================================================================
+ordinary (registers,       8 ps        the largest amount by which the routed layout's extraction read hold
+ports, clock gates)                    above sign-off's on route-5
+SRAM inputs                12 ps       8 ps, and 4 ps more because the macros' 50 ps hold time comes from a
+                                       typical view at every corner
+=========================  ==========  ======================================================================
+
+The routed repair places its buffers between the cells that stand, legalizes them alone and routes their nets
+again, ahead of the fillers. The count of hold buffers by class of path, before and after this work, is in
+``runs/hold-1.rst``.
+
 Clock gating
 ------------
 
@@ -758,7 +805,11 @@ All functional flip-flops are replaced by their scan equivalents after the floor
 reset synchronizers and of ``hnr_sync``. The kit's scan flip-flop has only an inverted output, and chains invert.
 After a first global placement 16 chains are stitched by location, ``scan_in[i]`` to ``scan_out[i]``. No chain
 mixes clk and hclk flip-flops (``engine_clk`` counts as clk), and no chain ends on a synchronizer's first stage.
-``scan_en`` reaches all scan enable pins through a buffer tree. In the RTL ``scan_out`` is tied to 0 and
+``scan_en`` reaches all scan enable pins through a buffer tree, built by location with the chains. Once the clock
+trees are built, each chain keeps its flip-flops and ports but is put in the order of a walk down its clock tree:
+leaf by leaf, and of two branches the one that the clock reaches later first. A hop between two leaves then
+launches late and captures early, so that its hold check gains the skew instead of losing it (section Hold
+repair). The scan-out port follows the new last flip-flop. In the RTL ``scan_out`` is tied to 0 and
 ``scan_in`` is unread. Shift runs at 100 MHz on both clock ports with ``scan_en`` at 1. The scan shift simulation
 (``make scan-shift``) traces every chain of the laid-out netlist, reports its length and shifts a pattern through
 it, and it passes.
@@ -807,7 +858,7 @@ Threshold voltages
 ==================
 
 Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
-of the cells. RVT may be used where slack allows. In route-5's routed netlist 6.9% of the cells (3.6% of the cell
+of the cells. RVT may be used where slack allows. In route-6's routed netlist 8.4% of the cells (4.4% of the cell
 area) are SLVT and the rest LVT (``make layout-report``).
 
 Verification

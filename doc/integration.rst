@@ -53,8 +53,8 @@ timer credit the clock path that an output's launching register shares with that
 pessimism removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that
 credit more pessimistically, and the port comparison is made with the credit off in both runs. The real receiving
 register at the top does not share the block's tree, so the top should not count on that credit either. The
-largest credit on an output path is printed by ``make views-check``, and on route-5 it is 28.0 ps at the slow
-corner and 15.2 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
+largest credit on an output path is printed by ``make views-check``, and on route-6 it is 23.5 ps at the slow
+corner and 16.1 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
 pick another register near the mean than the router's session does, so the hand-off budgets may differ from the
 sign-off's by a few ps. The reference registers of the final layout are in the headers of the hand-off files.
 
@@ -70,7 +70,7 @@ which are given with ``-to``, are left out of the models, since no port arc cros
 The shift models carry the same arcs as the functional ones. ``scan_en`` is held constant in both modes, and the
 kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
 periods and budgets of the hand-off constraints, which the top applies with the model of the same mode. On
-route-5 the worst ``gain_tdata`` clock-to-output is 513.7 ps in both slow models and 300.5 ps in both fast ones.
+route-6 the worst ``gain_tdata`` clock-to-output is 522.4 ps in both slow models and 306.0 ps in both fast ones.
 
 The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
 worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
@@ -78,8 +78,9 @@ reports. The specification asks for 5% OCV at every corner, and the block is sig
 (early) and 1.05 (late) on the delays of its cells and nets. The top must therefore derate the block's instance by
 the same 0.95 and 1.05 on cell delays, as it derates its own cells, because each arc of the model stands for cells
 and nets of the block that the sign-off derates. The 10% derate that the project gives the SRAM macros, which have
-a typical view only, does not apply, because no port path of the block passes through a macro or ends at one
-(checked on route-3's layout with the functional constraints at the slow corner). A derated setup or
+a typical view only, does not apply, because no port path of the block starts or ends at a macro (``make
+port-macros`` on route-6's layout with the functional constraints at the slow corner, which must find the paths
+between registers and macros and fails when the flip-flops are counted as macros). A derated setup or
 hold check of the model is only an approximation of the checks inside the block, so a port path with little slack
 at the top is timed flat, with the netlist and SPEF.
 
@@ -125,20 +126,21 @@ M1 to M7 only, so the chip may route over the block on M8 and M9 between its own
 Clocks and timing at the top
 ============================
 
-==========  ===========================  ===========================
-Clock       Slow corner (SS)             Fast corner (FF)
-==========  ===========================  ===========================
-``clk``     332 to 375 ps, SRAMs to 390  200 to 225 ps, SRAMs to 238
-``hclk``    148 to 155 ps                86 to 91 ps
-==========  ===========================  ===========================
+==========  ==================================  ==================================
+Clock       Slow corner (SS)                    Fast corner (FF)
+==========  ==================================  ==================================
+``clk``     331 to 383 ps, SRAMs 270 to 379 ps  200 to 233 ps, SRAMs 166 to 228 ps
+``hclk``    149 to 155 ps                       86 to 91 ps
+==========  ==================================  ==================================
 
-These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-5. The port
-budgets of the constraints count from the registers' mean clock arrival, so the block's views already contain
-this latency.
+These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-6. The SRAM
+clocks are taken from higher up the tree where their inputs need it, so they arrive up to 61 ps before the
+registers. The port budgets of the constraints count from the registers' mean clock arrival, so the block's views
+already contain this latency.
 
-The block meets setup at the slow corner with 36.7 ps and hold at the fast corner with 9.1 ps to spare
-(signoff-3). The worst hold path ends at an SRAM's data input inside the block, and the worst hold path at an
-output port has 44.9 ps at the fast corner. Flat timing of a
+The block meets setup at the slow corner with 57.9 ps and hold at the fast corner with 6.8 ps to spare
+(signoff-4). The worst hold path is a scan hop inside the block, and the worst hold path at an output port has
+51.0 ps at the fast corner. Flat timing of a
 block inside a top is often a few ps worse on hold than the block alone, so the top should time the block flat
 with its SPEF, or keep a margin of about 5 ps on the paths that enter it.
 
@@ -168,7 +170,8 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 463 ``hclk`` flip-flops
 and shifts on ``hclk``. Chains 1 to 15 hold the ``clk`` flip-flops, 1,411 or 1,412 each, and shift on ``clk``.
 All chains but chain 1 invert from input to output, because the kit's scan flip-flop has only an inverted output
-(route-5, ``make scan-shift``). The flip-flops of the reset synchronizers and of the crossing synchronizers are
+(route-6, ``make scan-shift``). The order of the flip-flops in a chain follows the clock tree, not their location,
+so neighbours in a chain can stand apart. The hand-off netlist gives the order. The flip-flops of the reset synchronizers and of the crossing synchronizers are
 on no chain. The tester shifts at 100 MHz on both clock ports with ``scan_en`` at 1, and the engine clock gate
 passes the clock while ``scan_en`` is 1. ``scan_en`` reaches every scan enable and the test enable of every clock
 gate through a buffer tree, and it must be held at 0 in functional mode. Each ``scan_in`` and ``scan_out`` is
@@ -180,9 +183,9 @@ Known limitations
 
 - The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate and are
   estimates, and their power is the figure that the requirements assume.
-- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. Four draws were run on
-  the final layout (signoff-3 and three more seeds), and none found a marker outside the rules that stock blocks
-  break too.
+- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. route-6 was checked at
+  the default draw (signoff-4 and release-2), and four draws on route-5 (signoff-3 and three more seeds) found no marker
+  outside the rules that stock blocks break too.
 - No placer has been seen to honour the abstract's overlap shapes, and OpenROAD reads the overlap layer only from a
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).

@@ -147,6 +147,27 @@ The setup miss before the tree's repair is on the scan-out ports, which the scan
 from the west edge; the repair buffers those wires. The routed figures before the hold repair count the SRAM
 inputs against their 12 ps.
 
+The same comparison on route-6 against its whole sign-off (signoff-4), where "routed" is the dump before the
+routed repair, with the SRAM inputs counted against 12 ps, so 4 ps lower than sign-off reads them::
+
+    stage                  kind         count   mean  median    99%  99.9%    max    min
+    tree                   scan input   20697    0.5     0.3    4.5   12.2   27.8  -11.7
+    tree                   SRAM input     686    6.4     5.9   23.0   30.2   31.3  -10.8
+    tree                   other         8374    0.6     0.5    9.3   17.5   24.9  -11.7
+    global_route           scan input   20697    0.5     0.3    3.6    6.8   12.2  -18.5
+    global_route           SRAM input     686    1.9     2.0   12.4   15.8   16.3  -17.9
+    global_route           other         8374    0.3     0.4    5.4    8.3   20.2  -12.9
+    routed                 scan input   20697    0.4     0.4    1.3    2.3    4.5  -21.6
+    routed                 SRAM input     686   -3.0    -2.6   -0.5    1.0    1.2  -21.2
+    routed                 other         8374    0.4     0.6    3.0    4.2    7.3  -16.6
+    final                  scan input   20697    0.4     0.4    1.3    2.3    4.5   -1.8
+    final                  SRAM input     686    1.4     1.4    3.5    5.0    5.2   -3.9
+    final                  other         8374    0.4     0.6    3.0    4.2    7.3   -8.6
+
+The extracted layout again reads at most 7.3 ps above sign-off, within the 8 ps margin, and sign-off's worst hold
+at FF is +6.8 ps, on a scan hop from column 3's state register to column 2's input register. The SRAM inputs keep
++10.3 ps at worst and the output ports +51.0 ps.
+
 What was not done
 -----------------
 
