@@ -758,9 +758,9 @@ state banks none.
 
 Before routing, the estimates of the placed and globally routed layout read hold too high by up to 17.8 and 13.6
 ps on ordinary endpoints, and by up to 46 ps at an SRAM input after the tree, against the sign-off's extracted
-figures on the same endpoints of release 1.0 (route-5 and signoff-3). Padding every path by such a margin is what
-put 17,393 hold buffers into release 1.0. The repairs after the tree and after global routing therefore mend only
-the endpoints that the estimate shows missing hold. The margins are kept by a hold repair on the routed layout,
+figures on the same endpoints of release 1.0 (route-5 and signoff-3). A margin that covered them would pad nearly
+every endpoint, and release 1.0's 12 ps margin before routing already gave it 17,393 hold buffers. The repairs
+after the tree and after global routing therefore mend only the endpoints that the estimate shows missing hold. The margins are kept by a hold repair on the routed layout,
 from its extracted parasitics, which read at most 7.5 ps above sign-off on ordinary endpoints and 6.2 ps at the
 SRAM inputs:
 
@@ -845,13 +845,13 @@ Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-Cells, workload activity         178.8 mW          255.4 mA
-Total                            218.4 mW          312.1 mA
+Cells, workload activity         177.6 mW          253.7 mA
+Total                            217.2 mW          310.3 mA
 ===============================  ================  ===========================
 
-The cell power comes from the sign-off command's power check on route-5 (218.4 mW in all, less the macros'
-39.6 mW), with the activity of a workload simulation of the final netlist. On route-5 the worst drop is 2.10% on
-VDD and 2.15% on VSS (signoff-3). signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row end beside the state
+The cell power comes from the sign-off command's power check on route-6 (217.2 mW in all, less the macros'
+39.6 mW), with the activity of a workload simulation of the final netlist. On route-6 the worst drop is 2.10% on
+VDD and 2.15% on VSS (signoff-4), as on route-5, since the macros' loads set it. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row end beside the state
 banks.
 
 Threshold voltages

@@ -148,9 +148,9 @@ Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid
-down to those pins adds its own drop. On route-5 the block drops 2.10% on VDD and 2.15% on VSS at 218.4 mW
-(178.8 mW in the cells at workload activity, 39.6 mW in the 34 macros at the powers that the requirements assume),
-from signoff-3.
+down to those pins adds its own drop. On route-6 the block drops 2.10% on VDD and 2.15% on VSS at 217.2 mW
+(177.6 mW in the cells at workload activity, 39.6 mW in the 34 macros at the powers that the requirements assume),
+from signoff-4.
 
 Resets and bus
 ==============

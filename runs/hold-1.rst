@@ -168,6 +168,10 @@ The extracted layout again reads at most 7.3 ps above sign-off, within the 8 ps 
 at FF is +6.8 ps, on a scan hop from column 3's state register to column 2's input register. The SRAM inputs keep
 +10.3 ps at worst and the output ports +51.0 ps.
 
+Power and area, from signoff-4 against signoff-3: the logic cells' area fell from 14,803 to 13,706 um2 and the
+wire from 775.7 to 763.1 mm. The workload power at TT fell from 218.4 to 217.2 mW, nearly all of it in the
+combinational part (7.60 to 6.38 mW), and leakage from 4.567 to 4.559 mW (``signoff-4.rst`` gives the split).
+
 What was not done
 -----------------
 

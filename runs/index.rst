@@ -28,6 +28,8 @@ hold-2       GDS, trial                +24.0   0      +8.2   0         0      13
 hold-3       clock tree, two trials    n/a     n/a    n/a    n/a       n/a    n/a     ``hold-1.rst``
 hold-4       GDS, trial                +52.1   0      +8.1   0         0      13,706  ``hold-1.rst``
 route-6      GDS, release 1.1          +52.1   0      +8.1   0         0      13,706  ``hold-1.rst``
+signoff-4    whole sign-off, PASS      +57.9   0      +6.8   0         0      13,706  ``signoff-4.rst``
+release-2    release run               +57.9   0      +6.8   0         0      13,706  ``signoff-4.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -49,4 +51,5 @@ markers of the stock rules are not judged.
 
 hold-1 to hold-4 are trials of the reworked hold repair, run from route-5's placement, and route-6 is the layout of
 release 1.1 from a clean checkout, which gave the same DEF as hold-4. Their area is the flow's final design area
-less the macros and taps. hold-3 ran the clock-tree stage twice, with one of the two changes each.
+less the macros and taps. hold-3 ran the clock-tree stage twice, with one of the two changes each. signoff-4 and
+release-2 are route-6's whole sign-off and release runs.
