@@ -563,8 +563,8 @@ band and 12.6% in the NW arm's, averaged over the band, with no gcell edge over 
 with no overflow. No channel along the arm was needed.
 
 The stations stand where the placer puts them (section Buses and stations). The longest station-to-station hops
-run from a down station to the farthest column of its arm, and in route-5 and route-6 the centres of their register groups
-lie up to 159 um apart in the SE arm and 131 um in the NW arm. The repeaters on these hops come from synthesis and
+run from a down station to the farthest column of its arm, and in route-5 and route-6 the centres of their
+register groups lie up to 159 um apart in the SE arm and 131 um in the NW arm. The repeaters on these hops come from synthesis and
 the repair steps of the flow. Where the stations stand, the repeaters and the slack of each hop are listed in
 *Hokkaido-NR bus plan*, sections Stations, Repeaters and Hop timing.
 
@@ -851,8 +851,8 @@ Total                            217.2 mW          310.3 mA
 
 The cell power comes from the sign-off command's power check on route-6 (217.2 mW in all, less the macros'
 39.6 mW), with the activity of a workload simulation of the final netlist. On route-6 the worst drop is 2.10% on
-VDD and 2.15% on VSS (signoff-4), as on route-5, since the macros' loads set it. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row end beside the state
-banks.
+VDD and 2.15% on VSS (signoff-4), as on route-5, since the macros' loads set it. signoff-1 had read 3.33% on VSS
+with M5 pairs every 10.8 um, at a row end beside the state banks.
 
 Threshold voltages
 ==================
@@ -886,8 +886,10 @@ reset_sweep     a reset in each ``clk`` cycle of a write crossing and of a read 
 
 At eight columns the workload run measured a steady period of 12,288 cycles (FRAME_CYCLES reads 12,269), and the
 loop run measured R = 19. The sign-off command recorded the same figures (frame cycles 12,288, 8 columns, round trip
-19). In signoff-3 its mutant check caught 29 of 30 mutants drawn over all modules and 20 of 20 drawn in the control
+19). In signoff-4 its mutant check caught 29 of 30 mutants drawn over all modules and 20 of 20 drawn in the control
 logic, and its coverage check measured 99.4% of lines and 98.9% of branches. The survivor changes a comparison
-with a value of ``build_band`` above 66, which the counter never reaches, so no test can catch it. The scan shift simulation through all 16 chains
+with a value of ``build_band`` above 66, so no test can catch it. ``make formal-band`` proves on the whole
+sequencer, with every input free after the power-up reset, that the counter never passes 66, and the sign-off's
+own proof found the mutant equivalent in release-2 (30 of 30). The scan shift simulation through all 16 chains
 and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
 ``make four-state`` and pass.
