@@ -120,6 +120,8 @@ estimate_parasitics -placement
 # Only buffers are climbed, so the SRAM stays behind its clock gate.
 set sram_hold_target [expr {$::env(HOLD_ECO_MARGIN) + $::env(HOLD_ECO_SRAM_EXTRA)}]
 set sram_setup_floor 60.0
+set sram_slew_bound 54.0
+set moves {}
 proc sram_slacks {inst} {
   set hold 1e9
   set setup 1e9
@@ -155,12 +157,39 @@ for {set round 1} {$round <= 3} {incr round} {
     $buffer_input disconnect
     $buffer_input connect $parent
     puts [format "Clock tree: %s up to %s (hold %.1f ps, setup %.1f ps)" [$inst getName] [$parent getName] $hold $setup]
+    lappend moves [list $inst $buffer_input $feed $parent]
     incr moved
   }
   if {$moved == 0} {
     break
   }
   estimate_parasitics -placement
+
+  # A climb that slows the edges on its new net past the slew bound goes back.
+  # The bound keeps 10% of the clock-path limit for the routed wires.
+  set reverted 0
+  foreach move $moves {
+    lassign $move inst buffer_input feed parent
+    set worst 0.0
+    foreach iterm [$parent getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $sram_slew_bound} {
+      $buffer_input disconnect
+      $buffer_input connect $feed
+      puts [format "Clock tree: %s back to %s (slew %.1f ps on %s)" [$inst getName] [$feed getName] $worst \
+        [$parent getName]]
+      incr reverted
+    }
+  }
+  set moves {}
+  if {$reverted > 0} {
+    estimate_parasitics -placement
+  }
 }
 
 source [file join $flow_dir timing_report.tcl]

@@ -55,7 +55,7 @@ proc scan_source {net} {
 set successor [dict create]
 set first [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [scan_source [[$inst findITerm SI] getNet]]

@@ -42,9 +42,10 @@ proc clock_root {net} {
   return $root
 }
 
+# Spare flip-flops stay out of the chains.
 set flops [dict create clk {} hclk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]

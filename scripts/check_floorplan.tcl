@@ -541,6 +541,7 @@ if {[llength $sync_names] == 0} {
 
 set scan_flops 0
 set other_flops 0
+set spare_flops 0
 set gates 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -553,6 +554,10 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] ne "CORE" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   if {[string match SDF* [$master getName]]} {
@@ -614,7 +619,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {$chained != $scan_flops} {
   fail "scan: $chained flip-flops in chains, $scan_flops scan flip-flops in the design"
 } else {
-  pass "scan: $chain_count chains, $chained flip-flops, $other_flops synchronizer flip-flops outside, $gates clock gates on scan_en"
+  pass "scan: $chain_count chains, $chained flip-flops, $other_flops synchronizer flip-flops and $spare_flops spare flip-flops outside, $gates clock gates on scan_en"
 }
 
 if {$failures > 0} {

@@ -28,6 +28,7 @@ if {$step eq "merge"} {
     sources   "Inputs"
     cells     "Placed cells"
     area      "Utilization of the free area"
+    spares    "Spare cells"
     vt        "Threshold voltage mix"
     latency   "Clock latency and skew"
     slew      "Clock network slew"
@@ -36,6 +37,7 @@ if {$step eq "merge"} {
   set headers [dict create \
     cells   [format "%-34s %9s %9s" kind count area_um2] \
     area    [format "%-10s %10s %10s %8s %10s %8s" region cells_um2 core_um2 core_pct die_um2 die_pct] \
+    spares  [format "%-16s %6s %6s %9s" cluster cells flops area_um2] \
     vt      [format "%-6s %9s %7s %10s %7s" flavor cells cell_pct area_um2 area_pct] \
     latency [format "%-6s %-5s %-5s %6s %6s %8s %8s %8s %8s %8s %8s" mode corner clock sinks macros reg_min reg_max \
       reg_skew mac_min mac_max skew_ps] \
@@ -261,8 +263,11 @@ if {$layout_figures} {
     se     [list $half_x 0.0 $width $half_y]]
 
   # Cells by kind. Fill, taps and decap are physical only.
-  set counts [dict create logic 0 fill 0 tap 0 decap 0 macro 0 unplaced 0]
-  set areas [dict create logic 0.0 fill 0.0 tap 0.0 decap 0.0 macro 0.0]
+  set counts [dict create logic 0 spare 0 fill 0 tap 0 decap 0 macro 0 unplaced 0]
+  set areas [dict create logic 0.0 spare 0.0 fill 0.0 tap 0.0 decap 0.0 macro 0.0]
+  set registers {}
+  set spare_flops {}
+  set spare_clusters [dict create]
   set flavors [dict create]
   set flavor_area [dict create]
   set region_area [dict create nw 0.0 corner 0.0 se 0.0 notch 0.0]
@@ -284,6 +289,8 @@ if {$layout_figures} {
       set kind tap
     } elseif {[string match DECAP* $name]} {
       set kind decap
+    } elseif {[string match spare_* [$inst getName]]} {
+      set kind spare
     } else {
       set kind logic
     }
@@ -299,12 +306,41 @@ if {$layout_figures} {
       dict incr flavors $flavor
       dict set flavor_area $flavor [expr {([dict exists $flavor_area $flavor] ? [dict get $flavor_area $flavor] : 0.0) + $area}]
     }
+    set register [expr {[$master isSequential] && ![string match ICG* $name]}]
 
-    # Utilization counts cells, taps and buffers by their centre, fill and
-    # decap not.
+    # Spares by cluster: the name is spare_CLUSTER_CELL_N.
+    if {$kind eq "spare"} {
+      if {![regexp {^spare_(\w+)_[a-z0-9]+_\d+$} [$inst getName] -> cluster]} {
+        part_fail "spare [$inst getName] does not follow spare_CLUSTER_CELL_N"
+        set cluster unknown
+      }
+      if {![dict exists $spare_clusters $cluster]} {
+        dict set spare_clusters $cluster {0 0 0.0}
+      }
+      lassign [dict get $spare_clusters $cluster] cluster_cells cluster_flops cluster_area
+      dict set spare_clusters $cluster [list [incr cluster_cells] [expr {$cluster_flops + $register}] \
+        [expr {$cluster_area + $area}]]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        part_fail "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match TIE* $name]} {
+          part_fail "spare [$inst getName] drives net [[$iterm getNet] getName]"
+        }
+      }
+    }
+
+    # Utilization counts cells, spares, taps and buffers by their centre, fill
+    # and decap not.
     set box [$inst getBBox]
-    if {$kind in {logic tap}} {
-      set where [region [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set centre [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {$register && $kind eq "spare"} {
+      lappend spare_flops $centre
+    } elseif {$register && $kind eq "logic"} {
+      lappend registers [list [$inst getName] {*}$centre]
+    }
+    if {$kind in {logic spare tap}} {
+      set where [region {*}$centre]
       dict set region_area $where [expr {[dict get $region_area $where] + $area}]
     }
 
@@ -333,10 +369,13 @@ if {$layout_figures} {
 
   set estimate 82000
   set logic [dict get $counts logic]
-  set standard [expr {$logic + [dict get $counts fill] + [dict get $counts tap] + [dict get $counts decap]}]
-  set standard_area [expr {[dict get $areas logic] + [dict get $areas fill] + [dict get $areas tap] + [dict get $areas decap]}]
+  set standard [expr {$logic + [dict get $counts spare] + [dict get $counts fill] + [dict get $counts tap] \
+    + [dict get $counts decap]}]
+  set standard_area [expr {[dict get $areas logic] + [dict get $areas spare] + [dict get $areas fill] \
+    + [dict get $areas tap] + [dict get $areas decap]}]
   foreach {label count area} [list \
-    "logic (no fill, tap or decap)" $logic [dict get $areas logic] \
+    "logic (no spare, fill, tap, decap)" $logic [dict get $areas logic] \
+    "spare" [dict get $counts spare] [dict get $areas spare] \
     "fill" [dict get $counts fill] [dict get $areas fill] \
     "tap" [dict get $counts tap] [dict get $areas tap] \
     "decap" [dict get $counts decap] [dict get $areas decap] \
@@ -350,6 +389,45 @@ if {$layout_figures} {
   }
   row cells [format "%-34s %9d %8.1f%% | %s" "logic against the estimate" $estimate \
     [expr {100.0 * ($logic - $estimate) / $estimate}] $source]
+
+  # Spares by cluster, and the greatest Manhattan distance from a register to
+  # the nearest spare flip-flop, against the reach that the specification
+  # derives for an unbuffered connection at the slow corner
+  set reach [expr {[info exists ::env(REPORT_SPARE_REACH)] ? $::env(REPORT_SPARE_REACH) : 50.0}]
+  dict for {cluster figures} $spare_clusters {
+    lassign $figures cluster_cells cluster_flops cluster_area
+    row spares [format "%-16s %6d %6d %9.2f | %s" $cluster $cluster_cells $cluster_flops $cluster_area $source]
+  }
+  row spares [format "%-16s %6d %6d %9.2f | %d clusters, %.2f%% of the logic cells | %s" all [dict get $counts spare] \
+    [llength $spare_flops] [dict get $areas spare] [dict size $spare_clusters] \
+    [expr {100.0 * [dict get $counts spare] / max($logic, 1)}] $source]
+  if {[llength $spare_flops] == 0 || [llength $registers] == 0} {
+    part_fail "no spare flip-flops or no registers to measure the spare reach"
+  } else {
+    set farthest {"" 0.0 0.0 -1.0}
+    foreach register $registers {
+      lassign $register register_name x y
+      set nearest 1e9
+      foreach spare $spare_flops {
+        lassign $spare sx sy
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > [lindex $farthest 3]} {
+        set farthest [list $register_name $x $y $nearest]
+      }
+    }
+    lassign $farthest register_name x y nearest
+    set verdict [expr {$nearest <= $reach ? "met" : "missed"}]
+    row spares [format "greatest distance from a register to a spare flip-flop %.1f um (%s at %.1f %.1f), reach %s um: %s | %s" \
+      $nearest $register_name $x $y $reach $verdict $source]
+    if {$nearest > $reach} {
+      part_fail [format "register %s lies %.1f um from the nearest spare flip-flop, over the reach of %s um" \
+        $register_name $nearest $reach]
+    }
+  }
 
   # Area of a union of rectangles {x0 y0 x1 y1} inside a window
   proc union_area {boxes window} {

@@ -215,8 +215,13 @@ def main():
             errors.append(f"chain {index}: clocked by {clock}, not by {wanted_clock}")
         chains.append((index, len(flops), parity, clock, end or "none"))
 
-    # Flip-flops off the chains, scan enables not from scan_en
-    scan_flops = [inst for inst in netlist.instances if netlist.is_scan_flop(inst)]
+    # Flip-flops off the chains, scan enables not from scan_en. Spare cells
+    # stand apart: their inputs are tied and they belong to no chain.
+    spares = [inst for inst in netlist.instances if inst.startswith("spare_")]
+    spare_chained = [inst for inst in spares if inst in on_chain]
+    if spare_chained:
+        errors.append(f"{len(spare_chained)} spare flip-flops on a chain, first {spare_chained[0]}")
+    scan_flops = [inst for inst in netlist.instances if netlist.is_scan_flop(inst) and not inst.startswith("spare_")]
     off_chain = [inst for inst in scan_flops if inst not in on_chain]
     if off_chain:
         errors.append(f"{len(off_chain)} scan flip-flops on no chain, first {off_chain[0]}")
@@ -230,7 +235,9 @@ def main():
     if bad_enables:
         errors.append(f"{len(bad_enables)} SE pins not driven by scan_en, first {bad_enables[0]}")
     plain_flops = [inst for inst, (master, _) in netlist.instances.items()
-                   if cells.get(master, {}).get("sequential") and not netlist.is_scan_flop(inst)]
+                   if cells.get(master, {}).get("sequential") and not netlist.is_scan_flop(inst)
+                   and not inst.startswith("spare_")]
+    spare_flops = [inst for inst in spares if cells.get(netlist.instances[inst][0], {}).get("sequential")]
 
     with open(options.expect, "w") as stream:
         for index, length, parity, clock, end in chains:
@@ -239,7 +246,7 @@ def main():
     for index, length, parity, clock, end in chains:
         print(f"{index:>5} {length:>7} {parity:>7} {clock:>6}  {end}")
     print(f"scan flip-flops {len(scan_flops)}, on chains {len(on_chain)}, clock gates {len(gates)}, "
-          f"flip-flops without scan {len(plain_flops)}")
+          f"flip-flops without scan {len(plain_flops)}, spare flip-flops {len(spare_flops)}")
     for error in errors:
         print(f"ERROR: {error}")
     if errors:
