@@ -30,7 +30,8 @@ FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorpla
 # Settings by the stages they feed: a change to the first set redoes the flow
 # from the floorplan, to the second from the clock tree.
 FLOW_PLACE_SETTINGS = flow/config.mk flow/dont_use.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-	flow/pdn_band.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/route.mk tools/route_options.mk
+	flow/pdn_band.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+	flow/route.mk tools/route_options.mk
 FLOW_ROUTE_SETTINGS = flow/route.mk flow/wire_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/fastroute.tcl \
 	flow/global_route_pre.tcl flow/global_route_post.tcl flow/final_post.tcl flow/layer_rc.tcl flow/timing_report.tcl \
 	flow/scan_order.tcl flow/hold_eco.tcl tools/route_options.mk

@@ -11,6 +11,7 @@ REPORT_SPEF_FAST ?= $(REPORT_SPEF)
 REPORT_FUNC_SDC ?= $(CURDIR)/constraints/hokkaido_nr.func.sdc
 REPORT_SHIFT_SDC ?= $(CURDIR)/constraints/hokkaido_nr.shift.sdc
 REPORT_SLVT_LIMIT ?= 28
+REPORT_SPARE_REACH ?= 50
 REPORT_LAYPNR ?= $(or $(LAYPNR),$(shell command -v laypnr))
 
 # REPORT_FLOW= skips the flow, for a run on the routed database as it stands.
@@ -35,7 +36,7 @@ define report_run
 	  layout=0; [ $$session = func:slow ] && layout=1; \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT_DB=$(REPORT_DB) REPORT_SDC=$$sdc REPORT_SPEF=$$spef \
 	    REPORT_FLOW_SDC=$(REPORT_SDC) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LAYOUT=$$layout \
-	    REPORT_SLVT_LIMIT=$(REPORT_SLVT_LIMIT) REPORT_THREADS=1 REPORT_PART=$(1)/parts/$${mode}_$$corner.part \
+	    REPORT_SLVT_LIMIT=$(REPORT_SLVT_LIMIT) REPORT_SPARE_REACH=$(REPORT_SPARE_REACH) REPORT_THREADS=1 REPORT_PART=$(1)/parts/$${mode}_$$corner.part \
 	    $(REPORT_LAYPNR) -exit $(REPORT_SCRIPT) > $(1)/logs/$${mode}_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -53,12 +54,13 @@ layout-report: $(REPORT_FLOW)
 	$(call report_run,$(REPORT_DIR))
 	@echo "layout-report: $(REPORT_DIR)/layout.rpt"
 
-# The report must fail with the SLVT limit cut to 1%, with the SPEF gone and
-# with the tree's clock slew target cut to 40 ps.
+# The report must fail with the SLVT limit cut to 1% and the spare reach to
+# 20 um, with the SPEF gone and with the tree's clock slew target cut to 40 ps.
 layout-report-bad: $(REPORT_FLOW)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
-	  REPORT_DIR=$(REPORT_DIR)/bad-slvt REPORT_SLVT_LIMIT=1
+	  REPORT_DIR=$(REPORT_DIR)/bad-slvt REPORT_SLVT_LIMIT=1 REPORT_SPARE_REACH=20
 	grep -q '^FAIL .*SLVT is .* over the limit of 1%' $(REPORT_DIR)/bad-slvt/layout.rpt
+	grep -q '^FAIL .*from the nearest spare flip-flop, over the reach of 20 um' $(REPORT_DIR)/bad-slvt/layout.rpt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
 	  REPORT_DIR=$(REPORT_DIR)/bad-spef REPORT_SPEF=$(REPORT_DIR)/bad-spef/missing.spef
 	grep -q '^FAIL .*no SPEF file' $(REPORT_DIR)/bad-spef/layout.rpt
@@ -67,7 +69,7 @@ layout-report-bad: $(REPORT_FLOW)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-report REPORT_FLOW= \
 	  REPORT_DIR=$(REPORT_DIR)/bad-slew REPORT_SDC=$(REPORT_DIR)/bad-slew/flow.sdc
 	grep -q '^FAIL .*clock pins over the SDC.s clock-path limit of 40' $(REPORT_DIR)/bad-slew/layout.rpt
-	@echo "layout-report-bad: the report failed on all three bad inputs"
+	@echo "layout-report-bad: the report failed on all four bad inputs"
 
 # Hold buffers of the routed database by class of path, against the endpoint
 # slacks before repair that the clock-tree stage dumps
@@ -92,3 +94,22 @@ hold-classes-bad: $(REPORT_FLOW)
 	  $(HOLD_CLASSES) > $(REPORT_DIR)/bad-hold/hold_classes.log 2>&1
 	grep -q '^HOLD CLASSES FAIL' $(REPORT_DIR)/bad-hold/hold_classes.log
 	@echo "hold-classes-bad: the sorting failed on the short dump"
+
+# Leakage of the spare cells at the typical corner, from laypnr's power
+# analysis of the routed database
+SPARE_REPORT ?= $(REPORT_DIR)/spare_power.rpt
+SPARE_POWER = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(REPORT_LAYPNR) -exit $(CURDIR)/scripts/spare_power.tcl
+
+.PHONY: spare-power spare-power-bad
+
+spare-power: $(REPORT_FLOW)
+	mkdir -p $(REPORT_DIR)
+	SPARE_DB=$(REPORT_DB) SPARE_REPORT=$(SPARE_REPORT) $(SPARE_POWER) > $(REPORT_DIR)/spare_power.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|^spare|^block' $(REPORT_DIR)/spare_power.log; exit $$status
+
+# It must fail on the floorplan, which holds no spares yet.
+spare-power-bad: $(REPORT_FLOW)
+	mkdir -p $(REPORT_DIR)/bad-spare
+	! SPARE_DB=$(REPORT_RESULTS)/2_floorplan.odb SPARE_REPORT=$(REPORT_DIR)/bad-spare/spare_power.rpt $(SPARE_POWER) \
+	  > $(REPORT_DIR)/bad-spare/spare_power.log 2>&1
+	grep -q '^FAIL no spare cells' $(REPORT_DIR)/bad-spare/spare_power.log
