@@ -32,8 +32,8 @@ function:
 # The whole sign-off of the routed layout, its figures recorded in
 # runs/signoff.csv, beside the project's own checks of the same layout. Every
 # check runs even when one before it fails.
-OWN_CHECKS = formal-bridge formal-band scan-shift four-state bus-hops layout-report hold-classes views-check \
-	port-macros
+OWN_CHECKS = formal-bridge formal-band scan-shift four-state bus-hops layout-report hold-classes spare-power \
+	views-check port-macros
 
 own-checks: flow-final views
 	status=0; for check in $(OWN_CHECKS); do \
@@ -55,7 +55,7 @@ docs:
 
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
 	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
-	layout-report layout-report-bad hold-classes hold-classes-bad views views-check views-check-bad \
+	layout-report layout-report-bad hold-classes hold-classes-bad spare-power spare-power-bad views views-check views-check-bad \
 	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-band formal-band-bad
 
 clean:

@@ -861,6 +861,160 @@ Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing 
 of the cells. RVT may be used where slack allows. In route-6's routed netlist 8.4% of the cells (4.4% of the cell
 area) are SLVT and the rest LVT (``make layout-report``).
 
+Spare cells
+===========
+
+The base layers carry spare cells, so that a late functional change can be made in the metal layers alone. The
+spares stand in 34 clusters at fixed sites along the data flow, chosen so that every register of the block lies
+within reach of a spare flip-flop. They are not part of the logic: the cell counts, the estimate of about 82,000
+cells and the Vt mix of this specification leave them out, and they are counted on their own.
+
+Cluster mix
+-----------
+
+Every cluster holds the logic mix. The two clusters on the bottom edge, at the AHB-Lite slave and at the
+crossings, add the bus mix, which is sized by the change in section Sizing case.
+
+=================  =====  =====  ================================================================
+Cell (LVT)         Logic  Bus    Use in a change
+=================  =====  =====  ================================================================
+NAND2xp5           3      +2     decodes, set and clear terms, AND with an inverter
+NOR2xp33           3      +2     decodes, OR with an inverter
+INVx1              3             polarity, the select of a 2:1 mux
+NAND3xp33          1             three-input decode
+NOR3xp33           1             three-input decode
+AOI21xp5           2             set-or-hold terms of a flag
+OAI21xp5           2             clear-and-hold terms of a flag
+AOI22xp5           1             two-way select, inverted
+AO22x1             1             2:1 mux (the kit has no mux cell), one more bit of a read mux
+XOR2xp5            1             compare, toggle
+BUFx2              1             a longer connection, a second load
+SDFHx1             2             a register like the design's own
+DFFHQNx1           1      +2     a register without scan, a synchronizer
+DFFASRHQNx1               +2     a flag with its own asynchronous reset
+TIEHIx1            1             a constant one
+TIELOx1            1             holds the cluster's inputs low
+Total              24     32
+=================  =====  =====  ================================================================
+
+The spares are LVT, the flavour of the design's flip-flops and most of its logic. A metal-only change cannot
+swap a threshold voltage, since the implant is a base layer, so the spares take the flavour that the usual repair
+paths are timed in, and LVT leaks far less than SLVT while they wait.
+
+Reach
+-----
+
+A spare serves a register when the unbuffered metal between them costs at most one tenth of the ``clk`` period at
+SS, 74 ps, so that a change can add a gate and its wire to a path without retiming the block around it. Driven by
+the spare NAND2xp5, whose output delay grows by 7.6 ps/fF at SS, over a wire of 0.173 fF/um and 32 ohm/um (the
+flow's estimate for signal layers), a connection of length L costs
+
+    1.32 ps/um * L + 0.0028 ps/um2 * L^2
+
+which is 73 ps at L = 50 um, with a slew of about 160 ps at the far end, half the library's limit. The reach is
+therefore 50 um of Manhattan distance from a register to the nearest spare flip-flop, and ``make layout-report``
+measures the greatest such distance on the routed layout. The weaker NOR2xp33 gets about 28 um for the same cost, so a
+change with a long wire uses the NAND2, an AOI or the BUFx2 as its driver.
+
+Sites
+-----
+
+The clusters' sites follow the data flow. Each logic channel between two macro stacks of an arm holds one cluster
+low and one high, the corridor between the arms and the bank channels hold their own, and the hub holds one at each
+unit. The script places each cluster in runs of 6 um on the rows nearest its site.
+
+==================  ================  ==================================================================
+Cluster             Site (um)         Serves
+==================  ================  ==================================================================
+bridge              120, 5            the AHB-Lite slave, ID and LOAD, the write FIFO's write side
+crossings           155, 5            the reset synchronizers, the read handshake and the grant
+sequencer           100, 40           the sequencer and the engine registers
+gate                135, 30           the gate unit
+hub_north           125, 75           the launch register, the down stations, the gate unit's upper part
+feat_in             175, 50           the feature receiver by the feature SRAMs
+stations            175, 92           the corner stations and the up capture at the notch's foot
+corridor_east       100, 92           the stations along the corridor between the arms
+corridor_mid        62, 95            the NW columns' lower ends and the corridor
+corridor_west       12, 95            column 7's lower end
+corridor_se         295, 90           the SE arm's upper strip
+banks_west          22, 25            the channel between the activation banks
+banks_mid           45, 25            the channel between the activation and state banks
+banks_east          68, 25            the channel between the state banks
+nw0 to nw4          x, 118 and 162    the NW arm's channels at x = 27, 60, 112, 145 and 179, columns 4 to 7
+                                      and the gain output at x = 179
+se0 to se4          x, 24 and 72      the SE arm's channels at x = 200, 235.5, 268.5, 320.3 and 353.2,
+                                      columns 0 to 3
+==================  ================  ==================================================================
+
+The sites were set from the registers of route-6, on which the greatest distance was 42 um, and the layout report
+judges them on each new layout against the 50 um reach.
+
+How a spare stands in the base
+------------------------------
+
+All spares are named ``spare_CLUSTER_CELL_N`` and are found by that prefix. ``flow/spare_cells.tcl`` creates and
+places them ahead of the first global placement, as fixed cells with ``dont_touch``, so the placer works around
+them and the repairs, the tree, the routed hold repair and the fillers leave them where they are. Their inputs are
+tied low through the cluster's own TIELOx1, so that a reconnection stays within the cluster, and the active-low
+set and reset of the bus flags are tied high through its TIEHIx1. Outputs are left open. The spare SDFHx1 have SE
+and SI tied low and are left out of the scan chains, which the scan scripts and the floorplan check enforce.
+
+The spare flip-flops' clock pins are tied low, not hung on a leaf of the tree, for three reasons.
+
+#. A change needs one of two clocks, or one of 1,570 gated branches of ``clk``. A spare on a given leaf would serve
+   only changes in that branch, while a tied clock pin is connected in metal to the nearest leaf net of the clock
+   that the change needs. Within the reach that adds one pin of 0.5 fF and at most 50 um of wire to a leaf.
+#. Tied spares are no sinks, so the tree is built and balanced on the design's registers alone, and the sign-off
+   command's clock checks and a later frozen check of the tree see the same sinks as the function does. A change
+   that clocks a spare lists that one sink with its frozen check.
+#. The 110 spare flip-flops would each switch their clock pin every cycle, about 1.5 uW apiece at TT (the clock
+   pin's internal energy and its 0.5 fF), some 0.2 mW in all, for cells that do nothing.
+
+Sizing case: the lost-write flag
+--------------------------------
+
+The first change expected is a record of the writes lost at a crossing reset (*Hokkaido-NR interface*, section
+Resets): a sticky flag, readable as LOAD[2] on the AHB-Lite side and cleared by any LOAD access. The write side of
+the write FIFO sees the loss itself. In the first ``hclk`` cycle with ``cross_rst_hclk`` high, the write pointer
+has not been cleared yet, so ``write_empty`` low in that cycle means that accepted writes are still waiting and
+will be lost. The flag is therefore set on ``hclk``, with no synchronizer:
+
+    lost <= bus_rst ? 0 : (cross_rst_hclk & !write_empty) | (lost & !load_access)
+
+Its own reset is ``bus_rst``, and the crossing reset leaves it alone. ``cap_load`` and ``cap_load_write`` are the
+slave's registered LOAD read and write in their data phase. It maps onto the bridge cluster as follows.
+
+===================================  ==============================================================  =====
+Function                             Spares                                                          Cells
+===================================  ==============================================================  =====
+set term                             INVx1 on ``cross_rst_hclk``, NOR2xp33 with ``write_empty``      2
+hold term, lost & !load_access       NOR3xp33 of the flag's QN, ``cap_load`` and ``cap_load_write``  1
+set or hold, cleared by bus_rst      two NOR2xp33                                                    2
+flag                                 DFFHQNx1, its clock pin moved to an ``hclk`` leaf               1
+LOAD[2] in the read mux              INVx1 on QN, AO22x1 of ``cap_load``, the flag, the bit's        2
+                                     present driver and the cluster's tie-high
+===================================  ==============================================================  =====
+
+That is 8 cells, 1 of them a flip-flop, of the bridge cluster's 32. The bus mix also covers the alternative of
+setting the flag on the ``clk`` side, which sees the FIFO emptied exactly, at the cost of a two-stage synchronizer
+into ``hclk``: two more DFFHQNx1 there, one flip-flop on a ``clk`` leaf from the crossings cluster, and a NOR2 as
+the edge detect. The change is not made in this release.
+
+Figures
+-------
+
+=============================  ===========================  ==========================================
+Figure                         Value                        Run
+=============================  ===========================  ==========================================
+Clusters, cells                34 clusters, 832 cells       route-7, ``make layout-report``
+Flip-flops                     110 (68 SDFHx1, 38           route-7, ``make layout-report``
+                               DFFHQNx1, 4 DFFASRHQNx1)
+Cell area                      86.4 um2                     route-7, ``make layout-report``
+Share of the logic cells       1.13% of 73,495              route-7, ``make layout-report``
+Greatest register distance     41.3 um, reach 50 um         route-7, ``make layout-report``
+Leakage at TT                  0.62 uW, 0.01% of the block  route-7, ``make spare-power``
+=============================  ===========================  ==========================================
+
 Verification
 ============
 

@@ -324,8 +324,13 @@ if {$layout_figures} {
         part_fail "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
       }
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match TIE* $name]} {
-          part_fail "spare [$inst getName] drives net [[$iterm getNet] getName]"
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* $name]} {
+          part_fail "spare [$inst getName] drives net [$net getName]"
+        }
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list spare_${cluster}_low spare_${cluster}_high])} {
+          part_fail "spare input [$inst getName]/$pin is not tied in its cluster"
         }
       }
     }
