@@ -257,6 +257,12 @@ and the write-back keep at least 38.3 and 31.4 ps. The paths count 151 broadcast
 weight-write valid and column (4 bits) meet in one register, and 258 write-back endpoints because the landing
 register keeps the 256 bits of h8 and two control bits.
 
+route-7, the layout of release 1.2, adds the spare cells, which moved the placement and with it the stations, so
+its hops differ from the table above. ``make bus-hops`` on route-7 closes all 30 hops at SS. The tightest is the
+write-back from the SE station to column 2 with 102.8 ps of setup slack, the broadcast keeps at least 280.0 ps and
+the result bus at least 432.6 ps, and the worst hold slack is 24.0 ps, on the write-back from the launch register
+to the NW station. The tables of this plan stay those of route-6.
+
 The check fails when a hop has negative setup or hold slack, when a hop finds no path, when the report lacks a
 section or a row, or when bus wire lies on M8, M9 or in the notch. ``make bus-hops-bad`` runs it with the engine
 clock cut to 300 ps. On route-6 it then fails on 22 of the 30 hops, as it must, and the worst are the write-back

@@ -20,8 +20,8 @@ layout run that tests the case. Every testbench run named here passes in the sig
 place-1 (placement and a first global route at eight columns), route-1 (clock trees, routing and GDS),
 signoff-1 (the whole sign-off run on route-1's layout), route-3 (the layout on the outline fixed at RTL
 freeze), route-5 (the layout of release 1.0, after the bridge's fix of R3-2), signoff-3 (its whole sign-off),
-route-6 (the layout of release 1.1, with the reworked hold repair) and signoff-4 (its whole sign-off), each with
-its record in ``runs/``.
+route-6 (the layout of release 1.1, with the reworked hold repair), signoff-4 (its whole sign-off), route-7 (the
+layout of release 1.2, with spare cells) and signoff-5 (its whole sign-off), each with its record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ its record in ``runs/``.
        mouths, but the floorplan does not hold them there (*Hokkaido-NR bus plan*, section Stations).
      - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%); route-5, routed (NW 59.1%, SW 65.5%, SE
        59.0%, whole L 61.7%); route-6, routed with fewer hold buffers (NW 55.1%, SW 60.9%, SE 54.3%, whole L
-       57.2%)
+       57.2%); route-7, with spare cells (NW 55.8%, SW 60.5%, SE 54.2%, whole L 57.2%)
    * - DR-7
      - Over a macro stack only M6 runs along the arm, and about 730 bus wires meet about 1,040 usable tracks
        (70%), less the macros' power vias.
@@ -81,7 +81,7 @@ its record in ``runs/``.
      - Buses on M6 along the arms with M5 and M7 for turns and taps, macro power vias kept out of a reserved
        M6 band, weight writes over the broadcast, and a channel along the arm if global routing overflows.
      - place-1 (M6 at 20.7% of the tracks in the SE band and 12.6% in the NW band), route-1 (no overflow),
-       route-5 and route-6 (no gcell edge over capacity; no marker after detailed routing)
+       route-5, route-6 and route-7 (no gcell edge over capacity; no marker after detailed routing)
    * - DR-8
      - All columns finish in the same cycle. With slots in z, r, n order and one unit a cycle at the gate unit,
        the last unit ends 19 cycles after the last sum and R comes near 37.
@@ -116,7 +116,8 @@ its record in ``runs/``.
        spare, its clock is taken from higher up the tree. Hold repair keeps 12 ps on the fakeram inputs.
      - route-1 (hold +9.9 ps at the fast corner), signoff-1 (fast-corner hold at the SRAM inputs passes),
        signoff-3 (hold +9.1 ps at the fast corner, worst at an SRAM data input), route-6 and signoff-4 (SRAM
-       clocks moved, hold +6.8 ps at the fast corner)
+       clocks moved, hold +6.8 ps at the fast corner), route-7 and signoff-5 (climbs bounded by the clock slew,
+       hold +7.0 ps at the fast corner)
    * - DR-13
      - Upright with 2 um halos the corner's bottom edge takes eight macros and its west edge one, and an SRAM on
        an outer edge lies 89 um from the feature pins.

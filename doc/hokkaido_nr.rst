@@ -181,8 +181,8 @@ the NW arm with the rest.
 The stations do not stand at the arm mouths, and no placement constraint holds them. The timing-driven placer puts
 both down stations in the corner between the launch register and the arms, and each up station near the columns
 that it serves, in or next to its arm. We keep this placement because it meets what the stations are for. In
-route-6 all 30 station-to-station hops close within one cycle at SS, and the tightest, the write-back from the NW
-down station to columns 6 and 7, has 95.1 ps of setup slack. Each station is one register stage of the round trip
+route-7 all 30 station-to-station hops close within one cycle at SS, and the tightest, the write-back from the SE
+down station to column 2, has 102.8 ps of setup slack (95.1 ps to columns 6 and 7 in route-6). Each station is one register stage of the round trip
 wherever it stands, so its place changes the wire delay of its hops but not the count of 19 cycles against the 22
 allowed (section Round trip).
 
@@ -307,8 +307,9 @@ margin). The block is therefore built at eight columns, the planned value, and a
 are those of eight columns. The column count is fixed with the outline at RTL freeze.
 
 Release 1.0 (route-5) still placed 88,111 such cells, 17,393 of them hold buffers. Once hold was repaired at its
-causes (section Hold repair), route-6 places 74,664 for the same RTL, 3,570 of them hold buffers, which is 8.9%
-under the estimate. No cells are added to make up the difference.
+causes (section Hold repair), route-6 placed 74,664 for the same RTL, 3,570 of them hold buffers, and route-7
+places 73,495, 3,158 of them hold buffers, which is 10.4% under the estimate. The 832 spare cells of route-7
+(section Spare cells) are counted apart. No cells are added to make up the difference.
 
 Weights
 -------
@@ -595,9 +596,9 @@ take more than the allowance. The macros and their halos block 29,750 um2 whatev
 and H = 189.94 um. Rounded up to a multiple of 0.54 um, so that H/2 stays on the 0.27 um row grid, the outline is
 fixed at H = 190.08 um.
 
-The outline stays fixed after the hold buffers were cut. route-6 has 13,986 um2 of cells and taps, 57.2% of the
-free area against the 62% for which the outline was sized (``make layout-report``), and the spare room is left for
-later ECOs.
+The outline stays fixed after the hold buffers were cut. route-7 has 13,992 um2 of cells, spare cells and taps,
+57.2% of the free area against the 62% for which the outline was sized (``make layout-report``), as route-6 had
+without spares, and the room left serves later ECOs.
 
 ==================================  ======================================================
 Figure                              Value
@@ -630,17 +631,18 @@ Because the whole L is sized to 62%, the regions are balanced against each other
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
 well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason the launch
 register and the down stations stand in the corner, the columns nearest the corner keep part of their logic there,
-and halos are wide only on the macros' pin side. The final layout (route-6, ``make layout-report``) gives these
-utilizations, counting cells, taps, buffers and clock cells over each region less its macros and halos.
+and halos are wide only on the macros' pin side. The final layout (route-7, ``make layout-report``) gives these
+utilizations, counting cells, spare cells, taps, buffers and clock cells over each region less its macros and
+halos.
 
-===========  =========  =========  ===========  ===================
-Region       Cells um2  Free um2   Utilization  Release 1.0 (route-5)
-===========  =========  =========  ===========  ===================
-NW arm       3,999      7,262      55.1%        59.1%
-SW corner    6,047      9,923      60.9%        65.5%
-SE arm       3,940      7,262      54.3%        59.0%
-Whole L      13,986     24,446     57.2%        61.7%
-===========  =========  =========  ===========  ===================
+===========  =========  =========  ===========  =====================  =====================
+Region       Cells um2  Free um2   Utilization  Release 1.1 (route-6)  Release 1.0 (route-5)
+===========  =========  =========  ===========  =====================  =====================
+NW arm       4,054      7,262      55.8%        55.1%                  59.1%
+SW corner    6,006      9,923      60.5%        60.9%                  65.5%
+SE arm       3,933      7,262      54.2%        54.3%                  59.0%
+Whole L      13,992     24,446     57.2%        57.2%                  61.7%
+===========  =========  =========  ===========  =====================  =====================
 
 The arms lie within a point of each other, and the corner about 6 points above them (DR-6), since the hub's logic
 stays in the corner while the arms grew with H.
@@ -696,11 +698,12 @@ on the register tree, not on a separate tree, but each gets a ``BUFx12f`` of its
 buffer. Hung straight on a leaf, one SRAM clock pin loads like about 60 flip-flops and gave 317 ps of slew. Where
 an SRAM's inputs miss hold, its buffer is fed from one to three buffer levels higher up (section Hold repair).
 
-In route-6 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins. At SS the registers' latency
-is 331 to 383 ps with 52 ps of skew, and the SRAM clock pins see 270 to 379 ps, since most of them hang higher up.
-The worst clock-pin slew at the slow corner is 54 ps, below the 60 ps limit. The final extracted slack of route-6
-is +52.1 ps for setup at the slow corner and +8.1 ps for hold at the fast corner, and its whole sign-off
-(signoff-4) gives +57.9 ps and +6.8 ps, with all slack items passing in both modes at every corner. Paths
+In route-7 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins. At SS the registers' latency
+is 336 to 378 ps with 42 ps of skew, and the SRAM clock pins see 280 to 371 ps, since most of them hang higher up.
+The worst clock-pin slew at the slow corner is 55.8 ps, at an SRAM clock pin, below the 60 ps limit. A climb that
+would raise the slew on its new net past 54 ps by the placement's estimate is taken back. The final extracted
+slack of route-7 is +36.1 ps for setup at the slow corner and +8.1 ps for hold at the fast corner, and its whole
+sign-off (signoff-5) gives +40.1 ps and +7.0 ps, with all slack items passing in both modes at every corner. Paths
 through the fakeram macros rest on their typical-only timing view with the 10% derate, so their slack is an estimate.
 
 Resets
@@ -752,9 +755,11 @@ The scan chains are put in clock-tree order (section Scan), since a chain stitch
 clock gate's branch to another's at every few flip-flops. The SRAM clocks are taken from further up the tree where
 an SRAM's inputs miss hold: after the tree is built, the clock buffer of such an SRAM takes its input one buffer
 level higher, up to three levels, as long as the inputs keep 60 ps of setup slack at SS. Clock gates are never
-crossed, so an SRAM stays behind its gate. In route-6 the 24 weight SRAMs, whose inputs have over 200 ps of
-setup slack, climb one to three levels, two of the activation banks and both feature SRAMs one or two, and the
-state banks none.
+crossed, so an SRAM stays behind its gate. A climb is taken back where it would raise the slew on its new
+net past 54 ps by the placement's estimate, which keeps 10% of the 60 ps clock-pin limit for the routed wires. In
+route-7 the 24 weight SRAMs, whose inputs have over 200 ps of setup slack, climb one to three levels, two of the
+activation banks and both feature SRAMs two, and one state bank one, and three climbs of two weight SRAMs were
+taken back.
 
 Before routing, the estimates of the placed and globally routed layout read hold too high by up to 17.8 and 13.6
 ps on ordinary endpoints, and by up to 46 ps at an SRAM input after the tree, against the sign-off's extracted
@@ -845,21 +850,21 @@ Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-Cells, workload activity         177.6 mW          253.7 mA
-Total                            217.2 mW          310.3 mA
+Cells, workload activity         176.5 mW          252.2 mA
+Total                            216.1 mW          308.8 mA
 ===============================  ================  ===========================
 
-The cell power comes from the sign-off command's power check on route-6 (217.2 mW in all, less the macros'
-39.6 mW), with the activity of a workload simulation of the final netlist. On route-6 the worst drop is 2.10% on
-VDD and 2.15% on VSS (signoff-4), as on route-5, since the macros' loads set it. signoff-1 had read 3.33% on VSS
+The cell power comes from the sign-off command's power check on route-7 (216.1 mW in all, less the macros'
+39.6 mW), with the activity of a workload simulation of the final netlist. On route-7 the worst drop is 2.10% on
+VDD and 2.15% on VSS (signoff-5), as on route-5 and route-6, since the macros' loads set it. signoff-1 had read 3.33% on VSS
 with M5 pairs every 10.8 um, at a row end beside the state banks.
 
 Threshold voltages
 ==================
 
 Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
-of the cells. RVT may be used where slack allows. In route-6's routed netlist 8.4% of the cells (4.4% of the cell
-area) are SLVT and the rest LVT (``make layout-report``).
+of the cells. RVT may be used where slack allows. In route-7's routed netlist 7.6% of the logic cells (3.7% of their
+area) are SLVT and the rest LVT (``make layout-report``). The spare cells are all LVT (section Spare cells).
 
 Spare cells
 ===========
@@ -1040,10 +1045,11 @@ reset_sweep     a reset in each ``clk`` cycle of a write crossing and of a read 
 
 At eight columns the workload run measured a steady period of 12,288 cycles (FRAME_CYCLES reads 12,269), and the
 loop run measured R = 19. The sign-off command recorded the same figures (frame cycles 12,288, 8 columns, round trip
-19). In signoff-4 its mutant check caught 29 of 30 mutants drawn over all modules and 20 of 20 drawn in the control
-logic, and its coverage check measured 99.4% of lines and 98.9% of branches. The survivor changes a comparison
-with a value of ``build_band`` above 66, so no test can catch it. ``make formal-band`` proves on the whole
-sequencer, with every input free after the power-up reset, that the counter never passes 66, and the sign-off's
-own proof found the mutant equivalent in release-2 (30 of 30). The scan shift simulation through all 16 chains
+19). In signoff-5 its mutant check caught 30 of 30 mutants drawn over all modules and 20 of 20 drawn in the control
+logic, each with one more proved equivalent, and its coverage check measured 99.4% of lines and 98.9% of
+branches. In signoff-4 one mutant survived, which changes a comparison with a value of ``build_band`` above 66, so
+no test can catch it. ``make formal-band`` proves on the whole sequencer, with every input free after the power-up
+reset, that the counter never passes 66, and the sign-off's own proof found that mutant equivalent in release-2
+and signoff-5. The scan shift simulation through all 16 chains
 and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
 ``make four-state`` and pass.

@@ -53,8 +53,8 @@ timer credit the clock path that an output's launching register shares with that
 pessimism removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that
 credit more pessimistically, and the port comparison is made with the credit off in both runs. The real receiving
 register at the top does not share the block's tree, so the top should not count on that credit either. The
-largest credit on an output path is printed by ``make views-check``, and on route-6 it is 23.5 ps at the slow
-corner and 16.1 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
+largest credit on an output path is printed by ``make views-check``, and on route-7 it is 24.0 ps at the slow
+corner and 17.5 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
 pick another register near the mean than the router's session does, so the hand-off budgets may differ from the
 sign-off's by a few ps. The reference registers of the final layout are in the headers of the hand-off files.
 
@@ -70,7 +70,7 @@ which are given with ``-to``, are left out of the models, since no port arc cros
 The shift models carry the same arcs as the functional ones. ``scan_en`` is held constant in both modes, and the
 kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
 periods and budgets of the hand-off constraints, which the top applies with the model of the same mode. On
-route-6 the worst ``gain_tdata`` clock-to-output is 522.4 ps in both slow models and 306.0 ps in both fast ones.
+route-7 the worst ``gain_tdata`` clock-to-output is 527.3 ps in both slow models and 301.8 ps in both fast ones.
 
 The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
 worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
@@ -79,7 +79,7 @@ reports. The specification asks for 5% OCV at every corner, and the block is sig
 the same 0.95 and 1.05 on cell delays, as it derates its own cells, because each arc of the model stands for cells
 and nets of the block that the sign-off derates. The 10% derate that the project gives the SRAM macros, which have
 a typical view only, does not apply, because no port path of the block starts or ends at a macro (``make
-port-macros`` on route-6's layout with the functional constraints at the slow corner, which must find the paths
+port-macros`` on route-7's layout with the functional constraints at the slow corner, which must find the paths
 between registers and macros and fails when the flip-flops are counted as macros). A derated setup or
 hold check of the model is only an approximation of the checks inside the block, so a port path with little slack
 at the top is timed flat, with the netlist and SPEF.
@@ -129,18 +129,18 @@ Clocks and timing at the top
 ==========  ==================================  ==================================
 Clock       Slow corner (SS)                    Fast corner (FF)
 ==========  ==================================  ==================================
-``clk``     331 to 383 ps, SRAMs 270 to 379 ps  200 to 233 ps, SRAMs 166 to 228 ps
-``hclk``    149 to 155 ps                       86 to 91 ps
+``clk``     336 to 378 ps, SRAMs 280 to 371 ps  196 to 228 ps, SRAMs 167 to 217 ps
+``hclk``    150 to 157 ps                       87 to 93 ps
 ==========  ==================================  ==================================
 
-These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-6. The SRAM
-clocks are taken from higher up the tree where their inputs need it, so they arrive up to 61 ps before the
+These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-7. The SRAM
+clocks are taken from higher up the tree where their inputs need it, so they arrive up to 56 ps before the
 registers. The port budgets of the constraints count from the registers' mean clock arrival, so the block's views
 already contain this latency.
 
-The block meets setup at the slow corner with 57.9 ps and hold at the fast corner with 6.8 ps to spare
-(signoff-4). The worst hold path is a scan hop inside the block, and the worst hold path at an output port has
-51.0 ps at the fast corner. Flat timing of a
+The block meets setup at the slow corner with 40.1 ps and hold at the fast corner with 7.0 ps to spare
+(signoff-5). The worst hold path runs from the input ``ahb_haddr[10]`` to its capture register, against the
+input budget of the requirements, and the worst hold path at an output port has 55.9 ps at the fast corner. Flat timing of a
 block inside a top is often a few ps worse on hold than the block alone, so the top should time the block flat
 with its SPEF, or keep a margin of about 5 ps on the paths that enter it.
 
@@ -148,9 +148,9 @@ Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid
-down to those pins adds its own drop. On route-6 the block drops 2.10% on VDD and 2.15% on VSS at 217.2 mW
-(177.6 mW in the cells at workload activity, 39.6 mW in the 34 macros at the powers that the requirements assume),
-from signoff-4.
+down to those pins adds its own drop. On route-7 the block drops 2.10% on VDD and 2.15% on VSS at 216.1 mW
+(176.5 mW in the cells at workload activity, 39.6 mW in the 34 macros at the powers that the requirements assume),
+from signoff-5.
 
 Resets and bus
 ==============
@@ -170,7 +170,7 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 463 ``hclk`` flip-flops
 and shifts on ``hclk``. Chains 1 to 15 hold the ``clk`` flip-flops, 1,411 or 1,412 each, and shift on ``clk``.
 All chains but chain 1 invert from input to output, because the kit's scan flip-flop has only an inverted output
-(route-6, ``make scan-shift``). The order of the flip-flops in a chain follows the clock tree, not their location,
+(route-7, ``make scan-shift``). The order of the flip-flops in a chain follows the clock tree, not their location,
 so neighbours in a chain can stand apart. The hand-off netlist gives the order. The flip-flops of the reset synchronizers and of the crossing synchronizers are
 on no chain. The tester shifts at 100 MHz on both clock ports with ``scan_en`` at 1, and the engine clock gate
 passes the clock while ``scan_en`` is 1. ``scan_en`` reaches every scan enable and the test enable of every clock
@@ -178,14 +178,25 @@ gate through a buffer tree, and it must be held at 0 in functional mode. Each ``
 budgeted against the clock of its chain, and ``scan_en`` against ``clk``, in the hand-off constraints of mode
 ``shift``.
 
+Spare cells
+===========
+
+The block carries 832 spare cells in 34 clusters for metal-only changes (*Hokkaido-NR block specification*,
+section Spare cells). They are named ``spare_CLUSTER_CELL_N`` and stand in the hand-off netlist, the DEF, the GDS
+and the SPEF like any other cell, fixed in place with their inputs tied low (the set and reset of the bus flags
+high) through their cluster's own tie cells and their outputs open. They reach no port and no clock, so the
+abstract and the timing models do not show them. A chip-level flow must keep them: they have no load, and a tool
+that removes dangling cells would take them out. The 110 spare flip-flops have their clock pins tied low and are
+on no scan chain.
+
 Known limitations
 =================
 
 - The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate and are
   estimates, and their power is the figure that the requirements assume.
-- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. route-6 was checked at
-  the default draw (signoff-4 and release-2), and four draws on route-5 (signoff-3 and three more seeds) found no marker
-  outside the rules that stock blocks break too.
+- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. route-7 was checked at
+  the default draw and two more (signoff-5 and seeds 2 and 3), and four draws on route-5 (signoff-3 and three more
+  seeds) found no marker outside the rules that stock blocks break too.
 - No placer has been seen to honour the abstract's overlap shapes, and OpenROAD reads the overlap layer only from a
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).

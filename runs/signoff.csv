@@ -2,17 +2,17 @@ name,figure,value
 hokkaido_nr,bench_columns,8
 hokkaido_nr,bench_frame_cycles,12288
 hokkaido_nr,bench_recurrence_cycles,19
-hokkaido_nr,cell_area_um2,13706.1
+hokkaido_nr,cell_area_um2,13712.3
 hokkaido_nr,core_area_um2,71033.8
 hokkaido_nr,die_area_um2,72260.8
 hokkaido_nr,excepted_endpoints,524
 hokkaido_nr,exceptions,14
 hokkaido_nr,frame_cycles_times_columns,98304
-hokkaido_nr,hold_slack_ns,0.006841
+hokkaido_nr,hold_slack_ns,0.007045
 hokkaido_nr,max_delays_ns,0.7407
 hokkaido_nr,period_ns,0.7407
-hokkaido_nr,power_mw,217.197
-hokkaido_nr,setup_slack_ns,0.057863
+hokkaido_nr,power_mw,216.137
+hokkaido_nr,setup_slack_ns,0.040125
 hokkaido_nr,synth_cells,63397
 hokkaido_nr,timed_endpoints,94922
-hokkaido_nr,wire_length_um,763064
+hokkaido_nr,wire_length_um,766435

@@ -60,8 +60,8 @@ The first trial (spare-a) placed the spares as planned and passed the route chec
 clock-path slew limit: ``sram_clock_buffer_16/A`` read 62.5 ps at SS against 60 ps. The SRAM clock climb after the
 tree had moved that buffer's input to a net one level up, far from the buffer, since the nearest register leaf of
 an activation bank lies 53 to 58 um from its pin. The climb now goes back where the new net's estimated slew passes
-54 ps, which leaves 10% of the limit for the routed wires. In route-7 three climbs went back, and the worst
-clock-pin slew at SS is 55.8 ps, at an SRAM clock pin.
+54 ps, which leaves 10% of the limit for the routed wires. In route-7 three climbs, of two weight SRAMs, went back, and
+the worst clock-pin slew at SS is 55.8 ps, at an SRAM clock pin.
 
 Hold repair at placement
 ------------------------
@@ -99,7 +99,16 @@ ports are above it (406 against 401).
 Sign-off
 --------
 
-To be filled from the clean-checkout runs.
+A clean clone of commit 444ff1a built route-7 again with the same DEF, netlist and route at every stage as the
+trial build, and ``make signoff`` passed the own checks and the whole sign-off: SIGNOFF PASS, 29 passed, setup
++40.1 ps at SS and hold +7.0 ps at FF, 216.1 mW of workload power with 4.550 mW of leakage (signoff-5, record in
+``signoff-5.rst``, with the DRC markers by rule of the default draw and of seeds 2 and 3). The release run
+followed in the same checkout (release-3).
+
+In an earlier trial, the sign-off's logic, placement and timing checks on spare-a passed as well (structure,
+equivalence with the synthesized netlist, crossings, electrical and all 42 slack items). The structure check reports
+nothing on the spares, so the ``[[allow]]`` entries that the spares were expected to need are not in the
+configuration (section Not checked).
 
 Not checked
 -----------
