@@ -951,7 +951,7 @@ se0 to se4          x, 24 and 72      the SE arm's channels at x = 200, 235.5, 2
                                       columns 0 to 3
 ==================  ================  ==================================================================
 
-The sites were set from the registers of route-6, on which the greatest distance was 42 um, and the layout report
+The sites were set from the registers of route-6, which lie at most 43 um from the nearest site, and the layout report
 judges them on each new layout against the 50 um reach.
 
 How a spare stands in the base

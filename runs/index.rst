@@ -30,6 +30,12 @@ hold-4       GDS, trial                +52.1   0      +8.1   0         0      13
 route-6      GDS, release 1.1          +52.1   0      +8.1   0         0      13,706  ``hold-1.rst``
 signoff-4    whole sign-off, PASS      +57.9   0      +6.8   0         0      13,706  ``signoff-4.rst``
 release-2    release run               +57.9   0      +6.8   0         0      13,706  ``signoff-4.rst``
+spare-a      GDS, trial                n/a     n/a    n/a    0         0      13,583  ``spare-1.rst``
+spare-b      GDS, trial                +32.0   0      +8.2   0         0      13,582  ``spare-1.rst``
+route-7      GDS, release 1.2          +36.1   0      +8.1   0         0      13,626  ``spare-1.rst``
+signoff-5    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-5.rst``
+drc-seeds-2  DRC sample, seeds 2, 3    n/a     n/a    n/a    n/a       0      n/a     ``signoff-5.rst``
+release-3    release run               +40.1   0      +7.0   0         0      13,626  ``signoff-5.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -53,3 +59,10 @@ hold-1 to hold-4 are trials of the reworked hold repair, run from route-5's plac
 release 1.1 from a clean checkout, which gave the same DEF as hold-4. Their area is the flow's final design area
 less the macros and taps. hold-3 ran the clock-tree stage twice, with one of the two changes each. signoff-4 and
 release-2 are route-6's whole sign-off and release runs.
+
+spare-a and spare-b are trials of the spare cells, with the placement's hold repair as it stands and narrowed to
+setup. spare-a's flow report was overwritten by the run that followed in the same folder, so its slack is not
+given; the sign-off command's checks that ran on it in a trial (structure, equivalence, crossings, placement,
+electrical and slack among them) passed. route-7 is the layout of release 1.2, built again bit for bit from
+the clean checkout, and signoff-5, the DRC draws at seeds 2 and 3, and release-3 are its runs. Area from spare-a on
+is the routed logic cells' area without the 86.4 um2 of spare cells.

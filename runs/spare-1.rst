@@ -12,8 +12,8 @@ Plan against layout
 ``flow/spare_cells.tcl`` places 34 clusters before the first global placement: 32 of the logic mix (24 cells, 3 of
 them flip-flops) and 2 of the logic and bus mix (32 cells, 7 flip-flops). The sites were set from route-6's
 registers, greedy cover of which gave 22 clusters at a 50 um reach; the plan keeps the data flow's sites instead
-(two clusters per logic channel of each arm, the corridor, the bank channels and one per hub unit), which gave
-42 um at most on route-6. ``make layout-report`` on route-7::
+(two clusters per logic channel of each arm, the corridor, the bank channels and one per hub unit), which puts
+route-6's registers at most 43 um from the nearest site. ``make layout-report`` on route-7::
 
     logic (no spare, fill, tap, decap)     73495   13625.8
     spare                                    832      86.4
@@ -103,7 +103,7 @@ A clean clone of commit 444ff1a built route-7 again with the same DEF, netlist a
 trial build, and ``make signoff`` passed the own checks and the whole sign-off: SIGNOFF PASS, 29 passed, setup
 +40.1 ps at SS and hold +7.0 ps at FF, 216.1 mW of workload power with 4.550 mW of leakage (signoff-5, record in
 ``signoff-5.rst``, with the DRC markers by rule of the default draw and of seeds 2 and 3). The release run
-followed in the same checkout (release-3).
+followed in the same checkout and passed with 30 checks (release-3).
 
 In an earlier trial, the sign-off's logic, placement and timing checks on spare-a passed as well (structure,
 equivalence with the synthesized netlist, crossings, electrical and all 42 slack items). The structure check reports
