@@ -878,7 +878,7 @@ Cluster mix
 -----------
 
 Every cluster holds the logic mix. The two clusters on the bottom edge, at the AHB-Lite slave and at the
-crossings, add the bus mix, which is sized by the change in section Sizing case.
+crossings, add the bus mix of 8 cells, 32 in all, which is sized by the change in section Sizing case.
 
 =================  =====  =====  ================================================================
 Cell (LVT)         Logic  Bus    Use in a change
@@ -899,7 +899,7 @@ DFFHQNx1           1      +2     a register without scan, a synchronizer
 DFFASRHQNx1               +2     a flag with its own asynchronous reset
 TIEHIx1            1             a constant one
 TIELOx1            1             holds the cluster's inputs low
-Total              24     32
+Total              24     +8
 =================  =====  =====  ================================================================
 
 The spares are LVT, the flavour of the design's flip-flops and most of its logic. A metal-only change cannot
@@ -1012,8 +1012,8 @@ Figures
 Figure                         Value                        Run
 =============================  ===========================  ==========================================
 Clusters, cells                34 clusters, 832 cells       route-7, ``make layout-report``
-Flip-flops                     110 (68 SDFHx1, 38           route-7, ``make layout-report``
-                               DFFHQNx1, 4 DFFASRHQNx1)
+Flip-flops                     110 (68 SDFHx1, 38           route-7, ``make layout-report`` (count by
+                               DFFHQNx1, 4 DFFASRHQNx1)     cluster)
 Cell area                      86.4 um2                     route-7, ``make layout-report``
 Share of the logic cells       1.13% of 73,495              route-7, ``make layout-report``
 Greatest register distance     41.3 um, reach 50 um         route-7, ``make layout-report``
