@@ -13,6 +13,8 @@ include tools/bus.mk
 include tools/report.mk
 include tools/views.mk
 include tests/formal/formal.mk
+include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks clean
 

@@ -119,7 +119,9 @@ Offset   Name            Access  Reset        Bits
 0x0000   ID              RO      0x484E0008   ``0x484E_0000 + COLUMNS``
 0x0004   CTRL            RW      0            [0] ENABLE (frames start only when 1), [1] ONE_GROUP
 0x0008   FEAT_SHIFT      RW      0            [3:0] right shift of the features before saturation
-0x000C   LOAD            RW      0            [0] REQ, [1] GRANT (read only, the grant as the slave trusts it)
+0x000C   LOAD            RW      0            [0] REQ, [1] GRANT (read only, the grant as the slave trusts it),
+                                              [2] LOST (read only, cleared by a word read of LOAD; release 1.3,
+                                              reads 0 in release 1.2)
 0x0010   STATUS          RO      0x2, then 0  [0] BUSY, [1] CLEARING, [2] GRANT (engine view), [6:4] hops waiting
 0x0014   FRAMES          RO      0            frames completed since ``rst_n`` (32 bits, wraps)
 0x0018   FRAME_CYCLES    RO      0            clk cycles of the last frame, first issued beat to last gain
@@ -311,7 +313,8 @@ Writes that got OKAY are lost if they are still in the FIFO when the crossings r
 every write taken up to the edge on which ``cross_rst_hclk`` rises, the last ones up to two ``hclk`` cycles after
 the pin fell, and with ``hresetn`` every write in the FIFO when the pin falls. The entry at the head of the FIFO
 can still be applied on the ``clk`` edge at which the reset asserts. Firmware rewrites the engine registers after
-``rst_n`` and repeats a weight load that a reset interrupted.
+``rst_n`` and repeats a weight load that a reset interrupted. From release 1.3 the slave records such a loss in
+LOAD.LOST (section Lost-write flag).
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +360,119 @@ The first access after each reset is as follows.
   gets ERROR while ``cross_rst_hclk`` is high in its data phase, up to the 4th edge after the pin rises.
 - After both, the later release decides, with the rules above.
 
+Lost-write flag
+---------------
+
+Release 1.2 gives firmware no sign of the loss described above, and LOAD[2] reads 0. Release 1.3 adds LOAD.LOST, a
+sticky flag in the slave that is added in the metal layers alone (*Hokkaido-NR*, section Spare cells). It is read
+as LOAD[2], writes leave it alone, and a word read of LOAD that returns it also clears it. Firmware reads LOAD once
+engine transfers no longer get ERROR after a reset. LOST = 1 then means that at least one write that got OKAY
+since the previous read of LOAD was dropped by a crossing reset, or may have been (see the false-set window below).
+
+Two edges are named here. R is the ``hclk`` edge at which ``cross_rst_hclk`` rises, the 2nd after the pin falls
+(the 3rd when the pin falls within the setup window of the first). J is the edge after R, at which the write side
+of the FIFO clears its pointer. A write *got OKAY* when its data phase ended with OKAY, and it is *lost* when the
+write side clears its pointer at J before the engine has popped it.
+
+The flag uses two more registers. PENDING is 1 from the edge that pushes a word into the FIFO until the write side
+has seen the FIFO empty. PENDING_LATE is PENDING one ``hclk`` cycle later. Both are 0 while ``cross_rst_hclk`` is
+high:
+
+    PENDING      <= cross_rst_hclk ? 0 : push | (PENDING & !write_empty)
+
+    PENDING_LATE <= cross_rst_hclk ? 0 : PENDING
+
+    LOST         <= bus_rst ? 0 : (cross_rst_hclk & (PENDING | PENDING_LATE)) ? 1 : load_read ? 0 : LOST
+
+``load_read`` is high in the data phase of a word read of 0x000C that was sampled with ``ahb_hsel`` and NONSEQ or
+SEQ. Such a read has no wait state and ends with OKAY unless it was sampled in bus reset. ``write_empty``
+compares the write pointer with the release pointer as synchronized into ``hclk``. It is not used in the cycle
+before J, because the read side is then already in reset and the synchronized release pointer may show its reset
+value, 0, for a FIFO that still holds writes. Where the slave's synchronizer of ``cross_rst_bus`` takes the reset one
+edge late, that reset value can reach PENDING on R. PENDING_LATE on J comes from one cycle earlier and still holds
+a judgement made before the reset, so the flag depends only on ``write_empty`` as it was in the cycle before R - 1.
+
+- **Reset value.** 0 after ``hresetn``, and so after power-up, which asserts both resets. After scan shift the
+  three registers hold chain data until the next reset.
+- **Set.** Only on J of a crossing reset with ``bus_rst`` low, when PENDING or PENDING_LATE is 1 at J.
+- **Cleared.** By a word read of LOAD, at the end of its data phase, and by ``bus_rst``. When a set and a read fall
+  on the same edge J, the set wins and the flag is 1 after it. LOAD writes, reads of another size or offset, and
+  transfers with ERROR leave the flag alone.
+- **rst_n.** Does not clear the flag. It sets the flag on J when writes were waiting, and a flag already set stays
+  set.
+- **hresetn.** Clears the flag on the first ``hclk`` edge with ``bus_rst`` high and holds it at 0 until ``bus_rst``
+  falls. Writes dropped by ``hresetn`` are not recorded, since the master that issued them is reset with the bus, as
+  in release 1.2.
+
+Cases where a reset meets a write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - LOAD.LOST
+   * - Write accepted in the cycle in which ``rst_n`` falls, or on any edge up to R
+     - The push sets PENDING. The read side is already in reset when the push could reach it, so the write is
+       lost, and the flag is set on J.
+   * - Write pushed earlier, still in the FIFO or in the read register with ``cmd_valid`` high when the read
+       side resets
+     - Lost. PENDING has stayed 1 since the push, because ``write_empty`` cannot be high before the synchronized
+       release pointer has passed the entry, so the flag is set on J.
+   * - Write popped by the engine with its release taken by the first stage of the ``hclk`` synchronizer on
+       R - 3 or earlier, and no push on R - 3 to R
+     - Not lost, and the flag is unchanged.
+   * - Write pushed on R - 3 or later, or popped after the release synchronizer's first stage sampled on R - 3,
+       and popped before the read side resets
+     - Not lost, but the flag is set on J, because the write side cannot tell the pop from a waiting write. This
+       false-set window reaches back at most two ``hclk`` periods (10 ns) before the pin falls. A weight write
+       popped in it is also still on its way to the macro (6 ``clk`` edges, 4.4 ns).
+   * - Head entry taken by the engine on the ``clk`` edge at which the read side's reset asserts
+     - The entry is applied (with ``rst_n`` the engine resets on the same edge). The release pointer is cleared
+       rather than advanced, so the flag is set on J.
+   * - The slave's own push of LOAD with REQ = 1 after an earlier reset, still waiting
+     - Set on J, although no transfer of the master was lost. The slave sends REQ = 1 again.
+   * - ``rst_n`` with no write waiting, no push on R - 3 to R and no pop after the release synchronizer's first
+       stage sampled on R - 3
+     - Unchanged.
+   * - ``hresetn`` alone, with or without writes waiting
+     - 0 from the first ``hclk`` edge with ``bus_rst`` high. Dropped writes are not recorded.
+   * - ``rst_n`` and ``hresetn`` together, in either order and with any overlap
+     - 0 from the first ``hclk`` edge with ``bus_rst`` high, and 0 after both. PENDING and PENDING_LATE are held
+       at 0 while ``cross_rst_hclk`` is high, which lasts until after ``bus_rst`` has fallen, and no push can
+       happen in that time. ``rst_n`` that falls after J of an ``hresetn`` has its own R and J, and then acts as
+       ``rst_n`` alone.
+   * - Word read of LOAD whose data phase ends before J of a ``rst_n``, including the first cycle after the pin
+       rises
+     - Returns the flag as it was before this reset and clears it. A loss at this reset then sets it on J.
+   * - Word read of LOAD whose data phase ends on J
+     - Returns the flag as it was before J. The set wins, and the flag is 1 after J if this reset dropped a write.
+   * - Word read of LOAD whose data phase ends after J, the first cycle after ``cross_rst_hclk`` falls included
+     - Returns 1 if this or an earlier reset since the last read dropped a write, and clears the flag. A second
+       read returns 0 unless another reset dropped a write in between.
+   * - Word read of LOAD in the first cycle after ``bus_rst`` falls (captured during ``hresetn``)
+     - Ends with ERROR and returns nothing. The flag is 0 and stays 0.
+   * - LOAD write, at any time, or a LOAD read of another size
+     - No effect on the flag.
+
+Claim: **the flag is never 0 while a write that got OKAY has been lost**, from J of the crossing reset that dropped
+it until a word read of LOAD has returned the flag, or ``hresetn`` clears it. In steps:
+
+#. A write that got OKAY was pushed on the edge that ended its data phase, R at the latest, since from R on every
+   engine transfer gets ERROR and a LOAD write pushes nothing while ``cross_rst_hclk`` is high.
+#. While ``cross_rst_hclk`` is low, PENDING falls only on an edge after a cycle with ``write_empty`` high and no
+   push, and ``write_empty`` is high only once the synchronized release pointer has passed every entry pushed.
+   Until the read side resets, the release pointer advances only on pops, so PENDING is 1 in every cycle in which
+   a write that was pushed has not been popped, provided the synchronized pointer shows no reset value.
+#. PENDING_LATE on J is PENDING after R - 1, which was decided from ``write_empty`` in the cycle before R - 1. The
+   synchronized pointer in that cycle was taken by the first stage on R - 3 or earlier. R - 3 is at or before the
+   last ``hclk`` edge before the pin falls, also where the slave's synchronizer takes the reset one edge late, and
+   the read side resets only on a ``clk`` edge after the pin falls. So PENDING_LATE is 1 on J for every write pushed
+   up to R - 1 and not popped, and a write pushed on R sets PENDING directly.
+#. On J the flag is set, since ``cross_rst_hclk`` is high, ``bus_rst`` low and PENDING or PENDING_LATE 1. The set
+   wins over a read on J. After J, PENDING and PENDING_LATE are 0, and the flag falls only by a word read of LOAD,
+   which returns the 1, or by ``bus_rst``.
+
 Requests that meet
 ==================
 
@@ -388,7 +504,8 @@ Requests that meet
    * - Gain FIFO without room and a B2-T step
      - The step waits. No gain is lost or reordered.
    * - Either reset during a FIFO write or an engine read
-     - The entry or the read is dropped, and no late response comes after the reset.
+     - The entry or the read is dropped, and no late response comes after the reset. From release 1.3 a write
+       dropped by ``rst_n`` sets LOAD.LOST (section Lost-write flag).
    * - ``hresetn`` during a transfer's data phase
      - The transfer ends with ``ahb_hreadyout`` high and no effect. The master is in reset too.
    * - Hop arriving during the state clear
