@@ -39,3 +39,23 @@ eco-image:
 	  PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_IMAGE=$(FLOW_WORK)/routed_$(ECO_VARIANT).png \
 	  $(OPENROAD) -exit $(CURDIR)/flow/placed_image.tcl > $(ECO_LOGS)/routed_image.log 2>&1
 	test -s $(FLOW_WORK)/routed_$(ECO_VARIANT).png
+
+# Setup and hold of the change's own paths, a laypnr session for each mode
+# and corner
+ECO_FLAG_SESSIONS = func:slow func:fast shift:slow shift:fast
+
+.PHONY: eco-flag-paths
+
+eco-flag-paths: eco-layout
+	mkdir -p $(ECO_DIR)/flag
+	pids=""; for session in $(ECO_FLAG_SESSIONS); do mode=$${session%:*}; corner=$${session#*:}; \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) FLAG_DB=$(ECO_RESULTS)/6_final.odb FLAG_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  FLAG_SDC=$(CURDIR)/constraints/hokkaido_nr.$$mode.sdc FLAG_MODE=$$mode FLAG_CORNER=$$corner \
+	  FLAG_REPORT=$(ECO_DIR)/flag/$${mode}_$$corner.part \
+	    $(LAYPNR) -exit $(CURDIR)/eco/flag_paths.tcl > $(ECO_DIR)/flag/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(ECO_FLAG_SESSIONS); do part=$(ECO_DIR)/flag/$${session%:*}_$${session#*:}.part; \
+	  tail -1 $$part 2>/dev/null | grep -qx done || { echo "eco-flag-paths: $$part is missing or incomplete"; status=1; }; \
+	done; cat $(ECO_DIR)/flag/*.part | grep -v '^done$$' | sort -k1,1 -k5,5g | tee $(ECO_DIR)/flag/flag_paths.rpt; \
+	! grep -q '^fail' $(ECO_DIR)/flag/flag_paths.rpt && test $$status = 0 \
+	  && echo "ECO FLAG PATHS PASS" || { echo "ECO FLAG PATHS FAIL"; exit 1; }
