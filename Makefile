@@ -15,6 +15,7 @@ include tools/views.mk
 include tests/formal/formal.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/eco_mutants.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks clean
 
@@ -44,7 +45,8 @@ own-checks: flow-final views
 
 signoff: flow-final
 	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) --record || status=1; exit $$status
+	$(SIGNOFF) --record || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 # Constraints and taps on the placed layout
 early: flow-place

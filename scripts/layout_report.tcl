@@ -267,6 +267,7 @@ if {$layout_figures} {
   set areas [dict create logic 0.0 spare 0.0 fill 0.0 tap 0.0 decap 0.0 macro 0.0]
   set registers {}
   set spare_flops {}
+  set spares_in_use 0
   set spare_clusters [dict create]
   set flavors [dict create]
   set flavor_area [dict create]
@@ -315,23 +316,44 @@ if {$layout_figures} {
         set cluster unknown
       }
       if {![dict exists $spare_clusters $cluster]} {
-        dict set spare_clusters $cluster {0 0 0.0}
+        dict set spare_clusters $cluster {0 0 0.0 0}
       }
-      lassign [dict get $spare_clusters $cluster] cluster_cells cluster_flops cluster_area
-      dict set spare_clusters $cluster [list [incr cluster_cells] [expr {$cluster_flops + $register}] \
-        [expr {$cluster_area + $area}]]
       if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         part_fail "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+      }
+      # A spare that a metal change has taken into use drives a net or has an
+      # input off its cluster's ties. It must then have every input connected.
+      set ties [list spare_${cluster}_low spare_${cluster}_high]
+      set in_use 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match TIE* $name] && (([$iterm isOutputSignal] && $net ne "NULL")
+            || ([$iterm isInputSignal] && $net ne "NULL" && [$net getName] ni $ties))} {
+          set in_use 1
+        }
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
+        if {$in_use} {
+          if {[$iterm isInputSignal] && $net eq "NULL"} {
+            part_fail "spare input [$inst getName]/$pin is open although the spare is in use"
+          }
+          continue
+        }
         if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* $name]} {
           part_fail "spare [$inst getName] drives net [$net getName]"
         }
-        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list spare_${cluster}_low spare_${cluster}_high])} {
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $ties)} {
           part_fail "spare input [$inst getName]/$pin is not tied in its cluster"
         }
+      }
+      lassign [dict get $spare_clusters $cluster] cluster_cells cluster_flops cluster_area cluster_used
+      dict set spare_clusters $cluster [list [incr cluster_cells] [expr {$cluster_flops + $register}] \
+        [expr {$cluster_area + $area}] [expr {$cluster_used + $in_use}]]
+      if {$in_use} {
+        incr spares_in_use
+        set register 0
       }
     }
 
@@ -400,12 +422,13 @@ if {$layout_figures} {
   # derives for an unbuffered connection at the slow corner
   set reach [expr {[info exists ::env(REPORT_SPARE_REACH)] ? $::env(REPORT_SPARE_REACH) : 50.0}]
   dict for {cluster figures} $spare_clusters {
-    lassign $figures cluster_cells cluster_flops cluster_area
-    row spares [format "%-16s %6d %6d %9.2f | %s" $cluster $cluster_cells $cluster_flops $cluster_area $source]
+    lassign $figures cluster_cells cluster_flops cluster_area cluster_used
+    set used [expr {$cluster_used > 0 ? ", $cluster_used in use" : ""}]
+    row spares [format "%-16s %6d %6d %9.2f | %s%s" $cluster $cluster_cells $cluster_flops $cluster_area $source $used]
   }
-  row spares [format "%-16s %6d %6d %9.2f | %d clusters, %.2f%% of the logic cells | %s" all [dict get $counts spare] \
-    [llength $spare_flops] [dict get $areas spare] [dict size $spare_clusters] \
-    [expr {100.0 * [dict get $counts spare] / max($logic, 1)}] $source]
+  row spares [format "%-16s %6d %6d %9.2f | %d clusters, %.2f%% of the logic cells, %d in use, %d idle flip-flops | %s" \
+    all [dict get $counts spare] [llength $spare_flops] [dict get $areas spare] [dict size $spare_clusters] \
+    [expr {100.0 * [dict get $counts spare] / max($logic, 1)}] $spares_in_use [llength $spare_flops] $source]
   if {[llength $spare_flops] == 0 || [llength $registers] == 0} {
     part_fail "no spare flip-flops or no registers to measure the spare reach"
   } else {

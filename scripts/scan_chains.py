@@ -215,13 +215,21 @@ def main():
             errors.append(f"chain {index}: clocked by {clock}, not by {wanted_clock}")
         chains.append((index, len(flops), parity, clock, end or "none"))
 
-    # Flip-flops off the chains, scan enables not from scan_en. Spare cells
-    # stand apart: their inputs are tied and they belong to no chain.
+    # Flip-flops off the chains, scan enables not from scan_en. Idle spare
+    # cells stand apart: their inputs are tied and they belong to no chain. A
+    # spare flip-flop whose clock pin a metal change has put on a clock is in
+    # use and is held to the rules of the design's own.
     spares = [inst for inst in netlist.instances if inst.startswith("spare_")]
-    spare_chained = [inst for inst in spares if inst in on_chain]
+    in_use = set()
+    for inst in spares:
+        clock_net = netlist.instances[inst][1].get("CLK")
+        if clock_net and netlist.source(clock_net, clocks, True)[0] in clocks:
+            in_use.add(inst)
+    spare_chained = [inst for inst in spares if inst in on_chain and inst not in in_use]
     if spare_chained:
-        errors.append(f"{len(spare_chained)} spare flip-flops on a chain, first {spare_chained[0]}")
-    scan_flops = [inst for inst in netlist.instances if netlist.is_scan_flop(inst) and not inst.startswith("spare_")]
+        errors.append(f"{len(spare_chained)} idle spare flip-flops on a chain, first {spare_chained[0]}")
+    scan_flops = [inst for inst in netlist.instances
+                  if netlist.is_scan_flop(inst) and (not inst.startswith("spare_") or inst in in_use)]
     off_chain = [inst for inst in scan_flops if inst not in on_chain]
     if off_chain:
         errors.append(f"{len(off_chain)} scan flip-flops on no chain, first {off_chain[0]}")
@@ -237,7 +245,8 @@ def main():
     plain_flops = [inst for inst, (master, _) in netlist.instances.items()
                    if cells.get(master, {}).get("sequential") and not netlist.is_scan_flop(inst)
                    and not inst.startswith("spare_")]
-    spare_flops = [inst for inst in spares if cells.get(netlist.instances[inst][0], {}).get("sequential")]
+    spare_flops = [inst for inst in spares if cells.get(netlist.instances[inst][0], {}).get("sequential")
+                   and inst not in in_use]
 
     with open(options.expect, "w") as stream:
         for index, length, parity, clock, end in chains:
@@ -246,7 +255,8 @@ def main():
     for index, length, parity, clock, end in chains:
         print(f"{index:>5} {length:>7} {parity:>7} {clock:>6}  {end}")
     print(f"scan flip-flops {len(scan_flops)}, on chains {len(on_chain)}, clock gates {len(gates)}, "
-          f"flip-flops without scan {len(plain_flops)}, spare flip-flops {len(spare_flops)}")
+          f"flip-flops without scan {len(plain_flops)}, idle spare flip-flops {len(spare_flops)}, "
+          f"spare flip-flops in use {len(in_use)}")
     for error in errors:
         print(f"ERROR: {error}")
     if errors:
