@@ -44,7 +44,7 @@ eco-image:
 # and corner
 ECO_FLAG_SESSIONS = func:slow func:fast shift:slow shift:fast
 
-.PHONY: eco-flag-paths
+.PHONY: eco-flag-paths eco-flag-paths-bad
 
 eco-flag-paths: eco-layout
 	mkdir -p $(ECO_DIR)/flag
@@ -59,3 +59,13 @@ eco-flag-paths: eco-layout
 	done; cat $(ECO_DIR)/flag/*.part | grep -v '^done$$' | sort -k1,1 -k5,5g | tee $(ECO_DIR)/flag/flag_paths.rpt; \
 	! grep -q '^fail' $(ECO_DIR)/flag/flag_paths.rpt && test $$status = 0 \
 	  && echo "ECO FLAG PATHS PASS" || { echo "ECO FLAG PATHS FAIL"; exit 1; }
+
+# Release 1.2's layout has no spare on a clock, so the check must fail there.
+eco-flag-paths-bad: flow-final
+	mkdir -p $(ECO_DIR)/flag-bad
+	! PLATFORM_DIR=$(FLOW_PLATFORM) FLAG_DB=$(FLOW_RESULTS)/6_final.odb FLAG_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  FLAG_SDC=$(CURDIR)/constraints/hokkaido_nr.func.sdc FLAG_MODE=func FLAG_CORNER=slow \
+	  FLAG_REPORT=$(ECO_DIR)/flag-bad/func_slow.part \
+	  $(LAYPNR) -exit $(CURDIR)/eco/flag_paths.tcl > $(ECO_DIR)/flag-bad/func_slow.log 2>&1
+	grep '^fail' $(ECO_DIR)/flag-bad/func_slow.part
+	@echo "eco-flag-paths-bad: release 1.2's layout fails the check"
