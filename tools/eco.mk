@@ -69,3 +69,25 @@ eco-flag-paths-bad: flow-final
 	  $(LAYPNR) -exit $(CURDIR)/eco/flag_paths.tcl > $(ECO_DIR)/flag-bad/func_slow.log 2>&1
 	grep '^fail' $(ECO_DIR)/flag-bad/func_slow.part
 	@echo "eco-flag-paths-bad: release 1.2's layout fails the check"
+
+.PHONY: eco-equivalence
+
+# The changed layout's netlist against the patched RTL's, which is itself
+# proved against the patched RTL. The spare flip-flops that the change took
+# into use get their RTL registers' names in a copy of the netlist first, as
+# the change's map gives them, so that the registers pair by name.
+ECO_NAMED_NETLIST = $(ECO_DIR)/equivalence/6_final.v
+
+eco-equivalence: eco-synth eco-layout
+	mkdir -p $(dir $(ECO_NAMED_NETLIST))
+	cp $(ECO_RESULTS)/6_final.v $(ECO_NAMED_NETLIST)
+	for register in lost pending pending_late; do \
+	  spare=$$(sed -n "s/^map: $$register | \(spare_[a-z0-9_]*\) .*/\1/p" $(ECO_REPORTS)/6_0_eco.rpt); \
+	  name=$$(grep -o "u_ahb_bridge\.$$register\$$_[A-Z0-9_]*_ " $(ECO_DIR)/synth/hokkaido_nr.v | head -1); \
+	  test -n "$$spare" -a -n "$$name" || { echo "eco-equivalence: no spare or no register for $$register"; exit 1; }; \
+	  python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+	    assert text.count(f" {old} (") == 1, old; open(path, "w").write(text.replace(f" {old} (", f" \\{new} ("))' \
+	    $(ECO_NAMED_NETLIST) $$spare "$$name" || { echo "eco-equivalence: $$spare not renamed"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory eqcheck-netlists SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
+		EQ_NETLIST=$(ECO_NAMED_NETLIST) EQ_NAME=final
