@@ -32,9 +32,10 @@ mutants:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# The whole sign-off of the routed layout, its figures recorded in
-# runs/signoff.csv, beside the project's own checks of the same layout. Every
-# check runs even when one before it fails.
+# The whole sign-off of release 1.2's routed layout and then of the release
+# 1.3 change on it, each beside the project's own checks of the same layout,
+# their figures recorded in runs/signoff.csv. Every check runs even when one
+# before it fails.
 OWN_CHECKS = formal-bridge formal-band scan-shift four-state bus-hops layout-report hold-classes spare-power \
 	views-check port-macros
 
@@ -60,7 +61,9 @@ docs:
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
 	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
 	layout-report layout-report-bad hold-classes hold-classes-bad spare-power spare-power-bad views views-check views-check-bad \
-	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-band formal-band-bad
+	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-band formal-band-bad \
+	eco-synth eco-frozen eco-layers eco-equivalence eco-scan-shift eco-layout-report eco-flag-paths eco-flag-paths-bad \
+	eco-mutants eco-mutants-bad eco-formal eco-formal-bad
 
 clean:
 	rm -rf build/*

@@ -239,3 +239,70 @@ synchronization, and no handshake loses or repeats an event when one side alone 
        hclk periods in which the sequencer's crossing registers are out of reset earlier were checked to hold
        no event.
      - reasoning
+
+Fourth review: the lost-write change
+====================================
+
+Release 1.3 adds LOAD.LOST in the metal layers alone (*Hokkaido-NR interface*, section Lost-write flag). Its
+specification and RTL patch were reviewed before the metal change was scripted, by reading the interface, the
+patch, the bridge, the FIFO, the synchronizers, the reset wiring, the bridge's formal check and the spare-cell
+sizing, and by a directed simulation of the patched bridge in a scratch build. R4-1 was found while the change was
+specified, against release 1.2's sizing case, and the review confirmed it. The review did not run a formal check,
+a gate-level simulation or a layout step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R4-1
+     - Release 1.2's sizing sets the flag from ``write_empty`` in the first cycle with ``cross_rst_hclk`` high.
+       By then the read side has reset and the synchronized release pointer shows 0: after 16 pushes with 3
+       writes waiting the FIFO looks empty and the loss is missed, and an empty FIFO at pointer 5 sets the flag.
+     - major
+     - The flag is set from PENDING and PENDING_LATE, which judge ``write_empty`` one and two cycles earlier.
+       PENDING_LATE covers a synchronizer that takes the reset one edge late.
+     - ``make eco-formal``; mutant write_empty_for_pending killed by lost_write
+   * - R4-2
+     - A weight load ends with a LOAD write of REQ = 0. If ``rst_n`` dropped weight writes and that write comes
+       after J, it clears the flag before firmware reads it, and no transfer got ERROR.
+     - major
+     - Only a word read of LOAD, which returns the flag, clears it. LOAD writes leave it alone.
+     - lost_write, lost_traffic; mutant clear_by_write
+   * - R4-3
+     - A byte or halfword read of LOAD, which gets ERROR and returns nothing, cleared the flag. The decode also
+       took 0x000D to 0x000F.
+     - moderate
+     - The clear needs ``cap_bad`` low, that is a word read of 0x000C.
+     - lost_write; mutant clear_any_size
+   * - R4-4
+     - The set term also held on J + 1, since PENDING_LATE carried PENDING from R. A read on J + 1 returned 1
+       without clearing, and the next read returned the same loss again, while the text said "set on J".
+     - moderate
+     - PENDING_LATE is held at 0 while ``cross_rst_hclk`` is high, so the set falls on J only.
+     - lost_write; mutant pending_late_not_held
+   * - R4-5
+     - The text claimed a proof and bench checks that did not exist yet, cited a section that does not exist,
+       and ``make eco-patch`` skipped a missing bench patch.
+     - moderate
+     - The text names only checks that run. ``make eco-patch`` fails without the bench patch.
+     - ``make eco-formal``, ``make eco-formal-bad``, the bench's lost-write runs
+   * - R4-6
+     - The false-set window was given as about 15 ns; a write pushed on R - 3 or later, or popped up to 10 ns
+       before the pin falls, sets the flag although it was not lost, and the row "FIFO empty, unchanged" left out
+       pushes on R - 1 and R.
+     - minor
+     - The case table states the window from R - 3 and bounds it at 10 ns.
+     - lost_write (54 reset points across a lone write)
+   * - R4-7
+     - The spare-cell text sized the change at 8 cells and 1 flip-flop kept out of the chains; the change uses 18
+       cells and 3 scan flip-flops in the chains, and leaves the bridge cluster without inverters, OAI21, AO22 or
+       SDFHx1.
+     - documentation
+     - *Hokkaido-NR block specification*, section Sizing case and the lost-write change, gives the mapping and
+       the cells left.
+     - eco-1, ``make eco-layout-report``

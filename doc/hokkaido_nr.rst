@@ -878,7 +878,8 @@ Cluster mix
 -----------
 
 Every cluster holds the logic mix. The two clusters on the bottom edge, at the AHB-Lite slave and at the
-crossings, add the bus mix of 8 cells, 32 in all, which is sized by the change in section Sizing case.
+crossings, add the bus mix of 8 cells, 32 in all, which was sized for the lost-write change (section Sizing case
+and the lost-write change).
 
 =================  =====  =====  ================================================================
 Cell (LVT)         Logic  Bus    Use in a change
@@ -975,35 +976,77 @@ The spare flip-flops' clock pins are tied low, not hung on a leaf of the tree, f
 #. The 110 spare flip-flops would each switch their clock pin every cycle, about 1.5 uW apiece at TT (the clock
    pin's internal energy and its 0.5 fF), some 0.2 mW in all, for cells that do nothing.
 
-Sizing case: the lost-write flag
---------------------------------
+Sizing case and the lost-write change
+-------------------------------------
 
-The first change expected is a record of the writes lost at a crossing reset (*Hokkaido-NR interface*, section
-Resets): a sticky flag, readable as LOAD[2] on the AHB-Lite side and cleared by any LOAD access. The write side of
-the write FIFO sees the loss itself. In the first ``hclk`` cycle with ``cross_rst_hclk`` high, the write pointer
-has not been cleared yet, so ``write_empty`` low in that cycle means that accepted writes are still waiting and
-will be lost. The flag is therefore set on ``hclk``, with no synchronizer:
+The first change expected was a record of the writes lost at a crossing reset (*Hokkaido-NR interface*, section
+Resets), and release 1.2 sized the bus mix for it. That sizing set the flag on ``hclk`` from ``write_empty`` in the
+first cycle with ``cross_rst_hclk`` high and cleared it on any LOAD access, in 8 cells with 1 flip-flop. Both
+choices were wrong, as the specification of the change found. In that cycle the FIFO's read side is already in
+reset, and the release pointer that ``write_empty`` compares with has taken its reset value through the
+synchronizer. After 16 pushes, with 3 writes still waiting, the write pointer is back at 0 and the FIFO looks
+empty, so the loss is missed. An empty FIFO whose pointer stands at 5 looks full of writes, so the flag is set for
+nothing. And a LOAD write, such as the release at the end of a weight load, cleared the flag before firmware had
+read it.
 
-    lost <= bus_rst ? 0 : (cross_rst_hclk & !write_empty) | (lost & !load_access)
+Release 1.3 makes the change as the interface now specifies it (*Hokkaido-NR interface*, section Lost-write flag).
+Two more registers judge the FIFO one and two cycles before the pointer is cleared, while the synchronized release
+pointer still shows its value from before the reset, and only a word read of LOAD clears the flag. The change is a
+script on release 1.2's routed database, ``eco/lost_write.tcl``. It finds every net by query: the registers by
+their RTL names, the write pointer's clock gate for the push, the gate that joins the four pointer compares for
+``write_empty``, the output buffer of ``ahb_hrdata[2]`` and the spares by cluster and cell. It uses these spares.
 
-Its own reset is ``bus_rst``, and the crossing reset leaves it alone. ``cap_load`` and ``cap_load_write`` are the
-slave's registered LOAD read and write in their data phase. It maps onto the bridge cluster as follows.
+===========================  ============================  ==================================================
+Function                     Spare                         Inputs
+===========================  ============================  ==================================================
+LOST                         bridge SDFHx1 1               D from the inverter below, CLK on ``hclk`` leaf 12
+PENDING                      bridge SDFHx1 0               D from the inverter below, CLK on ``hclk`` leaf 12
+PENDING_LATE                 crossings SDFHx1 1            D from the NOR2 below, CLK on ``hclk`` leaf 21
+``write_empty``              bridge INVx1 0                the OR4 of the four pointer compares
+PENDING and not empty        bridge NOR2xp33 0             PENDING's QN, ``write_empty``
+PENDING next, inverted       bridge OAI21xp5 0             the pointer's clock-gate enable (push or reset),
+                                                           the term above, ``cross_rst_hclk`` QN
+PENDING next                 bridge INVx1 1                the OAI21 above
+``cross_rst_hclk``           bridge NAND2xp5 0             ``cross_rst_hclk`` QN on both inputs
+PENDING_LATE next            bridge NOR2xp33 1             ``cross_rst_hclk``, PENDING's QN
+Set term                     bridge AOI21xp5 0             PENDING's and PENDING_LATE's QN, ``cross_rst_hclk``
+                                                           QN
+``cap_bad``                  bridge NAND2xp5 1             ``cap_bad`` QN on both inputs
+Word read of LOAD            bridge NOR3xp33 0             ``cap_valid`` QN, ``cap_load`` QN, ``cap_bad``
+Hold term                    bridge NOR2xp33 2             LOST's QN, the read above
+LOST next, inverted          bridge OAI21xp5 1             set term, hold term, ``bus_rst`` QN
+LOST next                    bridge INVx1 2                the OAI21 above
+``cap_load`` and LOST        bridge NOR2xp33 3             ``cap_load`` QN, LOST's QN
+LOAD[2]                      bridge AO22x1 0               the NOR2 above and the bit's present driver, each
+                                                           with the cluster's tie-high, into the port buffer
+Scan link delay              crossings BUFx2 0             ``cap_addr[14]`` QN into PENDING_LATE's SI
+===========================  ============================  ==================================================
 
-===================================  ==============================================================  =====
-Function                             Spares                                                          Cells
-===================================  ==============================================================  =====
-set term                             INVx1 on ``cross_rst_hclk``, NOR2xp33 with ``write_empty``      2
-hold term, lost & !load_access       NOR3xp33 of the flag's QN, ``cap_load`` and ``cap_load_write``  1
-set or hold, cleared by bus_rst      two NOR2xp33                                                    2
-flag                                 DFFHQNx1, its clock pin moved to an ``hclk`` leaf               1
-LOAD[2] in the read mux              INVx1 on QN, AO22x1 of ``cap_load``, the flag, the bit's        2
-                                     present driver and the cluster's tie-high
-===================================  ==============================================================  =====
+The two pending registers follow the synthesized RTL's own scheme for the push. The write pointer's clock gate
+opens for a push or for the crossing reset, and PENDING is held at 0 while ``cross_rst_hclk`` is high, so its
+enable serves as the push. The three flip-flops join the nearest chain of ``hclk`` registers. LOST and PENDING go
+between two words of the write FIFO (``mem[0][5]`` and ``mem[0][4]``), and PENDING_LATE between ``cap_addr[14]``
+and ``cap_addr[13]``, so the ``hclk`` chain grows from 463 to 466 flip-flops. Their scan enables come from the
+previous register's branch of ``scan_en``. PENDING_LATE lies 35 um from the bridge on another leaf, and its scan
+link had 3.7 ps of hold at FF without the crossings cluster's buffer, under the 8 ps that the flow keeps at every
+endpoint. With the buffer it has 17.7 ps.
 
-That is 8 cells, 1 of them a flip-flop, of the bridge cluster's 32. The bus mix also covers the alternative of
-setting the flag on the ``clk`` side, which sees the FIFO emptied exactly, at the cost of a two-stage synchronizer
-into ``hclk``: two more DFFHQNx1 there, one flip-flop on a ``clk`` leaf from the crossings cluster, and a NOR2 as
-the edge detect. The change is not made in this release.
+The change uses 18 of the 64 cells of the two bus-side clusters and no other cluster, and 3 of their 14
+flip-flops.
+
+==========  =======================================================  ============================================
+Cluster     Used                                                     Left
+==========  =======================================================  ============================================
+bridge      2 SDFHx1, 3 INVx1, 4 NOR2xp33, 2 NAND2xp5, 2 OAI21xp5,   3 NAND2xp5, 1 NOR2xp33, 1 NAND3xp33, 1
+            1 AOI21xp5, 1 NOR3xp33, 1 AO22x1 (16)                    AOI21xp5, 1 AOI22xp5, 1 XOR2xp5, 1 BUFx2, 3
+                                                                     DFFHQNx1, 2 DFFASRHQNx1, tie cells (16)
+crossings   1 SDFHx1, 1 BUFx2 (2)                                    the other 30, with 1 SDFHx1
+other 32    none                                                     all 768
+==========  =======================================================  ============================================
+
+The bridge cluster has no INVx1, OAI21, AO22 or SDFHx1 left. A later change there takes its inverters from NAND2 or
+NOR2 cells with both inputs on one net, as this one does twice, and its registers from the crossings cluster or as
+DFFHQNx1 without scan.
 
 Figures
 -------

@@ -364,8 +364,9 @@ Lost-write flag
 ---------------
 
 Release 1.2 gives firmware no sign of the loss described above, and LOAD[2] reads 0. Release 1.3 adds LOAD.LOST, a
-sticky flag in the slave that is added in the metal layers alone (*Hokkaido-NR*, section Spare cells). It is read
-as LOAD[2], writes leave it alone, and a word read of LOAD that returns it also clears it. Firmware reads LOAD once
+sticky flag in the slave that is added in the metal layers alone (*Hokkaido-NR block specification*, section Spare
+cells). It is read as LOAD[2], writes leave it alone, and a word read of LOAD that returns it also clears it.
+Firmware reads LOAD once
 engine transfers no longer get ERROR after a reset. LOST = 1 then means that at least one write that got OKAY
 since the previous read of LOAD was dropped by a crossing reset, or may have been (see the false-set window below).
 

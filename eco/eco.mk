@@ -47,18 +47,12 @@ ECO_CHECK_VARS = FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) FLOW_LO
 	HOLD_BEFORE=$(FLOW_REPORTS)/4_cts_hold_before_repair.tsv \
 	SCAN_FLOW= BUS_FLOW= REPORT_FLOW= VIEWS_FLOW=
 ECO_LAYOUT_CHECKS = scan-shift bus-hops layout-report hold-classes spare-power views views-check port-macros
-ECO_OWN_CHECKS = eco-formal eco-formal-bad eco-mutants eco-layers eco-equivalence $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
+ECO_OWN_CHECKS = eco-formal eco-formal-bad eco-mutants eco-layers eco-equivalence eco-flag-paths $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
 
-.PHONY: eco-own-checks eco-equivalence $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
+.PHONY: eco-own-checks $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
 
 $(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: eco-layout
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
-
-# The changed layout's netlist against the patched RTL's, which is itself
-# proved against the patched RTL
-eco-equivalence: eco-synth eco-layout
-	$(MAKE) --no-print-directory eqcheck-netlists SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
-		EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_NAME=final
 
 eco-own-checks: eco-layout
 	status=0; for check in $(ECO_OWN_CHECKS); do \
@@ -80,3 +74,4 @@ eco-frozen: eco-layout
 eco-signoff: eco
 	status=0; $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(ECO_SIGNOFF) --record || status=1; exit $$status
+include eco/formal/formal.mk
