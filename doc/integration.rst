@@ -187,7 +187,30 @@ and the SPEF like any other cell, fixed in place with their inputs tied low (the
 high) through their cluster's own tie cells and their outputs open. They reach no port and no clock, so the
 abstract and the timing models do not show them. A chip-level flow must keep them: they have no load, and a tool
 that removes dangling cells would take them out. The 110 spare flip-flops have their clock pins tied low and are
-on no scan chain.
+on no scan chain. Release 1.3 takes 18 of them into use, 3 flip-flops among them, which join chain 0 and
+``hclk`` leaves of the tree (section Release 1.3).
+
+Release 1.3
+===========
+
+Release 1.3 adds LOAD.LOST, a flag that records writes lost at a crossing reset (*Hokkaido-NR interface*, section
+Lost-write flag), in the metal layers alone on release 1.2's layout. ``make eco`` builds its database as the flow
+variant ``lost_write`` from release 1.2's routed database, and ``make eco-views`` writes its views into
+``build/eco/views/`` as ``make views`` does for release 1.2. For the integrator the following changed.
+
+- The GDS, the hand-off netlist and the SPEF. 18 spare cells of the clusters ``bridge`` and ``crossings`` are in
+  use, and 35 signal nets on M2 to M7 are routed anew. The cells, their places, the base layers, M8, M9 and the
+  pins are those of release 1.2, as the sign-off's frozen check of the change confirms.
+- The abstract keeps its outline, pins and overlap shapes. Its obstructions on M3 to M7 within 14 um of the bottom
+  edge follow the new wires.
+- The timing models and constraints are written from the new layout. ``ahb_hrdata[2]`` has one more gate before
+  its output buffer, and the clock arrivals that the hand-off budgets count from moved by less than 1 ps.
+- Chain 0 holds 466 flip-flops, the three new ones among them, and no longer inverts. Chains 1 to 15 are
+  unchanged. Test patterns for chain 0 must be made again from the hand-off netlist.
+- LOAD[2] reads the flag. Firmware that read it as 0 must now mask it or use it.
+
+The ports, the pin shapes, the outline, the power grid and the supplies, the clock ports and the reset behaviour
+of release 1.2 are unchanged.
 
 Known limitations
 =================
@@ -201,6 +224,6 @@ Known limitations
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).
 - Writes that got OKAY in the two ``hclk`` cycles before the bridge sees an engine reset are lost with the write
-  FIFO (section Resets and bus).
+  FIFO (section Resets and bus). Release 1.3 records such a loss in LOAD.LOST, and release 1.2 does not.
 - The bus stations stand where the placer puts them, not at the arm mouths (*Hokkaido-NR bus plan*, section
   Stations). Every hop closes at the slow corner.

@@ -389,7 +389,7 @@ high:
 SEQ. Such a read has no wait state and ends with OKAY unless it was sampled in bus reset. ``write_empty``
 compares the write pointer with the release pointer as synchronized into ``hclk``. It is not used in the cycle
 before J, because the read side is then already in reset and the synchronized release pointer may show its reset
-value, 0, for a FIFO that still holds writes. Where the slave's synchronizer of ``cross_rst_bus`` takes the reset one
+value, 0, or a mix of old and reset bits, for a FIFO that still holds writes. Where the slave's synchronizer of ``cross_rst_bus`` takes the reset one
 edge late, that reset value can reach PENDING on R. PENDING_LATE on J comes from one cycle earlier and still holds
 a judgement made before the reset, so the flag depends only on ``write_empty`` as it was in the cycle before R - 1.
 
@@ -398,7 +398,8 @@ a judgement made before the reset, so the flag depends only on ``write_empty`` a
 - **Set.** Only on J of a crossing reset with ``bus_rst`` low, when PENDING or PENDING_LATE is 1 at J.
 - **Cleared.** By a word read of LOAD, at the end of its data phase, and by ``bus_rst``. When a set and a read fall
   on the same edge J, the set wins and the flag is 1 after it. LOAD writes, reads of another size or offset, and
-  transfers with ERROR leave the flag alone.
+  transfers with ERROR leave the flag alone. The one exception, a word read of LOAD sampled during ``hresetn``,
+  which ends with ERROR, finds the flag at 0 already.
 - **rst_n.** Does not clear the flag. It sets the flag on J when writes were waiting, and a flag already set stays
   set.
 - **hresetn.** Clears the flag on the first ``hclk`` edge with ``bus_rst`` high and holds it at 0 until ``bus_rst``
@@ -473,6 +474,12 @@ it until a word read of LOAD has returned the flag, or ``hresetn`` clears it. In
 #. On J the flag is set, since ``cross_rst_hclk`` is high, ``bus_rst`` low and PENDING or PENDING_LATE 1. The set
    wins over a read on J. After J, PENDING and PENDING_LATE are 0, and the flag falls only by a word read of LOAD,
    which returns the 1, or by ``bus_rst``.
+
+``make eco-formal`` proves the claim on the patched slave, with both clocks free and every flip-flop free to take
+a crossing reset on either side of the edge at which it changes. The proof assumes what the reset synchronizers and
+the minimum reset lengths give: ``bus_rst``, ``cross_rst_bus`` and ``cross_rst_engine`` stay high over at least two
+edges of their clocks, and ``clk`` has at least two edges between the rise of the crossing resets and J. The bench's
+runs lost_write, lost_both and lost_traffic check the cases of the table at the ports.
 
 Requests that meet
 ==================
