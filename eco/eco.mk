@@ -75,3 +75,10 @@ eco-signoff: eco
 	status=0; $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(ECO_SIGNOFF) --record || status=1; exit $$status
 include eco/formal/formal.mk
+
+# Picture of the change: the nets routed anew over the cells they reach
+.PHONY: eco-picture
+
+eco-picture: eco-layout
+	/usr/bin/python3 scripts/change_picture.py $(addprefix --lef ,$(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
+		--report $(ECO_REPORTS)/6_0_eco.rpt $(ECO_RESULTS)/6_final.def $(ECO_DIR)/change.png

@@ -36,6 +36,7 @@ route-7      GDS, release 1.2          +36.1   0      +8.1   0         0      13
 signoff-5    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-5.rst``
 drc-seeds-2  DRC sample, seeds 2, 3    n/a     n/a    n/a    n/a       0      n/a     ``signoff-5.rst``
 release-3    release run               +40.1   0      +7.0   0         0      13,626  ``signoff-5.rst``
+eco-1        GDS, release 1.3 change   +36.1   0      +8.1   0         0      13,626  ``eco-1.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -66,3 +67,7 @@ given; the sign-off command's checks that ran on it in a trial (structure, equiv
 electrical and slack among them) passed. route-7 is the layout of release 1.2, built again bit for bit from
 the clean checkout, and signoff-5, the DRC draws at seeds 2 and 3, and release-3 are its runs. Area from spare-a on
 is the routed logic cells' area without the 86.4 um2 of spare cells.
+
+eco-1 is the lost-write change on route-7's routed database, made in the metal layers alone on spare cells. Its
+slack and hold are the flow's final report on the variant (the same as route-7's), its DRC column counts the
+router's violations after the change, and its area is route-7's, since no cell was added or resized.
