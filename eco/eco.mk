@@ -67,9 +67,9 @@ eco-bench: eco-patch
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_DIR)/signoff-bench
 
 # The frozen comparison with release 1.2's layout and the change's goals,
-# which need the bench's figures too
+# which need the bench's and the placement's figures too
 eco-frozen: eco-layout
-	$(ECO_SIGNOFF) --only lock,design,bench,frozen,goals --out $(ECO_DIR)/signoff-frozen
+	$(ECO_SIGNOFF) --only lock,design,bench,frozen,placement,goals --out $(ECO_DIR)/signoff-frozen
 
 eco-signoff: eco
 	status=0; $(MAKE) --no-print-directory eco-own-checks || status=1; \
