@@ -1061,6 +1061,9 @@ Cell area                      86.4 um2                     route-7, ``make layo
 Share of the logic cells       1.13% of 73,495              route-7, ``make layout-report``
 Greatest register distance     41.3 um, reach 50 um         route-7, ``make layout-report``
 Leakage at TT                  0.62 uW, 0.01% of the block  route-7, ``make spare-power``
+In use in release 1.3          18 cells, 3 flip-flops       eco-1, ``make eco-layout-report``
+Idle flip-flops, reach         107, greatest distance       eco-1, ``make eco-layout-report``
+                               41.3 um
 =============================  ===========================  ==========================================
 
 Verification
@@ -1096,3 +1099,26 @@ reset, that the counter never passes 66, and the sign-off's own proof found that
 and signoff-5. The scan shift simulation through all 16 chains
 and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
 ``make four-state`` and pass.
+
+Release 1.3's bench patch adds three runs for LOAD.LOST, and a reference of the flag at the ports that judges every
+LOAD read in all eleven runs. The reference sets the flag exactly where the interface's case table does, and
+accepts either value only in the false-set window.
+
+==============  ==============================================================================================
+Run             What it drives and checks
+==============  ==============================================================================================
+lost_write      a lone write with ``rst_n`` swept across its passage in 54 steps of one ``clk`` cycle, and
+                ``hresetn`` likewise; LOAD reads, writes and reads of other sizes 0 to 7 edges after a lost push;
+                transfers that must not clear the flag; ``rst_n`` with the FIFO empty; two losses in a row;
+                ``hresetn`` with a read captured in bus reset; a full FIFO on a slow ``clk``; the slave's resend
+                of REQ = 1 still waiting
+lost_both       ``hresetn`` against ``rst_n`` at 44 skews from -14 to +18 ns, at the minimum and longer lengths,
+                with the flag set and clear before, each pin inside a long pulse of the other
+lost_traffic    48 minimum resets of random kind in random AHB-Lite traffic and feature beats, a quarter on a
+                slow ``clk``, from a scrambled start state
+==============  ==============================================================================================
+
+``make eco-mutants`` runs these runs on 15 mutants of the flag logic and kills all 15, and the sign-off's coverage
+check of the patched design leaves no line or branch of the bridge uncovered. ``make eco-formal`` proves that a
+write that got OKAY and was dropped leaves the flag set until a word read of LOAD or ``hresetn``, and fails with
+the flag's set term removed (``make eco-formal-bad``).

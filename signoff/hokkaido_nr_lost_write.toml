@@ -18,7 +18,7 @@ gds = "build/flow/results/asap7/hokkaido_nr/lost_write/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/hokkaido_nr/base/6_final.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_bridge_sdfhx1_0", "spare_bridge_sdfhx1_1", "spare_crossings_sdfhx1_1"]
 reason = "the flag and its two pending registers are spare scan flip-flops whose clock pins were tied low and now join hclk leaves of the tree; no clock cell is added, moved or resized"
 
