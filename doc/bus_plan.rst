@@ -263,6 +263,9 @@ write-back from the SE station to column 2 with 102.8 ps of setup slack, the bro
 the result bus at least 432.6 ps, and the worst hold slack is 24.0 ps, on the write-back from the launch register
 to the NW station. The tables of this plan stay those of route-6.
 
+Release 1.3's change (eco-1) routes 35 nets anew at the AHB-Lite side and none of the buses. ``make eco-bus-hops``
+on its layout gives the same 30 hops at SS, with the same tightest setup slack of 102.8 ps.
+
 The check fails when a hop has negative setup or hold slack, when a hop finds no path, when the report lacks a
 section or a row, or when bus wire lies on M8, M9 or in the notch. ``make bus-hops-bad`` runs it with the engine
 clock cut to 300 ps. On route-6 it then fails on 22 of the 30 hops, as it must, and the worst are the write-back

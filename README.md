@@ -14,28 +14,29 @@ The specification is `doc/hokkaido_nr.rst`, the ports and registers are in `doc/
 `doc/bus_plan.rst`, the notes for chip integration are `doc/integration.rst`, and the review of the plan is
 `doc/design_review.rst`.
 
-**Status: release 1.2, signed off (SIGNOFF PASS).** Release 1.2 is commit 444ff1a. It puts 832 spare cells into the base
-layers, so that a later functional change needs new metal masks only, and leaves the RTL, the outline, the pins, the
-macros and the power grid of release 1.1 as they were. From a clean checkout of that commit, `make signoff` built the GDS and
-every view, ran the project's own checks and the whole sign-off to SIGNOFF PASS in both modes at
-every corner with nothing pending (signoff-5), and `signoff run signoff/hokkaido_nr.toml --release` passed in the
-same checkout (release-3). Later commits change only `doc/`, `runs/`, this file, `tools/README.rst` and
-`scripts/spare_sites.py` (the generator of a picture in `runs/`), and
-`runs/signoff.csv` holds signoff-5's recorded figures. Release 1.1 is commit 3eb1846
-(signoff-4 and release-2) and release 1.0 is commit 64c642f (signoff-3 and release-1); release 1.1's figures stand
-beside release 1.2's below.
+**Status: release 1.3, @STATUS@** Release 1.3 is commit @COMMIT@. It adds LOAD.LOST, a flag that records writes
+that a crossing reset dropped from the write FIFO (*Hokkaido-NR interface*, section Lost-write flag), to release
+1.2's routed layout in the metal layers alone, on 18 of its spare cells. The RTL, testbench, model, constraints and
+flow scripts of release 1.2 stay as they are, so `make` still builds release 1.2's layout (route-7) bit for bit.
+The RTL and bench changes are patches in `eco/`, which `make eco-patch` applies to copies in `build/eco/src`, and the
+layout change is the script `eco/lost_write.tcl`, which `make eco` runs on route-7's routed database (`runs/eco-1.rst`).
+The change has its own sign-off configuration, `signoff/hokkaido_nr_lost_write.toml`, with a `[frozen]` table
+against route-7 and its own goals (no cell added, removed, moved or resized, at most 35 nets routed again).
+@RUNS@ Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
+release-2) and release 1.0 is commit 64c642f (signoff-3 and release-1); release 1.2's figures stand beside release
+1.3's below.
 
 **RTL.** The RTL was frozen at commit 1f9b82f with the outline, H = 190.08 um, a 380.16 x 190.08 um bounding box
 (`die_area_um2` = 72,260.8 um2, a goal of the locked limits) less its upper-right quarter, derived in
 `runs/outline.rst`. One change followed, for a reason from the design review (*Hokkaido-NR design review*, R3-2):
 the AHB-Lite bridge decides and resets its `hclk` side from a registered copy of the crossing reset (commits
-7e0835f and 74b6222), and the RTL of all three releases is that of 74b6222. `make formal-bridge` proves the fix and
+7e0835f and 74b6222), and the RTL of releases 1.0 to 1.2 is that of 74b6222. Release 1.3 applies `eco/lost_write_rtl.patch` to a copy of it. `make formal-bridge` proves the fix and
 fails on the frozen decision.
 
 **Spare cells.** 34 clusters of LVT spares (NAND, NOR, inverters, AOI, OAI, AO22 as a 2:1 mux, XOR, a buffer, the
 design's flip-flop kinds and tie cells) stand at sites along the data flow, 24 cells each and 32 at the AHB-Lite
-slave and the crossings, where the first expected change, a flag for writes lost at a crossing reset, is mapped
-onto them (specification, section Spare cells). They are created, tied low through their cluster's own tie cell
+slave and the crossings, where release 1.3's change uses 18 of them, 3 scan flip-flops among them, stitched into
+the `hclk` chain (specification, section Spare cells). They are created, tied low through their cluster's own tie cell
 and fixed before global placement by `flow/spare_cells.tcl`, and kept through every repair, the tree, the routed
 hold repair and fill. Every register lies within 41.3 um of a spare flip-flop, against the 50 um that an unbuffered
 connection may span at SS for one tenth of the clock period (`runs/spare-1.rst`).
@@ -47,31 +48,32 @@ own hold repair, which measured 366 buffers fewer than leaving it to the tree's 
 
 ## Targets and results
 
-Layout figures are from route-7 (the layout of release 1.2) and its whole sign-off run signoff-5, beside route-6 and
-signoff-4 of release 1.1; the records are in `runs/` (`runs/index.rst`). The bench figures come from the sign-off
-command's bench check.
+Release 1.3's layout figures are from eco-1 (the change on route-7) and its whole sign-off run signoff-6, beside
+route-7 and signoff-5 of release 1.2; the records are in `runs/` (`runs/index.rst`). The bench figures come from
+the sign-off command's bench check.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Run (1.2) |
+| Target | Specification | Release 1.3 | Release 1.2 | Run (1.3) |
 |---|---|---|---|---|
-| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps worst setup slack | +57.9 ps | signoff-5 (slack) |
-| Hold | no violation, also at FF | met: +7.0 ps worst hold slack at FF | +6.8 ps | signoff-5 (slack) |
-| AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | signoff-5 (slack, crossings) |
-| Scan shift | 100 MHz on both clocks | timed in mode `shift`; 16 chains shift, spares on none | same | signoff-5, `make scan-shift` |
-| Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | signoff-5 (sdc) |
-| Port budgets | feat 330 ps in, gain 300 ps out, AHB 2.5 / 2.25 ns | from the mean clock arrival, met | met | signoff-5 (sdc, slack) |
-| Utilization | at most 62% of the L's free area, spares included; outline fixed at RTL freeze | 57.2% routed, regions 54.2 to 60.5%; H = 190.08 um | 57.2% | route-7, `make layout-report` |
-| Spare cells | about 1 to 2% of the logic cells, every register within reach | 832 cells (1.13%), 110 flip-flops, 86.4 um2 in 34 clusters; greatest register distance 41.3 um, reach 50 um | none | route-7, `make layout-report` |
-| Layers | signals M1 to M7, power M8 and M9 | held | held | signoff-5 (routing) |
-| SLVT share | at most 28% of cells | 7.6% of cells | 8.4% | route-7, `make layout-report` |
-| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.15% at 216.1 mW | VDD 2.10%, VSS 2.15% | signoff-5 (ir) |
-| Workload power at TT | no limit | 216.1 mW (clock 18.1 mW against 19.1), leakage 4.550 mW, of which the spares 0.62 uW | 217.2 mW, leakage 4.559 mW | signoff-5 (power), `make spare-power` |
-| Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | 12,288 | signoff-5 (bench, workload run) |
-| Recurrence round trip | at most 22 cycles | 19 cycles | 19 | signoff-5 (bench, loop run) |
-| Bus hops | one cycle each at SS | 30 of 30, tightest +102.8 ps | 30 of 30, +95.1 ps | route-7, `make bus-hops` |
-| Size | about 82,000 placed cells | 73,495 logic cells and 832 spares at 8 columns, 3,158 of them hold buffers | 74,664, 3,570 | route-7, `make layout-report`, `make hold-classes` |
-| Hold buffers by class | no more than release 1.1 | scan hops 112, SRAM inputs 2,059, functional 581, ports 406 | 139, 2,256, 774, 401 | route-7, `make hold-classes` |
-| Function | bench, mutants, coverage, gate level | 8 runs pass on RTL and on both netlists from four starts; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | 29/30 (30/30 in release-2) and 20/20 mutants, 99.4% lines, 98.9% branches | signoff-5 |
-| Column range | 3 to 12 where the count divides 24 | bench passes at 3, 4, 6, 8 and 12 (RTL of all releases) | same | columns-1 |
+| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: @SETUP@ worst setup slack | +40.1 ps | signoff-6 (slack) |
+| Hold | no violation, also at FF | met: @HOLD@ worst hold slack at FF | +7.0 ps | signoff-6 (slack) |
+| AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | signoff-6 (slack, crossings) |
+| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | proved (`make eco-formal`); 3 bench runs; 15 of 15 flag mutants killed; its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, signoff-6 |
+| Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | signoff-6 (frozen, goals) |
+| Scan shift | 100 MHz on both clocks | 16 chains shift; chain 0 466 flip-flops with the flag's 3 | chain 0 463 | signoff-6, `make eco-scan-shift` |
+| Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | signoff-6 (sdc) |
+| Port budgets | feat 330 ps in, gain 300 ps out, AHB 2.5 / 2.25 ns | from the mean clock arrival, met | met | signoff-6 (sdc, slack) |
+| Utilization | at most 62% of the L's free area, spares included; outline fixed at RTL freeze | 57.2% (no cell added) | 57.2% | eco-1, `make eco-layout-report` |
+| Spare cells | about 1 to 2% of the logic cells, every register within reach | 832 cells, 18 in use; 107 idle flip-flops, greatest register distance 41.3 um | 832, none in use | eco-1, `make eco-layout-report` |
+| Layers | signals M1 to M7, power M8 and M9 | held | held | signoff-6 (routing) |
+| SLVT share | at most 28% of cells | 7.6% of cells | 7.6% | eco-1, `make eco-layout-report` |
+| Static IR drop | 3% per rail | @IR@ | VDD 2.10%, VSS 2.15% | signoff-6 (ir) |
+| Workload power at TT | no limit | @POWER@ | 216.1 mW, leakage 4.550 mW | signoff-6 (power) |
+| Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | 12,288 | signoff-6 (bench, workload run) |
+| Recurrence round trip | at most 22 cycles | 19 cycles | 19 | signoff-6 (bench, loop run) |
+| Bus hops | one cycle each at SS | 30 of 30, tightest +102.8 ps | 30 of 30, +102.8 ps | eco-1, `make eco-bus-hops` |
+| Size | about 82,000 placed cells | 73,495 logic cells and 832 spares at 8 columns, 3,158 of them hold buffers | same | eco-1, `make eco-hold-classes` |
+| Function | bench, mutants, coverage, gate level | @FUNCTION@ | 8 runs; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | signoff-6 |
+| Column range | 3 to 12 where the count divides 24 | bench passes at 3, 4, 6, 8 and 12 (RTL of release 1.2) | same | columns-1 |
 
 ## Building and testing
 
@@ -86,14 +88,21 @@ synthesized one and of that with the RTL, the scan shift through all 16 chains, 
 bus hop timing, the layout figures report (cells, utilization by region, Vt mix, clock latency, skew and slew),
 the sorting of the hold buffers by class of path, the spare cells' leakage, the hand-off views, each written and read back, the check that
 no port path starts or ends at an SRAM macro, and the formal checks (SBY) of the bridge's crossing reset and of the
-band counter's range. Each of the project's own checks has a `-bad` target that must fail.
-`make` builds the GDS and the hand-off views (`build/views/`). `make signoff` runs the project's own checks (the
-formal checks, scan shift, four-state, bus hops, layout report, hold classes, spare leakage, views check and
-port-macro check)
-and then the whole sign-off, whose figures it records in `runs/signoff.csv`; it takes about an hour and three
-quarters on 12 cores. `make synth`,
-`make flow-place`, `make flow-final` and `make flow-image` run single stages.
-Results go to `build/`, which is kept out of the repository (a link to a cache folder works well).
+band counter's range. For release 1.3 it then applies the change's patches, synthesizes the patched RTL, runs the
+change on the routed layout, and runs the sign-off command's lock, design, bench, frozen, placement and goals checks
+on the change's configuration, the change's equivalence, scan shift, layout report, flag paths, the flag's
+mutants, a count of the changed shapes by layer and the bad case of the change's formal check. Each of the
+project's own checks has a `-bad` target that must fail.
+
+CI leaves to `make signoff` the whole sign-off of both configurations, the change's formal proof (`make
+eco-formal`, 12 minutes), and the change's bus hops, hold classes, spare leakage, views and port-macro check.
+`make` builds release 1.2's GDS and hand-off views (`build/views/`), and `make eco` release 1.3's layout
+(`build/flow/results/asap7/hokkaido_nr/lost_write/`), whose views `make eco-views` writes to `build/eco/views/`.
+`make signoff` runs the project's own checks of release 1.2 (the formal checks, scan shift, four-state, bus hops,
+layout report, hold classes, spare leakage, views check and port-macro check) and its whole sign-off, then the
+change's own checks and its whole sign-off, and records the figures of both in `runs/signoff.csv`; it took @TIME@
+on 10 jobs. `make synth`, `make flow-place`, `make flow-final` and `make flow-image` run single stages. Results go
+to `build/`, which is kept out of the repository (a link to a cache folder works well).
 
 The project needs these tools on the path: `signoff` (the sign-off command), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` (ASAP7 platform),
@@ -110,46 +119,59 @@ Verilator, Yosys with SBY, and Python 3 with docutils. `tools/` holds everything
 | flow/ | floorplan, pins, macros, power grid, scan and placement scripts and settings |
 | tools/ | synthesis script, tool-specific make includes, equivalence job, tool versions (`tools/README.rst`) |
 | scripts/ | own checks and reports |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.2 and of the release 1.3 change, locked limits and the pending list |
 | doc/ | specification, interface, bus plan, integration notes, design review |
+| eco/ | release 1.3's change: RTL and bench patches, the change script, its design file, mutants, formal check and make include |
 | runs/ | run table and records, outline record, layout pictures, sign-off figures |
 
 ## Open items
 
 Closed: the specification, interface, integration notes and review table (`doc/`); the bus plan
-(`doc/bus_plan.rst`), with all 30 station-to-station hops closed at SS on route-7; the reference model and the
-eight bench runs, which take the column count from the design and pass at 3, 4, 6, 8 and 12 columns; the bridge's
-crossing-reset fix (R3-2) with its proof; the proof that the context builder's band counter never passes 66
+(`doc/bus_plan.rst`), with all 30 station-to-station hops closed at SS on route-7 and on the change; the reference
+model and the bench, which takes the column count from the design and passes at 3, 4, 6, 8 and 12 columns; the
+bridge's crossing-reset fix (R3-2) with its proof; the proof that the context builder's band counter never passes 66
 (`make formal-band`); synthesis at eight columns; the L floorplan on the fixed outline, a goal of the locked limits;
 scan (16 chains, in clock-tree order) and clock gating; the power grid; clock trees, routing and GDS; the hold
 repair at its causes with the repair after routing (`runs/hold-1.rst`); the spare cells with their plan, placement
-and reach check (`runs/spare-1.rst`); the measurement of the placement's hold repair; the hand-off views (plain-SDC
-constraints per mode and corner, the L abstract on an overlap layer, timing models of both modes), rebuilt from
-route-7 and checked by `make views-check` and `make port-macros`; the whole sign-off (signoff-5), `make signoff` and
-the release run (release-3); the checks listed above.
+and reach check (`runs/spare-1.rst`); release 1.3's lost-write flag, specified, reviewed (R4-1 to R4-7), proved,
+tested by three bench runs and 15 mutants, mapped onto 18 spares by a script on route-7's routed database and
+routed in metal alone (`runs/eco-1.rst`); the hand-off views of both releases, checked by `views-check` and
+`port-macros`; the whole sign-off of both configurations (@SIGNOFFS@), `make signoff` and the release run of the
+change (@RELEASE@); the checks listed above.
 
 Open, or known and not fixed:
 
-- The spare cells are not listed under `[[allow]]` in the sign-off configuration. The sign-off command's structure
-  check finds no constant output or unread input on them (their outputs are open and their inputs are on driven tie
-  nets), and entries by their prefix failed that check as "names that match no finding" in a trial. The layout
-  report checks instead that every spare is fixed, drives nothing and has each input on its cluster's tie nets.
-- No metal-only change has been made on the spares; the reach (50 um) and the sizing case are derived in the
-  specification, not demonstrated by a routed change.
-- 3,158 hold buffers remain, most at the SRAM inputs (2,059). The ports class has 406 against release 1.1's 401.
-  The global route's repair placed 454 buffers for two endpoints that missed by 2.6 ps at most, lifting their
-  neighbours to about +6 ps, where route-6 had placed none (`runs/spare-1.rst`). Delay cells were not tried.
+- The spare clusters' sites are coordinates in `flow/spare_cells.tcl`, taken from route-6's placement, not derived
+  by query from the macro channels. A derivative with another floorplan or column count must derive them anew.
+  They are not changed in release 1.3, since they are base layers.
+- The lost-write flag can be set when no write was lost: for writes pushed or popped in the last two `hclk` periods
+  (10 ns) before `rst_n` falls, for the head entry taken on the reset's own `clk` edge, and for the slave's own
+  resend of REQ = 1 (*Hokkaido-NR interface*, section Lost-write flag). Writes that `hresetn` drops are not recorded.
+  The flag's proof assumes that each synchronized reset stays high over two edges of its clock and that `clk` runs
+  during a reset.
+- The bridge cluster has no inverter, OAI21, AO22 or scan flip-flop left after the change, and the two bus-side
+  clusters 2 scan flip-flops between them (specification, section Sizing case and the lost-write change).
+- The change was routed once, at the router's default seed, and its DRC was checked at the sign-off's default
+  draw of windows only. The reach of 50 um rests on the flow's wire estimate; the change's longest new connection
+  (35 um, to the crossings cluster) has 4.6 ns of setup slack, which says little about the reach at `clk`.
+- The spare cells are not listed under `[[allow]]` in the sign-off configurations. The sign-off command's
+  structure check finds no constant output or unread input on them, and entries by their prefix failed that check
+  as "names that match no finding" in a trial. The layout report checks instead that every idle spare is fixed,
+  drives nothing and has each input on its cluster's tie nets, and that every spare in use has each input connected.
+- 3,158 hold buffers remain, most at the SRAM inputs (2,059). The ports class has 406 against release 1.1's 401
+  (`runs/spare-1.rst`). Delay cells were not tried.
 - The arm stations do not stand at the arm mouths, as the plan had them; the placer puts them, and no placement
   constraint holds them, because the placer closes every region to all other cells (`runs/route-4.rst`). The flow
   repeats exactly for the same netlist, and every hop closes. The bus plan's tables are route-6's; route-7's hops
   are summarized beside them.
 - 73,495 logic cells against the plan's estimate of about 82,000, and 57.2% of the free area against the 62% for
   which the outline was sized. The outline stays as it was fixed at RTL freeze, and no cells are added.
-- The DRC deck of the sign-off command checks a sample of 156 of the die's 780 windows in each run. route-7 was checked at the default draw (signoff-5) and at seeds 2 and 3, with no violation and markers in the 15 stock rules only (`runs/signoff-5.rst`); together the three draws cover at most 468 of the windows.
+- The DRC deck of the sign-off command checks a sample of 156 of the die's 780 windows in each run. route-7 was
+  checked at the default draw (signoff-5) and at seeds 2 and 3, with no violation and markers in the 15 stock rules
+  only (`runs/signoff-5.rst`); together the three draws cover at most 468 of the windows. The change was checked at
+  the default draw only.
 - The SRAM macros have typical timing views only, so paths that touch them are estimates with a 10% derate, as
   the sign-off command notes.
-- Writes that got OKAY in the two `hclk` cycles before the bridge sees an engine reset are lost with the write FIFO,
-  as the interface states; firmware cannot see which ones. The spares are sized for the flag that would show it.
 - Whether a placer honours the abstract's overlap shapes was not tried, and OpenROAD reads the overlap layer only
   from a merged copy of the technology LEF (`doc/integration.rst`).
 - The timing models carry no OCV derate; the top applies 0.95 and 1.05 to them (`doc/integration.rst`).
