@@ -14,7 +14,8 @@ The specification is `doc/hokkaido_nr.rst`, the ports and registers are in `doc/
 `doc/bus_plan.rst`, the notes for chip integration are `doc/integration.rst`, and the review of the plan is
 `doc/design_review.rst`.
 
-**Status: release 1.3, @STATUS@** Release 1.3 is commit @COMMIT@. It adds LOAD.LOST, a flag that records writes
+**Status: release 1.3, built and checked, not yet signed off from a clean checkout.** Release 1.3's code is that of
+commit 6aa6ac0; later commits change documents and records only. It adds LOAD.LOST, a flag that records writes
 that a crossing reset dropped from the write FIFO (*Hokkaido-NR interface*, section Lost-write flag), to release
 1.2's routed layout in the metal layers alone, on 18 of its spare cells. The RTL, testbench, model, constraints and
 flow scripts of release 1.2 stay as they are, so `make` still builds release 1.2's layout (route-7) bit for bit.
@@ -22,7 +23,7 @@ The RTL and bench changes are patches in `eco/`, which `make eco-patch` applies 
 layout change is the script `eco/lost_write.tcl`, which `make eco` runs on route-7's routed database (`runs/eco-1.rst`).
 The change has its own sign-off configuration, `signoff/hokkaido_nr_lost_write.toml`, with a `[frozen]` table
 against route-7 and its own goals (no cell added, removed, moved or resized, at most 35 nets routed again).
-@RUNS@ Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
+In trial runs of the sign-off command on eco-1, every layout check (frozen included) and the bench, coverage and power checks passed; the whole sign-off of both configurations from a clean checkout and the release run of the change are not recorded here yet. Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
 release-2) and release 1.0 is commit 64c642f (signoff-3 and release-1); release 1.2's figures stand beside release
 1.3's below.
 
@@ -54,8 +55,8 @@ the sign-off command's bench check.
 
 | Target | Specification | Release 1.3 | Release 1.2 | Run (1.3) |
 |---|---|---|---|---|
-| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: @SETUP@ worst setup slack | +40.1 ps | signoff-6 (slack) |
-| Hold | no violation, also at FF | met: @HOLD@ worst hold slack at FF | +7.0 ps | signoff-6 (slack) |
+| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps (trial) worst setup slack | +40.1 ps | signoff-6 (slack) |
+| Hold | no violation, also at FF | met: +7.1 ps (trial) worst hold slack at FF | +7.0 ps | signoff-6 (slack) |
 | AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | signoff-6 (slack, crossings) |
 | Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | proved (`make eco-formal`); 3 bench runs; 15 of 15 flag mutants killed; its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, signoff-6 |
 | Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | signoff-6 (frozen, goals) |
@@ -66,13 +67,13 @@ the sign-off command's bench check.
 | Spare cells | about 1 to 2% of the logic cells, every register within reach | 832 cells, 18 in use; 107 idle flip-flops, greatest register distance 41.3 um | 832, none in use | eco-1, `make eco-layout-report` |
 | Layers | signals M1 to M7, power M8 and M9 | held | held | signoff-6 (routing) |
 | SLVT share | at most 28% of cells | 7.6% of cells | 7.6% | eco-1, `make eco-layout-report` |
-| Static IR drop | 3% per rail | @IR@ | VDD 2.10%, VSS 2.15% | signoff-6 (ir) |
-| Workload power at TT | no limit | @POWER@ | 216.1 mW, leakage 4.550 mW | signoff-6 (power) |
+| Static IR drop | 3% per rail | VDD and VSS within 2.15% (trial) | VDD 2.10%, VSS 2.15% | signoff-6 (ir) |
+| Workload power at TT | no limit | passed in a trial; figures with the whole sign-off | 216.1 mW, leakage 4.550 mW | signoff-6 (power) |
 | Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | 12,288 | signoff-6 (bench, workload run) |
 | Recurrence round trip | at most 22 cycles | 19 cycles | 19 | signoff-6 (bench, loop run) |
 | Bus hops | one cycle each at SS | 30 of 30, tightest +102.8 ps | 30 of 30, +102.8 ps | eco-1, `make eco-bus-hops` |
 | Size | about 82,000 placed cells | 73,495 logic cells and 832 spares at 8 columns, 3,158 of them hold buffers | same | eco-1, `make eco-hold-classes` |
-| Function | bench, mutants, coverage, gate level | @FUNCTION@ | 8 runs; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | signoff-6 |
+| Function | bench, mutants, coverage, gate level | 11 runs pass on RTL (trial); 15 of 15 flag mutants; no line or branch of the bridge uncovered | 8 runs; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | signoff-6 |
 | Column range | 3 to 12 where the count divides 24 | bench passes at 3, 4, 6, 8 and 12 (RTL of release 1.2) | same | columns-1 |
 
 ## Building and testing
@@ -100,7 +101,7 @@ eco-formal`, 12 minutes), and the change's bus hops, hold classes, spare leakage
 (`build/flow/results/asap7/hokkaido_nr/lost_write/`), whose views `make eco-views` writes to `build/eco/views/`.
 `make signoff` runs the project's own checks of release 1.2 (the formal checks, scan shift, four-state, bus hops,
 layout report, hold classes, spare leakage, views check and port-macro check) and its whole sign-off, then the
-change's own checks and its whole sign-off, and records the figures of both in `runs/signoff.csv`; it took @TIME@
+change's own checks and its whole sign-off, and records the figures of both in `runs/signoff.csv`; it took about three and a half hours
 on 10 jobs. `make synth`, `make flow-place`, `make flow-final` and `make flow-image` run single stages. Results go
 to `build/`, which is kept out of the repository (a link to a cache folder works well).
 
@@ -136,8 +137,8 @@ repair at its causes with the repair after routing (`runs/hold-1.rst`); the spar
 and reach check (`runs/spare-1.rst`); release 1.3's lost-write flag, specified, reviewed (R4-1 to R4-7), proved,
 tested by three bench runs and 15 mutants, mapped onto 18 spares by a script on route-7's routed database and
 routed in metal alone (`runs/eco-1.rst`); the hand-off views of both releases, checked by `views-check` and
-`port-macros`; the whole sign-off of both configurations (@SIGNOFFS@), `make signoff` and the release run of the
-change (@RELEASE@); the checks listed above.
+`port-macros`; the whole sign-off of both configurations (release 1.2's, signoff-5; release 1.3's in trial runs), `make signoff` and the release run of the
+change (release-3 for release 1.2); the checks listed above.
 
 Open, or known and not fixed:
 
