@@ -14,8 +14,8 @@ The specification is `doc/hokkaido_nr.rst`, the ports and registers are in `doc/
 `doc/bus_plan.rst`, the notes for chip integration are `doc/integration.rst`, and the review of the plan is
 `doc/design_review.rst`.
 
-**Status: release 1.3, built and checked, not yet signed off from a clean checkout.** Release 1.3's code is that of
-commit 6aa6ac0; later commits change documents and records only. It adds LOAD.LOST, a flag that records writes
+**Status: release 1.3, not signed off yet.** Release 1.3's code is that of commit 6aa6ac0; later commits change
+documents, records and the time-out of one proof only. It adds LOAD.LOST, a flag that records writes
 that a crossing reset dropped from the write FIFO (*Hokkaido-NR interface*, section Lost-write flag), to release
 1.2's routed layout in the metal layers alone, on 18 of its spare cells. The RTL, testbench, model, constraints and
 flow scripts of release 1.2 stay as they are, so `make` still builds release 1.2's layout (route-7) bit for bit.
@@ -23,7 +23,11 @@ The RTL and bench changes are patches in `eco/`, which `make eco-patch` applies 
 layout change is the script `eco/lost_write.tcl`, which `make eco` runs on route-7's routed database (`runs/eco-1.rst`).
 The change has its own sign-off configuration, `signoff/hokkaido_nr_lost_write.toml`, with a `[frozen]` table
 against route-7 and its own goals (no cell added, removed, moved or resized, at most 35 nets routed again).
-In trial runs of the sign-off command on eco-1, every layout check (frozen included) and the bench, coverage and power checks passed; the whole sign-off of both configurations from a clean checkout and the release run of the change are not recorded here yet. Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
+From a clean checkout of 6aa6ac0 the release run of the change (release-4) passed all 29 checks but `record`, which
+failed because `runs/signoff.csv` holds no figures of the change yet. From a clean checkout of 26b7727, `make
+signoff` (signoff-6) signed off release 1.2's configuration again (SIGNOFF PASS, figures equal to signoff-5's), and
+of the change's own checks all passed but the flag's proof, which ran out of its 1,500 s under the load of three
+runs; its run of the change's configuration with `--record` had not ended when this was written (`runs/signoff-6.rst`). Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
 release-2) and release 1.0 is commit 64c642f (signoff-3 and release-1); release 1.2's figures stand beside release
 1.3's below.
 
@@ -49,31 +53,31 @@ own hold repair, which measured 366 buffers fewer than leaving it to the tree's 
 
 ## Targets and results
 
-Release 1.3's layout figures are from eco-1 (the change on route-7) and its whole sign-off run signoff-6, beside
+Release 1.3's layout figures are from eco-1 (the change on route-7) and its release run release-4, beside
 route-7 and signoff-5 of release 1.2; the records are in `runs/` (`runs/index.rst`). The bench figures come from
 the sign-off command's bench check.
 
 | Target | Specification | Release 1.3 | Release 1.2 | Run (1.3) |
 |---|---|---|---|---|
-| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps (trial) worst setup slack | +40.1 ps | signoff-6 (slack) |
-| Hold | no violation, also at FF | met: +7.1 ps (trial) worst hold slack at FF | +7.0 ps | signoff-6 (slack) |
-| AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | signoff-6 (slack, crossings) |
-| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | proved (`make eco-formal`); 3 bench runs; 15 of 15 flag mutants killed; its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, signoff-6 |
-| Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | signoff-6 (frozen, goals) |
-| Scan shift | 100 MHz on both clocks | 16 chains shift; chain 0 466 flip-flops with the flag's 3 | chain 0 463 | signoff-6, `make eco-scan-shift` |
-| Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | signoff-6 (sdc) |
-| Port budgets | feat 330 ps in, gain 300 ps out, AHB 2.5 / 2.25 ns | from the mean clock arrival, met | met | signoff-6 (sdc, slack) |
+| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps worst setup slack | +40.1 ps | release-4 (slack) |
+| Hold | no violation, also at FF | met: +7.1 ps worst hold slack at FF | +7.0 ps | release-4 (slack) |
+| AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | release-4 (slack, crossings) |
+| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | proved (`make eco-formal`); 3 bench runs; 15 of 15 flag mutants killed; its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, release-4 |
+| Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | release-4 (frozen, goals) |
+| Scan shift | 100 MHz on both clocks | 16 chains shift; chain 0 466 flip-flops with the flag's 3 | chain 0 463 | release-4, `make eco-scan-shift` |
+| Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | release-4 (sdc) |
+| Port budgets | feat 330 ps in, gain 300 ps out, AHB 2.5 / 2.25 ns | from the mean clock arrival, met | met | release-4 (sdc, slack) |
 | Utilization | at most 62% of the L's free area, spares included; outline fixed at RTL freeze | 57.2% (no cell added) | 57.2% | eco-1, `make eco-layout-report` |
 | Spare cells | about 1 to 2% of the logic cells, every register within reach | 832 cells, 18 in use; 107 idle flip-flops, greatest register distance 41.3 um | 832, none in use | eco-1, `make eco-layout-report` |
-| Layers | signals M1 to M7, power M8 and M9 | held | held | signoff-6 (routing) |
+| Layers | signals M1 to M7, power M8 and M9 | held | held | release-4 (routing) |
 | SLVT share | at most 28% of cells | 7.6% of cells | 7.6% | eco-1, `make eco-layout-report` |
-| Static IR drop | 3% per rail | VDD and VSS within 2.15% (trial) | VDD 2.10%, VSS 2.15% | signoff-6 (ir) |
-| Workload power at TT | no limit | passed in a trial; figures with the whole sign-off | 216.1 mW, leakage 4.550 mW | signoff-6 (power) |
-| Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | 12,288 | signoff-6 (bench, workload run) |
-| Recurrence round trip | at most 22 cycles | 19 cycles | 19 | signoff-6 (bench, loop run) |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.15% at 216.1 mW | VDD 2.10%, VSS 2.15% | release-4 (ir) |
+| Workload power at TT | no limit | 216.1 mW (clock 18.1 mW), leakage 4.550 mW | 216.1 mW, leakage 4.550 mW | release-4 (power) |
+| Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | 12,288 | release-4 (bench, workload run) |
+| Recurrence round trip | at most 22 cycles | 19 cycles | 19 | release-4 (bench, loop run) |
 | Bus hops | one cycle each at SS | 30 of 30, tightest +102.8 ps | 30 of 30, +102.8 ps | eco-1, `make eco-bus-hops` |
 | Size | about 82,000 placed cells | 73,495 logic cells and 832 spares at 8 columns, 3,158 of them hold buffers | same | eco-1, `make eco-hold-classes` |
-| Function | bench, mutants, coverage, gate level | 11 runs pass on RTL (trial); 15 of 15 flag mutants; no line or branch of the bridge uncovered | 8 runs; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | signoff-6 |
+| Function | bench, mutants, coverage, gate level | 11 runs pass on RTL and on both netlists from four starts; 30/30 and 20/20 mutants, 15/15 flag mutants; 99.4% lines, 98.9% branches, none uncovered in the bridge | 8 runs; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | release-4 |
 | Column range | 3 to 12 where the count divides 24 | bench passes at 3, 4, 6, 8 and 12 (RTL of release 1.2) | same | columns-1 |
 
 ## Building and testing
@@ -101,7 +105,7 @@ eco-formal`, 12 minutes), and the change's bus hops, hold classes, spare leakage
 (`build/flow/results/asap7/hokkaido_nr/lost_write/`), whose views `make eco-views` writes to `build/eco/views/`.
 `make signoff` runs the project's own checks of release 1.2 (the formal checks, scan shift, four-state, bus hops,
 layout report, hold classes, spare leakage, views check and port-macro check) and its whole sign-off, then the
-change's own checks and its whole sign-off, and records the figures of both in `runs/signoff.csv`; it took about three and a half hours
+change's own checks and its whole sign-off, and records the figures of both in `runs/signoff.csv`; it took over three hours with the release run beside it
 on 10 jobs. `make synth`, `make flow-place`, `make flow-final` and `make flow-image` run single stages. Results go
 to `build/`, which is kept out of the repository (a link to a cache folder works well).
 
@@ -137,11 +141,17 @@ repair at its causes with the repair after routing (`runs/hold-1.rst`); the spar
 and reach check (`runs/spare-1.rst`); release 1.3's lost-write flag, specified, reviewed (R4-1 to R4-7), proved,
 tested by three bench runs and 15 mutants, mapped onto 18 spares by a script on route-7's routed database and
 routed in metal alone (`runs/eco-1.rst`); the hand-off views of both releases, checked by `views-check` and
-`port-macros`; the whole sign-off of both configurations (release 1.2's, signoff-5; release 1.3's in trial runs), `make signoff` and the release run of the
-change (release-3 for release 1.2); the checks listed above.
+`port-macros`; the whole sign-off of both configurations (release 1.2's again in signoff-6; the change's release run, release-4, short of its record), `make signoff` and the release run of the
+change (release-3 for release 1.2; release-4 for the change, which failed only its record check); the checks listed above.
 
 Open, or known and not fixed:
 
+- Release 1.3 is not signed off. Its release run (release-4) failed only the `record` check, because the change's
+  figures were not yet in `runs/signoff.csv`; `make signoff` records them with the change's whole sign-off, and the
+  release run must then be repeated. Every other check of the release run passed, frozen and goals included.
+- The flag's proof (`make eco-formal`) ran out of its 1,500 s cap in signoff-6 under the load of three runs; it
+  needed 709 s alone when it was written. The cap is 3,600 s now. The proof rests on four assumptions about the
+  resets (*Hokkaido-NR interface*, section Lost-write flag), and CI runs only its bad case.
 - The spare clusters' sites are coordinates in `flow/spare_cells.tcl`, taken from route-6's placement, not derived
   by query from the macro channels. A derivative with another floorplan or column count must derive them anew.
   They are not changed in release 1.3, since they are base layers.
