@@ -475,8 +475,9 @@ it until a word read of LOAD has returned the flag, or ``hresetn`` clears it. In
    wins over a read on J. After J, PENDING and PENDING_LATE are 0, and the flag falls only by a word read of LOAD,
    which returns the 1, or by ``bus_rst``.
 
-``make eco-formal`` proves the claim on the patched slave, with both clocks free and every flip-flop free to take
-a crossing reset on either side of the edge at which it changes. The proof assumes what the reset synchronizers and
+``make eco-formal`` checks the claim on the patched slave, with both clocks free and every flip-flop free to take
+a crossing reset on either side of the edge at which it changes. Its first run proved it, but the runs since gave no
+verdict within their time limits, so the proof is open (see the README). The check assumes what the reset synchronizers and
 the minimum reset lengths give: ``bus_rst``, ``cross_rst_bus`` and ``cross_rst_engine`` stay high over at least two
 edges of their clocks, and ``clk`` has at least two edges between the rise of the crossing resets and J. The bench's
 runs lost_write, lost_both and lost_traffic check the cases of the table at the ports.

@@ -48,9 +48,19 @@ All but one passed::
     spare leakage            0.61 uW
     VIEWS ABSTRACT PASS
 
-The proof of the flag took 709 s when it was written and 1,500 s were not enough in signoff-6, which ran beside
-release-4 and a CI trial, 19 processes on 15 cores. The proof is a single process whose time grows with the load.
-The cap is now 3,600 s (``ECO_FLAG_TIMEOUT``), and the proof run again alone on the same files is reported below.
+The proof of the flag took 709 s in its first run in the working copy, whose log was not kept, and 1,500 s were
+not enough in signoff-6, which ran beside release-4 and a CI trial, 19 processes on 15 cores. With the cap raised to
+3,600 s (``ECO_FLAG_TIMEOUT``) it ran again in the working copy beside signoff-6's run of the change, at a load of
+about 10, and again gave no verdict::
+
+    prove: exit 0 after 38 s
+    cover: exit 0 after 35 s
+    FORMAL LOST WRITE FAIL: the flag proof gave no verdict (exit 124)
+    cover: 12 cases reached
+
+abc pdr works through the two properties in passes with a time-out for each, and in both runs it was still raising
+its frame count (frame 47 after an hour) when it was stopped. The proof is open. The properties of release 1.2's
+bridge check and the covers pass in both runs, and the bad case fails at once, as it must.
 
 The change in release-4
 -----------------------

@@ -26,8 +26,7 @@ against route-7 and its own goals (no cell added, removed, moved or resized, at 
 From a clean checkout of 6aa6ac0 the release run of the change (release-4) passed all 29 checks but `record`, which
 failed because `runs/signoff.csv` holds no figures of the change yet. From a clean checkout of 26b7727, `make
 signoff` (signoff-6) signed off release 1.2's configuration again (SIGNOFF PASS, figures equal to signoff-5's), and
-of the change's own checks all passed but the flag's proof, which ran out of its 1,500 s under the load of three
-runs; its run of the change's configuration with `--record` had not ended when this was written (`runs/signoff-6.rst`). Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
+of the change's own checks all passed but the flag's proof, which gave no verdict within its 1,500 s; its run of the change's configuration with `--record` had not ended when this was written (`runs/signoff-6.rst`). Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
 release-2) and release 1.0 is commit 64c642f (signoff-3 and release-1); release 1.2's figures stand beside release
 1.3's below.
 
@@ -62,7 +61,7 @@ the sign-off command's bench check.
 | Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps worst setup slack | +40.1 ps | release-4 (slack) |
 | Hold | no violation, also at FF | met: +7.1 ps worst hold slack at FF | +7.0 ps | release-4 (slack) |
 | AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | release-4 (slack, crossings) |
-| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | proved (`make eco-formal`); 3 bench runs; 15 of 15 flag mutants killed; its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, release-4 |
+| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | 3 bench runs pass; 15 of 15 flag mutants killed; proof open (no verdict in the runs kept); its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, release-4 |
 | Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | release-4 (frozen, goals) |
 | Scan shift | 100 MHz on both clocks | 16 chains shift; chain 0 466 flip-flops with the flag's 3 | chain 0 463 | release-4, `make eco-scan-shift` |
 | Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | release-4 (sdc) |
@@ -100,7 +99,7 @@ mutants, a count of the changed shapes by layer and the bad case of the change's
 project's own checks has a `-bad` target that must fail.
 
 CI leaves to `make signoff` the whole sign-off of both configurations, the change's formal proof (`make
-eco-formal`, 12 minutes), and the change's bus hops, hold classes, spare leakage, views and port-macro check.
+eco-formal`, open, see below), and the change's bus hops, hold classes, spare leakage, views and port-macro check.
 `make` builds release 1.2's GDS and hand-off views (`build/views/`), and `make eco` release 1.3's layout
 (`build/flow/results/asap7/hokkaido_nr/lost_write/`), whose views `make eco-views` writes to `build/eco/views/`.
 `make signoff` runs the project's own checks of release 1.2 (the formal checks, scan shift, four-state, bus hops,
@@ -138,20 +137,21 @@ bridge's crossing-reset fix (R3-2) with its proof; the proof that the context bu
 (`make formal-band`); synthesis at eight columns; the L floorplan on the fixed outline, a goal of the locked limits;
 scan (16 chains, in clock-tree order) and clock gating; the power grid; clock trees, routing and GDS; the hold
 repair at its causes with the repair after routing (`runs/hold-1.rst`); the spare cells with their plan, placement
-and reach check (`runs/spare-1.rst`); release 1.3's lost-write flag, specified, reviewed (R4-1 to R4-7), proved,
+and reach check (`runs/spare-1.rst`); release 1.3's lost-write flag, specified, reviewed (R4-1 to R4-7),
 tested by three bench runs and 15 mutants, mapped onto 18 spares by a script on route-7's routed database and
 routed in metal alone (`runs/eco-1.rst`); the hand-off views of both releases, checked by `views-check` and
-`port-macros`; the whole sign-off of both configurations (release 1.2's again in signoff-6; the change's release run, release-4, short of its record), `make signoff` and the release run of the
-change (release-3 for release 1.2; release-4 for the change, which failed only its record check); the checks listed above.
+`port-macros`; release 1.2's whole sign-off, again from a clean checkout in signoff-6; the checks listed above.
 
 Open, or known and not fixed:
 
 - Release 1.3 is not signed off. Its release run (release-4) failed only the `record` check, because the change's
   figures were not yet in `runs/signoff.csv`; `make signoff` records them with the change's whole sign-off, and the
   release run must then be repeated. Every other check of the release run passed, frozen and goals included.
-- The flag's proof (`make eco-formal`) ran out of its 1,500 s cap in signoff-6 under the load of three runs; it
-  needed 709 s alone when it was written. The cap is 3,600 s now. The proof rests on four assumptions about the
-  resets (*Hokkaido-NR interface*, section Lost-write flag), and CI runs only its bad case.
+- The flag's proof (`make eco-formal`) is open. Its first run proved it in 709 s, but in signoff-6 (1,500 s cap)
+  and in a run after it (3,600 s cap), both on a loaded machine, abc pdr gave no verdict, and an undecided proof
+  counts as a failure (`runs/signoff-6.rst`). The proof rests on four assumptions about the resets (*Hokkaido-NR
+  interface*, section Lost-write flag), and CI runs only its bad case. The bench's lost-write runs and the 15 flag
+  mutants check the same claim by simulation.
 - The spare clusters' sites are coordinates in `flow/spare_cells.tcl`, taken from route-6's placement, not derived
   by query from the macro channels. A derivative with another floorplan or column count must derive them anew.
   They are not changed in release 1.3, since they are base layers.
