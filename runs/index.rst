@@ -37,7 +37,8 @@ signoff-5    whole sign-off, PASS      +40.1   0      +7.0   0         0      13
 drc-seeds-2  DRC sample, seeds 2, 3    n/a     n/a    n/a    n/a       0      n/a     ``signoff-5.rst``
 release-3    release run               +40.1   0      +7.0   0         0      13,626  ``signoff-5.rst``
 eco-1        GDS, release 1.3 change   +36.1   0      +8.1   0         0      13,626  ``eco-1.rst``
-signoff-6    whole sign-off, 1.2 PASS  +40.1   0      +7.0   0         0      13,626  ``signoff-6.rst``
+signoff-6    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-6.rst``
+             (1.2 and the change)
 release-4    release run of the        +40.1   0      +7.1   0         0      13,626  ``signoff-6.rst``
              change, record failed
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
@@ -74,6 +75,6 @@ is the routed logic cells' area without the 86.4 um2 of spare cells.
 eco-1 is the lost-write change on route-7's routed database, made in the metal layers alone on spare cells. Its
 slack and hold are the flow's final report on the variant (the same as route-7's), its DRC column counts the
 router's violations after the change, and its area is route-7's, since no cell was added or resized.
-signoff-6 is ``make signoff`` from a clean checkout: its row gives release 1.2's sign-off, which passed, and the
-record tells how far the change's part had come. release-4 is the release run of the change from another clean
+signoff-6 is ``make signoff`` from a clean checkout: the sign-off command passed on release 1.2 (the row's
+figures) and on the change (hold +7.1 ps), and one own check, the flag's proof, gave no verdict. release-4 is the release run of the change from another clean
 checkout, which passed every check but ``record``, since the change's figures had not been recorded yet.

@@ -23,10 +23,12 @@ The RTL and bench changes are patches in `eco/`, which `make eco-patch` applies 
 layout change is the script `eco/lost_write.tcl`, which `make eco` runs on route-7's routed database (`runs/eco-1.rst`).
 The change has its own sign-off configuration, `signoff/hokkaido_nr_lost_write.toml`, with a `[frozen]` table
 against route-7 and its own goals (no cell added, removed, moved or resized, at most 35 nets routed again).
-From a clean checkout of 6aa6ac0 the release run of the change (release-4) passed all 29 checks but `record`, which
-failed because `runs/signoff.csv` holds no figures of the change yet. From a clean checkout of 26b7727, `make
-signoff` (signoff-6) signed off release 1.2's configuration again (SIGNOFF PASS, figures equal to signoff-5's), and
-of the change's own checks all passed but the flag's proof, which gave no verdict within its 1,500 s; its run of the change's configuration with `--record` had not ended when this was written (`runs/signoff-6.rst`). Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
+From a clean checkout of 26b7727, `make signoff` (signoff-6) gave SIGNOFF PASS on release 1.2's configuration
+again (figures equal to signoff-5's) and SIGNOFF PASS on the change's configuration (29 checks, frozen and goals
+included), whose figures it recorded in `runs/signoff.csv`; of the project's own checks all passed but the flag's
+proof, which gave no verdict, so `make signoff` failed. From a clean checkout of 6aa6ac0 the change's release run
+(release-4) passed all 29 checks but `record`, because it ended before signoff-6 had recorded the change's figures
+(`runs/signoff-6.rst`). Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
 release-2) and release 1.0 is commit 64c642f (signoff-3 and release-1); release 1.2's figures stand beside release
 1.3's below.
 
@@ -104,7 +106,7 @@ eco-formal`, open, see below), and the change's bus hops, hold classes, spare le
 (`build/flow/results/asap7/hokkaido_nr/lost_write/`), whose views `make eco-views` writes to `build/eco/views/`.
 `make signoff` runs the project's own checks of release 1.2 (the formal checks, scan shift, four-state, bus hops,
 layout report, hold classes, spare leakage, views check and port-macro check) and its whole sign-off, then the
-change's own checks and its whole sign-off, and records the figures of both in `runs/signoff.csv`; it took over three hours with the release run beside it
+change's own checks and its whole sign-off, and records the figures of both in `runs/signoff.csv`; it took 4 hours 35 minutes with the release run beside it
 on 10 jobs. `make synth`, `make flow-place`, `make flow-final` and `make flow-image` run single stages. Results go
 to `build/`, which is kept out of the repository (a link to a cache folder works well).
 
@@ -140,13 +142,15 @@ repair at its causes with the repair after routing (`runs/hold-1.rst`); the spar
 and reach check (`runs/spare-1.rst`); release 1.3's lost-write flag, specified, reviewed (R4-1 to R4-7),
 tested by three bench runs and 15 mutants, mapped onto 18 spares by a script on route-7's routed database and
 routed in metal alone (`runs/eco-1.rst`); the hand-off views of both releases, checked by `views-check` and
-`port-macros`; release 1.2's whole sign-off, again from a clean checkout in signoff-6; the checks listed above.
+`port-macros`; release 1.2's whole sign-off, again from a clean checkout in signoff-6, and the sign-off command's
+whole run on the change there (SIGNOFF PASS, figures recorded); the checks listed above.
 
 Open, or known and not fixed:
 
-- Release 1.3 is not signed off. Its release run (release-4) failed only the `record` check, because the change's
-  figures were not yet in `runs/signoff.csv`; `make signoff` records them with the change's whole sign-off, and the
-  release run must then be repeated. Every other check of the release run passed, frozen and goals included.
+- Release 1.3 is not signed off. The sign-off command passed on the change in signoff-6, but the flag's proof
+  (below) failed among the project's own checks, and the release run (release-4) failed its `record` check, since
+  the change's figures were recorded only after it. They are in `runs/signoff.csv` now, so the release run must be
+  repeated. Every other check of the release run passed, frozen and goals included.
 - The flag's proof (`make eco-formal`) is open. Its first run proved it in 709 s, but in signoff-6 (1,500 s cap)
   and in a run after it (3,600 s cap), both on a loaded machine, abc pdr gave no verdict, and an undecided proof
   counts as a failure (`runs/signoff-6.rst`). The proof rests on four assumptions about the resets (*Hokkaido-NR
