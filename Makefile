@@ -63,7 +63,7 @@ ci: docs function synth flow-place flow-check flow-check-bad early flow-final fl
 	layout-report layout-report-bad hold-classes hold-classes-bad spare-power spare-power-bad views views-check views-check-bad \
 	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-band formal-band-bad \
 	eco-synth eco-frozen eco-layers eco-equivalence eco-scan-shift eco-layout-report eco-flag-paths eco-flag-paths-bad \
-	eco-mutants eco-mutants-bad eco-formal-bad
+	eco-mutants eco-mutants-bad eco-formal eco-formal-bad
 
 clean:
 	rm -rf build/*

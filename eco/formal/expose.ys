@@ -12,6 +12,10 @@ memory
 
 # state and wires that the checks read
 expose w:u_write_fifo.write_bin w:u_write_fifo.write_gray w:u_write_fifo.mem* w:req_copy
+expose w:u_write_fifo.fetch_bin w:u_write_fifo.fetch_gray w:u_write_fifo.release_bin w:u_write_fifo.release_gray
+expose w:u_write_fifo.u_release_sync.first w:u_write_fifo.release_gray_sync
+expose w:u_write_fifo.u_write_sync.first w:u_write_fifo.write_gray_sync
+expose w:u_cross_rst_sync.first w:u_bus_side_sync.first w:bus_side_rst
 opt_clean -purge
 
 # flip-flops turned into ports

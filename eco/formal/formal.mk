@@ -3,7 +3,7 @@
 
 ECO_FORMAL_DIR ?= $(ECO_DIR)/formal
 ECO_PROVE_TIMEOUT ?= 600
-ECO_FLAG_TIMEOUT ?= 3600
+ECO_FLAG_TIMEOUT ?= 900
 ECO_COVER_TIMEOUT ?= 600
 ECO_FORMAL_RTL = hnr_sync.sv hnr_async_fifo.sv hnr_ahb_bridge.sv
 ECO_FORMAL_FAULT = eco/faults/lost_write_no_set.patch

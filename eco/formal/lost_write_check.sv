@@ -166,6 +166,17 @@ module lost_write_check (
   logic        pending;
   logic        pending_late;
   logic        lost;
+  logic [3:0]  fetch_bin;
+  logic [3:0]  fetch_gray;
+  logic [3:0]  release_bin;
+  logic [3:0]  release_gray;
+  logic [3:0]  release_sync_q;
+  logic [3:0]  release_sync_first;
+  logic [3:0]  write_sync_q;
+  logic [3:0]  write_sync_first;
+  logic        bus_side_rst;
+  logic        cross_rst_first;
+  logic        bus_side_first;
 
   bridge_step u_step (
     .clock                     (clock),
@@ -216,7 +227,18 @@ module lost_write_check (
     .pending                   (pending),
     .pending_late              (pending_late),
     .cross_rst_hclk            (cross_rst_hclk),
-    .lost                      (lost)
+    .lost                      (lost),
+    .u_write_fifo_fetch_bin    (fetch_bin),
+    .u_write_fifo_fetch_gray   (fetch_gray),
+    .u_write_fifo_release_bin  (release_bin),
+    .u_write_fifo_release_gray (release_gray),
+    .u_write_fifo_release_gray_sync (release_sync_q),
+    .u_write_fifo_u_release_sync_first (release_sync_first),
+    .u_write_fifo_write_gray_sync (write_sync_q),
+    .u_write_fifo_u_write_sync_first (write_sync_first),
+    .bus_side_rst              (bus_side_rst),
+    .u_cross_rst_sync_first    (cross_rst_first),
+    .u_bus_side_sync_first     (bus_side_first)
   );
 
   // master's data phase
@@ -439,6 +461,146 @@ module lost_write_check (
     seen_reset_after_pop: cover (popped_reset_last_edge && !lost);
     seen_loss_late_judgement: cover (!powerup && loss_now && !pending && pending_late);
     seen_load_reads_one: cover (load_read_end && master_hrdata[2]);
+  end
+
+  // Lemmas on the write FIFO's pointers and synchronizers. They are proved
+  // in the same run as the flag's properties and give the solver the
+  // relations between the pointers and the counts above that the flag's
+  // proof rests on. They are not assumed anywhere.
+  function automatic [3:0] gray_of;
+    input [3:0] b;
+    gray_of = b ^ (b >> 1);
+  endfunction
+
+  function automatic [3:0] bin_of;
+    input [3:0] g;
+    bin_of = {g[3], ^g[3:2], ^g[3:1], ^g[3:0]};
+  endfunction
+
+  // Read side: running; tainted by a clk edge at which the crossing reset
+  // rose and may have reset some of its bits; or held, after a clk edge at
+  // which the reset reached all of them.
+  localparam logic [1:0] READ_RUN = 2'd0;
+  localparam logic [1:0] READ_TAINT = 2'd1;
+  localparam logic [1:0] READ_HELD = 2'd2;
+  // What a stage of the release pointer's synchronizer holds: a pointer of
+  // the running read side, zero, or any value.
+  localparam logic [1:0] SYNC_CHAIN = 2'd0;
+  localparam logic [1:0] SYNC_ZERO = 2'd1;
+  localparam logic [1:0] SYNC_ANY = 2'd2;
+
+  logic [1:0] read_mode = READ_TAINT;
+  logic [1:0] first_kind = SYNC_ANY;
+  logic [1:0] second_kind = SYNC_ANY;
+  logic       read_reset_all;
+  logic       read_reset_some;
+  logic [1:0] release_kind;
+
+  assign read_reset_all = bus_side_rst || (cross_rst_engine && engine_at_clk);
+  assign read_reset_some = bus_side_rst || cross_rst_engine;
+  assign release_kind = read_mode == READ_RUN ? SYNC_CHAIN : read_mode == READ_HELD ? SYNC_ZERO : SYNC_ANY;
+
+  always_ff @(posedge clock) begin
+    if (clk_tick) begin
+      if (read_reset_all) begin
+        read_mode <= READ_HELD;
+      end else if (read_reset_some) begin
+        read_mode <= READ_TAINT;
+      end else if (read_mode == READ_HELD) begin
+        read_mode <= READ_RUN;
+      end
+    end
+    if (hclk_tick) begin
+      if (cross_rst_hclk) begin
+        first_kind <= SYNC_ZERO;
+        second_kind <= SYNC_ZERO;
+      end else begin
+        first_kind <= release_kind;
+        second_kind <= first_kind;
+      end
+    end
+  end
+
+  // distances back from the next entry to be pushed, modulo 16
+  logic [3:0] d_write;
+  logic [3:0] d_write_first;
+  logic [3:0] d_write_second;
+  logic [3:0] d_fetch;
+  logic [3:0] d_release;
+  logic [3:0] d_release_first;
+  logic [3:0] d_release_second;
+  logic [3:0] d_popped;
+  logic [3:0] d_okay;
+
+  assign d_write = pushed - write_bin;
+  assign d_write_first = pushed - bin_of(write_sync_first);
+  assign d_write_second = pushed - bin_of(write_sync_q);
+  assign d_fetch = pushed - fetch_bin;
+  assign d_release = pushed - release_bin;
+  assign d_release_first = pushed - bin_of(release_sync_first);
+  assign d_release_second = pushed - bin_of(release_sync_q);
+  assign d_popped = pushed - popped;
+  assign d_okay = pushed - okay_index;
+
+  // fresh: the write side has been cleared since a crossing reset or bus_rst
+  // last rose
+  logic fresh = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if ((cross_rst_bus && !bus_last_step) || (cross_rst_engine && !engine_last_step) || (bus_rst && !bus_rst_last_step)) begin
+      fresh <= 1'b0;
+    end else if (hclk_tick && cross_rst_hclk) begin
+      fresh <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!powerup) begin
+      lemma_write_pointer: assert (write_bin == pushed && write_gray == gray_of(write_bin));
+      lemma_modes: assert (read_mode != 2'd3 && first_kind != 2'd3 && second_kind != 2'd3);
+      if (read_mode == READ_RUN) begin
+        lemma_run_fresh: assert (fresh || cross_rst_engine);
+        lemma_run_gray: assert (fetch_gray == gray_of(fetch_bin) && release_gray == gray_of(release_bin));
+        lemma_run_chain: assert (d_write_first <= d_write_second && d_write_second <= d_fetch
+                                 && d_fetch <= d_release && d_release <= d_release_first
+                                 && d_release_first <= d_release_second && d_release_second <= 4'd8);
+        lemma_run_valid: assert (cmd_valid == (fetch_bin != release_bin) && d_release - d_fetch <= 4'd1);
+        lemma_run_popped: assert (release_bin == popped);
+        lemma_run_kinds: assert (first_kind != SYNC_ANY && second_kind != SYNC_ANY);
+        lemma_run_pending: assert (pending || write_bin == bin_of(release_sync_q));
+        if (okay_waiting) begin
+          lemma_run_okay: assert (d_okay >= 4'd1 && d_okay <= d_popped);
+        end
+      end
+      if (read_mode == READ_HELD) begin
+        lemma_held_zero: assert (fetch_bin == 4'd0 && release_bin == 4'd0 && fetch_gray == 4'd0 && release_gray == 4'd0
+                                 && !cmd_valid && write_sync_first == 4'd0 && write_sync_q == 4'd0);
+      end
+      if (read_mode == READ_HELD && fresh) begin
+        lemma_fresh_held: assert (first_kind == SYNC_ZERO && second_kind == SYNC_ZERO && popped == 4'd0
+                                  && pushed <= 4'd8 && (pending || pushed == 4'd0));
+        if (okay_waiting) begin
+          lemma_fresh_okay: assert (d_okay >= 4'd1 && d_okay <= d_popped);
+        end
+      end
+      if (read_mode == READ_TAINT) begin
+        lemma_taint_not_fresh: assert (!fresh);
+      end
+      if (first_kind == SYNC_ZERO) begin
+        lemma_first_zero: assert (release_sync_first == 4'd0);
+      end
+      if (second_kind == SYNC_ZERO) begin
+        lemma_second_zero: assert (release_sync_q == 4'd0);
+      end
+    end
+  end
+
+  // reachability of the lemmas' cases
+  always_comb begin
+    seen_running_two_waiting: cover (!powerup && read_mode == READ_RUN && d_popped >= 4'd2);
+    seen_running_zero_synchronized: cover (!powerup && read_mode == READ_RUN && second_kind == SYNC_ZERO && pushed != 4'd0);
+    seen_tainted_read_side: cover (!powerup && read_mode == READ_TAINT);
+    seen_held_after_clear_with_write: cover (!powerup && read_mode == READ_HELD && fresh && pushed != 4'd0);
   end
 
 endmodule
