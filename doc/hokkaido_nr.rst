@@ -1119,8 +1119,10 @@ lost_traffic    48 minimum resets of random kind in random AHB-Lite traffic and 
 ==============  ==============================================================================================
 
 ``make eco-mutants`` runs these runs on 15 mutants of the flag logic and kills all 15, and the sign-off's coverage
-check of the patched design leaves no line or branch of the bridge uncovered. ``make eco-formal`` is to prove that
-a write that got OKAY and was dropped leaves the flag set until a word read of LOAD or ``hresetn``. Its first run
-proved it in 709 s, but the two runs kept, in signoff-6 and after it, gave no verdict within 1,500 s and 3,600 s
-on a loaded machine, so the proof is open. With the flag's set term removed it fails at once (``make
-eco-formal-bad``).
+check of the patched design leaves no line or branch of the bridge uncovered. ``make eco-formal`` proves, unbounded,
+that a write that got OKAY and was dropped leaves the flag set until a word read of LOAD or ``hresetn``, beside
+every property of release 1.2's bridge check. Without help the solver gave no verdict within an hour (signoff-6).
+The flag's run therefore also proves 16 lemmas that order the FIFO's pointers and synchronizer stages in each state
+of the read side's reset (running, hit by the reset's rise on some bits, held) and tie them to the check's counts
+of pushes and pops; with them it converges in about 40 s (formal-1). No lemma is assumed, and four covers show
+their cases reached. With the flag's set term removed the proof fails at once (``make eco-formal-bad``).

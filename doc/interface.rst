@@ -476,8 +476,9 @@ it until a word read of LOAD has returned the flag, or ``hresetn`` clears it. In
    which returns the 1, or by ``bus_rst``.
 
 ``make eco-formal`` checks the claim on the patched slave, with both clocks free and every flip-flop free to take
-a crossing reset on either side of the edge at which it changes. Its first run proved it, but the runs since gave no
-verdict within their time limits, so the proof is open (see the README). The check assumes what the reset synchronizers and
+a crossing reset on either side of the edge at which it changes, and proves it unbounded. The same run proves 16
+lemmas on the write FIFO's pointers and synchronizer stages (their order in every state of the read side's reset),
+which the solver needs to converge; none of them is assumed. The check assumes what the reset synchronizers and
 the minimum reset lengths give: ``bus_rst``, ``cross_rst_bus`` and ``cross_rst_engine`` stay high over at least two
 edges of their clocks, and ``clk`` has at least two edges between the rise of the crossing resets and J. The bench's
 runs lost_write, lost_both and lost_traffic check the cases of the table at the ports.

@@ -41,6 +41,7 @@ signoff-6    whole sign-off, PASS      +40.1   0      +7.0   0         0      13
              (1.2 and the change)
 release-4    release run of the        +40.1   0      +7.1   0         0      13,626  ``signoff-6.rst``
              change, record failed
+formal-1     flag's proof, proved      n/a     n/a    n/a    n/a       n/a    n/a     ``formal-1.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -77,4 +78,6 @@ slack and hold are the flow's final report on the variant (the same as route-7's
 router's violations after the change, and its area is route-7's, since no cell was added or resized.
 signoff-6 is ``make signoff`` from a clean checkout: the sign-off command passed on release 1.2 (the row's
 figures) and on the change (hold +7.1 ps), and one own check, the flag's proof, gave no verdict. release-4 is the release run of the change from another clean
-checkout, which passed every check but ``record``, since the change's figures had not been recorded yet.
+checkout, which passed every check but ``record``, since the change's figures had not been recorded yet. formal-1
+is the flag's proof with lemmas on the write FIFO's pointers, which converged in 41 s after the runs without them
+gave no verdict in an hour.

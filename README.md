@@ -63,7 +63,7 @@ the sign-off command's bench check.
 | Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps worst setup slack | +40.1 ps | release-4 (slack) |
 | Hold | no violation, also at FF | met: +7.1 ps worst hold slack at FF | +7.0 ps | release-4 (slack) |
 | AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | release-4 (slack, crossings) |
-| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | 3 bench runs pass; 15 of 15 flag mutants killed; proof open (no verdict in the runs kept); its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, release-4 |
+| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | 3 bench runs pass; 15 of 15 flag mutants killed; proved unbounded with 16 lemmas on the FIFO's pointers (41 s); its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, release-4, formal-1 |
 | Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | release-4 (frozen, goals) |
 | Scan shift | 100 MHz on both clocks | 16 chains shift; chain 0 466 flip-flops with the flag's 3 | chain 0 463 | release-4, `make eco-scan-shift` |
 | Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | release-4 (sdc) |
@@ -97,11 +97,11 @@ no port path starts or ends at an SRAM macro, and the formal checks (SBY) of the
 band counter's range. For release 1.3 it then applies the change's patches, synthesizes the patched RTL, runs the
 change on the routed layout, and runs the sign-off command's lock, design, bench, frozen, placement and goals checks
 on the change's configuration, the change's equivalence, scan shift, layout report, flag paths, the flag's
-mutants, a count of the changed shapes by layer and the bad case of the change's formal check. Each of the
+mutants, a count of the changed shapes by layer and the change's formal check with its bad case. Each of the
 project's own checks has a `-bad` target that must fail.
 
-CI leaves to `make signoff` the whole sign-off of both configurations, the change's formal proof (`make
-eco-formal`, open, see below), and the change's bus hops, hold classes, spare leakage, views and port-macro check.
+CI leaves to `make signoff` the whole sign-off of both configurations and the change's bus hops, hold classes,
+spare leakage, views and port-macro check.
 `make` builds release 1.2's GDS and hand-off views (`build/views/`), and `make eco` release 1.3's layout
 (`build/flow/results/asap7/hokkaido_nr/lost_write/`), whose views `make eco-views` writes to `build/eco/views/`.
 `make signoff` runs the project's own checks of release 1.2 (the formal checks, scan shift, four-state, bus hops,
@@ -143,19 +143,19 @@ and reach check (`runs/spare-1.rst`); release 1.3's lost-write flag, specified, 
 tested by three bench runs and 15 mutants, mapped onto 18 spares by a script on route-7's routed database and
 routed in metal alone (`runs/eco-1.rst`); the hand-off views of both releases, checked by `views-check` and
 `port-macros`; release 1.2's whole sign-off, again from a clean checkout in signoff-6, and the sign-off command's
-whole run on the change there (SIGNOFF PASS, figures recorded); the checks listed above.
+whole run on the change there (SIGNOFF PASS, figures recorded); the flag's proof, which converges with lemmas on
+the write FIFO's pointers (`runs/formal-1.rst`); the checks listed above.
 
 Open, or known and not fixed:
 
 - Release 1.3 is not signed off. The sign-off command passed on the change in signoff-6, but the flag's proof
-  (below) failed among the project's own checks, and the release run (release-4) failed its `record` check, since
-  the change's figures were recorded only after it. They are in `runs/signoff.csv` now, so the release run must be
-  repeated. Every other check of the release run passed, frozen and goals included.
-- The flag's proof (`make eco-formal`) is open. Its first run proved it in 709 s, but in signoff-6 (1,500 s cap)
-  and in a run after it (3,600 s cap), both on a loaded machine, abc pdr gave no verdict, and an undecided proof
-  counts as a failure (`runs/signoff-6.rst`). The proof rests on four assumptions about the resets (*Hokkaido-NR
-  interface*, section Lost-write flag), and CI runs only its bad case. The bench's lost-write runs and the 15 flag
-  mutants check the same claim by simulation.
+  failed there among the project's own checks (no verdict), and the release run (release-4) failed its `record`
+  check, since the change's figures were recorded only after it. The proof now converges (formal-1), and the
+  change's figures are in `runs/signoff.csv`, so both runs must be repeated from a clean checkout. Every other
+  check of the release run passed, frozen and goals included.
+- The flag's proof rests on four assumptions about the resets (*Hokkaido-NR interface*, section Lost-write flag).
+  Its 16 lemmas are proved with it but were not each run against a fault of their own; the bad case checks the
+  flag's property.
 - The spare clusters' sites are coordinates in `flow/spare_cells.tcl`, taken from route-6's placement, not derived
   by query from the macro channels. A derivative with another floorplan or column count must derive them anew.
   They are not changed in release 1.3, since they are base layers.
