@@ -10,11 +10,12 @@ clear). Up to signoff-6 the flag's run held these two properties alone, and abc 
 What was tried first
 --------------------
 
-Six variants of the unchanged check ran side by side for 10 to 20 minutes each, one thread each, beside the
+Seven variants of the unchanged check ran side by side for 10 to 25 minutes each, one thread each, beside the
 release run release-5. None gave a verdict before it was stopped, and none was run to its end:
 
-- the check as it stood (abc pdr, anytime schedule over both properties): frame 35 after 20 minutes;
-- with ABC's sequential clean-up, or clean-up, signal correspondence and ``dc2`` ahead of pdr: frame 57;
+- the check as it stood (abc pdr, anytime schedule over both properties): frame 35 after 25 minutes;
+- with ABC's sequential clean-up ahead of pdr: frame 21 after 10 minutes; with clean-up, signal correspondence
+  and ``dc2`` ahead of pdr: frame 57;
 - ``pop_of_pushed_entry`` alone: frame 33, still working;
 - ``lost_write_flagged`` with ``pop_of_pushed_entry`` assumed: frame 30, still working;
 - pdr without the anytime schedule: frame 29; pdr with generalization by ``down``: frame 28;
