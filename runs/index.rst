@@ -42,6 +42,8 @@ signoff-6    whole sign-off, PASS      +40.1   0      +7.0   0         0      13
 release-4    release run of the        +40.1   0      +7.1   0         0      13,626  ``signoff-6.rst``
              change, record failed
 formal-1     flag's proof, proved      n/a     n/a    n/a    n/a       n/a    n/a     ``formal-1.rst``
+release-5    release run of the        +40.1   0      +7.1   0         0      13,626  ``signoff-7.rst``
+             change, PASS
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -80,4 +82,5 @@ signoff-6 is ``make signoff`` from a clean checkout: the sign-off command passed
 figures) and on the change (hold +7.1 ps), and one own check, the flag's proof, gave no verdict. release-4 is the release run of the change from another clean
 checkout, which passed every check but ``record``, since the change's figures had not been recorded yet. formal-1
 is the flag's proof with lemmas on the write FIFO's pointers, which converged in 41 s after the runs without them
-gave no verdict in an hour.
+gave no verdict in an hour. release-5 is the release run of the change from a clean checkout, repeated on the recorded
+figures: every check passed, ``record`` and ``frozen`` included.
