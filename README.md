@@ -14,8 +14,9 @@ The specification is `doc/hokkaido_nr.rst`, the ports and registers are in `doc/
 `doc/bus_plan.rst`, the notes for chip integration are `doc/integration.rst`, and the review of the plan is
 `doc/design_review.rst`.
 
-**Status: release 1.3, not signed off yet.** Release 1.3's code is that of commit 6aa6ac0; later commits change
-documents, records and the time-out of one proof only. It adds LOAD.LOST, a flag that records writes
+**Status: release 1.3, not signed off yet.** Release 1.3's design, change script, layout scripts and sign-off
+configuration are those of commit 6aa6ac0, and its formal check of the flag is that of commit 932767c; later commits
+change documents and records only. It adds LOAD.LOST, a flag that records writes
 that a crossing reset dropped from the write FIFO (*Hokkaido-NR interface*, section Lost-write flag), to release
 1.2's routed layout in the metal layers alone, on 18 of its spare cells. The RTL, testbench, model, constraints and
 flow scripts of release 1.2 stay as they are, so `make` still builds release 1.2's layout (route-7) bit for bit.
@@ -28,7 +29,10 @@ again (figures equal to signoff-5's) and SIGNOFF PASS on the change's configurat
 included), whose figures it recorded in `runs/signoff.csv`; of the project's own checks all passed but the flag's
 proof, which gave no verdict, so `make signoff` failed. From a clean checkout of 6aa6ac0 the change's release run
 (release-4) passed all 29 checks but `record`, because it ended before signoff-6 had recorded the change's figures
-(`runs/signoff-6.rst`). Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
+(`runs/signoff-6.rst`). With lemmas on the write FIFO's pointers the flag's proof now converges in 41 s
+(`runs/formal-1.rst`), and from a clean checkout of def2ade, whose `runs/signoff.csv` holds the recorded figures,
+the change's release run (release-5) gave SIGNOFF PASS with all 30 checks, `record` and `frozen` included
+(`runs/signoff-7.rst`). `make signoff` has not yet passed whole from a clean checkout. Release 1.2 is commit 444ff1a (signoff-5 and release-3), release 1.1 is commit 3eb1846 (signoff-4 and
 release-2) and release 1.0 is commit 64c642f (signoff-3 and release-1); release 1.2's figures stand beside release
 1.3's below.
 
@@ -54,31 +58,31 @@ own hold repair, which measured 366 buffers fewer than leaving it to the tree's 
 
 ## Targets and results
 
-Release 1.3's layout figures are from eco-1 (the change on route-7) and its release run release-4, beside
+Release 1.3's layout figures are from eco-1 (the change on route-7) and its release run release-5, beside
 route-7 and signoff-5 of release 1.2; the records are in `runs/` (`runs/index.rst`). The bench figures come from
 the sign-off command's bench check.
 
 | Target | Specification | Release 1.3 | Release 1.2 | Run (1.3) |
 |---|---|---|---|---|
-| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps worst setup slack | +40.1 ps | release-4 (slack) |
-| Hold | no violation, also at FF | met: +7.1 ps worst hold slack at FF | +7.0 ps | release-4 (slack) |
-| AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | release-4 (slack, crossings) |
-| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | 3 bench runs pass; 15 of 15 flag mutants killed; proved unbounded with 16 lemmas on the FIFO's pointers (41 s); its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, release-4, formal-1 |
-| Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | release-4 (frozen, goals) |
-| Scan shift | 100 MHz on both clocks | 16 chains shift; chain 0 466 flip-flops with the flag's 3 | chain 0 463 | release-4, `make eco-scan-shift` |
-| Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | release-4 (sdc) |
-| Port budgets | feat 330 ps in, gain 300 ps out, AHB 2.5 / 2.25 ns | from the mean clock arrival, met | met | release-4 (sdc, slack) |
+| Engine clock `clk` | 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, 5% OCV | met: +40.1 ps worst setup slack | +40.1 ps | release-5 (slack) |
+| Hold | no violation, also at FF | met: +7.1 ps worst hold slack at FF | +7.0 ps | release-5 (slack) |
+| AHB-Lite clock `hclk` | 200 MHz, asynchronous | met; crossings bounded and listed | met | release-5 (slack, crossings) |
+| Lost-write flag | never 0 while a write that got OKAY was lost (interface, section Lost-write flag) | 3 bench runs pass; 15 of 15 flag mutants killed; proved unbounded with 16 lemmas on the FIFO's pointers (41 s); its paths' worst slack +2,329 ps setup, +17.7 ps hold | none | eco-1, release-5, formal-1 |
+| Metal-only change | no cell added, removed, moved or resized; M8, M9 and their vias unchanged; at most the 35 nets of the plan routed again | 0, 0, 0, 0; unchanged; 35 | n/a | release-5 (frozen, goals) |
+| Scan shift | 100 MHz on both clocks | 16 chains shift; chain 0 466 flip-flops with the flag's 3 | chain 0 463 | release-5, `make eco-scan-shift` |
+| Clock uncertainty | 22 ps setup, 8 ps hold | in both modes | same | release-5 (sdc) |
+| Port budgets | feat 330 ps in, gain 300 ps out, AHB 2.5 / 2.25 ns | from the mean clock arrival, met | met | release-5 (sdc, slack) |
 | Utilization | at most 62% of the L's free area, spares included; outline fixed at RTL freeze | 57.2% (no cell added) | 57.2% | eco-1, `make eco-layout-report` |
 | Spare cells | about 1 to 2% of the logic cells, every register within reach | 832 cells, 18 in use; 107 idle flip-flops, greatest register distance 41.3 um | 832, none in use | eco-1, `make eco-layout-report` |
-| Layers | signals M1 to M7, power M8 and M9 | held | held | release-4 (routing) |
+| Layers | signals M1 to M7, power M8 and M9 | held | held | release-5 (routing) |
 | SLVT share | at most 28% of cells | 7.6% of cells | 7.6% | eco-1, `make eco-layout-report` |
-| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.15% at 216.1 mW | VDD 2.10%, VSS 2.15% | release-4 (ir) |
-| Workload power at TT | no limit | 216.1 mW (clock 18.1 mW), leakage 4.550 mW | 216.1 mW, leakage 4.550 mW | release-4 (power) |
-| Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | 12,288 | release-4 (bench, workload run) |
-| Recurrence round trip | at most 22 cycles | 19 cycles | 19 | release-4 (bench, loop run) |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.15% at 216.1 mW | VDD 2.10%, VSS 2.15% | release-5 (ir) |
+| Workload power at TT | no limit | 216.1 mW (clock 18.1 mW), leakage 4.550 mW | 216.1 mW, leakage 4.550 mW | release-5 (power) |
+| Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles | 12,288 | release-5 (bench, workload run) |
+| Recurrence round trip | at most 22 cycles | 19 cycles | 19 | release-5 (bench, loop run) |
 | Bus hops | one cycle each at SS | 30 of 30, tightest +102.8 ps | 30 of 30, +102.8 ps | eco-1, `make eco-bus-hops` |
 | Size | about 82,000 placed cells | 73,495 logic cells and 832 spares at 8 columns, 3,158 of them hold buffers | same | eco-1, `make eco-hold-classes` |
-| Function | bench, mutants, coverage, gate level | 11 runs pass on RTL and on both netlists from four starts; 30/30 and 20/20 mutants, 15/15 flag mutants; 99.4% lines, 98.9% branches, none uncovered in the bridge | 8 runs; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | release-4 |
+| Function | bench, mutants, coverage, gate level | 11 runs pass on RTL and on both netlists from four starts; 30/30 and 20/20 mutants, 15/15 flag mutants; 99.4% lines, 98.9% branches, none uncovered in the bridge | 8 runs; 30/30 and 20/20 mutants; 99.4% lines, 98.9% branches | release-5 |
 | Column range | 3 to 12 where the count divides 24 | bench passes at 3, 4, 6, 8 and 12 (RTL of release 1.2) | same | columns-1 |
 
 ## Building and testing
@@ -148,11 +152,10 @@ the write FIFO's pointers (`runs/formal-1.rst`); the checks listed above.
 
 Open, or known and not fixed:
 
-- Release 1.3 is not signed off. The sign-off command passed on the change in signoff-6, but the flag's proof
-  failed there among the project's own checks (no verdict), and the release run (release-4) failed its `record`
-  check, since the change's figures were recorded only after it. The proof now converges (formal-1), and the
-  change's figures are in `runs/signoff.csv`, so both runs must be repeated from a clean checkout. Every other
-  check of the release run passed, frozen and goals included.
+- Release 1.3 is not signed off. Its release run passed (release-5), but `make signoff` has not yet passed whole
+  from a clean checkout: in signoff-6 the sign-off command passed on both configurations and the flag's proof
+  gave no verdict among the project's own checks. The proof now converges (formal-1), so `make signoff` must be
+  run again from a clean checkout.
 - The flag's proof rests on four assumptions about the resets (*Hokkaido-NR interface*, section Lost-write flag).
   Its 16 lemmas are proved with it but were not each run against a fault of their own; the bad case checks the
   flag's property.
