@@ -23,9 +23,12 @@ define eco_formal_prepare
 		|| status=$$?; echo $$status > $(2)/harness.status
 endef
 
-# Task $(2) of lost_write.sby in $(1), cut off after $(3) seconds
+# Task $(2) of lost_write.sby in $(1), cut off after $(3) seconds. Each task
+# names its own work folder, so that it keeps its own status database: the
+# tasks run at once, and with the shared one a task that started cleared the
+# database under another, which then crashed.
 define eco_formal_task
-	status=0; start=$$(date +%s); (cd $(1) && TMPDIR=/tmp timeout $(3) sby -f -j 1 lost_write.sby $(2) > $(2).log 2>&1) \
+	status=0; start=$$(date +%s); (cd $(1) && TMPDIR=/tmp timeout $(3) sby -f -j 1 -d lost_write_$(2) lost_write.sby $(2) > $(2).log 2>&1) \
 		|| status=$$?; echo $$status > $(1)/$(2).status; echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
