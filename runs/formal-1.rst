@@ -76,3 +76,14 @@ time limit (``ECO_FLAG_TIMEOUT``) is 900 s again, and CI now runs ``make eco-for
 Not done: the lemmas were not each run against a design fault of their own; the bad case checks the flag's
 property. A k-induction run (depth 8) on an earlier version of the lemmas failed its induction step and was not
 pursued, since pdr proves them.
+
+A crash in the check's launch
+-----------------------------
+
+``make eco-formal`` starts its three tasks (``prove``, ``flag`` and ``cover``) at once from one configuration. Up to
+commit 3d078b2 they shared one status database, which a task clears when it starts. Now that the flag's task is
+short, the proof of release 1.2's properties crashed on that database (``no such table: task_property_status``)
+in signoff-7 and in a CI trial of commit 2dda2ec, after proving 7 of its properties, and the check rightly
+reported no verdict. Since 3d078b2 each task names its own work folder and keeps its own database. Three runs of
+``make eco-formal`` in the working copy then passed (prove 41 to 51 s, flag 31 to 42 s, cover 39 s), and
+``make eco-formal-bad`` failed ``lost_write_flagged`` at step 11, as it must.
