@@ -44,6 +44,8 @@ release-4    release run of the        +40.1   0      +7.1   0         0      13
 formal-1     flag's proof, proved      n/a     n/a    n/a    n/a       n/a    n/a     ``formal-1.rst``
 release-5    release run of the        +40.1   0      +7.1   0         0      13,626  ``signoff-7.rst``
              change, PASS
+signoff-7    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-7.rst``
+             (1.2 and the change)
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -83,4 +85,6 @@ figures) and on the change (hold +7.1 ps), and one own check, the flag's proof, 
 checkout, which passed every check but ``record``, since the change's figures had not been recorded yet. formal-1
 is the flag's proof with lemmas on the write FIFO's pointers, which converged in 41 s after the runs without them
 gave no verdict in an hour. release-5 is the release run of the change from a clean checkout, repeated on the recorded
-figures: every check passed, ``record`` and ``frozen`` included.
+figures: every check passed, ``record`` and ``frozen`` included. signoff-7 is ``make signoff`` from a clean checkout after formal-1:
+the sign-off command passed on release 1.2 (the row's figures) and on the change (hold +7.1 ps), and of the own
+checks only the flag's formal check failed, on a crash of its launch, and passed when run again after the fix.
