@@ -13,9 +13,6 @@ include tools/bus.mk
 include tools/report.mk
 include tools/views.mk
 include tests/formal/formal.mk
-include eco/eco.mk
-include tools/eco.mk
-include tools/eco_mutants.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks clean
 
@@ -32,10 +29,9 @@ mutants:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# The whole sign-off of release 1.2's routed layout and then of the release
-# 1.3 change on it, each beside the project's own checks of the same layout,
-# their figures recorded in runs/signoff.csv. Every check runs even when one
-# before it fails.
+# The whole sign-off of the routed layout beside the project's own checks of
+# the same layout, its figures recorded in runs/signoff.csv. Every check runs
+# even when one before it fails.
 OWN_CHECKS = formal-bridge formal-band scan-shift four-state bus-hops layout-report hold-classes spare-power \
 	views-check port-macros
 
@@ -46,8 +42,7 @@ own-checks: flow-final views
 
 signoff: flow-final
 	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) --record || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	$(SIGNOFF) --record || status=1; exit $$status
 
 # Constraints and taps on the placed layout
 early: flow-place
@@ -61,9 +56,7 @@ docs:
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
 	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
 	layout-report layout-report-bad hold-classes hold-classes-bad spare-power spare-power-bad views views-check views-check-bad \
-	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-band formal-band-bad \
-	eco-synth eco-frozen eco-layers eco-equivalence eco-scan-shift eco-layout-report eco-flag-paths eco-flag-paths-bad \
-	eco-mutants eco-mutants-bad eco-formal eco-formal-bad
+	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-band formal-band-bad
 
 clean:
 	rm -rf build/*

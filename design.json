@@ -62,7 +62,10 @@
       "+test=ahb +seed=5",
       "+test=resets +seed=6 +scramble",
       "+test=resets +seed=7 +scramble",
-      "+test=reset_sweep +seed=8 +scramble"
+      "+test=reset_sweep +seed=8 +scramble",
+      "+test=lost_write +seed=9 +scramble",
+      "+test=lost_both +seed=10 +scramble",
+      "+test=lost_traffic +seed=11 +scramble"
     ]
   },
   "spec": "doc/hokkaido_nr.rst",
