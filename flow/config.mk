@@ -40,7 +40,7 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 
 # placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)spare_cells.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)place_pre.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)dont_use.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)dont_use.tcl

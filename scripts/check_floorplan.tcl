@@ -622,6 +622,74 @@ if {$chained != $scan_flops} {
   pass "scan: $chain_count chains, $chained flip-flops, $other_flops synchronizer flip-flops and $spare_flops spare flip-flops outside, $gates clock gates on scan_en"
 }
 
+# Bus stations: each register group in its own region, the arm stations
+# against their mouths in the corner
+set mouth_x [um [expr {[[$block getDieArea] yMax]}]]
+set mouth_y [expr {$mouth_x / 2}]
+set station_patterns {
+  launch u_down_launch.*
+  hub_in u_up_capture.*
+  se_down {g_arm\[0\].u_down_station.*}
+  se_up {g_arm\[0\].u_up_station.*}
+  nw_down {g_arm\[1\].u_down_station.*}
+  nw_up {g_arm\[1\].u_up_station.*}
+}
+foreach {station pattern} $station_patterns {
+  set region [$block findRegion station_$station]
+  if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+    fail "stations: no region station_$station with one box"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  set flops 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [path_of $inst]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr flops
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+      lappend outside [path_of $inst]
+    }
+  }
+  set group [$block findGroup station_$station]
+  set strangers {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMax] || [$cell xMax] <= [$box xMin] || [$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} {
+      continue
+    }
+    if {[$inst getGroup] ne "NULL" && $group ne "NULL" && [[$inst getGroup] getName] eq [$group getName]} {
+      continue
+    }
+    if {[string match TAPCELL* [[$inst getMaster] getName]] || [[$inst getMaster] isEndCap]} {
+      continue
+    }
+    lappend strangers [path_of $inst]
+  }
+  set where ""
+  if {[llength $strangers] > 0} {
+    set where "entered by [llength $strangers] cells of no station, such as [lindex $strangers 0]"
+  } elseif {$x1 > $mouth_x + 0.01 || $y1 > $mouth_y + 0.01} {
+    set where "outside the corner"
+  } elseif {[string match se_* $station] && $x1 < $mouth_x - 1.0} {
+    set where "[format %.1f [expr {$mouth_x - $x1}]] um from the SE mouth"
+  } elseif {[string match nw_* $station] && $y1 < $mouth_y - 1.0} {
+    set where "[format %.1f [expr {$mouth_y - $y1}]] um from the NW mouth"
+  }
+  if {$flops == 0} {
+    fail "stations: no flip-flop matches $pattern"
+  } elseif {[llength $outside] > 0} {
+    fail "stations: [llength $outside] of $station's $flops flip-flops lie outside its region, such as [lindex $outside 0]"
+  } elseif {$where ne ""} {
+    fail "stations: $station's region is $where"
+  } else {
+    pass [format "stations: %s, %d flip-flops in (%.1f, %.1f) to (%.1f, %.1f)" $station $flops $x0 $y0 $x1 $y1]
+  }
+}
+
 if {$failures > 0} {
   puts "Floorplan check: $failures failures"
   exit 1
