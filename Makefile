@@ -14,7 +14,7 @@ include tools/report.mk
 include tools/views.mk
 include tests/formal/formal.mk
 
-.PHONY: all ci bench mutants function early docs signoff own-checks clean
+.PHONY: all ci bench mutants function early docs signoff own-checks drc-seeds clean
 
 # GDS and the hand-off views from the RTL
 all: flow-final views
@@ -40,9 +40,27 @@ own-checks: flow-final views
 	  $(MAKE) --no-print-directory $$check SCAN_FLOW= BUS_FLOW= REPORT_FLOW= || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
 
+# Two more draws of the DRC sample run beside the whole sign-off, each in its
+# own folder, since a run empties its folder first.
+DRC_SEEDS = 2 3
+DRC_SEED_JOBS ?= 2
+DRC_FLOW ?= flow-final
+
+drc-seeds: $(DRC_FLOW)
+	pids=""; for seed in $(DRC_SEEDS); do \
+	  signoff run $(CONFIG) --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out build/signoff-drc-s$$seed \
+	    > build/signoff-drc-s$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(DRC_SEEDS); do \
+	  grep -E '^(PASS|FAIL) +drc' build/signoff-drc-s$$seed.log | sed "s/^/seed $$seed: /"; \
+	  grep -Eq '^PASS +drc' build/signoff-drc-s$$seed.log || { echo "seed $$seed: no drc pass"; status=1; }; \
+	done; exit $$status
+
 signoff: flow-final
-	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) --record || status=1; exit $$status
+	status=0; $(MAKE) --no-print-directory drc-seeds DRC_FLOW= > build/drc-seeds.log 2>&1 & seeds=$$!; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) --record || status=1; \
+	wait $$seeds || { echo "drc-seeds: FAIL"; status=1; }; cat build/drc-seeds.log; exit $$status
 
 # Constraints and taps on the placed layout
 early: flow-place
