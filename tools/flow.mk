@@ -30,7 +30,7 @@ FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorpla
 # Settings by the stages they feed: a change to the first set redoes the flow
 # from the floorplan, to the second from the clock tree.
 FLOW_PLACE_SETTINGS = flow/config.mk flow/dont_use.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-	flow/pdn_band.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+	flow/pdn_band.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/place_pre.tcl flow/stations.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
 	flow/route.mk tools/route_options.mk
 FLOW_ROUTE_SETTINGS = flow/route.mk flow/wire_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/fastroute.tcl \
 	flow/global_route_pre.tcl flow/global_route_post.tcl flow/final_post.tcl flow/layer_rc.tcl flow/timing_report.tcl \
@@ -101,11 +101,16 @@ flow-check:
 	CHECK_DEF=$(FLOW_PLACED).def PLATFORM_DIR=$(FLOW_PLATFORM) \
 	  $(OPENROAD) -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
 
-# The check must reject a layout with one pin moved to another edge.
+# The check must reject a layout with one pin moved to another edge, and one
+# with a station flip-flop moved out of its region.
 flow-check-bad:
 	tclsh $(CURDIR)/tests/cases/move_pin.tcl $(FLOW_PLACED).def $(FLOW_WORK)/bad_pin.def feat_tvalid
 	! CHECK_DEF=$(FLOW_WORK)/bad_pin.def PLATFORM_DIR=$(FLOW_PLATFORM) \
 	  $(OPENROAD) -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
+	tclsh $(CURDIR)/tests/cases/move_station.tcl $(FLOW_PLACED).def $(FLOW_WORK)/bad_station.def u_down_launch.q
+	! CHECK_DEF=$(FLOW_WORK)/bad_station.def PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  $(OPENROAD) -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl > $(FLOW_WORK)/bad_station.log
+	grep 'FAIL stations: 1 of launch' $(FLOW_WORK)/bad_station.log
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
 equivalence-flow: flow-final
