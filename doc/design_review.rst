@@ -306,3 +306,80 @@ a gate-level simulation or a layout step.
      - *Hokkaido-NR block specification*, section Sizing case and the lost-write change, gives the mapping and
        the cells left.
      - eco-1, ``make eco-layout-report``
+
+Fifth review: release 2.0
+=========================
+
+Release 2.0 folds the lost-write flag into the RTL and holds the bus stations in placement regions at the arm
+mouths (*Hokkaido-NR bus plan*, section Stations). Both change the architecture, so the RTL fold-in, the
+placement scripts and a trial layout with the stations held (st1 in ``runs/stations-2.rst``) were reviewed before
+the release layout. The review timed every hop on both sides of a station at SS and FF on st1, traced the flag's
+registers through the scan chains and the resets, measured the corner's density and the spare reach around the
+held stations, and ran the flag's proof by hand on the folded RTL. It did not run the sign-off command, the bench
+or a layout at another column count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R5-1
+     - The spare script did not know the station regions. In st1 the whole ``corridor_east`` cluster, three
+       flip-flops among its 24 cells, stood inside the NW down station's region, and no check looked for it.
+     - moderate
+     - The spare script takes every station box as occupied and puts a cluster beside each. The floorplan check
+       fails on any cell of no station inside a station region.
+     - ``make flow-check`` (fails on st1's placement, passes on route-8), ``make flow-check-bad``
+   * - R5-2
+     - After the fold-in nothing ran the flag's proof or its 15 mutants: the change's targets had left the
+       Makefile, and four documents still cited them.
+     - moderate
+     - The flag's proof with its 16 lemmas joins the bridge's formal check on ``rtl/``, each lemma is run against
+       a fault that breaks it, and the mutants run on ``rtl/``, all in CI.
+     - ``make formal-bridge``, ``formal-flag-bad``, ``formal-lemmas``, ``flag-mutants``
+   * - R5-3
+     - The interface said that after scan shift the flag's registers hold chain data until the next reset. Only
+       ``hresetn`` clears LOST, so after a shift and ``rst_n`` alone the first word read of LOAD can return 1
+       with no write lost.
+     - minor
+     - The interface says that ``hresetn`` clears the flag after scan shift, and that test procedures apply it.
+     - reasoning; the flag's proof starts from ``hresetn``
+   * - R5-4
+     - The bus plan said that no placement constraint holds the stations and gave route-6's centres, while the
+       stations now stand in regions 35 to 60 um from there.
+     - moderate
+     - The plan's tables and figures are taken from release 2.0's layout by one ``make bus-hops`` run.
+     - ``make bus-hops`` on route-8, with the regions required
+   * - R5-5
+     - Square boxes at 55% gathered each station's wires at two of their edges: st1's global route ended with 34
+       gcell edges over the reserve (free tracks left), against none without held stations, 21 of them on the NW
+       down station's east edge.
+     - minor
+     - The down stations' boxes are twice as long along the mouth as across it, at 50% density with 5 um between
+       boxes. st3 ended with 13 such edges, and its detailed route with no violation.
+     - st1 to st3 (``runs/stations-2.rst``), route-8
+   * - R5-6
+     - The launch box is placed from the down stations alone. In st1 the path from the sequencer's slot register
+       to the launch register kept 68.4 ps at SS, against 123.5 ps with the stations free, and ``make bus-hops``
+       timed no path into the launch register.
+     - minor
+     - None to the placement, since the path still closes. ``make bus-hops`` times the hub's paths into the launch
+       register and out of the hub input register.
+     - ``make bus-hops``
+   * - R5-7
+     - The station script reused the flow's message numbers FLW 930 to 933, which the clock-tree and spare
+       scripts use for other errors.
+     - minor
+     - The station script uses FLW 950 to 953.
+     - reasoning
+   * - R5-8
+     - The station script finds its arms from the columns' macros, but the macro script stops at any count but 8
+       (FLW 912), so neither runs at 3, 4, 6 or 12 columns.
+     - minor
+     - The specification says that the floorplan scripts take eight columns, and that another count needs its
+       own macro arrangement.
+     - reasoning
