@@ -5,13 +5,17 @@ FORMAL_TIMEOUT ?= 1800
 BRIDGE_PROVE_TIMEOUT ?= 600
 BRIDGE_FLAG_TIMEOUT ?= 900
 BRIDGE_COVER_TIMEOUT ?= 600
+LEMMA_TIMEOUT ?= 600
+LEMMA_JOBS ?= 4
 FORMAL_RTL = hnr_sync.sv hnr_async_fifo.sv hnr_ahb_bridge.sv
 FORMAL_FAULT = tests/faults/frozen_cross_decision.patch
 FLAG_FAULT = tests/faults/lost_write_no_set.patch
 BAND_FAULT = tests/faults/band_overrun.patch
+LEMMA_FAULTS = $(sort $(wildcard tests/faults/lemmas/lemma_*.patch))
+LEMMA_NAMES = $(basename $(notdir $(LEMMA_FAULTS)))
 comma := ,
 
-.PHONY: formal-bridge formal-bridge-bad formal-flag-bad formal-band formal-band-bad
+.PHONY: formal-bridge formal-bridge-bad formal-flag-bad formal-lemmas formal-band formal-band-bad
 
 # Next-state logic of $(1)/rtl and the generated wrapper in $(2), with the
 # check from $(3). Each step leaves its exit code in $(2)/*.status for
@@ -119,6 +123,50 @@ formal-flag-bad:
 	  || { echo "formal-flag-bad: FAIL, the counterexample left no trace"; exit 1; }; \
 	grep -o 'failed assertion bridge_check\.[A-Za-z0-9_]* .* step [0-9]*' $(FORMAL_DIR)/flag-bad/run/flag.log | sed 's/^/flag: /'; \
 	echo "formal-flag-bad: the flag without its set term fails the proof with a counterexample"
+
+# Each lemma against the fault named after it in tests/faults/lemmas/, a
+# patch to a copy of rtl/ or of the check. The run keeps that lemma alone, so
+# it passes only with a counterexample to the named lemma. Every lemma of the
+# check must have its fault.
+formal-lemmas:
+	@test -n "$(LEMMA_NAMES)" || { echo "FORMAL LEMMAS FAIL: no lemma fault in tests/faults/lemmas"; exit 1; }
+	rm -rf $(FORMAL_DIR)/lemmas
+	status=0; $(MAKE) --no-print-directory -k -O -j $(LEMMA_JOBS) $(addprefix formal-lemma-,$(LEMMA_NAMES)) || status=$$?; \
+	missing=$$(grep -o '^ *lemma_[a-z_]*:' tests/formal/bridge_check.sv | tr -d ' :' | sort -u \
+	  | while read lemma; do test -f tests/faults/lemmas/$$lemma.patch || echo $$lemma; done); \
+	broken=0; \
+	for lemma in $(LEMMA_NAMES); do \
+	  cat $(FORMAL_DIR)/lemmas/$$lemma/verdict 2>/dev/null || echo "$$lemma: FAIL, the run left no verdict"; \
+	  grep -q ': fails at step' $(FORMAL_DIR)/lemmas/$$lemma/verdict 2>/dev/null && broken=$$((broken + 1)); \
+	done; \
+	for lemma in $$missing; do echo "$$lemma: FAIL, no fault in tests/faults/lemmas"; done; \
+	total=$$(grep -o '^ *lemma_[a-z_]*:' tests/formal/bridge_check.sv | sort -u | wc -l); \
+	if test $$status = 0 && test -z "$$missing" && test $$broken = $$total; then \
+	  echo "FORMAL LEMMAS PASS: $$broken of $$total lemmas fail on their faults"; \
+	else \
+	  echo "FORMAL LEMMAS FAIL: $$broken of $$total lemmas fail on their faults"; exit 1; \
+	fi
+
+formal-lemma-%:
+	rm -rf $(FORMAL_DIR)/lemmas/$*
+	mkdir -p $(FORMAL_DIR)/lemmas/$*/copy/tests/formal
+	cp -r rtl $(FORMAL_DIR)/lemmas/$*/copy/
+	cp tests/formal/bridge_check.sv $(FORMAL_DIR)/lemmas/$*/copy/tests/formal/
+	patch -d $(FORMAL_DIR)/lemmas/$*/copy -p1 --quiet --no-backup-if-mismatch < tests/faults/lemmas/$*.patch
+	$(call formal_prepare,$(FORMAL_DIR)/lemmas/$*/copy,$(FORMAL_DIR)/lemmas/$*/run,$(FORMAL_DIR)/lemmas/$*/copy/tests/formal)
+	printf 'select -assert-count 1 bridge_check/%s\nchformal -remove -assert bridge_check/* bridge_check/%s %%d\n' $* $* \
+		> $(FORMAL_DIR)/lemmas/$*/run/lemma.ys
+	$(call formal_task,$(FORMAL_DIR)/lemmas/$*/run,lemma,bridge,$(LEMMA_TIMEOUT))
+	@run=$(FORMAL_DIR)/lemmas/$*/run; \
+	if test "$$(cat $$run/expose.status)$$(cat $$run/harness.status)" != 00; then \
+	  echo "$*: FAIL, the faulty copy did not build, see $$run"; \
+	elif grep -q 'failed assertion bridge_check\.$* ' $$run/lemma.log && test -s $$run/bridge_lemma/engine_0/trace.vcd; then \
+	  echo "$*: fails at $$(grep -o 'failed assertion bridge_check\.$* .* step [0-9]*' $$run/lemma.log | grep -o 'step [0-9]*' | head -1) when $$(sed -n '1s/^# deliberate test bug: \(.*\)\.$$/\1/p' tests/faults/lemmas/$*.patch)"; \
+	elif grep -q 'DONE (PASS, rc=0)' $$run/lemma.log; then \
+	  echo "$*: FAIL, the lemma holds on its fault"; \
+	else \
+	  echo "$*: FAIL, no counterexample (exit $$(cat $$run/lemma.status)), see $$run/lemma.log"; \
+	fi > $$run/../verdict; cat $$run/../verdict; grep -q ': fails at step' $$run/../verdict
 
 # The band check runs on the whole sequencer with every input free. The cover
 # run must reach band 66 and the end of a build, so the proof is not vacuous.
