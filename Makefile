@@ -12,6 +12,7 @@ include tools/checks.mk
 include tools/bus.mk
 include tools/report.mk
 include tools/views.mk
+include tools/flag_mutants.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks clean
@@ -32,8 +33,8 @@ function:
 # The whole sign-off of the routed layout beside the project's own checks of
 # the same layout, its figures recorded in runs/signoff.csv. Every check runs
 # even when one before it fails.
-OWN_CHECKS = formal-bridge formal-band scan-shift four-state bus-hops layout-report hold-classes spare-power \
-	views-check port-macros
+OWN_CHECKS = formal-bridge formal-band flag-mutants scan-shift four-state bus-hops layout-report hold-classes \
+	spare-power views-check port-macros
 
 own-checks: flow-final views
 	status=0; for check in $(OWN_CHECKS); do \
@@ -56,7 +57,8 @@ docs:
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
 	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
 	layout-report layout-report-bad hold-classes hold-classes-bad spare-power spare-power-bad views views-check views-check-bad \
-	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-flag-bad formal-lemmas formal-band formal-band-bad
+	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-flag-bad formal-lemmas formal-band formal-band-bad \
+	flag-mutants flag-mutants-bad
 
 clean:
 	rm -rf build/*
