@@ -46,6 +46,8 @@ release-5    release run of the        +40.1   0      +7.1   0         0      13
              change, PASS
 signoff-7    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-7.rst``
              (1.2 and the change)
+formal-2     flag's proof and mutants  n/a     n/a    n/a    n/a       n/a    n/a     ``formal-2.rst``
+             on rtl/
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -88,3 +90,5 @@ gave no verdict in an hour. release-5 is the release run of the change from a cl
 figures: every check passed, ``record`` and ``frozen`` included. signoff-7 is ``make signoff`` from a clean checkout after formal-1:
 the sign-off command passed on release 1.2 (the row's figures) and on the change (hold +7.1 ps), and of the own
 checks only the flag's formal check failed, on a crash of its launch, and passed when run again after the fix.
+formal-2 moved the flag's proof, with its lemmas, into the bridge's proof on ``rtl/`` and its mutants onto ``rtl/``.
+Each of the 16 lemmas failed on a fault of its own, and all 15 mutants were killed.
