@@ -47,6 +47,10 @@ release-5    release run of the        +40.1   0      +7.1   0         0      13
 signoff-7    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-7.rst``
              (1.2 and the change)
 formal-2     flag's proof and mutants  n/a     n/a    n/a    n/a       n/a    n/a     ``formal-2.rst``
+r20a         GDS, flag in the RTL      +43.8   0      +8.1   0         0      13,652  ``stations-2.rst``
+st1          GDS, stations held        +62.7   0      +8.1   34        0      13,653  ``stations-2.rst``
+st2          GDS, stations held        +25.1   0      +8.4   5         0      13,737  ``stations-2.rst``
+st3          GDS, stations held        +34.5   0      +8.1   13        0      13,705  ``stations-2.rst``
              on rtl/
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
@@ -92,3 +96,6 @@ the sign-off command passed on release 1.2 (the row's figures) and on the change
 checks only the flag's formal check failed, on a crash of its launch, and passed when run again after the fix.
 formal-2 moved the flag's proof, with its lemmas, into the bridge's proof on ``rtl/`` and its mutants onto ``rtl/``.
 Each of the 16 lemmas failed on a fault of its own, and all 15 mutants were killed.
+r20a is the flow on the RTL with the lost-write flag folded in, with no station held; st1 to st3 hold the bus
+stations in regions at the arm mouths at three settings, and their overflow column counts global-route edges over
+the router's reserve with free tracks left (``stations-2.rst``).
