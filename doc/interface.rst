@@ -6,7 +6,7 @@ This page gives what is seen at the ports and registers of ``hokkaido_nr``. The 
 takes gains over two AXI4-Stream ports on ``clk``. Firmware loads weights and controls the engine over an AHB-Lite
 slave on ``hclk``, which is asynchronous to ``clk``. The function behind the ports is in *Hokkaido-NR block
 specification*. Cycle counts are those of the RTL at eight columns unless stated. The testbench runs named in the
-tables exercise them, and all eight runs pass in the sign-off command.
+tables exercise them, and their results are given in *Hokkaido-NR block specification*, section Verification.
 
 Ports
 =====
@@ -120,8 +120,7 @@ Offset   Name            Access  Reset        Bits
 0x0004   CTRL            RW      0            [0] ENABLE (frames start only when 1), [1] ONE_GROUP
 0x0008   FEAT_SHIFT      RW      0            [3:0] right shift of the features before saturation
 0x000C   LOAD            RW      0            [0] REQ, [1] GRANT (read only, the grant as the slave trusts it),
-                                              [2] LOST (read only, cleared by a word read of LOAD; release 1.3,
-                                              reads 0 in release 1.2)
+                                              [2] LOST (read only, cleared by a word read of LOAD)
 0x0010   STATUS          RO      0x2, then 0  [0] BUSY, [1] CLEARING, [2] GRANT (engine view), [6:4] hops waiting
 0x0014   FRAMES          RO      0            frames completed since ``rst_n`` (32 bits, wraps)
 0x0018   FRAME_CYCLES    RO      0            clk cycles of the last frame, first issued beat to last gain
@@ -313,8 +312,8 @@ Writes that got OKAY are lost if they are still in the FIFO when the crossings r
 every write taken up to the edge on which ``cross_rst_hclk`` rises, the last ones up to two ``hclk`` cycles after
 the pin fell, and with ``hresetn`` every write in the FIFO when the pin falls. The entry at the head of the FIFO
 can still be applied on the ``clk`` edge at which the reset asserts. Firmware rewrites the engine registers after
-``rst_n`` and repeats a weight load that a reset interrupted. From release 1.3 the slave records such a loss in
-LOAD.LOST (section Lost-write flag).
+``rst_n`` and repeats a weight load that a reset interrupted. The slave records such a loss in LOAD.LOST
+(section Lost-write flag).
 
 .. list-table::
    :header-rows: 1
@@ -363,11 +362,9 @@ The first access after each reset is as follows.
 Lost-write flag
 ---------------
 
-Release 1.2 gives firmware no sign of the loss described above, and LOAD[2] reads 0. Release 1.3 adds LOAD.LOST, a
-sticky flag in the slave that is added in the metal layers alone (*Hokkaido-NR block specification*, section Spare
-cells). It is read as LOAD[2], writes leave it alone, and a word read of LOAD that returns it also clears it.
-Firmware reads LOAD once
-engine transfers no longer get ERROR after a reset. LOST = 1 then means that at least one write that got OKAY
+LOAD.LOST is a sticky flag in the slave that tells firmware about the loss described above. It is read as LOAD[2],
+writes leave it alone, and a word read of LOAD that returns it also clears it. Firmware reads LOAD once engine
+transfers no longer get ERROR after a reset. LOST = 1 then means that at least one write that got OKAY
 since the previous read of LOAD was dropped by a crossing reset, or may have been (see the false-set window below).
 
 Two edges are named here. R is the ``hclk`` edge at which ``cross_rst_hclk`` rises, the 2nd after the pin falls
@@ -393,8 +390,8 @@ value, 0, or a mix of old and reset bits, for a FIFO that still holds writes. Wh
 edge late, that reset value can reach PENDING on R. PENDING_LATE on J comes from one cycle earlier and still holds
 a judgement made before the reset, so the flag depends only on ``write_empty`` as it was in the cycle before R - 1.
 
-- **Reset value.** 0 after ``hresetn``, and so after power-up, which asserts both resets. After scan shift the
-  three registers hold chain data until the next reset.
+- **Reset value.** 0 after ``hresetn``, and so after power-up, which asserts both resets. ``rst_n`` alone does
+  not clear it (below).
 - **Set.** Only on J of a crossing reset with ``bus_rst`` low, when PENDING or PENDING_LATE is 1 at J.
 - **Cleared.** By a word read of LOAD, at the end of its data phase, and by ``bus_rst``. When a set and a read fall
   on the same edge J, the set wins and the flag is 1 after it. LOAD writes, reads of another size or offset, and
@@ -403,8 +400,14 @@ a judgement made before the reset, so the flag depends only on ``write_empty`` a
 - **rst_n.** Does not clear the flag. It sets the flag on J when writes were waiting, and a flag already set stays
   set.
 - **hresetn.** Clears the flag on the first ``hclk`` edge with ``bus_rst`` high and holds it at 0 until ``bus_rst``
-  falls. Writes dropped by ``hresetn`` are not recorded, since the master that issued them is reset with the bus, as
-  in release 1.2.
+  falls. Writes dropped by ``hresetn`` are not recorded, since the master that issued them is reset with the bus.
+- **Scan shift.** After shift, LOST, PENDING and PENDING_LATE hold whatever the chain left in them. Only ``bus_rst``
+  clears LOST, so ``rst_n`` alone leaves it as the chain left it. ``rst_n`` holds PENDING and PENDING_LATE at 0
+  only from R on, so a 1 that the chain left in either of them can still set LOST on J. The first word read of
+  LOAD can then return LOST = 1 although no write was lost. Test procedures therefore apply ``hresetn`` after
+  scan shift, before the block runs in functional mode. ``hresetn`` clears LOST on the first ``hclk`` edge with
+  ``bus_rst`` high, and PENDING and PENDING_LATE while ``cross_rst_hclk`` is high, which lasts until two edges
+  after ``bus_rst`` falls.
 
 Cases where a reset meets a write:
 
@@ -475,13 +478,21 @@ it until a word read of LOAD has returned the flag, or ``hresetn`` clears it. In
    wins over a read on J. After J, PENDING and PENDING_LATE are 0, and the flag falls only by a word read of LOAD,
    which returns the 1, or by ``bus_rst``.
 
-``make eco-formal`` checks the claim on the patched slave, with both clocks free and every flip-flop free to take
-a crossing reset on either side of the edge at which it changes, and proves it unbounded. The same run proves 16
-lemmas on the write FIFO's pointers and synchronizer stages (their order in every state of the read side's reset),
-which the solver needs to converge; none of them is assumed. The check assumes what the reset synchronizers and
-the minimum reset lengths give: ``bus_rst``, ``cross_rst_bus`` and ``cross_rst_engine`` stay high over at least two
-edges of their clocks, and ``clk`` has at least two edges between the rise of the crossing resets and J. The bench's
-runs lost_write, lost_both and lost_traffic check the cases of the table at the ports.
+The flag is checked in three ways.
+
+- ``make formal-bridge`` proves the claim unbounded on the RTL's slave, beside the bridge's other properties, with
+  both clocks free and every flip-flop free to take a crossing reset on either side of the edge at which it
+  changes. The same run proves 16 lemmas on the write FIFO's pointers and synchronizer stages (their order in
+  every state of the read side's reset), which the solver needs to converge. None of them is assumed. The check
+  assumes only what the reset synchronizers and the minimum reset lengths give: ``bus_rst``, ``cross_rst_bus``
+  and ``cross_rst_engine`` stay high over at least two edges of their clocks, and ``clk`` has at least two edges
+  between the rise of the crossing resets and J.
+- The proof is seen to fail where it must. ``make formal-bridge-bad`` freezes the crossing decision and
+  ``make formal-flag-bad`` removes the flag's set term, and both must fail. ``make formal-lemmas`` runs each
+  lemma alone against a fault that breaks it and passes only when every lemma gets a counterexample.
+- The testbench's runs lost_write, lost_both and lost_traffic check the cases of the table at the ports.
+  ``make flag-mutants`` runs them on 15 mutants of the flag logic and passes only when every mutant is killed.
+  ``make flag-mutants-bad`` gives it a mutant that changes only a comment, which must survive and fail it.
 
 Requests that meet
 ==================
@@ -514,8 +525,8 @@ Requests that meet
    * - Gain FIFO without room and a B2-T step
      - The step waits. No gain is lost or reordered.
    * - Either reset during a FIFO write or an engine read
-     - The entry or the read is dropped, and no late response comes after the reset. From release 1.3 a write
-       dropped by ``rst_n`` sets LOAD.LOST (section Lost-write flag).
+     - The entry or the read is dropped, and no late response comes after the reset. A write dropped by ``rst_n``
+       sets LOAD.LOST (section Lost-write flag).
    * - ``hresetn`` during a transfer's data phase
      - The transfer ends with ``ahb_hreadyout`` high and no effect. The master is in reset too.
    * - Hop arriving during the state clear
