@@ -11,7 +11,9 @@ and its outline is an L that wraps around the voice detector in the upper-right 
 The ports and registers are given in *Hokkaido-NR interface*. Cycle figures of the engine follow from the RTL's
 schedule and stage tables, and the testbench measures the main ones at the ports. Figures of the layout name the
 run that produced them (synth-1, place-1, route-1 and signoff-1, each with its record among the runs). Where no run
-exists yet, the text says so.
+exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths. Until
+that layout has its own runs, the layout figures given here are those of release 1.2's layout (route-7 and
+signoff-5) and of the runs before it, each named where it is given.
 
 Function
 ========
@@ -178,22 +180,29 @@ Each arm has one down station (``g_arm[a].u_down_station``, broadcast, issue con
 station (``g_arm[a].u_up_station``, results). Arm 0 is the SE arm with columns 0 to ``ceil(COLUMNS/2) - 1``, arm 1
 the NW arm with the rest.
 
-The stations do not stand at the arm mouths, and no placement constraint holds them. The timing-driven placer puts
-both down stations in the corner between the launch register and the arms, and each up station near the columns
-that it serves, in or next to its arm. We keep this placement because it meets what the stations are for. In
-route-7 all 30 station-to-station hops close within one cycle at SS, and the tightest, the write-back from the SE
-down station to column 2, has 102.8 ps of setup slack (95.1 ps to columns 6 and 7 in route-6). Each station is one register stage of the round trip
-wherever it stands, so its place changes the wire delay of its hops but not the count of 19 cycles against the 22
-allowed (section Round trip).
+The six register groups of the buses are held in placement regions at the arm mouths. They are the launch register
+(``u_down_launch``), the two down stations, the two up stations and the hub input register (``u_up_capture``).
+The station script (``flow/stations.tcl``) creates the regions before global placement and finds the arms, their
+mouths and the free room from the macros by query. Each region is one box, sized from its group's flip-flops and
+the inverters on their QN outputs at 50% density, and it is exclusive, so no other cell is placed in it.
 
-Regions cannot hold the stations, because the placer closes every region to all other cells, whatever their type.
-A trial held the launch register and the down stations in the corner and the first 40 um of each arm, and each up
-station in its arm, as inclusive regions created before global placement. Global placement then stopped at once,
-with no free row area left for the cells outside the regions. Zones that share the corner with the gate unit and
-the hub logic therefore cannot be used. A fence around the station registers alone was not tried, since it would
-keep them apart from their output inverters and from the repeaters that repair adds. The flow is deterministic, so
-a station moves only when the netlist or a setting changes. Where each station stands in the current layout is
-given in *Hokkaido-NR bus plan*, section Stations.
+- Each down station stands in the corner against its arm's mouth, as near the middle of the arm as the corner's
+  macros allow. Its box is twice as long along the mouth as across it, because its inputs come in from the hub on
+  one long side and its outputs leave across the mouth on the other.
+- Each up station stands beside its down station at the same mouth, on the hub side.
+- The launch register takes the free box nearest the middle of the two down stations, and the hub input register
+  the free box nearest the middle of the two up stations.
+
+The boxes stay 5 um apart, which leaves room for the repeaters between them. The floorplan check fails when a
+station flip-flop lies outside its region, when a region leaves the corner or an arm station's region stands more
+than 1 um off its mouth, and when a cell of no station other than a tap lies inside a region.
+The regions are small and hold the station registers alone because the placer closes every region to all other
+cells, whatever their type. An earlier trial that held the stations in inclusive regions over the corner and the
+first 40 um of each arm stopped global placement at once, with no free row area left for the cells outside them.
+
+Each station is one register stage of the round trip wherever it stands, so its place changes the wire delay of
+its hops but not the count of 19 cycles against the 22 allowed (section Round trip). Where each station stands,
+and the slack of each hop, are given in *Hokkaido-NR bus plan*.
 
 Gate unit
 ---------
@@ -306,10 +315,19 @@ buffers scale with the logic, and route-1 made no attempt to reduce them (it pad
 margin). The block is therefore built at eight columns, the planned value, and all layout figures in this document
 are those of eight columns. The column count is fixed with the outline at RTL freeze.
 
+The floorplan scripts (macro placement and station regions) are written for eight columns, because the macro
+arrangement places three weight macros a column in two arms. Each pair of columns in an arm takes three stacks of
+two macros. The macro script therefore stops with FLW 912 when a column has other than three weight macros, and
+with FLW 914 when an arm holds an odd number of columns. Every other count needs a new arrangement. At 3, 4, 6 and
+12 columns a column has 8, 6, 4 and 2 weight macros, and at 3 and 6 columns one arm or both hold an odd number of
+columns. The station script finds the arms and the stations from the placed macros, but it has run only on the
+eight-column arrangement. The other counts have been simulated (run columns-1), and 4 and 12 synthesized
+(synth-1), but none has been laid out.
+
 Release 1.0 (route-5) still placed 88,111 such cells, 17,393 of them hold buffers. Once hold was repaired at its
 causes (section Hold repair), route-6 placed 74,664 for the same RTL, 3,570 of them hold buffers, and route-7
-places 73,495, 3,158 of them hold buffers, which is 10.4% under the estimate. The 832 spare cells of route-7
-(section Spare cells) are counted apart. No cells are added to make up the difference.
+(release 1.2) placed 73,495, 3,158 of them hold buffers, which is 10.4% under the estimate. The 832 spare cells of
+route-7 (section Spare cells) are counted apart. No cells are added to make up the difference.
 
 Weights
 -------
@@ -465,7 +483,7 @@ reset synchronizers, gate control    ``u_reset_*``, the enable of ``u_clock_gate
 ``u_gate_unit``                      s, t, update, group state, requantization, gains       engine_clk
 ``u_act_buf``                        four 256x64 activation banks                           engine_clk
 ``u_state_banks``                    four 256x64 time-state banks                           engine_clk
-``g_arm[a]`` stations                down and up station of each arm                        engine_clk
+``g_arm[a]`` stations                down and up station of each arm, at its mouth          engine_clk
 ===================================  ====================================================  ==============
 
 The receiver, the feature SRAMs and the gain output stay on the free clock so that hops arriving while the
@@ -563,10 +581,9 @@ reserved M6 band along each arm. In place-1's global route the buses took 20.7% 
 band and 12.6% in the NW arm's, averaged over the band, with no gcell edge over capacity there, and route-1 routed
 with no overflow. No channel along the arm was needed.
 
-The stations stand where the placer puts them (section Buses and stations). The longest station-to-station hops
-run from a down station to the farthest column of its arm, and in route-5 and route-6 the centres of their
-register groups lie up to 159 um apart in the SE arm and 131 um in the NW arm. The repeaters on these hops come from synthesis and
-the repair steps of the flow. Where the stations stand, the repeaters and the slack of each hop are listed in
+The stations are held at the arm mouths (section Buses and stations), so the longest station-to-station hops run
+from a down station at the mouth to the farthest column of its arm. The repeaters on these hops come from synthesis
+and the repair steps of the flow. Where the stations stand, the repeaters and the slack of each hop are listed in
 *Hokkaido-NR bus plan*, sections Stations, Repeaters and Hop timing.
 
 Floorplan
@@ -617,10 +634,10 @@ Regions
 =======================  =========================================================================  ===========
 Region                   Content                                                                    Macros
 =======================  =========================================================================  ===========
-SW corner, inside        the hub (gate unit, sequencer, launch and merge, arm stations),            2 x 128x64
-                         ``u_feat_in`` by the feature pins, ``u_gain_out`` by the gain pins,
-                         ``u_ahb_bridge`` by the bottom edge, the two feature SRAMs inland at
-                         the foot of the notch's west edge
+SW corner, inside        the hub (gate unit, sequencer, launch and merge), the six station          2 x 128x64
+                         regions at the arm mouths, ``u_feat_in`` by the feature pins,
+                         ``u_gain_out`` by the gain pins, ``u_ahb_bridge`` by the bottom edge,
+                         the two feature SRAMs inland at the foot of the notch's west edge
 SW corner, outer edges   four activation banks and four time-state banks, back to back, pins        8 x 256x64
                          toward the hub
 SE arm                   columns 0 to ceil(C/2) - 1, column 0 nearest the hub                       12 x 256x64
@@ -629,11 +646,11 @@ NW arm                   the other columns, the first of them nearest the hub   
 
 Because the whole L is sized to 62%, the regions are balanced against each other. With 2 um halos all round an
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
-well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason the launch
-register and the down stations stand in the corner, the columns nearest the corner keep part of their logic there,
-and halos are wide only on the macros' pin side. The final layout (route-7, ``make layout-report``) gives these
-utilizations, counting cells, spare cells, taps, buffers and clock cells over each region less its macros and
-halos.
+well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason all six station
+regions lie in the corner, the columns nearest the corner keep part of their logic there, and halos are wide only
+on the macros' pin side. Release 1.2's layout (route-7, ``make layout-report``), in which the placer chose where
+the stations stood, gave these utilizations, counting cells, spare cells, taps, buffers and clock cells over each
+region less its macros and halos.
 
 ===========  =========  =========  ===========  =====================  =====================
 Region       Cells um2  Free um2   Utilization  Release 1.1 (route-6)  Release 1.0 (route-5)
@@ -653,13 +670,12 @@ Macros
 The fakeram pins are all on the macro's left edge on M4. A column's weight macros stand together in its arm, in R0
 or MY so that their pin edge faces the column's logic. An arm is two macro heights thick (2 x 42 um = 84 um of
 95.04 um at H = 190.08 um), so its macros stand in stacked pairs, 0.48 um apart, with logic channels between the
-pairs. Every macro sits on the routing track grid. The macro script arranges three weight macros per column in the
-arm stacks, and a twelve-column layout needs a new arrangement with two per column. The pin-side halo leaves room
-for hold buffers on each macro input, because the fakeram's 50 ps input hold fails at the fast corner against a
-lightly loaded flip-flop (DR-12). The SRAM clocks come earlier where that helps, and hold repair keeps 12 ps at the
-fakeram inputs (section Hold repair). The bottom edge of the corner takes eight upright
-macros and its west edge only one, so the eight banks stand back to back and the feature SRAMs stand inland beside
-the receiver.
+pairs. Every macro sits on the routing track grid. The macro script arranges three weight macros a column in the
+arm stacks, which fits eight columns only (section Column count). The pin-side halo leaves room for hold buffers
+on each macro input, because the fakeram's 50 ps input hold fails at the fast corner against a lightly loaded
+flip-flop (DR-12). The SRAM clocks come earlier where that helps, and hold repair keeps 12 ps at the fakeram inputs
+(section Hold repair). The bottom edge of the corner takes eight upright macros and its west edge only one, so the
+eight banks stand back to back and the feature SRAMs stand inland beside the receiver.
 
 Pins
 ----
