@@ -1086,8 +1086,9 @@ Verification
 ============
 
 The self-checking testbench compares every gain with a bit-exact reference model of section Function and checks the
-ports and registers against *Hokkaido-NR interface*. Its eight runs pass in the sign-off command's bench check,
-which took 118 s with its build in signoff-3.
+ports and registers against *Hokkaido-NR interface*. A reference of LOAD.LOST at the ports judges every LOAD read
+in every run. It sets the flag exactly where the interface's case table does, and accepts either value only in the
+false-set window. The testbench has eleven runs.
 
 ==============  ==============================================================================================
 Run             What it drives and checks
@@ -1103,30 +1104,10 @@ resets          ``rst_n`` and ``hresetn`` alone and together in mid-traffic, fro
 reset_sweep     a reset in each ``clk`` cycle of a write crossing and of a read crossing, and ``rst_n`` falling in
                 each cycle of an engine transfer (address phase, data cycles, a write waiting on a full FIFO)
                 at points across the ``hclk`` period
-==============  ==============================================================================================
-
-At eight columns the workload run measured a steady period of 12,288 cycles (FRAME_CYCLES reads 12,269), and the
-loop run measured R = 19. The sign-off command recorded the same figures (frame cycles 12,288, 8 columns, round trip
-19). In signoff-5 its mutant check caught 30 of 30 mutants drawn over all modules and 20 of 20 drawn in the control
-logic, each with one more proved equivalent, and its coverage check measured 99.4% of lines and 98.9% of
-branches. In signoff-4 one mutant survived, which changes a comparison with a value of ``build_band`` above 66, so
-no test can catch it. ``make formal-band`` proves on the whole sequencer, with every input free after the power-up
-reset, that the counter never passes 66, and the sign-off's own proof found that mutant equivalent in release-2
-and signoff-5. The scan shift simulation through all 16 chains
-and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
-``make four-state`` and pass.
-
-Release 1.3's bench patch adds three runs for LOAD.LOST, and a reference of the flag at the ports that judges every
-LOAD read in all eleven runs. The reference sets the flag exactly where the interface's case table does, and
-accepts either value only in the false-set window.
-
-==============  ==============================================================================================
-Run             What it drives and checks
-==============  ==============================================================================================
 lost_write      a lone write with ``rst_n`` swept across its passage in 54 steps of one ``clk`` cycle, and
-                ``hresetn`` likewise; LOAD reads, writes and reads of other sizes 0 to 7 edges after a lost push;
-                transfers that must not clear the flag; ``rst_n`` with the FIFO empty; two losses in a row;
-                ``hresetn`` with a read captured in bus reset; a full FIFO on a slow ``clk``; the slave's resend
+                ``hresetn`` likewise, LOAD reads, writes and reads of other sizes 0 to 7 edges after a lost push,
+                transfers that must not clear the flag, ``rst_n`` with the FIFO empty, two losses in a row,
+                ``hresetn`` with a read captured in bus reset, a full FIFO on a slow ``clk``, the slave's resend
                 of REQ = 1 still waiting
 lost_both       ``hresetn`` against ``rst_n`` at 44 skews from -14 to +18 ns, at the minimum and longer lengths,
                 with the flag set and clear before, each pin inside a long pulse of the other
@@ -1134,11 +1115,27 @@ lost_traffic    48 minimum resets of random kind in random AHB-Lite traffic and 
                 slow ``clk``, from a scrambled start state
 ==============  ==============================================================================================
 
-``make eco-mutants`` runs these runs on 15 mutants of the flag logic and kills all 15, and the sign-off's coverage
-check of the patched design leaves no line or branch of the bridge uncovered. ``make eco-formal`` proves, unbounded,
-that a write that got OKAY and was dropped leaves the flag set until a word read of LOAD or ``hresetn``, beside
-every property of release 1.2's bridge check. Without help the solver gave no verdict within an hour (signoff-6).
-The flag's run therefore also proves 16 lemmas that order the FIFO's pointers and synchronizer stages in each state
-of the read side's reset (running, hit by the reset's rise on some bits, held) and tie them to the check's counts
-of pushes and pops; with them it converges in about 40 s (formal-1). No lemma is assumed, and four covers show
-their cases reached. With the flag's set term removed the proof fails at once (``make eco-formal-bad``).
+No sign-off of release 2.0 is recorded yet, so the bench, coverage and mutant figures below are those of release
+1.2, whose RTL had no flag and whose bench had the first eight runs. They passed in the sign-off command's bench
+check, which took 118 s with its build in signoff-3. At eight columns the workload run measured a steady period of
+12,288 cycles (FRAME_CYCLES reads 12,269), and the loop run measured R = 19. The sign-off command recorded the same
+figures (frame cycles 12,288, 8 columns, round trip 19). In signoff-5 its mutant check caught 30 of 30 mutants drawn
+over all modules and 20 of 20 drawn in the control logic, each with one more proved equivalent, and its coverage
+check measured 99.4% of lines and 98.9% of branches. In signoff-4 one mutant survived, which changes a comparison
+with a value of ``build_band`` above 66, so no test can catch it. ``make formal-band`` proves on the whole
+sequencer, with every input free after the power-up reset, that the counter never passes 66, and the sign-off's
+own proof found that mutant equivalent in release-2 and signoff-5. The scan shift simulation through all 16 chains
+and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
+``make four-state`` and pass on route-7.
+
+The flag has checks of its own beside the sign-off command's. ``make flag-mutants`` runs the three lost-write runs
+on 15 mutants of the flag logic and passes only when every mutant is killed. ``make flag-mutants-bad`` gives it a
+mutant that changes only a comment, which must survive and fail it. ``make formal-bridge`` proves, unbounded, that
+a write that got OKAY and was dropped leaves the flag set until a word read of LOAD or ``hresetn``, beside every
+other property of the bridge. The solver converges on this claim only with the help of 16 lemmas that order the
+FIFO's pointers and synchronizer stages in each state of the read side's reset (running, hit by the reset's rise on
+some bits, held) and tie them to the check's counts of pushes and pops. The same run proves the lemmas, none of
+them is assumed, and it passes only when its covers show the lemmas' cases reached. ``make formal-lemmas`` runs
+each lemma alone against a fault that breaks it and passes only when every lemma gets a counterexample. The proof
+must fail with the crossing decision frozen (``make formal-bridge-bad``) and with the flag's set term removed
+(``make formal-flag-bad``).
