@@ -178,6 +178,10 @@ gate through a buffer tree, and it must be held at 0 in functional mode. Each ``
 budgeted against the clock of its chain, and ``scan_en`` against ``clk``, in the hand-off constraints of mode
 ``shift``.
 
+After scan shift the tester applies ``hresetn`` before the block runs in functional mode, because ``rst_n`` alone
+leaves LOAD.LOST and the two registers that set it as the chain left them (*Hokkaido-NR interface*, section
+Lost-write flag).
+
 Spare cells
 ===========
 
@@ -187,30 +191,31 @@ and the SPEF like any other cell, fixed in place with their inputs tied low (the
 high) through their cluster's own tie cells and their outputs open. They reach no port and no clock, so the
 abstract and the timing models do not show them. A chip-level flow must keep them: they have no load, and a tool
 that removes dangling cells would take them out. The 110 spare flip-flops have their clock pins tied low and are
-on no scan chain. Release 1.3 takes 18 of them into use, 3 flip-flops among them, which join chain 0 and
-``hclk`` leaves of the tree (section Release 1.3).
+on no scan chain. None of the spare cells is in use.
 
-Release 1.3
-===========
+Changes since release 1.3
+=========================
 
-Release 1.3 adds LOAD.LOST, a flag that records writes lost at a crossing reset (*Hokkaido-NR interface*, section
-Lost-write flag), in the metal layers alone on release 1.2's layout. ``make eco`` builds its database as the flow
-variant ``lost_write`` from release 1.2's routed database, and ``make eco-views`` writes its views into
-``build/eco/views/`` as ``make views`` does for release 1.2. For the integrator the following changed.
+Release 2.0 is a new base-layer revision. For the integrator the following changed.
 
-- The GDS, the hand-off netlist and the SPEF. 18 spare cells of the clusters ``bridge`` and ``crossings`` are in
-  use, and 35 signal nets on M2 to M7 are routed anew. The cells, their places, the base layers, M8, M9 and the
-  pins are those of release 1.2, as the sign-off's frozen check of the change confirms.
-- The abstract keeps its outline, pins and overlap shapes. Its obstructions on M3 to M7 within 14 um of the bottom
-  edge follow the new wires.
-- The timing models and constraints are written from the new layout. ``ahb_hrdata[2]`` has one more gate before
-  its output buffer, and the clock arrivals that the hand-off budgets count from moved by less than 1 ps.
-- Chain 0 holds 466 flip-flops, the three new ones among them, and no longer inverts. Chains 1 to 15 are
-  unchanged. Test patterns for chain 0 must be made again from the hand-off netlist.
-- LOAD[2] reads the flag. Firmware that read it as 0 must now mask it or use it.
+- LOAD.LOST, the flag that records writes lost at a crossing reset (*Hokkaido-NR interface*, section Lost-write
+  flag), is now part of the RTL and is synthesized with the rest of the block. The ports and the register map are
+  those of release 1.3, and LOAD[2] reads the flag as before.
+- The layout is rebuilt, with new placement, clock tree and routing. The bus stations are held at the arm mouths
+  (*Hokkaido-NR block specification*, section Buses and stations). The outline, the pins and the supply pins are
+  those of release 1.3.
+- Every hand-off view is rebuilt from release 2.0's layout by ``make views``. The GDS, the netlist, the SPEF, the
+  abstract's obstructions, the timing models and the constraints' reference registers are all written anew, so no
+  view of release 1.3 may be mixed with them.
+- The scan chains are stitched anew on the new layout, with the flag's three flip-flops on the ``hclk`` chain
+  like the slave's other registers, so the chains' lengths and order can differ from release 1.3's. Test patterns
+  must be made again from the hand-off netlist.
+- The spare cells' sites are found from the floorplan by query, so the spares stand at other places than in
+  release 1.3. None of them is in use.
 
-The ports, the pin shapes, the outline, the power grid and the supplies, the clock ports and the reset behaviour
-of release 1.2 are unchanged.
+The clock arrivals, timing-model figures, clock reconvergence credits, slacks, static drop and scan chain lengths
+given in these notes are still those of release 1.2's layout (route-7 and signoff-5). They will be taken from release 2.0's views and sign-off,
+and until then they are estimates for release 2.0.
 
 Known limitations
 =================
@@ -224,6 +229,4 @@ Known limitations
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).
 - Writes that got OKAY in the two ``hclk`` cycles before the bridge sees an engine reset are lost with the write
-  FIFO (section Resets and bus). Release 1.3 records such a loss in LOAD.LOST, and release 1.2 does not.
-- The bus stations stand where the placer puts them, not at the arm mouths (*Hokkaido-NR bus plan*, section
-  Stations). Every hop closes at the slow corner.
+  FIFO (section Resets and bus). The slave records such a loss in LOAD.LOST.
