@@ -214,8 +214,8 @@ Release 2.0 is a new base-layer revision. For the integrator the following chang
   release 1.3. None of them is in use.
 
 The clock arrivals, timing-model figures, clock reconvergence credits, slacks, static drop and scan chain lengths
-given in these notes are still those of release 1.2's layout (route-7 and signoff-5). They will be taken from release 2.0's views and sign-off,
-and until then they are estimates for release 2.0.
+given in these notes are still those of release 1.2's layout (route-7 and signoff-5). They will be taken from
+release 2.0's views and sign-off, and until then they are estimates for release 2.0.
 
 Known limitations
 =================
