@@ -13,6 +13,7 @@ include tools/bus.mk
 include tools/report.mk
 include tools/views.mk
 include tools/flag_mutants.mk
+include tools/flag_reset.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci bench mutants function early docs signoff own-checks drc-seeds clean
@@ -33,7 +34,7 @@ function:
 # The whole sign-off of the routed layout beside the project's own checks of
 # the same layout, its figures recorded in runs/signoff.csv. Every check runs
 # even when one before it fails.
-OWN_CHECKS = formal-bridge formal-band flag-mutants scan-shift four-state bus-hops layout-report hold-classes \
+OWN_CHECKS = formal-bridge formal-band flag-mutants flag-reset scan-shift four-state bus-hops layout-report hold-classes \
 	spare-power views-check port-macros
 
 own-checks: flow-final views
@@ -76,7 +77,7 @@ ci: docs function synth flow-place flow-check flow-check-bad early flow-final fl
 	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
 	layout-report layout-report-bad hold-classes hold-classes-bad spare-power spare-power-bad views views-check views-check-bad \
 	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-flag-bad formal-lemmas formal-band formal-band-bad \
-	flag-mutants flag-mutants-bad
+	flag-mutants flag-mutants-bad flag-reset flag-reset-bad
 
 clean:
 	rm -rf build/*
