@@ -131,3 +131,28 @@ Not done
   breaks in the full ``flag`` task, which was run only on the probe described above.
 - The 15 mutants were killed by the first lost-write run alone, so the other two runs were not measured against
   them.
+
+Flag after a random start state
+-------------------------------
+
+``make flag-reset`` (``tests/flag_reset_tb.sv``) starts the whole block in the simulator from a random two-state
+state, as scan shift leaves the chains, for seeds 1 to 8. The reset synchronizers and the bridge's two copies of
+the crossing reset are outside the chains, so they start released. With ``hresetn`` (2 ``hclk`` periods) and
+``rst_n`` (2 ``clk`` periods), the pins falling up to one ``hclk`` period apart in either order, the first word
+read of LOAD in the first cycle after ``bus_rst`` falls must return 0, and so must LOST in every LOAD read of the
+register writes, read-backs and load request that follow. With ``rst_n`` alone the test records what the first
+read returns once ``cross_rst_hclk`` has fallen, and it fails only on an unknown value, ERROR, a hung bus or a
+later read with LOST at 1. At commit beaef37 all 16 runs passed in 3.6 s. Six of the eight starts held LOST = 1
+before ``hresetn`` and every one read 0. After ``rst_n`` alone the first read returned LOST = 1 in 7 of 8 runs,
+although no write had been issued, which is the case of R5-3 in *Hokkaido-NR design review*. Seed 8 read 0,
+because its random start held a captured LOAD read, which cleared the flag on the first ``hclk`` edge.
+``make flag-reset-bad`` (7.3 s) passed. The bus-reset mutant failed 7 of the 8 runs with ``hresetn``, seed 8 for
+the same reason, and the stalled LOAD read of ``tests/faults/load_read_stalls.patch`` hung all 16 runs::
+
+    FLAG RESET both seed 2: start LOST 1 PENDING 0 PENDING_LATE 0, first LOAD read 00000004 OKAY
+    bus_reset_removed: FLAG RESET FAIL 9/16 runs passed
+    load_read_stalls: FLAG RESET FAIL 0/16 runs passed
+
+The block runs in two states here, so its outputs cannot be unknown and the test's check for unknown values
+guards only its own drive. The four-state check starts from X instead. The chains were not shifted in a netlist,
+and the test was run on the RTL alone.
