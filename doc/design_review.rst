@@ -347,7 +347,7 @@ or a layout at another column count.
        with no write lost.
      - minor
      - The interface says that ``hresetn`` clears the flag after scan shift, and that test procedures apply it.
-     - reasoning; the flag's proof starts from ``hresetn``
+     - ``make flag-reset``, ``make flag-reset-bad``
    * - R5-4
      - The bus plan said that no placement constraint holds the stations and gave route-6's centres, while the
        stations now stand in regions 35 to 60 um from there.
