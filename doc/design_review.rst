@@ -266,7 +266,7 @@ a gate-level simulation or a layout step.
      - major
      - The flag is set from PENDING and PENDING_LATE, which judge ``write_empty`` one and two cycles earlier.
        PENDING_LATE covers a synchronizer that takes the reset one edge late.
-     - ``make eco-formal``; mutant write_empty_for_pending killed by lost_write
+     - ``make formal-bridge``; mutant write_empty_for_pending killed by lost_write
    * - R4-2
      - A weight load ends with a LOAD write of REQ = 0. If ``rst_n`` dropped weight writes and that write comes
        after J, it clears the flag before firmware reads it, and no transfer got ERROR.
@@ -289,8 +289,8 @@ a gate-level simulation or a layout step.
      - The text claimed a proof and bench checks that did not exist yet, cited a section that does not exist,
        and ``make eco-patch`` skipped a missing bench patch.
      - moderate
-     - The text names only checks that run. ``make eco-patch`` fails without the bench patch.
-     - ``make eco-formal``, ``make eco-formal-bad``, the bench's lost-write runs
+     - The text names only checks that run. In release 1.3 ``make eco-patch`` failed without the bench patch; since release 2.0 both patches are in the RTL and bench.
+     - ``make formal-bridge``, ``make formal-flag-bad``, the bench's lost-write runs
    * - R4-6
      - The false-set window was given as about 15 ns; a write pushed on R - 3 or later, or popped up to 10 ns
        before the pin falls, sets the flag although it was not lost, and the row "FIFO empty, unchanged" left out
@@ -305,7 +305,7 @@ a gate-level simulation or a layout step.
      - documentation
      - *Hokkaido-NR block specification*, section Sizing case and the lost-write change, gives the mapping and
        the cells left.
-     - eco-1, ``make eco-layout-report``
+     - eco-1 (release 1.3)
 
 Fifth review: release 2.0
 =========================
