@@ -289,7 +289,8 @@ a gate-level simulation or a layout step.
      - The text claimed a proof and bench checks that did not exist yet, cited a section that does not exist,
        and ``make eco-patch`` skipped a missing bench patch.
      - moderate
-     - The text names only checks that run. In release 1.3 ``make eco-patch`` failed without the bench patch; since release 2.0 both patches are in the RTL and bench.
+     - The text names only checks that run. In release 1.3 ``make eco-patch`` failed without the bench
+       patch. Since release 2.0 both patches are part of the RTL and the bench.
      - ``make formal-bridge``, ``make formal-flag-bad``, the bench's lost-write runs
    * - R4-6
      - The false-set window was given as about 15 ns; a write pushed on R - 3 or later, or popped up to 10 ns
