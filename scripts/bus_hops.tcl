@@ -44,23 +44,60 @@ set period [get_property [get_clocks clk] period]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set failures {}
-
-# The outline is a 2H x H box with its upper right quarter cut out for the
-# notch. The corner region holds the hub, the SE arm lies east of it and the
-# NW arm above it.
-set die [$block getDieArea]
-set half_x [expr {[$die xMax] / 2}]
-set half_y [expr {[$die yMax] / 2}]
-proc region {x y} {
-  if {$x >= $::half_x} {
-    return [expr {$y >= $::half_y ? "notch" : "se"}]
-  }
-  return [expr {$y >= $::half_y ? "nw" : "corner"}]
-}
-
 proc fail {message} {
   lappend ::failures $message
   puts "FAIL $message"
+}
+proc um {value} {
+  expr {double($value) / $::micron}
+}
+
+# Regions and mouths from the outline. The die is an L: a 2H x H box with
+# its upper right quarter cut out for the notch. Its inner corner is the hub
+# corner, the SE mouth runs down from it to the bottom edge and the NW mouth
+# west from it to the left edge.
+set die [$block getDieArea]
+set outline [[$block getDieAreaPolygon] getPoints]
+set inner {}
+foreach point $outline {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    lappend inner $point
+  }
+}
+if {[llength $outline] <= 4} {
+  set hub_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set hub_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set outline_source "rectangular die, notch taken as its upper right quarter"
+} else {
+  lassign [lindex $inner 0] hub_x hub_y
+  set outline_source "die polygon"
+  if {[llength $inner] != 1 || [list $hub_x [$die yMax]] ni $outline || [list [$die xMax] $hub_y] ni $outline} {
+    fail "the die outline is not an L with its notch at the upper right"
+  }
+}
+proc region {x y} {
+  if {$x >= $::hub_x} {
+    return [expr {$y >= $::hub_y ? "notch" : "se"}]
+  }
+  return [expr {$y >= $::hub_y ? "nw" : "corner"}]
+}
+
+# mouth: axis, position, low and high end along it
+set mouths [dict create \
+  se [list x $hub_x [$die yMin] $hub_y] \
+  nw [list y $hub_y [$die xMin] $hub_x]]
+proc mouth_distance {mouth x y} {
+  lassign [dict get $::mouths $mouth] axis at low high
+  if {$axis eq "x"} {
+    set across [expr {abs($x - $at)}]
+    set along $y
+  } else {
+    set across [expr {abs($y - $at)}]
+    set along $x
+  }
+  set beyond [expr {max(0, $low - $along, $along - $high)}]
+  return [expr {hypot($across, $beyond)}]
 }
 
 # Database instances by their timing names. The database keeps the escapes
@@ -121,33 +158,41 @@ if {$down_bits <= $wb_high + 1 || $columns == 0 || $up_bits == 0} {
 set buses {broadcast writeback result}
 set bus_bits [dict create broadcast [list [expr {$wb_high + 1}] [expr {$down_bits - 1}]] writeback [list 0 $wb_high]]
 
-# Hops: bus, name, from flops, to flops
+# Hops: bus, name, group, from flops, to flops. Arm 0 is the SE arm and
+# arm 1 the NW arm.
+set arms {0 se 1 nw}
 set hops {}
 foreach bus {broadcast writeback} {
   lassign [dict get $bus_bits $bus] low high
   set launch [station_flops u_down_launch $low $high]
-  foreach arm {0 1} {
-    lappend hops [list $bus "launch>arm$arm" $launch [station_flops "g_arm?$arm?.u_down_station" $low $high]]
+  foreach {arm side} $arms {
+    lappend hops [list $bus "launch>$side" launch-station $launch \
+      [station_flops "g_arm?$arm?.u_down_station" $low $high]]
   }
   set first 0
-  foreach arm {0 1} {
+  foreach {arm side} $arms {
     set station [station_flops "g_arm?$arm?.u_down_station" $low $high]
     for {set column $first} {$column < $first + [lindex $arm_columns $arm]} {incr column} {
-      lappend hops [list $bus "arm$arm>column$column" $station [column_flops $column]]
+      lappend hops [list $bus "$side>column$column" station-columns $station [column_flops $column]]
     }
     incr first [lindex $arm_columns $arm]
   }
 }
 set first 0
-foreach arm {0 1} {
+set capture_halves {}
+foreach {arm side} $arms {
   set station [station_flops "g_arm?$arm?.u_up_station" 0 [expr {$up_bits * [lindex $arm_columns $arm] - 1}]]
   for {set column $first} {$column < $first + [lindex $arm_columns $arm]} {incr column} {
-    lappend hops [list result "column$column>arm$arm" [column_flops $column] $station]
+    lappend hops [list result "column$column>$side" columns-station [column_flops $column] $station]
   }
   set last [expr {$up_bits * ($first + [lindex $arm_columns $arm]) - 1}]
-  lappend hops [list result "arm$arm>capture" $station [station_flops u_up_capture [expr {$up_bits * $first}] $last]]
+  set half [station_flops u_up_capture [expr {$up_bits * $first}] $last]
+  lappend capture_halves capture_$side $half
+  lappend hops [list result "$side>capture" station-hub $station $half]
   incr first [lindex $arm_columns $arm]
 }
+set hop_groups {broadcast {launch-station station-columns} writeback {launch-station station-columns}
+  result {columns-station station-hub}}
 
 # Nets and cells of a path, from its points. The first and last cells are the
 # station flip-flops themselves.
@@ -171,11 +216,17 @@ proc path_objects {path} {
   return [list [lsort -unique $nets] [lrange $cells 1 end-1]]
 }
 
+# Cell positions are the centres of their boxes, in database units.
+proc cell_centre {cell} {
+  set box [[db_inst [get_full_name $cell]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 proc centroid {cells} {
   set x 0.0
   set y 0.0
   foreach cell $cells {
-    lassign [[db_inst [get_full_name $cell]] getLocation] cell_x cell_y
+    lassign [cell_centre $cell] cell_x cell_y
     set x [expr {$x + $cell_x}]
     set y [expr {$y + $cell_y}]
   }
@@ -183,52 +234,59 @@ proc centroid {cells} {
   return [list [expr {$x / $count / $::micron}] [expr {$y / $count / $::micron}]]
 }
 
-set net_lengths [dict create]
-
-# Routed length of a net by layer, in database units. Shapes with their
-# centre in the notch count under the name notch.
-proc net_layers {name} {
-  if {[dict exists $::net_lengths $name]} {
-    return [dict get $::net_lengths $name]
+# Routed wire shapes of a net, vias left out: layer and box in database units
+set net_shapes [dict create]
+proc net_shapes {name} {
+  if {[dict exists $::net_shapes $name]} {
+    return [dict get $::net_shapes $name]
   }
-  set lengths [dict create]
+  set shapes {}
   set net [$::block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    return $lengths
-  }
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        continue
-      }
-      set dx [$shape getDX]
-      set dy [$shape getDY]
-      set length [expr {max($dx, $dy) - min($dx, $dy)}]
-      dict incr lengths [[$shape getTechLayer] getName] $length
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {[region $x $y] eq "notch"} {
-        dict incr lengths notch $length
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} {
+          lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
       }
     }
   }
-  dict set ::net_lengths $name $lengths
+  dict set ::net_shapes $name $shapes
+  return $shapes
+}
+
+# Routed length of a net by layer, in database units, as the length of each
+# shape less its width. Shapes with their centre in the notch also count
+# under the name notch.
+proc net_layers {name} {
+  set lengths [dict create]
+  foreach shape [net_shapes $name] {
+    lassign $shape layer x0 y0 x1 y1
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {max($dx, $dy) - min($dx, $dy)}]
+    dict incr lengths $layer $length
+    if {[region [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] eq "notch"} {
+      dict incr lengths notch $length
+    }
+  }
   return $lengths
 }
 
 # timing, wire and repeaters of every hop
 set rows {}
 set bus_nets [dict create]
+set group_nets [dict create]
 set bus_repeaters [dict create]
 set column_inputs [dict create]
 set column_results [dict create]
 foreach hop $hops {
-  lassign $hop bus name from to
+  lassign $hop bus name group from to
   if {[llength $from] == 0 || [llength $to] == 0} {
     fail "$bus $name: no station registers"
     lappend rows [list $bus $name 0 - - 0 0.0 0 0 0.0]
@@ -285,6 +343,7 @@ foreach hop $hops {
   set wire 0
   foreach net $nets {
     dict set bus_nets $bus $net 1
+    dict set group_nets $bus $group $net 1
     dict for {layer length} [net_layers $net] {
       if {$layer ne "notch"} {
         incr wire $length
@@ -294,16 +353,26 @@ foreach hop $hops {
   lassign [centroid $from] from_x from_y
   lassign [centroid $to] to_x to_y
   set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set wire [expr {double($wire) / $micron}]
-  lappend rows [list $bus $name $count $setup $hold [llength $nets] $wire $repeaters $logic $span]
+  lappend rows [list $bus $name $count $setup $hold [llength $nets] [um $wire] $repeaters $logic $span]
   if {$hold ne "-" && ($setup < 0 || $hold < 0)} {
     fail [format "%s %s: setup %.1f ps, hold %.1f ps" $bus $name $setup $hold]
   }
 }
 
 # report
+set mouth_reach 20.0
 set stream [open $report_name w]
-puts $stream "# layout [file tail $layout], clk period [format %.1f $period] ps, slow corner with extracted parasitics"
+puts $stream "# layout [file normalize $layout]"
+puts $stream "# [file tail $::env(BUS_SDC)], [file tail $::env(BUS_SPEF)], clk period [format %.1f $period] ps"
+puts $stream [format "# outline from the %s: hub corner (%.2f, %.2f) um" $outline_source [um $hub_x] [um $hub_y]]
+puts $stream "# regions: corner x < hub x and y < hub y, se x >= hub x and y < hub y, nw x < hub x and y >= hub y"
+puts $stream [format "# mouths: se x = %.2f um for y %.2f to %.2f, nw y = %.2f um for x %.2f to %.2f" \
+  [um $hub_x] [um [$die yMin]] [um $hub_y] [um $hub_y] [um [$die xMin]] [um $hub_x]]
+puts $stream "# arms: se is g_arm\[0\] with columns 0 to [expr {[lindex $arm_columns 0] - 1}],\
+  nw is g_arm\[1\] with columns [lindex $arm_columns 0] to [expr {$columns - 1}]"
+puts $stream "# positions: cell box centres; a station's centre is the mean over its flip-flops"
+puts $stream "# se_mouth, nw_mouth: flip-flops within $mouth_reach um of the mouth"
+puts $stream "# hops: each endpoint's worst path at SS; wire and repeaters of those paths; span between centres"
 puts $stream "\n## hops"
 puts $stream [format "%-10s %-16s %6s %9s %9s %6s %9s %9s %6s %8s" bus hop paths setup_ps hold_ps nets wire_um \
   repeaters logic span_um]
@@ -318,45 +387,60 @@ foreach row $rows {
   }
 }
 
-# placed stations: centre and extent of each register group
+# Placed stations: centre, extent, count by region and near each mouth.
+# Offsets are from the hub corner.
 puts $stream "\n## stations"
-puts $stream [format "%-22s %6s %8s %8s %8s %8s %8s %8s %7s %7s %7s" station flops x_um y_um x_min x_max y_min y_max \
-  corner se nw]
-set groups [list launch [get_cells {u_down_launch.*}] capture [get_cells {u_up_capture.*}]]
-foreach arm {0 1} {
-  lappend groups "arm$arm.down" [get_cells "g_arm?$arm?.u_down_station.*"]
-  lappend groups "arm$arm.up" [get_cells "g_arm?$arm?.u_up_station.*"]
+puts $stream [format "%-16s %5s %7s %7s %7s %7s %7s %7s %7s %7s %6s %6s %6s %8s %8s" station flops x_um y_um \
+  hub_dx hub_dy x_min x_max y_min y_max corner se nw se_mouth nw_mouth]
+set groups [list launch [get_cells {u_down_launch.*}]]
+foreach kind {down up} {
+  foreach {arm side} $arms {
+    lappend groups ${side}_$kind [get_cells "g_arm?$arm?.u_${kind}_station.*"]
+  }
 }
+lappend groups capture [get_cells {u_up_capture.*}] {*}$capture_halves
 for {set column 0} {$column < $columns} {incr column} {
   if {[dict exists $column_inputs $column]} {
-    lappend groups "column$column.input" [get_cells [lsort -unique [dict get $column_inputs $column]]]
+    lappend groups column${column}_input [get_cells [lsort -unique [dict get $column_inputs $column]]]
   }
   if {[dict exists $column_results $column]} {
-    lappend groups "column$column.result" [get_cells [lsort -unique [dict get $column_results $column]]]
+    lappend groups column${column}_result [get_cells [lsort -unique [dict get $column_results $column]]]
   }
 }
 foreach {group cells} $groups {
+  if {[llength $cells] == 0} {
+    fail "station $group: no flip-flops"
+    continue
+  }
   set xs {}
   set ys {}
   set regions [dict create corner 0 se 0 nw 0]
+  set near [dict create se 0 nw 0]
   foreach cell $cells {
-    lassign [[db_inst [get_full_name $cell]] getLocation] x y
+    lassign [cell_centre $cell] x y
     lappend xs $x
     lappend ys $y
     dict incr regions [region $x $y]
+    foreach mouth {se nw} {
+      if {[um [mouth_distance $mouth $x $y]] <= $mouth_reach} {
+        dict incr near $mouth
+      }
+    }
   }
   lassign [centroid $cells] x y
-  puts $stream [format "%-22s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %7d %7d %7d" $group [llength $cells] $x $y \
-    [expr {[tcl::mathfunc::min {*}$xs] / double($micron)}] [expr {[tcl::mathfunc::max {*}$xs] / double($micron)}] \
-    [expr {[tcl::mathfunc::min {*}$ys] / double($micron)}] [expr {[tcl::mathfunc::max {*}$ys] / double($micron)}] \
-    {*}[dict values $regions]]
+  puts $stream [format "%-16s %5d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %6d %6d %6d %8d %8d" $group \
+    [llength $cells] $x $y [expr {$x - [um $hub_x]}] [expr {$y - [um $hub_y]}] \
+    [um [tcl::mathfunc::min {*}$xs]] [um [tcl::mathfunc::max {*}$xs]] \
+    [um [tcl::mathfunc::min {*}$ys]] [um [tcl::mathfunc::max {*}$ys]] \
+    [dict get $regions corner] [dict get $regions se] [dict get $regions nw] [dict get $near se] [dict get $near nw]]
 }
 
-# wire by layer and repeaters of each bus, over the nets of all its hops.
-# Signals must stay on M1 to M7 and inside the L.
+# Wire by layer and repeaters of each bus, over the nets of all its hops,
+# each net once. Signals must stay on M1 to M7 and inside the L.
 set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 notch}
 puts $stream "\n## layers"
-puts $stream [format "%-10s %6s %9s %s" bus nets repeaters [join [lmap layer $layers {format %9s ${layer}_um}] " "]]
+puts $stream [format "%-10s %6s %9s %s %9s" bus nets repeaters [join [lmap layer $layers {format %9s ${layer}_um}] " "] \
+  total_mm]
 foreach bus $buses {
   set totals [dict create]
   set nets [expr {[dict exists $bus_nets $bus] ? [dict keys [dict get $bus_nets $bus]] : {}}]
@@ -365,25 +449,29 @@ foreach bus $buses {
       dict incr totals $layer $length
     }
   }
+  set total 0
   dict for {layer length} $totals {
     if {$layer ni $layers || ($layer in {M8 M9 notch} && $length > 0)} {
-      fail [format "%s: %.1f um of wire on %s" $bus [expr {$length / double($micron)}] $layer]
+      fail [format "%s: %.1f um of wire on %s" $bus [um $length] $layer]
+    }
+    if {$layer ne "notch"} {
+      incr total $length
     }
   }
   set repeaters [expr {[dict exists $bus_repeaters $bus] ? [dict size [dict get $bus_repeaters $bus]] : 0}]
-  puts $stream [format "%-10s %6d %9d %s" $bus [llength $nets] $repeaters [join [lmap layer $layers {
-    format %9.1f [expr {([dict exists $totals $layer] ? [dict get $totals $layer] : 0) / double($micron)}]}] " "]]
+  puts $stream [format "%-10s %6d %9d %s %9.2f" $bus [llength $nets] $repeaters [join [lmap layer $layers {
+    format %9.1f [um [expr {[dict exists $totals $layer] ? [dict get $totals $layer] : 0}]]}] " "] \
+    [expr {[um $total] / 1000.0}]]
 }
 
 # Repeaters of each bus by cell type. The scan flip-flops have a QN output
-# only, so an inverter driven straight from a flip-flop restores the polarity
-# rather than driving the wire, and it is counted apart.
-proc driven_by_flop {cell} {
-  set inst [db_inst $cell]
-  foreach iterm [$inst getITerms] {
+# only, so an inverter on a QN pin restores the polarity rather than driving
+# the wire, and it is counted apart.
+proc on_qn {cell} {
+  foreach iterm [[db_inst $cell] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [regexp {^(SDF|DFF|DHL|DLL)} [[[$driver getInst] getMaster] getName]]} {
+        if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "QN"} {
           return 1
         }
       }
@@ -393,19 +481,19 @@ proc driven_by_flop {cell} {
 }
 
 puts $stream "\n## repeaters"
-puts $stream [format "%-10s %9s %9s %9s %13s" bus buffers inverters hold_buffers after_flop]
+puts $stream [format "%-10s %9s %9s %12s %9s" bus buffers inverters hold_buffers inv_on_qn]
 foreach bus $buses {
   set kinds [dict create BUF 0 INV 0 HB 0]
-  set after_flop 0
+  set inverters_on_qn 0
   if {[dict exists $bus_repeaters $bus]} {
     dict for {cell master} [dict get $bus_repeaters $bus] {
       dict incr kinds [lindex [regexp -inline {^(BUF|INV|HB)} $master] 1]
-      if {[string match INV* $master] && [driven_by_flop $cell]} {
-        incr after_flop
+      if {[string match INV* $master] && [on_qn $cell]} {
+        incr inverters_on_qn
       }
     }
   }
-  puts $stream [format "%-10s %9d %9d %9d %13d" $bus {*}[dict values $kinds] $after_flop]
+  puts $stream [format "%-10s %9d %9d %12d %9d" $bus {*}[dict values $kinds] $inverters_on_qn]
 }
 close $stream
 
@@ -427,6 +515,11 @@ foreach hop $hops {
 foreach bus $buses {
   if {![regexp -line "^$bus +\\d+ +\\d+ " $text]} {
     fail "report layers row $bus missing"
+  }
+}
+foreach group {launch se_down nw_down se_up nw_up capture capture_se capture_nw} {
+  if {![regexp -line "^$group +\\d+ " $text]} {
+    fail "report stations row $group missing"
   }
 }
 
