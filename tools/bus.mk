@@ -1,4 +1,4 @@
-# Corner bus hops on the routed layout, timed in laypnr at the slow corner
+# Corner bus hops on the routed layout, timed in laypnr at the slow corner and for hold at the fast one
 
 FLOW_HOME ?= /opt/orfs/flow
 BUS_RESULTS ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/asap7/hokkaido_nr/base)
@@ -14,22 +14,32 @@ BUS_INPUTS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUS_DB=$(BUS_RESULTS)/6_f
 	BUS_SDC=$(BUS_RESULTS)/6_final.sdc BUS_SPEF=$(BUS_RESULTS)/6_final.spef BUS_THREADS=$(BUS_THREADS)
 BUS_HOPS = $(BUS_LAYPNR) -exit $(CURDIR)/scripts/bus_hops.tcl
 
+# $(1): report name, $(2): extra settings. One laypnr session a corner: the
+# fast one writes its hold slacks into a part that the slow one merges and
+# judges, so a fast session that fails or stops early fails the report. The
+# slow session's exit status is left in bus_status.
+define bus_run
+rm -f $(BUS_REPORTS)/$(1).rpt $(BUS_REPORTS)/$(1)_fast.part; \
+	$(BUS_INPUTS) $(2) BUS_CORNER=fast BUS_PART=$(BUS_REPORTS)/$(1)_fast.part $(BUS_HOPS) \
+	  > $(BUS_LOGS)/$(1)_fast.log 2>&1; \
+	$(BUS_INPUTS) $(2) BUS_CORNER=slow BUS_FAST_PART=$(BUS_REPORTS)/$(1)_fast.part \
+	  BUS_REPORT=$(BUS_REPORTS)/$(1).rpt $(BUS_HOPS) > $(BUS_LOGS)/$(1).log 2>&1; bus_status=$$?
+endef
+
 .PHONY: bus-hops bus-hops-bad
 
 bus-hops: $(BUS_FLOW)
 	@test -f $(BUS_RESULTS)/6_final.odb || { echo "bus-hops: no routed database in $(BUS_RESULTS)"; exit 1; }
 	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
-	rm -f $(BUS_REPORTS)/bus_hops.rpt
-	$(BUS_INPUTS) BUS_REPORT=$(BUS_REPORTS)/bus_hops.rpt $(BUS_HOPS) > $(BUS_LOGS)/bus_hops.log 2>&1; status=$$?; \
+	$(call bus_run,bus_hops,); \
 	  grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops.log || tail -20 $(BUS_LOGS)/bus_hops.log; \
-	  test $$status = 0 && grep -q '^BUS HOPS PASS' $(BUS_LOGS)/bus_hops.log
+	  test $$bus_status = 0 && grep -q '^BUS HOPS PASS' $(BUS_LOGS)/bus_hops.log
 	cat $(BUS_REPORTS)/bus_hops.rpt
 
 # The same check with the engine clock cut to 300 ps must fail on setup.
 bus-hops-bad: $(BUS_FLOW)
 	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
-	! $(BUS_INPUTS) BUS_REPORT=$(BUS_REPORTS)/bus_hops_bad.rpt BUS_CLOCK_PERIOD=300 $(BUS_HOPS) \
-	  > $(BUS_LOGS)/bus_hops_bad.log 2>&1
+	$(call bus_run,bus_hops_bad,BUS_CLOCK_PERIOD=300); test $$bus_status != 0
 	grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_bad.log | head -8
 	grep -q '^BUS HOPS FAIL' $(BUS_LOGS)/bus_hops_bad.log
 	grep -q '^FAIL .*setup -' $(BUS_LOGS)/bus_hops_bad.log
