@@ -1,20 +1,26 @@
-# Station-to-station timing, wire and repeaters of the three corner buses at the slow corner
+# Station-to-station timing, placement, wire and track use of the three corner buses
 
 set platform $::env(PLATFORM_DIR)
-set report_name $::env(BUS_REPORT)
+set corner [expr {[info exists ::env(BUS_CORNER)] ? $::env(BUS_CORNER) : "slow"}]
 if {[info exists ::env(BUS_THREADS)]} {
   set_thread_count $::env(BUS_THREADS)
 }
-
-# slow corner libraries
-set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*]
-foreach lib [lsort $libraries] {
-  if {![string match *FAKE* $lib]} {
-    read_liberty $lib
-  }
+if {$corner ni {slow fast}} {
+  puts "FAIL corner '$corner' is neither slow nor fast"
+  exit 1
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+
+# Libraries of this corner only. With both corners in one session the fast
+# paths take slow delays, so the fast hold check runs in a session of its own.
+set corner_code [dict get {slow SS fast FF} $corner]
+set libraries {}
+foreach flavor {LVT SLVT} {
+  lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${corner_code}_nldm_2*.lib*]
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_128x64.lib
+foreach lib [lsort $libraries] {
+  read_liberty $lib
+}
 
 # routed layout, from the database or from the DEF
 if {[info exists ::env(BUS_DB)]} {
@@ -29,7 +35,21 @@ if {[info exists ::env(BUS_DB)]} {
   read_lef $platform/lef/fakeram7_128x64.lef
   read_def $layout
 }
-read_sdc $::env(BUS_SDC)
+# The flow's SDC names the slow library in its driving cells. The fast
+# session reads a copy without the library names, so that the cells are
+# taken from the fast libraries.
+if {$corner eq "fast"} {
+  set stream [open $::env(BUS_SDC)]
+  set constraints [regsub -all -- {-library \S+ } [read $stream] ""]
+  close $stream
+  set sdc_copy [file rootname $::env(BUS_PART)].sdc
+  set stream [open $sdc_copy w]
+  puts -nonewline $stream $constraints
+  close $stream
+  read_sdc $sdc_copy
+} else {
+  read_sdc $::env(BUS_SDC)
+}
 read_spef $::env(BUS_SPEF)
 
 # The bad-input run shortens the engine clock here, so that the check is seen to fail.
@@ -50,6 +70,17 @@ proc fail {message} {
 }
 proc um {value} {
   expr {double($value) / $::micron}
+}
+
+# every cell needs a timing view at this corner
+set unlinked {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {![regexp {^(FILLER|TAPCELL|DECAP)} $master] && [llength [get_lib_cells -quiet */$master]] == 0} {
+    lappend unlinked $master
+  }
+}
+if {[llength $unlinked] > 0} {
+  fail "no $corner Liberty for [join $unlinked {, }]"
 }
 
 # Regions and mouths from the outline. The die is an L: a 2H x H box with
@@ -194,6 +225,56 @@ foreach {arm side} $arms {
 set hop_groups {broadcast {launch-station station-columns} writeback {launch-station station-columns}
   result {columns-station station-hub}}
 
+# Fast corner: hold of every hop, written to a part file that the slow
+# session merges. Failures go into the part too, and a part without its done
+# line fails the report.
+if {$corner eq "fast"} {
+  set part [open $::env(BUS_PART) w]
+  foreach hop $hops {
+    lassign $hop bus name group from to
+    if {[llength $from] == 0 || [llength $to] == 0} {
+      continue
+    }
+    set paths [find_timing_paths -from $from -to [data_pins $to] -path_delay min \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      fail "$bus $name: no hold paths at the fast corner"
+    } else {
+      puts $part [join [list hold $bus $name [format %.1f [get_property [lindex $paths 0] slack]]] \t]
+    }
+  }
+  foreach message $failures {
+    puts $part "fail\t$message"
+  }
+  puts $part done
+  close $part
+  exit [expr {[llength $failures] > 0}]
+}
+
+# Fast-corner hold from the part of the other session
+set fast_part $::env(BUS_FAST_PART)
+set fast_hold [dict create]
+if {![file isfile $fast_part]} {
+  fail "no fast-corner part '$fast_part': its session did not run"
+} else {
+  set stream [open $fast_part]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  if {[lindex $lines end] ne "done"} {
+    fail "fast-corner part '[file tail $fast_part]': the session ended early"
+  }
+  foreach line [lrange $lines 0 end-1] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "hold" && [llength $fields] == 4 && [string is double -strict [lindex $fields 3]]} {
+      dict set fast_hold "[lindex $fields 1] [lindex $fields 2]" [lindex $fields 3]
+    } elseif {[lindex $fields 0] eq "fail" && [llength $fields] == 2} {
+      fail "fast corner: [lindex $fields 1]"
+    } else {
+      fail "fast-corner part '[file tail $fast_part]': unparsed line '$line'"
+    }
+  }
+}
+
 # Nets and cells of a path, from its points. The first and last cells are the
 # station flip-flops themselves.
 proc path_objects {path} {
@@ -289,7 +370,7 @@ foreach hop $hops {
   lassign $hop bus name group from to
   if {[llength $from] == 0 || [llength $to] == 0} {
     fail "$bus $name: no station registers"
-    lappend rows [list $bus $name 0 - - 0 0.0 0 0 0.0]
+    lappend rows [list $bus $name 0 - - - 0 0.0 0 0 0.0]
     continue
   }
   # A search frees the paths of the one before, so the setup paths are read
@@ -299,7 +380,7 @@ foreach hop $hops {
   set count [llength $setup_paths]
   if {$count == 0} {
     fail "$bus $name: no paths"
-    lappend rows [list $bus $name 0 - - 0 0.0 0 0 0.0]
+    lappend rows [list $bus $name 0 - - - 0 0.0 0 0 0.0]
     continue
   }
 
@@ -353,13 +434,21 @@ foreach hop $hops {
   lassign [centroid $from] from_x from_y
   lassign [centroid $to] to_x to_y
   set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  lappend rows [list $bus $name $count $setup $hold [llength $nets] [um $wire] $repeaters $logic $span]
-  if {$hold ne "-" && ($setup < 0 || $hold < 0)} {
-    fail [format "%s %s: setup %.1f ps, hold %.1f ps" $bus $name $setup $hold]
+  if {[dict exists $fast_hold "$bus $name"]} {
+    set fast [dict get $fast_hold "$bus $name"]
+  } else {
+    fail "$bus $name: no hold slack from the fast corner"
+    set fast -
+  }
+  lappend rows [list $bus $name $count $setup $hold $fast [llength $nets] [um $wire] $repeaters $logic $span]
+  if {$setup < 0 || ($hold ne "-" && $hold < 0) || ($fast ne "-" && $fast < 0)} {
+    fail "$bus $name: [join [lmap {kind value} [list setup $setup hold $hold "fast hold" $fast] {
+      expr {$value eq "-" ? "$kind -" : [format "%s %.1f ps" $kind $value]}}] {, }]"
   }
 }
 
 # report
+set report_name $::env(BUS_REPORT)
 set mouth_reach 20.0
 set stream [open $report_name w]
 puts $stream "# layout [file normalize $layout]"
@@ -373,18 +462,15 @@ puts $stream "# arms: se is g_arm\[0\] with columns 0 to [expr {[lindex $arm_col
 puts $stream "# positions: cell box centres; a station's centre is the mean over its flip-flops"
 puts $stream "# se_mouth, nw_mouth: flip-flops within $mouth_reach um of the mouth"
 puts $stream "# hops: each endpoint's worst path at SS; wire and repeaters of those paths; span between centres"
+puts $stream "# hold_ff_ps: worst hold path of the hop at FF, from a session with the fast libraries only, same SPEF"
 puts $stream "\n## hops"
-puts $stream [format "%-10s %-16s %6s %9s %9s %6s %9s %9s %6s %8s" bus hop paths setup_ps hold_ps nets wire_um \
-  repeaters logic span_um]
+puts $stream [format "%-10s %-12s %6s %9s %9s %9s %6s %9s %9s %6s %8s" bus hop paths setup_ps hold_ps hold_ff_ps nets \
+  wire_um repeaters logic span_um]
 foreach row $rows {
-  lassign $row bus name count setup hold nets wire repeaters logic span
-  if {$setup eq "-"} {
-    puts $stream [format "%-10s %-16s %6d %9s %9s %6d %9.1f %9d %6d %8.1f" {*}$row]
-  } elseif {$hold eq "-"} {
-    puts $stream [format "%-10s %-16s %6d %9.1f %9s %6d %9.1f %9d %6d %8.1f" {*}$row]
-  } else {
-    puts $stream [format "%-10s %-16s %6d %9.1f %9.1f %6d %9.1f %9d %6d %8.1f" {*}$row]
-  }
+  lassign $row bus name count setup hold fast nets wire repeaters logic span
+  puts $stream [format "%-10s %-12s %6d %9s %9s %9s %6d %9.1f %9d %6d %8.1f" $bus $name $count \
+    {*}[lmap value [list $setup $hold $fast] {expr {$value eq "-" ? "-" : [format %.1f $value]}}] \
+    $nets $wire $repeaters $logic $span]
 }
 
 # Placed stations: centre, extent, count by region and near each mouth.
