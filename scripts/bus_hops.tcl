@@ -189,22 +189,22 @@ if {$down_bits <= $wb_high + 1 || $columns == 0 || $up_bits == 0} {
 set buses {broadcast writeback result}
 set bus_bits [dict create broadcast [list [expr {$wb_high + 1}] [expr {$down_bits - 1}]] writeback [list 0 $wb_high]]
 
-# Hops: bus, name, group, from flops, to flops. Arm 0 is the SE arm and
-# arm 1 the NW arm.
+# Hops: bus, name, group, arm, from flops, to flops. Arm 0 is the SE arm
+# and arm 1 the NW arm.
 set arms {0 se 1 nw}
 set hops {}
 foreach bus {broadcast writeback} {
   lassign [dict get $bus_bits $bus] low high
   set launch [station_flops u_down_launch $low $high]
   foreach {arm side} $arms {
-    lappend hops [list $bus "launch>$side" launch-station $launch \
+    lappend hops [list $bus "launch>$side" launch-station $side $launch \
       [station_flops "g_arm?$arm?.u_down_station" $low $high]]
   }
   set first 0
   foreach {arm side} $arms {
     set station [station_flops "g_arm?$arm?.u_down_station" $low $high]
     for {set column $first} {$column < $first + [lindex $arm_columns $arm]} {incr column} {
-      lappend hops [list $bus "$side>column$column" station-columns $station [column_flops $column]]
+      lappend hops [list $bus "$side>column$column" station-columns $side $station [column_flops $column]]
     }
     incr first [lindex $arm_columns $arm]
   }
@@ -214,12 +214,12 @@ set capture_halves {}
 foreach {arm side} $arms {
   set station [station_flops "g_arm?$arm?.u_up_station" 0 [expr {$up_bits * [lindex $arm_columns $arm] - 1}]]
   for {set column $first} {$column < $first + [lindex $arm_columns $arm]} {incr column} {
-    lappend hops [list result "column$column>$side" columns-station [column_flops $column] $station]
+    lappend hops [list result "column$column>$side" columns-station $side [column_flops $column] $station]
   }
   set last [expr {$up_bits * ($first + [lindex $arm_columns $arm]) - 1}]
   set half [station_flops u_up_capture [expr {$up_bits * $first}] $last]
   lappend capture_halves capture_$side $half
-  lappend hops [list result "$side>capture" station-hub $station $half]
+  lappend hops [list result "$side>capture" station-hub $side $station $half]
   incr first [lindex $arm_columns $arm]
 }
 set hop_groups {broadcast {launch-station station-columns} writeback {launch-station station-columns}
@@ -231,7 +231,7 @@ set hop_groups {broadcast {launch-station station-columns} writeback {launch-sta
 if {$corner eq "fast"} {
   set part [open $::env(BUS_PART) w]
   foreach hop $hops {
-    lassign $hop bus name group from to
+    lassign $hop bus name group side from to
     if {[llength $from] == 0 || [llength $to] == 0} {
       continue
     }
@@ -367,7 +367,7 @@ set bus_repeaters [dict create]
 set column_inputs [dict create]
 set column_results [dict create]
 foreach hop $hops {
-  lassign $hop bus name group from to
+  lassign $hop bus name group side from to
   if {[llength $from] == 0 || [llength $to] == 0} {
     fail "$bus $name: no station registers"
     lappend rows [list $bus $name 0 - - - 0 0.0 0 0 0.0]
@@ -424,7 +424,7 @@ foreach hop $hops {
   set wire 0
   foreach net $nets {
     dict set bus_nets $bus $net 1
-    dict set group_nets $bus $group $net 1
+    dict set group_nets $bus $group $side $net 1
     dict for {layer length} [net_layers $net] {
       if {$layer ne "notch"} {
         incr wire $length
@@ -450,6 +450,7 @@ foreach hop $hops {
 # report
 set report_name $::env(BUS_REPORT)
 set mouth_reach 20.0
+set crossing_bin 10.0
 set stream [open $report_name w]
 puts $stream "# layout [file normalize $layout]"
 puts $stream "# [file tail $::env(BUS_SDC)], [file tail $::env(BUS_SPEF)], clk period [format %.1f $period] ps"
@@ -462,6 +463,10 @@ puts $stream "# arms: se is g_arm\[0\] with columns 0 to [expr {[lindex $arm_col
 puts $stream "# positions: cell box centres; a station's centre is the mean over its flip-flops"
 puts $stream "# se_mouth, nw_mouth: flip-flops within $mouth_reach um of the mouth"
 puts $stream "# hops: each endpoint's worst path at SS; wire and repeaters of those paths; span between centres"
+puts $stream "# crossings: wire shapes of a hop group's nets whose long side runs across the mouth line within the mouth,\
+  counted by layer, with positions along the mouth in um from its low end; arm: hops of that arm's station, or both"
+puts $stream "# crossing positions: the same shapes in [format %.0f $crossing_bin] um bins along the mouth, each headed by\
+  its low end, the last bin running to the end of the mouth"
 puts $stream "# hold_ff_ps: worst hold path of the hop at FF, from a session with the fast libraries only, same SPEF"
 puts $stream "\n## hops"
 puts $stream [format "%-10s %-12s %6s %9s %9s %9s %6s %9s %9s %6s %8s" bus hop paths setup_ps hold_ps hold_ff_ps nets \
@@ -519,6 +524,103 @@ foreach {group cells} $groups {
     [um [tcl::mathfunc::min {*}$xs]] [um [tcl::mathfunc::max {*}$xs]] \
     [um [tcl::mathfunc::min {*}$ys]] [um [tcl::mathfunc::max {*}$ys]] \
     [dict get $regions corner] [dict get $regions se] [dict get $regions nw] [dict get $near se] [dict get $near nw]]
+}
+
+# Mouth crossings: wire shapes of a hop group's nets whose long side runs
+# across a mouth line, at a point within the mouth. The position is taken
+# along the mouth from its low end (y for the SE mouth, x for the NW one).
+proc crossing {mouth shape} {
+  lassign $shape layer x0 y0 x1 y1
+  lassign [dict get $::mouths $mouth] axis at low high
+  if {$axis eq "x" && $x1 - $x0 > $y1 - $y0 && $x0 < $at && $x1 > $at} {
+    set along [expr {($y0 + $y1) / 2.0}]
+  } elseif {$axis eq "y" && $y1 - $y0 > $x1 - $x0 && $y0 < $at && $y1 > $at} {
+    set along [expr {($x0 + $x1) / 2.0}]
+  } else {
+    return ""
+  }
+  if {$along < $low || $along > $high} {
+    return ""
+  }
+  return [expr {$along - $low}]
+}
+
+proc quantile {sorted fraction} {
+  return [lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]]
+}
+
+set crossing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set crossing_rows {}
+set position_rows [dict create se {} nw {}]
+foreach bus $buses {
+  set bus_groups [dict create]
+  foreach group [dict get $hop_groups $bus] {
+    set both {}
+    foreach side {se nw} {
+      set nets [expr {[dict exists $group_nets $bus $group $side] ? [dict keys [dict get $group_nets $bus $group $side]] : {}}]
+      dict set bus_groups [list $group $side] $nets
+      lappend both {*}$nets
+    }
+    dict set bus_groups [list $group both] [lsort -unique $both]
+  }
+  dict set bus_groups {all both} [expr {[dict exists $bus_nets $bus] ? [dict keys [dict get $bus_nets $bus]] : {}}]
+  dict for {key nets} $bus_groups {
+    lassign $key group side
+    foreach mouth {se nw} {
+      set positions {}
+      set crossing_nets 0
+      set by_layer [dict create]
+      foreach net $nets {
+        set crossed 0
+        foreach shape [net_shapes $net] {
+          set along [crossing $mouth $shape]
+          if {$along ne ""} {
+            lappend positions [um $along]
+            dict incr by_layer [lindex $shape 0]
+            set crossed 1
+          }
+        }
+        incr crossing_nets $crossed
+      }
+      set positions [lsort -real $positions]
+      if {[llength $positions] > 0} {
+        set spread [lmap fraction {0 0.25 0.5 0.75 1} {format %.1f [quantile $positions $fraction]}]
+      } else {
+        set spread {- - - - -}
+      }
+      lappend crossing_rows [format "%-10s %-16s %-4s %-5s %5d %8d %s %s" $bus $group $side $mouth $crossing_nets \
+        [llength $positions] [join [lmap layer $crossing_layers {format %5d [expr {[dict exists $by_layer $layer] ? \
+        [dict get $by_layer $layer] : 0}]}] " "] [join [lmap value $spread {format %7s $value}] " "]]
+
+      if {$side ne "both"} {
+        continue
+      }
+      lassign [dict get $mouths $mouth] axis at low high
+      set bins [expr {max(1, int([um [expr {$high - $low}]] / $crossing_bin))}]
+      set counts [lrepeat $bins 0]
+      foreach position $positions {
+        set bin [expr {min($bins - 1, int($position / $crossing_bin))}]
+        lset counts $bin [expr {[lindex $counts $bin] + 1}]
+      }
+      dict lappend position_rows $mouth [format "%-10s %-16s %s" $bus $group [join [lmap count $counts {format %4d $count}] " "]]
+    }
+  }
+}
+
+puts $stream "\n## crossings"
+puts $stream [format "%-10s %-16s %-4s %-5s %5s %8s %s %s" bus group arm mouth nets segments \
+  [join [lmap layer $crossing_layers {format %5s $layer}] " "] [join [lmap name {min q1 median q3 max} {format %7s $name}] " "]]
+puts $stream [join $crossing_rows \n]
+foreach mouth {se nw} {
+  lassign [dict get $mouths $mouth] axis at low high
+  set bins [expr {max(1, int([um [expr {$high - $low}]] / $crossing_bin))}]
+  puts $stream "\n## crossing positions $mouth"
+  set starts {}
+  for {set bin 0} {$bin < $bins} {incr bin} {
+    lappend starts [format %4d [expr {int($bin * $crossing_bin)}]]
+  }
+  puts $stream [format "%-10s %-16s %s" bus group [join $starts " "]]
+  puts $stream [join [dict get $position_rows $mouth] \n]
 }
 
 # Wire by layer and repeaters of each bus, over the nets of all its hops,
@@ -587,7 +689,7 @@ close $stream
 set stream [open $report_name]
 set text [read $stream]
 close $stream
-foreach section {hops stations layers repeaters} {
+foreach section {hops stations crossings {crossing positions se} {crossing positions nw} layers repeaters} {
   if {![regexp -line "^## $section\$" $text]} {
     fail "report section $section missing"
   }
@@ -601,6 +703,15 @@ foreach hop $hops {
 foreach bus $buses {
   if {![regexp -line "^$bus +\\d+ +\\d+ " $text]} {
     fail "report layers row $bus missing"
+  }
+}
+foreach bus $buses {
+  foreach group [list {*}[dict get $hop_groups $bus] all] {
+    foreach mouth {se nw} {
+      if {![regexp -line "^$bus +$group +both +$mouth +\\d+ " $text]} {
+        fail "report crossings row $bus $group $mouth missing"
+      }
+    }
   }
 }
 foreach group {launch se_down nw_down se_up nw_up capture capture_se capture_nw} {
