@@ -467,6 +467,12 @@ puts $stream "# crossings: wire shapes of a hop group's nets whose long side run
   counted by layer, with positions along the mouth in um from its low end; arm: hops of that arm's station, or both"
 puts $stream "# crossing positions: the same shapes in [format %.0f $crossing_bin] um bins along the mouth, each headed by\
   its low end, the last bin running to the end of the mouth"
+puts $stream "# m6 band: over each arm's macros, the widest stretch of their height that no M6 power shape over them\
+  touches; tracks keep the M6 spacing from it; capacity is tracks times the macros' width"
+puts $stream "# m5 tracks: M5 tracks in each area times its height (track_mm), the stretches of them closer to a power\
+  shape than the M5 spacing and half a wire (strap_mm), and what remains (free_mm)"
+puts $stream "# use: centre-line length of routed M6 (band) or M5 (area) wire of all signal nets (signal) and of the\
+  bus nets (bus) inside the band or area, in percent of the capacity or free track length"
 puts $stream "# hold_ff_ps: worst hold path of the hop at FF, from a session with the fast libraries only, same SPEF"
 puts $stream "\n## hops"
 puts $stream [format "%-10s %-12s %6s %9s %9s %9s %6s %9s %9s %6s %8s" bus hop paths setup_ps hold_ps hold_ff_ps nets \
@@ -683,13 +689,283 @@ foreach bus $buses {
   }
   puts $stream [format "%-10s %9d %9d %12d %9d" $bus {*}[dict values $kinds] $inverters_on_qn]
 }
+# Track use. The grid keeps its via stacks off a band of M6 over the middle
+# of each arm's macro stacks: the band is the widest stretch of the stacks'
+# height that no M6 power shape over one of the arm's macros touches. A
+# track is usable where its wire keeps the layer's spacing from every power
+# shape and obstruction.
+proc power_boxes {layer_name} {
+  set boxes {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {$layer_name ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+            continue
+          }
+        } elseif {[[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc merge_intervals {intervals} {
+  set merged {}
+  foreach interval [lsort -real -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+set tech [ord::get_db_tech]
+set track_layers [dict create]
+foreach name {M5 M6} {
+  set layer [$tech findLayer $name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    fail "no $name track grid"
+    set tracks {}
+  } elseif {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  dict set track_layers $name [list $layer [lsort -integer $tracks] \
+    [expr {[$layer getSpacing] + [$layer getWidth] / 2.0}] [power_boxes $name]]
+}
+
+# M6 band of each arm, over its macros
+set arm_macros [dict create se {} nw {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    set side [region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$side in {se nw}} {
+      dict lappend arm_macros $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+lassign [dict get $track_layers M6] m6 m6_tracks m6_keep m6_power
+set bands [dict create]
+foreach side {se nw} {
+  set macros [dict get $arm_macros $side]
+  if {[llength $macros] == 0} {
+    fail "no macros in the $side arm for its M6 band"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}[lmap box $macros {lindex $box 1}]]
+  set high [tcl::mathfunc::max {*}[lmap box $macros {lindex $box 3}]]
+  set covered {}
+  foreach power $m6_power {
+    lassign $power x0 y0 x1 y1
+    foreach box $macros {
+      lassign $box mx0 my0 mx1 my1
+      if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} {
+        lappend covered [list $y0 $y1]
+        break
+      }
+    }
+  }
+  set gap {0 0}
+  set edge $low
+  foreach interval [concat [merge_intervals $covered] [list [list $high $high]]] {
+    lassign $interval y0 y1
+    if {min($y0, $high) - $edge > [lindex $gap 1] - [lindex $gap 0]} {
+      set gap [list $edge [expr {min($y0, $high)}]]
+    }
+    set edge [expr {max($edge, $y1)}]
+  }
+  lassign $gap band_low band_high
+  set spans [merge_intervals [lmap box $macros {list [lindex $box 0] [lindex $box 2]}]]
+  set length 0
+  foreach span $spans {
+    incr length [expr {[lindex $span 1] - [lindex $span 0]}]
+  }
+  set count 0
+  foreach track $m6_tracks {
+    if {$track - $m6_keep >= $band_low && $track + $m6_keep <= $band_high} {
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "no free M6 band over the $side arm's macros"
+  }
+  dict set bands $side [list $band_low $band_high $length $count \
+    [lmap span $spans {list [lindex $span 0] $band_low [lindex $span 1] $band_high}]]
+}
+
+# M5 tracks of each area, less the stretches beside the straps
+set core [$block getCoreArea]
+set areas [dict create \
+  corner [list [$core xMin] [$core yMin] $hub_x $hub_y] \
+  se [list $hub_x [$core yMin] [$core xMax] $hub_y] \
+  nw [list [$core xMin] $hub_y $hub_x [$core yMax]]]
+lassign [dict get $track_layers M5] m5 m5_tracks m5_keep m5_power
+set blocked [dict create]
+foreach power $m5_power {
+  lassign $power x0 y0 x1 y1
+  set index [expr {[lsearch -sorted -integer -bisect $m5_tracks [expr {int(floor($x0 - $m5_keep))}]] + 1}]
+  for {} {$index < [llength $m5_tracks] && [lindex $m5_tracks $index] < $x1 + $m5_keep} {incr index} {
+    if {[lindex $m5_tracks $index] > $x0 - $m5_keep} {
+      dict lappend blocked $index [list [expr {$y0 - $m5_keep}] [expr {$y1 + $m5_keep}]]
+    }
+  }
+}
+set m5_free [dict create]
+dict for {area box} $areas {
+  lassign $box ax0 ay0 ax1 ay1
+  set count 0
+  set strap 0.0
+  for {set index 0} {$index < [llength $m5_tracks]} {incr index} {
+    set track [lindex $m5_tracks $index]
+    if {$track < $ax0 || $track >= $ax1} {
+      continue
+    }
+    incr count
+    if {[dict exists $blocked $index]} {
+      foreach interval [merge_intervals [dict get $blocked $index]] {
+        lassign $interval y0 y1
+        set strap [expr {$strap + max(0, min($y1, $ay1) - max($y0, $ay0))}]
+      }
+    }
+  }
+  dict set m5_free $area [list $count [expr {double($count) * ($ay1 - $ay0)}] $strap]
+}
+
+# Routed M5 and M6 of every signal net inside the bands and areas, as the
+# length of each wire's centre line there
+set all_bus_nets [dict create]
+foreach bus $buses {
+  if {[dict exists $bus_nets $bus]} {
+    set all_bus_nets [dict merge $all_bus_nets [dict get $bus_nets $bus]]
+  }
+}
+set rects [dict create]
+dict for {side band} $bands {
+  dict set rects band_$side [lindex $band 4]
+}
+dict for {area box} $areas {
+  dict set rects area_$area [list $box]
+}
+set used [dict create]
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set bus [dict exists $all_bus_nets [$net getName]]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    if {$layer eq $m6} {
+      set keys [dict keys $rects band_*]
+    } elseif {$layer eq $m5} {
+      set keys [dict keys $rects area_*]
+    } else {
+      continue
+    }
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    if {$horizontal} {
+      set across [expr {($y0 + $y1) / 2.0}]
+      set half [expr {($y1 - $y0) / 2.0}]
+      set start [expr {$x0 + $half}]
+      set end [expr {$x1 - $half}]
+    } else {
+      set across [expr {($x0 + $x1) / 2.0}]
+      set half [expr {($x1 - $x0) / 2.0}]
+      set start [expr {$y0 + $half}]
+      set end [expr {$y1 - $half}]
+    }
+    foreach key $keys {
+      foreach rect [dict get $rects $key] {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$horizontal} {
+          set inside [expr {$across >= $ry0 && $across < $ry1}]
+          set length [expr {min($end, $rx1) - max($start, $rx0)}]
+        } else {
+          set inside [expr {$across >= $rx0 && $across < $rx1}]
+          set length [expr {min($end, $ry1) - max($start, $ry0)}]
+        }
+        if {$inside && $length > 0} {
+          dict set used $key signal [expr {[dict exists $used $key signal] ? [dict get $used $key signal] + $length : $length}]
+          if {$bus} {
+            dict set used $key bus [expr {[dict exists $used $key bus] ? [dict get $used $key bus] + $length : $length}]
+          }
+        }
+      }
+    }
+  }
+}
+proc used {key kind} {
+  expr {[dict exists $::used $key $kind] ? [dict get $::used $key $kind] : 0.0}
+}
+proc percent {part whole} {
+  expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}
+}
+
+puts $stream "\n## m6 band"
+puts $stream [format "%-4s %7s %7s %9s %6s %11s %9s %7s %7s %7s" arm y_min y_max length_um tracks capacity_mm \
+  signal_mm use_pct bus_mm bus_pct]
+dict for {side band} $bands {
+  lassign $band band_low band_high length count
+  set capacity [expr {$count * [um $length] / 1000.0}]
+  set signal [expr {[um [used band_$side signal]] / 1000.0}]
+  set bus [expr {[um [used band_$side bus]] / 1000.0}]
+  puts $stream [format "%-4s %7.2f %7.2f %9.2f %6d %11.2f %9.2f %7.1f %7.2f %7.1f" $side [um $band_low] [um $band_high] \
+    [um $length] $count $capacity $signal [percent $signal $capacity] $bus [percent $bus $capacity]]
+}
+
+puts $stream "\n## m5 tracks"
+puts $stream [format "%-6s %6s %9s %9s %8s %9s %7s %7s %7s" area tracks track_mm strap_mm free_mm signal_mm use_pct \
+  bus_mm bus_pct]
+dict for {area free} $m5_free {
+  lassign $free count total strap
+  set total [expr {[um $total] / 1000.0}]
+  set strap [expr {[um $strap] / 1000.0}]
+  set open [expr {$total - $strap}]
+  set signal [expr {[um [used area_$area signal]] / 1000.0}]
+  set bus [expr {[um [used area_$area bus]] / 1000.0}]
+  puts $stream [format "%-6s %6d %9.2f %9.2f %8.2f %9.2f %7.1f %7.2f %7.1f" $area $count $total $strap $open $signal \
+    [percent $signal $open] $bus [percent $bus $open]]
+}
 close $stream
 
 # The written report must hold every section and one row for each hop.
 set stream [open $report_name]
 set text [read $stream]
 close $stream
-foreach section {hops stations crossings {crossing positions se} {crossing positions nw} layers repeaters} {
+foreach section {hops stations crossings {crossing positions se} {crossing positions nw} layers repeaters {m6 band}
+  {m5 tracks}} {
   if {![regexp -line "^## $section\$" $text]} {
     fail "report section $section missing"
   }
@@ -711,6 +987,17 @@ foreach bus $buses {
       if {![regexp -line "^$bus +$group +both +$mouth +\\d+ " $text]} {
         fail "report crossings row $bus $group $mouth missing"
       }
+    }
+  }
+}
+proc section_text {text name} {
+  regexp -- "\n## $name\n(.*?)(\n##|\$)" $text -> body
+  return [expr {[info exists body] ? $body : ""}]
+}
+foreach {section names} {{m6 band} {se nw} {m5 tracks} {corner se nw}} {
+  foreach name $names {
+    if {![regexp -line "^$name +\\d" [section_text $text $section]]} {
+      fail "report $section row $name missing"
     }
   }
 }
