@@ -451,6 +451,9 @@ foreach hop $hops {
 set report_name $::env(BUS_REPORT)
 set mouth_reach 20.0
 set crossing_bin 10.0
+set region_prefix [expr {[info exists ::env(BUS_REGION_PREFIX)] && $::env(BUS_REGION_PREFIX) ne "" ? \
+  $::env(BUS_REGION_PREFIX) : "station_"}]
+set expect_regions [expr {[info exists ::env(BUS_EXPECT_REGIONS)] && $::env(BUS_EXPECT_REGIONS) eq "1"}]
 set stream [open $report_name w]
 puts $stream "# layout [file normalize $layout]"
 puts $stream "# [file tail $::env(BUS_SDC)], [file tail $::env(BUS_SPEF)], clk period [format %.1f $period] ps"
@@ -463,6 +466,9 @@ puts $stream "# arms: se is g_arm\[0\] with columns 0 to [expr {[lindex $arm_col
 puts $stream "# positions: cell box centres; a station's centre is the mean over its flip-flops"
 puts $stream "# se_mouth, nw_mouth: flip-flops within $mouth_reach um of the mouth"
 puts $stream "# hops: each endpoint's worst path at SS; wire and repeaters of those paths; span between centres"
+puts $stream "# planned positions: placement regions named ${region_prefix}<station>, or holding a station's\
+  flip-flops[expr {$expect_regions ? ", required for every station" : ""}]; inside: flip-flops in the box; assigned: flip-flops assigned to the region; dx, dy: station centre\
+  less box centre; out: distance of the station centre from the box"
 puts $stream "# crossings: wire shapes of a hop group's nets whose long side runs across the mouth line within the mouth,\
   counted by layer, with positions along the mouth in um from its low end; arm: hops of that arm's station, or both"
 puts $stream "# crossing positions: the same shapes in [format %.0f $crossing_bin] um bins along the mouth, each headed by\
@@ -530,6 +536,101 @@ foreach {group cells} $groups {
     [um [tcl::mathfunc::min {*}$xs]] [um [tcl::mathfunc::max {*}$xs]] \
     [um [tcl::mathfunc::min {*}$ys]] [um [tcl::mathfunc::max {*}$ys]] \
     [dict get $regions corner] [dict get $regions se] [dict get $regions nw] [dict get $near se] [dict get $near nw]]
+}
+
+# Planned positions: placement regions whose names start with the prefix,
+# one box each. A region belongs to the station whose name follows the
+# prefix, or else to the station with the most flip-flops assigned to it.
+set stations [lrange $groups 0 15]
+proc inst_region {inst} {
+  set region [$inst getRegion]
+  if {$region eq "NULL" && [$inst getGroup] ne "NULL"} {
+    set region [[$inst getGroup] getRegion]
+  }
+  return [expr {$region eq "NULL" ? "" : [$region getName]}]
+}
+set assigned [dict create]
+foreach {station cells} $stations {
+  foreach cell $cells {
+    set name [inst_region [db_inst [get_full_name $cell]]]
+    if {$name ne ""} {
+      dict set assigned $station $name [expr {[dict exists $assigned $station $name] ? \
+        [dict get $assigned $station $name] + 1 : 1}]
+    }
+  }
+}
+set station_regions [dict create]
+foreach region [$block getRegions] {
+  set name [$region getName]
+  if {![string match ${region_prefix}* $name]} {
+    continue
+  }
+  set boxes [$region getBoundaries]
+  if {[llength $boxes] != 1} {
+    fail "region $name has [llength $boxes] boxes, not one"
+    continue
+  }
+  set station [string range $name [string length $region_prefix] end]
+  if {![dict exists $stations $station]} {
+    set most 0
+    foreach {candidate cells} $stations {
+      if {[dict exists $assigned $candidate $name] && [dict get $assigned $candidate $name] > $most} {
+        set station $candidate
+        set most [dict get $assigned $candidate $name]
+      }
+    }
+    if {$most == 0} {
+      fail "region $name matches no station"
+      continue
+    }
+  }
+  if {[dict exists $station_regions $station]} {
+    fail "station $station has two regions, [lindex [dict get $station_regions $station] 0] and $name"
+    continue
+  }
+  set box [lindex $boxes 0]
+  dict set station_regions $station [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+puts $stream "\n## planned positions"
+if {[dict size $station_regions] == 0} {
+  puts $stream "no placement regions named ${region_prefix}* in the layout: no station is held to a planned position"
+  if {$expect_regions} {
+    fail "no station regions (${region_prefix}*) in the layout"
+  }
+} else {
+  puts $stream [format "%-12s %-22s %7s %7s %7s %7s %5s %6s %8s %7s %7s %7s" station region x_min y_min x_max y_max \
+    flops inside assigned dx_um dy_um out_um]
+  foreach {station cells} $stations {
+    if {![dict exists $station_regions $station]} {
+      continue
+    }
+    lassign [dict get $station_regions $station] name x0 y0 x1 y1
+    set inside 0
+    foreach cell $cells {
+      lassign [cell_centre $cell] x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        incr inside
+      }
+    }
+    lassign [centroid $cells] x y
+    set dx [expr {$x - [um [expr {($x0 + $x1) / 2.0}]]}]
+    set dy [expr {$y - [um [expr {($y0 + $y1) / 2.0}]]}]
+    set dx [expr {abs($dx) < 0.05 ? 0.0 : $dx}]
+    set dy [expr {abs($dy) < 0.05 ? 0.0 : $dy}]
+    set out [expr {hypot(max(0, [um $x0] - $x, $x - [um $x1]), max(0, [um $y0] - $y, $y - [um $y1]))}]
+    set members [expr {[dict exists $assigned $station $name] ? [dict get $assigned $station $name] : 0}]
+    puts $stream [format "%-12s %-22s %7.1f %7.1f %7.1f %7.1f %5d %6d %8d %7.1f %7.1f %7.1f" $station $name \
+      [um $x0] [um $y0] [um $x1] [um $y1] [llength $cells] $inside $members $dx $dy $out]
+  }
+}
+if {$expect_regions} {
+  foreach station {launch se_down nw_down se_up nw_up capture} {
+    if {![dict exists $station_regions $station] && !($station eq "capture" &&
+        [dict exists $station_regions capture_se] && [dict exists $station_regions capture_nw])} {
+      fail "station $station has no region"
+    }
+  }
 }
 
 # Mouth crossings: wire shapes of a hop group's nets whose long side runs
@@ -964,7 +1065,7 @@ close $stream
 set stream [open $report_name]
 set text [read $stream]
 close $stream
-foreach section {hops stations crossings {crossing positions se} {crossing positions nw} layers repeaters {m6 band}
+foreach section {hops stations {planned positions} crossings {crossing positions se} {crossing positions nw} layers repeaters {m6 band}
   {m5 tracks}} {
   if {![regexp -line "^## $section\$" $text]} {
     fail "report section $section missing"
