@@ -480,6 +480,32 @@ puts $stream "# m5 tracks: M5 tracks in each area times its height (track_mm), t
 puts $stream "# use: centre-line length of routed M6 (band) or M5 (area) wire of all signal nets (signal) and of the\
   bus nets (bus) inside the band or area, in percent of the capacity or free track length"
 puts $stream "# hold_ff_ps: worst hold path of the hop at FF, from a session with the fast libraries only, same SPEF"
+# Width of each bus from its registers: flip-flops of the launch register,
+# the arm stations (down or up) and the hub input register on each bus
+proc bit_count {prefix low high} {
+  set count 0
+  foreach cell [get_cells -quiet "$prefix.*"] {
+    if {[regexp {\.q\[(\d+)\]} [get_full_name $cell] -> bit] && $bit >= $low && $bit <= $high} {
+      incr count
+    }
+  }
+  return $count
+}
+puts $stream "\n## buses"
+puts $stream [format "%-10s %5s %-12s %7s %11s %11s %8s" bus bits packet_bits launch se_station nw_station capture]
+foreach bus $buses {
+  if {$bus eq "result"} {
+    set capture [bit_count u_up_capture 0 1000000]
+    set counts [list - [bit_count g_arm?0?.u_up_station 0 1000000] [bit_count g_arm?1?.u_up_station 0 1000000] $capture]
+    puts $stream [format "%-10s %5d %-12s %7s %11s %11s %8s" $bus $capture - {*}$counts]
+  } else {
+    lassign [dict get $bus_bits $bus] low high
+    set counts [list [bit_count u_down_launch $low $high] [bit_count g_arm?0?.u_down_station $low $high] \
+      [bit_count g_arm?1?.u_down_station $low $high] -]
+    puts $stream [format "%-10s %5d %-12s %7s %11s %11s %8s" $bus [expr {$high - $low + 1}] $low-$high {*}$counts]
+  }
+}
+
 puts $stream "\n## hops"
 puts $stream [format "%-10s %-12s %6s %9s %9s %9s %6s %9s %9s %6s %8s" bus hop paths setup_ps hold_ps hold_ff_ps nets \
   wire_um repeaters logic span_um]
@@ -1065,7 +1091,7 @@ close $stream
 set stream [open $report_name]
 set text [read $stream]
 close $stream
-foreach section {hops stations {planned positions} crossings {crossing positions se} {crossing positions nw} layers repeaters {m6 band}
+foreach section {buses hops stations {planned positions} crossings {crossing positions se} {crossing positions nw} layers repeaters {m6 band}
   {m5 tracks}} {
   if {![regexp -line "^## $section\$" $text]} {
     fail "report section $section missing"
@@ -1095,7 +1121,7 @@ proc section_text {text name} {
   regexp -- "\n## $name\n(.*?)(\n##|\$)" $text -> body
   return [expr {[info exists body] ? $body : ""}]
 }
-foreach {section names} {{m6 band} {se nw} {m5 tracks} {corner se nw}} {
+foreach {section names} {buses {broadcast writeback result} {m6 band} {se nw} {m5 tracks} {corner se nw}} {
   foreach name $names {
     if {![regexp -line "^$name +\\d" [section_text $text $section]]} {
       fail "report $section row $name missing"
