@@ -466,8 +466,9 @@ puts $stream "# arms: se is g_arm\[0\] with columns 0 to [expr {[lindex $arm_col
 puts $stream "# positions: cell box centres; a station's centre is the mean over its flip-flops"
 puts $stream "# se_mouth, nw_mouth: flip-flops within $mouth_reach um of the mouth"
 puts $stream "# hops: each endpoint's worst path at SS; wire and repeaters of those paths; span between centres"
-puts $stream "# planned positions: placement regions named ${region_prefix}<station>, or holding a station's\
-  flip-flops[expr {$expect_regions ? ", required for every station" : ""}]; inside: flip-flops in the box; assigned: flip-flops assigned to the region; dx, dy: station centre\
+puts $stream "# planned positions: placement regions named ${region_prefix}<station> or holding a station's\
+  flip-flops[expr {$expect_regions ? ", required for every station" : ""}]"
+puts $stream "# inside: flip-flops in the box; assigned: flip-flops assigned to the region; dx, dy: station centre\
   less box centre; out: distance of the station centre from the box"
 puts $stream "# crossings: wire shapes of a hop group's nets whose long side runs across the mouth line within the mouth,\
   counted by layer, with positions along the mouth in um from its low end; arm: hops of that arm's station, or both"
@@ -480,6 +481,7 @@ puts $stream "# m5 tracks: M5 tracks in each area times its height (track_mm), t
 puts $stream "# use: centre-line length of routed M6 (band) or M5 (area) wire of all signal nets (signal) and of the\
   bus nets (bus) inside the band or area, in percent of the capacity or free track length"
 puts $stream "# hold_ff_ps: worst hold path of the hop at FF, from a session with the fast libraries only, same SPEF"
+
 # Width of each bus from its registers: flip-flops of the launch register,
 # the arm stations (down or up) and the hub input register on each bus
 proc bit_count {prefix low high} {
@@ -495,14 +497,14 @@ puts $stream "\n## buses"
 puts $stream [format "%-10s %5s %-12s %7s %11s %11s %8s" bus bits packet_bits launch se_station nw_station capture]
 foreach bus $buses {
   if {$bus eq "result"} {
-    set capture [bit_count u_up_capture 0 1000000]
-    set counts [list - [bit_count g_arm?0?.u_up_station 0 1000000] [bit_count g_arm?1?.u_up_station 0 1000000] $capture]
-    puts $stream [format "%-10s %5d %-12s %7s %11s %11s %8s" $bus $capture - {*}$counts]
+    set counts [lmap prefix {g_arm?0?.u_up_station g_arm?1?.u_up_station u_up_capture} {
+      llength [get_cells -quiet "$prefix.*"]}]
+    puts $stream [format "%-10s %5d %-12s %7s %11s %11s %8s" $bus [lindex $counts end] - - {*}$counts]
   } else {
     lassign [dict get $bus_bits $bus] low high
-    set counts [list [bit_count u_down_launch $low $high] [bit_count g_arm?0?.u_down_station $low $high] \
-      [bit_count g_arm?1?.u_down_station $low $high] -]
-    puts $stream [format "%-10s %5d %-12s %7s %11s %11s %8s" $bus [expr {$high - $low + 1}] $low-$high {*}$counts]
+    set counts [lmap prefix {u_down_launch g_arm?0?.u_down_station g_arm?1?.u_down_station} {
+      bit_count $prefix $low $high}]
+    puts $stream [format "%-10s %5d %-12s %7s %11s %11s %8s" $bus [expr {$high - $low + 1}] $low-$high {*}$counts -]
   }
 }
 
@@ -690,7 +692,10 @@ foreach bus $buses {
   foreach group [dict get $hop_groups $bus] {
     set both {}
     foreach side {se nw} {
-      set nets [expr {[dict exists $group_nets $bus $group $side] ? [dict keys [dict get $group_nets $bus $group $side]] : {}}]
+      set nets {}
+      if {[dict exists $group_nets $bus $group $side]} {
+        set nets [dict keys [dict get $group_nets $bus $group $side]]
+      }
       dict set bus_groups [list $group $side] $nets
       lappend both {*}$nets
     }
@@ -735,14 +740,16 @@ foreach bus $buses {
         set bin [expr {min($bins - 1, int($position / $crossing_bin))}]
         lset counts $bin [expr {[lindex $counts $bin] + 1}]
       }
-      dict lappend position_rows $mouth [format "%-10s %-16s %s" $bus $group [join [lmap count $counts {format %4d $count}] " "]]
+      dict lappend position_rows $mouth [format "%-10s %-16s %s" $bus $group \
+        [join [lmap count $counts {format %4d $count}] " "]]
     }
   }
 }
 
 puts $stream "\n## crossings"
 puts $stream [format "%-10s %-16s %-4s %-5s %5s %8s %s %s" bus group arm mouth nets segments \
-  [join [lmap layer $crossing_layers {format %5s $layer}] " "] [join [lmap name {min q1 median q3 max} {format %7s $name}] " "]]
+  [join [lmap layer $crossing_layers {format %5s $layer}] " "] \
+  [join [lmap name {min q1 median q3 max} {format %7s $name}] " "]]
 puts $stream [join $crossing_rows \n]
 foreach mouth {se nw} {
   lassign [dict get $mouths $mouth] axis at low high
@@ -997,64 +1004,68 @@ dict for {area box} $areas {
   dict set rects area_$area [list $box]
 }
 set used [dict create]
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
+proc add_use {key bus length} {
+  foreach kind [expr {$bus ? {signal bus} : {signal}}] {
+    dict set ::used $key $kind [expr {[used $key $kind] + $length}]
+  }
+}
+proc used {key kind} {
+  expr {[dict exists $::used $key $kind] ? [dict get $::used $key $kind] : 0.0}
+}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
   set bus [dict exists $all_bus_nets [$net getName]]
   $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    if {$layer eq $m6} {
-      set keys [dict keys $rects band_*]
-    } elseif {$layer eq $m5} {
-      set keys [dict keys $rects area_*]
-    } else {
-      continue
-    }
-    set x0 [$shape xMin]
-    set y0 [$shape yMin]
-    set x1 [$shape xMax]
-    set y1 [$shape yMax]
-    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
-    if {$horizontal} {
-      set across [expr {($y0 + $y1) / 2.0}]
-      set half [expr {($y1 - $y0) / 2.0}]
-      set start [expr {$x0 + $half}]
-      set end [expr {$x1 - $half}]
-    } else {
-      set across [expr {($x0 + $x1) / 2.0}]
-      set half [expr {($x1 - $x0) / 2.0}]
-      set start [expr {$y0 + $half}]
-      set end [expr {$y1 - $half}]
-    }
-    foreach key $keys {
-      foreach rect [dict get $rects $key] {
-        lassign $rect rx0 ry0 rx1 ry1
-        if {$horizontal} {
-          set inside [expr {$across >= $ry0 && $across < $ry1}]
-          set length [expr {min($end, $rx1) - max($start, $rx0)}]
-        } else {
-          set inside [expr {$across >= $rx0 && $across < $rx1}]
-          set length [expr {min($end, $ry1) - max($start, $ry0)}]
-        }
-        if {$inside && $length > 0} {
-          dict set used $key signal [expr {[dict exists $used $key signal] ? [dict get $used $key signal] + $length : $length}]
-          if {$bus} {
-            dict set used $key bus [expr {[dict exists $used $key bus] ? [dict get $used $key bus] + $length : $length}]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {$layer eq $m6} {
+        set keys [dict keys $rects band_*]
+      } elseif {$layer eq $m5} {
+        set keys [dict keys $rects area_*]
+      } else {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      if {$horizontal} {
+        set across [expr {($y0 + $y1) / 2.0}]
+        set start [expr {$x0 + ($y1 - $y0) / 2.0}]
+        set end [expr {$x1 - ($y1 - $y0) / 2.0}]
+      } else {
+        set across [expr {($x0 + $x1) / 2.0}]
+        set start [expr {$y0 + ($x1 - $x0) / 2.0}]
+        set end [expr {$y1 - ($x1 - $x0) / 2.0}]
+      }
+      foreach key $keys {
+        foreach rect [dict get $rects $key] {
+          lassign $rect rx0 ry0 rx1 ry1
+          if {$horizontal && $across >= $ry0 && $across < $ry1} {
+            set length [expr {min($end, $rx1) - max($start, $rx0)}]
+          } elseif {!$horizontal && $across >= $rx0 && $across < $rx1} {
+            set length [expr {min($end, $ry1) - max($start, $ry0)}]
+          } else {
+            continue
+          }
+          if {$length > 0} {
+            add_use $key $bus $length
           }
         }
       }
     }
   }
-}
-proc used {key kind} {
-  expr {[dict exists $::used $key $kind] ? [dict get $::used $key $kind] : 0.0}
 }
 proc percent {part whole} {
   expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}
@@ -1091,8 +1102,8 @@ close $stream
 set stream [open $report_name]
 set text [read $stream]
 close $stream
-foreach section {buses hops stations {planned positions} crossings {crossing positions se} {crossing positions nw} layers repeaters {m6 band}
-  {m5 tracks}} {
+foreach section {buses hops stations {planned positions} crossings {crossing positions se} {crossing positions nw}
+  layers repeaters {m6 band} {m5 tracks}} {
   if {![regexp -line "^## $section\$" $text]} {
     fail "report section $section missing"
   }
