@@ -86,9 +86,16 @@ if {[llength $unlinked] > 0} {
 # Regions and mouths from the outline. The die is an L: a 2H x H box with
 # its upper right quarter cut out for the notch. Its inner corner is the hub
 # corner, the SE mouth runs down from it to the bottom edge and the NW mouth
-# west from it to the left edge.
+# west from it to the left edge. OpenROAD returns the outline's points as one
+# vector object, not as a list, so there the notch is taken as the upper
+# right quarter of the die box.
 set die [$block getDieArea]
-set outline [[$block getDieAreaPolygon] getPoints]
+set outline [lmap point [[$block getDieAreaPolygon] getPoints] {
+  if {[llength $point] != 2 || ![string is integer -strict [lindex $point 0]]} {
+    continue
+  }
+  set point
+}]
 set inner {}
 foreach point $outline {
   lassign $point x y
@@ -99,7 +106,7 @@ foreach point $outline {
 if {[llength $outline] <= 4} {
   set hub_x [expr {([$die xMin] + [$die xMax]) / 2}]
   set hub_y [expr {([$die yMin] + [$die yMax]) / 2}]
-  set outline_source "rectangular die, notch taken as its upper right quarter"
+  set outline_source "die box, no outline points, notch taken as its upper right quarter"
 } else {
   lassign [lindex $inner 0] hub_x hub_y
   set outline_source "die polygon"
