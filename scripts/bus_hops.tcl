@@ -1,4 +1,5 @@
-# Station-to-station timing, placement, wire and track use of the three corner buses
+# Station-to-station timing, placement, wire and track use of the three corner buses, and timing of the hub paths
+# at their end registers
 
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(BUS_CORNER)] ? $::env(BUS_CORNER) : "slow"}]
@@ -232,17 +233,94 @@ foreach {arm side} $arms {
 set hop_groups {broadcast {launch-station station-columns} writeback {launch-station station-columns}
   result {columns-station station-hub}}
 
-# Fast corner: hold of every hop, written to a part file that the slow
-# session merges. Failures go into the part too, and a part without its done
-# line fails the report.
-if {$corner eq "fast"} {
-  set part [open $::env(BUS_PART) w]
-  foreach hop $hops {
-    lassign $hop bus name group side from to
-    if {[llength $from] == 0 || [llength $to] == 0} {
+# Hub paths: the registers that feed the launch register, and what the hub
+# input register feeds, one row for each hub unit. They are timed as the hops
+# are but stay out of the bus totals, since they belong to the block. The
+# gate unit's state register gets a row of its own.
+set state_register [expr {[info exists ::env(BUS_STATE_REGISTER)] && $::env(BUS_STATE_REGISTER) ne "" ? \
+  $::env(BUS_STATE_REGISTER) : "u_gate_unit.state*"}]
+proc hub_unit {cell} {
+  if {[regexp {^u_([^./]+)[./]} [get_full_name $cell] -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+set launch_pins [data_pins [get_cells -quiet {u_down_launch.*}]]
+set feeders [dict create sequencer {} gate_state {}]
+if {[llength $launch_pins] > 0} {
+  foreach pin [get_fanin -to $launch_pins -startpoints_only -flat] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      fail "input port [get_full_name $pin] feeds the launch register"
       continue
     }
-    set paths [find_timing_paths -from $from -to [data_pins $to] -path_delay min \
+    # Tie cells end the walk on their outputs and start no path.
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set unit [hub_unit $cell]
+    if {$unit eq "gate_unit"} {
+      set unit [expr {[string match $state_register [get_full_name $cell]] ? "gate_state" : "gate_other"}]
+    }
+    dict lappend feeders $unit $cell
+  }
+}
+
+# Scan shift paths into the SI and SE pins are left out. A cell outside the
+# units, such as an inferred clock gate, counts with the unit that its
+# outputs reach.
+set capture [get_cells -quiet {u_up_capture.*}]
+set fed [dict create gate_unit {}]
+if {[llength $capture] > 0} {
+  foreach pin [get_fanout -from [get_pins -of_objects $capture -filter "direction == output"] -endpoints_only -flat] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      fail "the hub input register feeds output port [get_full_name $pin]"
+      continue
+    }
+    if {[get_property $pin lib_pin_name] in {SI SE}} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set unit [hub_unit $cell]
+    if {$unit eq "top"} {
+      set reached [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]
+      set units [lsort -unique [lmap end $reached {hub_unit [get_cells -of_objects $end]}]]
+      if {[llength $units] == 1} {
+        set unit [lindex $units 0]
+      }
+    }
+    dict lappend fed $unit $pin
+  }
+}
+
+# hub path: name, registers it starts from, endpoint pins
+set hub_paths {}
+dict for {unit cells} $feeders {
+  lappend hub_paths [list $unit>launch $cells $launch_pins]
+}
+dict for {unit pins} $fed {
+  lappend hub_paths [list capture>$unit $capture $pins]
+}
+
+# Fast corner: hold of every hop and hub path, written to a part file that
+# the slow session merges. Failures go into the part too, and a part without
+# its done line fails the report.
+if {$corner eq "fast"} {
+  set part [open $::env(BUS_PART) w]
+  set timed [lmap hop $hops {
+    lassign $hop bus name group side from to
+    list $bus $name $from [data_pins $to]
+  }]
+  foreach hub $hub_paths {
+    lappend timed [list hub {*}$hub]
+  }
+  foreach item $timed {
+    lassign $item bus name from to_pins
+    if {[llength $from] == 0 || [llength $to_pins] == 0} {
+      continue
+    }
+    set paths [find_timing_paths -from $from -to $to_pins -path_delay min \
       -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} {
       fail "$bus $name: no hold paths at the fast corner"
@@ -366,6 +444,84 @@ proc net_layers {name} {
   return $lengths
 }
 
+# Worst path to each endpoint at this corner: setup over all of them, hold of
+# the worst, and the nets, cells, start and end pins of the setup paths. A
+# search frees the paths of the one before, so the setup paths are read before
+# the hold search.
+proc time_paths {from to_pins} {
+  set setup_paths [find_timing_paths -from $from -to $to_pins -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  set result [dict create count [llength $setup_paths] setup - hold - nets {} cells {} starts {} ends {} end_pins {}]
+  if {[llength $setup_paths] == 0} {
+    return $result
+  }
+  set setup 1e9
+  foreach path $setup_paths {
+    set setup [expr {min($setup, [get_property $path slack])}]
+    lassign [path_objects $path] path_nets path_cells
+    dict lappend result nets {*}$path_nets
+    dict lappend result cells {*}$path_cells
+    dict lappend result starts [get_full_name [get_property $path startpoint]]
+    dict lappend result ends [get_full_name [get_property $path endpoint]]
+    dict lappend result end_pins [get_property $path endpoint]
+  }
+  dict set result setup $setup
+  dict set result nets [lsort -unique [dict get $result nets]]
+  dict set result cells [lsort -unique [dict get $result cells]]
+  set hold_paths [find_timing_paths -from $from -to $to_pins -path_delay min \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $hold_paths] > 0} {
+    dict set result hold [get_property [lindex $hold_paths 0] slack]
+  }
+  return $result
+}
+
+# Routed wire of the nets in database units, the notch counted once
+proc wire_length {nets} {
+  set wire 0
+  foreach net $nets {
+    dict for {layer length} [net_layers $net] {
+      if {$layer ne "notch"} {
+        incr wire $length
+      }
+    }
+  }
+  return $wire
+}
+
+proc cell_of_pin {name} {
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+# Row of a hop or hub path, with its fast-corner hold from the part. Negative
+# slack at either corner fails.
+proc timing_row {bus name timing repeaters logic span} {
+  if {[dict get $timing hold] eq "-"} {
+    fail "$bus $name: no hold paths"
+  }
+  if {[dict exists $::fast_hold "$bus $name"]} {
+    set fast [dict get $::fast_hold "$bus $name"]
+  } else {
+    fail "$bus $name: no hold slack from the fast corner"
+    set fast -
+  }
+  set setup [dict get $timing setup]
+  set hold [dict get $timing hold]
+  set nets [dict get $timing nets]
+  if {$setup < 0 || ($hold ne "-" && $hold < 0) || ($fast ne "-" && $fast < 0)} {
+    fail "$bus $name: [join [lmap {kind value} [list setup $setup hold $hold "fast hold" $fast] {
+      expr {$value eq "-" ? "$kind -" : [format "%s %.1f ps" $kind $value]}}] {, }]"
+  }
+  return [list $bus $name [dict get $timing count] $setup $hold $fast [llength $nets] [um [wire_length $nets]] \
+    $repeaters $logic $span]
+}
+
+proc span {from to} {
+  lassign [centroid $from] from_x from_y
+  lassign [centroid $to] to_x to_y
+  return [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+}
+
 # timing, wire and repeaters of every hop
 set rows {}
 set bus_nets [dict create]
@@ -380,46 +536,25 @@ foreach hop $hops {
     lappend rows [list $bus $name 0 - - - 0 0.0 0 0 0.0]
     continue
   }
-  # A search frees the paths of the one before, so the setup paths are read
-  # before the hold search.
-  set setup_paths [find_timing_paths -from $from -to [data_pins $to] -path_delay max \
-    -group_path_count 1000000 -endpoint_path_count 1]
-  set count [llength $setup_paths]
-  if {$count == 0} {
+  set timing [time_paths $from [data_pins $to]]
+  if {[dict get $timing count] == 0} {
     fail "$bus $name: no paths"
     lappend rows [list $bus $name 0 - - - 0 0.0 0 0 0.0]
     continue
   }
-
-  set setup 1e9
-  set nets {}
-  set cells {}
-  foreach path $setup_paths {
-    set setup [expr {min($setup, [get_property $path slack])}]
-    lassign [path_objects $path] path_nets path_cells
-    lappend nets {*}$path_nets
-    lappend cells {*}$path_cells
-    set end [get_full_name [get_property $path endpoint]]
-    set start [get_full_name [get_property $path startpoint]]
+  foreach end [dict get $timing ends] {
     if {[regexp {^g_column\[(\d+)\]} $end -> column]} {
-      dict lappend column_inputs $column [string range $end 0 [expr {[string last / $end] - 1}]]
+      dict lappend column_inputs $column [cell_of_pin $end]
     }
+  }
+  foreach start [dict get $timing starts] {
     if {[regexp {^g_column\[(\d+)\]} $start -> column]} {
-      dict lappend column_results $column [string range $start 0 [expr {[string last / $start] - 1}]]
+      dict lappend column_results $column [cell_of_pin $start]
     }
   }
-  set hold_paths [find_timing_paths -from $from -to [data_pins $to] -path_delay min \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $hold_paths] == 0} {
-    fail "$bus $name: no hold paths"
-    set hold -
-  } else {
-    set hold [get_property [lindex $hold_paths 0] slack]
-  }
-  set nets [lsort -unique $nets]
   set repeaters 0
   set logic 0
-  foreach cell [lsort -unique $cells] {
+  foreach cell [dict get $timing cells] {
     set master [[[db_inst $cell] getMaster] getName]
     if {[is_repeater $master]} {
       incr repeaters
@@ -428,30 +563,36 @@ foreach hop $hops {
       incr logic
     }
   }
-  set wire 0
-  foreach net $nets {
+  foreach net [dict get $timing nets] {
     dict set bus_nets $bus $net 1
     dict set group_nets $bus $group $side $net 1
-    dict for {layer length} [net_layers $net] {
-      if {$layer ne "notch"} {
-        incr wire $length
-      }
-    }
   }
-  lassign [centroid $from] from_x from_y
-  lassign [centroid $to] to_x to_y
-  set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  if {[dict exists $fast_hold "$bus $name"]} {
-    set fast [dict get $fast_hold "$bus $name"]
-  } else {
-    fail "$bus $name: no hold slack from the fast corner"
-    set fast -
+  lappend rows [timing_row $bus $name $timing $repeaters $logic [span $from $to]]
+}
+
+# Timing, wire and cells of every hub path. The span runs from the registers
+# the path starts from to the endpoints it reaches.
+set hub_rows {}
+foreach hub $hub_paths {
+  lassign $hub name from to_pins
+  if {[llength $from] == 0 || [llength $to_pins] == 0} {
+    fail "hub $name: no registers"
+    lappend hub_rows [list hub $name 0 - - - 0 0.0 0 0 0.0 [llength $from]]
+    continue
   }
-  lappend rows [list $bus $name $count $setup $hold $fast [llength $nets] [um $wire] $repeaters $logic $span]
-  if {$setup < 0 || ($hold ne "-" && $hold < 0) || ($fast ne "-" && $fast < 0)} {
-    fail "$bus $name: [join [lmap {kind value} [list setup $setup hold $hold "fast hold" $fast] {
-      expr {$value eq "-" ? "$kind -" : [format "%s %.1f ps" $kind $value]}}] {, }]"
+  set timing [time_paths $from $to_pins]
+  if {[dict get $timing count] == 0} {
+    fail "hub $name: no paths"
+    lappend hub_rows [list hub $name 0 - - - 0 0.0 0 0 0.0 [llength $from]]
+    continue
   }
+  set repeaters 0
+  foreach cell [dict get $timing cells] {
+    incr repeaters [is_repeater [[[db_inst $cell] getMaster] getName]]
+  }
+  set logic [expr {[llength [dict get $timing cells]] - $repeaters}]
+  set ends [get_cells -of_objects [dict get $timing end_pins]]
+  lappend hub_rows [list {*}[timing_row hub $name $timing $repeaters $logic [span $from $ends]] [llength $from]]
 }
 
 # report
@@ -488,6 +629,11 @@ puts $stream "# m5 tracks: M5 tracks in each area times its height (track_mm), t
 puts $stream "# use: centre-line length of routed M6 (band) or M5 (area) wire of all signal nets (signal) and of the\
   bus nets (bus) inside the band or area, in percent of the capacity or free track length"
 puts $stream "# hold_ff_ps: worst hold path of the hop at FF, from a session with the fast libraries only, same SPEF"
+puts $stream "# hub paths: block paths into the launch register from each hub unit that feeds it, and from the hub input\
+  register to each unit it feeds (scan shift left out), timed as the hops; gate_state is $state_register and\
+  gate_other the gate unit's other registers; registers: the unit's registers in the fan-in of the launch register,\
+  or the whole hub input register; span from their centre to the centre of the endpoints reached; not counted in\
+  the bus sections"
 
 # Width of each bus from its registers: flip-flops of the launch register,
 # the arm stations (down or up) and the hub input register on each bus
@@ -521,6 +667,16 @@ puts $stream [format "%-10s %-12s %6s %9s %9s %9s %6s %9s %9s %6s %8s" bus hop p
 foreach row $rows {
   lassign $row bus name count setup hold fast nets wire repeaters logic span
   puts $stream [format "%-10s %-12s %6d %9s %9s %9s %6d %9.1f %9d %6d %8.1f" $bus $name $count \
+    {*}[lmap value [list $setup $hold $fast] {expr {$value eq "-" ? "-" : [format %.1f $value]}}] \
+    $nets $wire $repeaters $logic $span]
+}
+
+puts $stream "\n## hub paths"
+puts $stream [format "%-20s %9s %6s %9s %9s %9s %6s %9s %9s %6s %8s" path registers paths setup_ps hold_ps \
+  hold_ff_ps nets wire_um repeaters logic span_um]
+foreach row $hub_rows {
+  lassign $row bus name count setup hold fast nets wire repeaters logic span registers
+  puts $stream [format "%-20s %9d %6d %9s %9s %9s %6d %9.1f %9d %6d %8.1f" $name $registers $count \
     {*}[lmap value [list $setup $hold $fast] {expr {$value eq "-" ? "-" : [format %.1f $value]}}] \
     $nets $wire $repeaters $logic $span]
 }
@@ -1105,11 +1261,15 @@ dict for {area free} $m5_free {
 }
 close $stream
 
-# The written report must hold every section and one row for each hop.
+# The written report must hold every section and one row for each hop and hub path.
+proc section_text {text name} {
+  regexp -- "\n## $name\n(.*?)(\n##|\$)" $text -> body
+  return [expr {[info exists body] ? $body : ""}]
+}
 set stream [open $report_name]
 set text [read $stream]
 close $stream
-foreach section {buses hops stations {planned positions} crossings {crossing positions se} {crossing positions nw}
+foreach section {buses hops {hub paths} stations {planned positions} crossings {crossing positions se} {crossing positions nw}
   layers repeaters {m6 band} {m5 tracks}} {
   if {![regexp -line "^## $section\$" $text]} {
     fail "report section $section missing"
@@ -1119,6 +1279,13 @@ foreach hop $hops {
   lassign $hop bus name
   if {![regexp -line "^$bus +$name " $text]} {
     fail "report row $bus $name missing"
+  }
+}
+set hub_names [lsort -unique [list sequencer>launch gate_state>launch capture>gate_unit \
+  {*}[lmap hub $hub_paths {lindex $hub 0}]]]
+foreach name $hub_names {
+  if {![regexp -line "^$name +\\d+ +\\d+ " [section_text $text {hub paths}]]} {
+    fail "report hub paths row $name missing"
   }
 }
 foreach bus $buses {
@@ -1134,10 +1301,6 @@ foreach bus $buses {
       }
     }
   }
-}
-proc section_text {text name} {
-  regexp -- "\n## $name\n(.*?)(\n##|\$)" $text -> body
-  return [expr {[info exists body] ? $body : ""}]
 }
 foreach {section names} {buses {broadcast writeback result} {m6 band} {se nw} {m5 tracks} {corner se nw}} {
   foreach name $names {
@@ -1157,4 +1320,4 @@ if {[llength $failures] > 0} {
   puts "BUS HOPS FAIL: [llength $failures] failures"
   exit 1
 }
-puts "BUS HOPS PASS: [llength $hops] hops"
+puts "BUS HOPS PASS: [llength $hops] hops, [llength $hub_paths] hub paths"
