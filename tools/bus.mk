@@ -1,4 +1,4 @@
-# Corner bus hops on the routed layout, timed in laypnr at the slow corner and for hold at the fast one
+# Corner bus hops and hub paths on the routed layout, timed in laypnr at the slow corner and for hold at the fast one
 
 FLOW_HOME ?= /opt/orfs/flow
 BUS_RESULTS ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/asap7/hokkaido_nr/base)
@@ -36,18 +36,22 @@ bus-hops: $(BUS_FLOW)
 	  test $$bus_status = 0 && grep -q '^BUS HOPS PASS' $(BUS_LOGS)/bus_hops.log
 	cat $(BUS_REPORTS)/bus_hops.rpt
 
-# The same check must fail with the engine clock cut to 300 ps, on setup,
-# and when it requires station regions under a name that none carries.
+# The same check must fail with the engine clock cut to 300 ps, on the setup
+# of a hop and of a hub path, and when it requires station regions and the
+# gate unit's state register under names that none carries.
 bus-hops-bad: $(BUS_FLOW)
 	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
 	$(call bus_run,bus_hops_bad,BUS_CLOCK_PERIOD=300); test $$bus_status != 0
 	grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_bad.log | head -8
 	grep -q '^BUS HOPS FAIL' $(BUS_LOGS)/bus_hops_bad.log
-	grep -q '^FAIL .*setup -' $(BUS_LOGS)/bus_hops_bad.log
-	$(call bus_run,bus_hops_bad_regions,BUS_EXPECT_REGIONS=1 BUS_REGION_PREFIX=absent_); test $$bus_status != 0
-	grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_bad_regions.log | head -8
-	grep -q '^FAIL no station regions (absent_\*) in the layout' $(BUS_LOGS)/bus_hops_bad_regions.log
-	@echo "bus-hops-bad: the check failed on the shortened clock and on the missing regions"
+	grep -Eq '^FAIL (broadcast|writeback|result) .*setup -' $(BUS_LOGS)/bus_hops_bad.log
+	grep '^FAIL hub .*setup -' $(BUS_LOGS)/bus_hops_bad.log
+	$(call bus_run,bus_hops_bad_names,BUS_EXPECT_REGIONS=1 BUS_REGION_PREFIX=absent_ \
+	  BUS_STATE_REGISTER='u_gate_unit.absent*'); test $$bus_status != 0
+	grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_bad_names.log | head -8
+	grep -q '^FAIL no station regions (absent_\*) in the layout' $(BUS_LOGS)/bus_hops_bad_names.log
+	grep -q '^FAIL hub gate_state>launch: no registers' $(BUS_LOGS)/bus_hops_bad_names.log
+	@echo "bus-hops-bad: the check failed on the shortened clock, the missing regions and the missing state register"
 
 # Station regions added to a copy of the layout must be found and reported
 # when the check requires them.
