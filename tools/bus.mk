@@ -1,4 +1,4 @@
-# Corner bus hops on the routed layout, timed in laypnr at the slow corner
+# Corner bus hops and hub paths on the routed layout, timed in laypnr at the slow corner and for hold at the fast one
 
 FLOW_HOME ?= /opt/orfs/flow
 BUS_RESULTS ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/asap7/hokkaido_nr/base)
@@ -14,23 +14,58 @@ BUS_INPUTS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUS_DB=$(BUS_RESULTS)/6_f
 	BUS_SDC=$(BUS_RESULTS)/6_final.sdc BUS_SPEF=$(BUS_RESULTS)/6_final.spef BUS_THREADS=$(BUS_THREADS)
 BUS_HOPS = $(BUS_LAYPNR) -exit $(CURDIR)/scripts/bus_hops.tcl
 
-.PHONY: bus-hops bus-hops-bad
+# $(1): report name, $(2): extra settings. One laypnr session a corner: the
+# fast one writes its hold slacks into a part that the slow one merges and
+# judges, so a fast session that fails or stops early fails the report. The
+# slow session's exit status is left in bus_status.
+define bus_run
+rm -f $(BUS_REPORTS)/$(1).rpt $(BUS_REPORTS)/$(1)_fast.part; \
+	$(BUS_INPUTS) $(2) BUS_CORNER=fast BUS_PART=$(BUS_REPORTS)/$(1)_fast.part $(BUS_HOPS) \
+	  > $(BUS_LOGS)/$(1)_fast.log 2>&1; \
+	$(BUS_INPUTS) $(2) BUS_CORNER=slow BUS_FAST_PART=$(BUS_REPORTS)/$(1)_fast.part \
+	  BUS_REPORT=$(BUS_REPORTS)/$(1).rpt $(BUS_HOPS) > $(BUS_LOGS)/$(1).log 2>&1; bus_status=$$?
+endef
+
+.PHONY: bus-hops bus-hops-bad bus-hops-regions
 
 bus-hops: $(BUS_FLOW)
 	@test -f $(BUS_RESULTS)/6_final.odb || { echo "bus-hops: no routed database in $(BUS_RESULTS)"; exit 1; }
 	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
-	rm -f $(BUS_REPORTS)/bus_hops.rpt
-	$(BUS_INPUTS) BUS_REPORT=$(BUS_REPORTS)/bus_hops.rpt $(BUS_HOPS) > $(BUS_LOGS)/bus_hops.log 2>&1; status=$$?; \
+	$(call bus_run,bus_hops,); \
 	  grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops.log || tail -20 $(BUS_LOGS)/bus_hops.log; \
-	  test $$status = 0 && grep -q '^BUS HOPS PASS' $(BUS_LOGS)/bus_hops.log
+	  test $$bus_status = 0 && grep -q '^BUS HOPS PASS' $(BUS_LOGS)/bus_hops.log
 	cat $(BUS_REPORTS)/bus_hops.rpt
 
-# The same check with the engine clock cut to 300 ps must fail on setup.
+# The same check must fail with the engine clock cut to 300 ps, on the setup
+# of a hop and of a hub path, and when it requires station regions and the
+# gate unit's state register under names that none carries.
 bus-hops-bad: $(BUS_FLOW)
 	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
-	! $(BUS_INPUTS) BUS_REPORT=$(BUS_REPORTS)/bus_hops_bad.rpt BUS_CLOCK_PERIOD=300 $(BUS_HOPS) \
-	  > $(BUS_LOGS)/bus_hops_bad.log 2>&1
+	$(call bus_run,bus_hops_bad,BUS_CLOCK_PERIOD=300); test $$bus_status != 0
 	grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_bad.log | head -8
 	grep -q '^BUS HOPS FAIL' $(BUS_LOGS)/bus_hops_bad.log
-	grep -q '^FAIL .*setup -' $(BUS_LOGS)/bus_hops_bad.log
-	@echo "bus-hops-bad: the check failed on the shortened clock"
+	grep -Eq '^FAIL (broadcast|writeback|result) .*setup -' $(BUS_LOGS)/bus_hops_bad.log
+	grep '^FAIL hub .*setup -' $(BUS_LOGS)/bus_hops_bad.log
+	$(call bus_run,bus_hops_bad_names,BUS_EXPECT_REGIONS=1 BUS_REGION_PREFIX=absent_ \
+	  BUS_STATE_REGISTER='u_gate_unit.absent*'); test $$bus_status != 0
+	grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_bad_names.log | head -8
+	grep -q '^FAIL no station regions (absent_\*) in the layout' $(BUS_LOGS)/bus_hops_bad_names.log
+	grep -q '^FAIL hub gate_state>launch: no registers' $(BUS_LOGS)/bus_hops_bad_names.log
+	@echo "bus-hops-bad: the check failed on the shortened clock, the missing regions and the missing state register"
+
+# Station regions added to a copy of the layout must be found and reported
+# when the check requires them.
+BUS_TRIAL = $(BUS_REPORTS)/station_regions
+bus-hops-regions: $(BUS_FLOW)
+	mkdir -p $(BUS_TRIAL) $(BUS_LOGS)
+	REGION_DB_IN=$(BUS_RESULTS)/6_final.odb REGION_DB_OUT=$(BUS_TRIAL)/6_final.odb \
+	  $(BUS_LAYPNR) -exit $(CURDIR)/tests/cases/station_regions.tcl > $(BUS_LOGS)/station_regions.log 2>&1
+	$(call bus_run,bus_hops_regions,BUS_DB=$(BUS_TRIAL)/6_final.odb BUS_EXPECT_REGIONS=1); \
+	  grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_regions.log; test $$bus_status = 0
+	sed -n '/^## planned positions/,/^$$/p' $(BUS_REPORTS)/bus_hops_regions.rpt
+	for station in launch se_down nw_down se_up nw_up capture_se capture_nw; do \
+	  grep -q "^$$station  *station_" $(BUS_REPORTS)/bus_hops_regions.rpt || { echo "no region row for $$station"; exit 1; }; \
+	done
+	grep -q '^se_down  *station_arm0_down ' $(BUS_REPORTS)/bus_hops_regions.rpt
+	rm -f $(BUS_TRIAL)/6_final.odb
+	@echo "bus-hops-regions: every station found in its trial region"
