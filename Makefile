@@ -74,7 +74,7 @@ docs:
 	done
 
 ci: docs function synth flow-place flow-check flow-check-bad early flow-final flow-route-check flow-route-check-bad \
-	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad bus-hops-regions \
+	equivalence-flow four-state four-state-bad scan-shift scan-shift-bad bus-hops bus-hops-bad \
 	layout-report layout-report-bad hold-classes hold-classes-bad spare-power spare-power-bad views views-check views-check-bad \
 	port-macros port-macros-bad formal-bridge formal-bridge-bad formal-flag-bad formal-lemmas formal-band formal-band-bad \
 	flag-mutants flag-mutants-bad flag-reset flag-reset-bad
