@@ -26,12 +26,12 @@ rm -f $(BUS_REPORTS)/$(1).rpt $(BUS_REPORTS)/$(1)_fast.part; \
 	  BUS_REPORT=$(BUS_REPORTS)/$(1).rpt $(BUS_HOPS) > $(BUS_LOGS)/$(1).log 2>&1; bus_status=$$?
 endef
 
-.PHONY: bus-hops bus-hops-bad bus-hops-regions
+.PHONY: bus-hops bus-hops-bad
 
 bus-hops: $(BUS_FLOW)
 	@test -f $(BUS_RESULTS)/6_final.odb || { echo "bus-hops: no routed database in $(BUS_RESULTS)"; exit 1; }
 	mkdir -p $(BUS_REPORTS) $(BUS_LOGS)
-	$(call bus_run,bus_hops,); \
+	$(call bus_run,bus_hops,BUS_EXPECT_REGIONS=1); \
 	  grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops.log || tail -20 $(BUS_LOGS)/bus_hops.log; \
 	  test $$bus_status = 0 && grep -q '^BUS HOPS PASS' $(BUS_LOGS)/bus_hops.log
 	cat $(BUS_REPORTS)/bus_hops.rpt
@@ -52,20 +52,3 @@ bus-hops-bad: $(BUS_FLOW)
 	grep -q '^FAIL no station regions (absent_\*) in the layout' $(BUS_LOGS)/bus_hops_bad_names.log
 	grep -q '^FAIL hub gate_state>launch: no registers' $(BUS_LOGS)/bus_hops_bad_names.log
 	@echo "bus-hops-bad: the check failed on the shortened clock, the missing regions and the missing state register"
-
-# Station regions added to a copy of the layout must be found and reported
-# when the check requires them.
-BUS_TRIAL = $(BUS_REPORTS)/station_regions
-bus-hops-regions: $(BUS_FLOW)
-	mkdir -p $(BUS_TRIAL) $(BUS_LOGS)
-	REGION_DB_IN=$(BUS_RESULTS)/6_final.odb REGION_DB_OUT=$(BUS_TRIAL)/6_final.odb \
-	  $(BUS_LAYPNR) -exit $(CURDIR)/tests/cases/station_regions.tcl > $(BUS_LOGS)/station_regions.log 2>&1
-	$(call bus_run,bus_hops_regions,BUS_DB=$(BUS_TRIAL)/6_final.odb BUS_EXPECT_REGIONS=1); \
-	  grep -E '^FAIL|^BUS HOPS' $(BUS_LOGS)/bus_hops_regions.log; test $$bus_status = 0
-	sed -n '/^## planned positions/,/^$$/p' $(BUS_REPORTS)/bus_hops_regions.rpt
-	for station in launch se_down nw_down se_up nw_up capture_se capture_nw; do \
-	  grep -q "^$$station  *station_" $(BUS_REPORTS)/bus_hops_regions.rpt || { echo "no region row for $$station"; exit 1; }; \
-	done
-	grep -q '^se_down  *station_arm0_down ' $(BUS_REPORTS)/bus_hops_regions.rpt
-	rm -f $(BUS_TRIAL)/6_final.odb
-	@echo "bus-hops-regions: every station found in its trial region"
