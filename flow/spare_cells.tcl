@@ -2,7 +2,12 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_width [$row_site getWidth]
+set row_height [$row_site getHeight]
+proc um {value} {
+  expr {[ord::dbu_to_microns $value]}
+}
 
 # cluster mixes
 # Every cluster holds the logic mix. The two clusters at the bus side also
@@ -14,54 +19,281 @@ set logic_mix {
 }
 set bus_mix {DFFASRHQNx1 2 DFFHQNx1 2 NAND2xp5 2 NOR2xp33 2}
 
-# Sites by the data flow, in um: the cluster's centre. The arms get two
-# clusters in each logic channel between macro stacks, one low and one high.
-set clusters {
-  bridge        bus    120.0   5.0
-  crossings     bus    155.0   5.0
-  sequencer     logic  100.0  40.0
-  gate          logic  135.0  30.0
-  hub_north     logic  125.0  75.0
-  feat_in       logic  175.0  50.0
-  stations      logic  175.0  92.0
-  corridor_east logic  100.0  92.0
-  corridor_mid  logic   62.0  95.0
-  corridor_west logic   12.0  95.0
-  corridor_se   logic  295.0  90.0
-  banks_west    logic   22.0  25.0
-  banks_mid     logic   45.0  25.0
-  banks_east    logic   68.0  25.0
-}
-foreach {arm low high xs} {
-  nw 118.0 162.0 {27.0 60.0 112.0 145.0 179.0}
-  se  24.0  72.0 {200.0 235.5 268.5 320.3 353.2}
-} {
-  set index 0
-  foreach x $xs {
-    lappend clusters ${arm}${index}_low logic $x $low ${arm}${index}_high logic $x $high
-    incr index
-  }
-}
+# At least this many clusters; more are added while a free row lies beyond the
+# reach from every spare flip-flop.
+set cluster_count 34
+set reach [ord::microns_to_dbu 50.0]
 
 # Rows hold the cells in runs of at most this width, centred on the site.
 set run_width [ord::microns_to_dbu 6.0]
 set gap [expr {2 * $site_width}]
 
-# occupied spans of each row: taps, end caps and anything placed before
-set fixed_boxes {}
+# outline
+# The notch is the upper right quarter of a 2H x H box, so both arms end at
+# x = H beside the inside corner (H, H/2).
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set corner_x [$die yMax]
+set corner_y [expr {[$die yMax] / 2}]
+set inset [expr {[$core xMin] - [$die xMin]}]
+
+# Macro box with its halo. The halo is stored in the master's frame and turns
+# with the macro.
+proc keepout {inst} {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    lassign {0 0 0 0} left bottom right top
+  } else {
+    lassign [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] left bottom right top
+  }
+  switch [$inst getOrient] {
+    R0   { }
+    MY   { lassign [list $right $left] left right }
+    MX   { lassign [list $top $bottom] bottom top }
+    R180 { lassign [list $right $left $top $bottom] left right bottom top }
+    default { utl::error FLW 933 "Spare cells: macro [$inst getName] stands in [$inst getOrient]" }
+  }
+  list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+       [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]
+}
+
+# Edge of a placed macro that its signal pins stand on
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set x [expr {$sum_x / max($count, 1)}]
+  set y [expr {$sum_y / max($count, 1)}]
+  set distances [list left [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}] \
+                      bottom [expr {$y - [$box yMin]}] top [expr {[$box yMax] - $y}]]
+  lindex [lsort -real -stride 2 -index 1 $distances] 0
+}
+
+# Free span beside one edge of a box, as far as the nearest obstacle over the
+# box's own extent or the core edge
+proc gap_beside {box edge obstacles core_box} {
+  lassign $box x0 y0 x1 y1
+  lassign $core_box left bottom right top
+  foreach obstacle $obstacles {
+    lassign $obstacle a b c d
+    switch $edge {
+      left   { if {$b < $y1 && $d > $y0 && $c <= $x0} { set left [expr {max($left, $c)}] } }
+      right  { if {$b < $y1 && $d > $y0 && $a >= $x1} { set right [expr {min($right, $a)}] } }
+      bottom { if {$a < $x1 && $c > $x0 && $d <= $y0} { set bottom [expr {max($bottom, $d)}] } }
+      top    { if {$a < $x1 && $c > $x0 && $b >= $y1} { set top [expr {min($top, $b)}] } }
+    }
+  }
+  switch $edge {
+    left   { list $left $y0 $x0 $y1 }
+    right  { list $x1 $y0 $right $y1 }
+    bottom { list $x0 $bottom $x1 $y0 }
+    top    { list $x0 $y1 $x1 $top }
+  }
+}
+
+# Macros by instance name
+set weights [dict create]
+set banks {}
+set features {}
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set path [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_column\[(\d+)\]\.u_column\.g_weight\[\d+\]\.} $path -> column]} {
+    dict lappend weights $column $inst
+  } elseif {[regexp {^u_(act_buf|state_banks)\.g_bank\[\d+\]\.} $path]} {
+    lappend banks $inst
+  } elseif {[regexp {^u_feat_in\.g_bank\[\d+\]\.} $path]} {
+    lappend features $inst
+  }
+  lappend obstacles [keepout $inst]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[dict size $weights] == 0 || [llength $banks] == 0 || [llength $features] == 0} {
+  utl::error FLW 934 "Spare cells: found [dict size $weights] columns, [llength $banks] banks and\
+    [llength $features] feature SRAMs"
+}
+
+# Channels that a group of macros face with their pins, each with the macros'
+# extent along it, the most faced first. A narrow channel is known by both its
+# sides, a wide one by the macros' edge alone.
+proc faced_channels {macros obstacles core_box run_width} {
+  set channels [dict create]
+  foreach inst $macros {
+    set edge [pin_edge $inst]
+    lassign [gap_beside [keepout $inst] $edge $obstacles $core_box] x0 y0 x1 y1
+    set side [expr {$edge in {left bottom} ? -1 : 1}]
+    if {$edge in {left right}} {
+      lassign [list x $x0 $x1 $y0 $y1] axis low high start end
+    } else {
+      lassign [list y $y0 $y1 $x0 $x1] axis low high start end
+    }
+    if {$high - $low <= 2 * $run_width} {
+      set key [list $axis $low $high]
+    } else {
+      set key [list $axis [expr {$side > 0 ? $low : $high}] $side]
+    }
+    set count 0
+    if {[dict exists $channels $key]} {
+      lassign [dict get $channels $key] axis old_low old_high count old_start old_end
+      if {$old_high - $old_low < $high - $low} {
+        lassign [list $old_low $old_high] low high
+      }
+      set start [expr {min($start, $old_start)}]
+      set end [expr {max($end, $old_end)}]
+    }
+    dict set channels $key [list $axis $low $high [incr count] $start $end $side]
+  }
+  lsort -integer -decreasing -index 3 [dict values $channels]
+}
+
+# Point at a fraction of a channel's extent: in its middle when it is narrow,
+# one half run from the macros' edge when it is wide
+proc channel_point {channel fraction run_width} {
+  lassign $channel axis low high count start end side
+  set width [expr {$high - $low}]
+  if {$width <= 2 * $run_width} {
+    set across [expr {($low + $high) / 2}]
+  } elseif {$side > 0} {
+    set across [expr {$low + $run_width / 2}]
+  } else {
+    set across [expr {$high - $run_width / 2}]
+  }
+  set along [expr {round($start + $fraction * ($end - $start))}]
+  if {$axis eq "x"} {
+    return [list $across $along]
+  }
+  list $along $across
+}
+
+set sites {}
+
+# AHB-Lite slave and crossings
+# Both stand over the AHB-Lite pins on the bottom edge, the crossings in the
+# half of their span toward the engine clock pin.
+set ahb_x {}
+set clock_x ""
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[string match ahb_* [$bterm getName]]} {
+      if {[$box yMin] > [$core yMin]} {
+        utl::error FLW 935 "Spare cells: AHB-Lite pin [$bterm getName] is not on the bottom edge"
+      }
+      lappend ahb_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    } elseif {[$bterm getName] eq "clk"} {
+      set clock_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+if {[llength $ahb_x] == 0 || $clock_x eq ""} {
+  utl::error FLW 936 "Spare cells: no AHB-Lite pins or no engine clock pin"
+}
+set ahb_low [tcl::mathfunc::min {*}$ahb_x]
+set ahb_high [tcl::mathfunc::max {*}$ahb_x]
+set quarter [expr {($ahb_high - $ahb_low) / 4}]
+set bus_y [expr {[$core yMin] + $run_width / 2}]
+if {abs($clock_x - $ahb_high) < abs($clock_x - $ahb_low)} {
+  lappend sites bridge bus [expr {$ahb_low + $quarter}] $bus_y crossings bus [expr {$ahb_high - $quarter}] $bus_y
+} else {
+  lappend sites bridge bus [expr {$ahb_high - $quarter}] $bus_y crossings bus [expr {$ahb_low + $quarter}] $bus_y
+}
+
+# Arms
+# The SE arm lies east of x = H and the NW arm above y = H/2, and each spans
+# the core across its width.
+set arms [dict create]
+dict for {column macros} $weights {
+  foreach inst $macros {
+    lassign [keepout $inst] x0 y0 x1 y1
+    if {$x0 >= $corner_x} {
+      set arm se
+    } elseif {$y0 >= $corner_y} {
+      set arm nw
+    } else {
+      utl::error FLW 937 "Spare cells: weight macro [$inst getName] stands in neither arm"
+    }
+    dict set column_arm $column $arm
+    dict lappend arms $arm [list $x0 $y0 $x1 $y1]
+  }
+}
+set arm_span [dict create \
+  se [list [$core yMin] [expr {$corner_y - $inset}]] \
+  nw [list $corner_y [$core yMax]]]
+
+# Column register groups: low and high in the channel that the column's
+# weight macros face, over the arm's height
+foreach column [lsort -integer [dict keys $weights]] {
+  set channel [lindex [faced_channels [dict get $weights $column] $obstacles $core_box $run_width] 0]
+  set channel [lreplace $channel 4 5 {*}[dict get $arm_span [dict get $column_arm $column]]]
+  lappend sites column${column}_low logic {*}[channel_point $channel 0.25 $run_width]
+  lappend sites column${column}_high logic {*}[channel_point $channel 0.75 $run_width]
+}
+
+# Arm mouths: the span between each arm's nearest stack and x = H
+dict for {arm boxes} $arms {
+  lassign [dict get $arm_span $arm] low high
+  if {$arm eq "se"} {
+    set near [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set x [expr {($corner_x + $near) / 2}]
+  } else {
+    set near [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set x [expr {($near + $corner_x - $inset) / 2}]
+  }
+  lappend sites ${arm}_mouth_low logic $x [expr {$low + ($high - $low) / 4}]
+  lappend sites ${arm}_mouth_high logic $x [expr {$high - ($high - $low) / 4}]
+}
+
+# Hub groups beside the shared macros: one in each channel that the banks'
+# pins face, one beside the feature SRAMs' pins
+set index 0
+foreach channel [lsort -integer -index 1 [faced_channels $banks $obstacles $core_box $run_width]] {
+  lappend sites banks_$index logic {*}[channel_point $channel 0.5 $run_width]
+  incr index
+}
+set channel [lindex [faced_channels $features $obstacles $core_box $run_width] 0]
+lappend sites feature logic {*}[channel_point $channel 0.5 $run_width]
+
+# occupied spans of each row: taps, end caps, anything placed before and the
+# placement blockages
+set taken_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}} {
-    lappend fixed_boxes [$inst getBBox]
+    set box [$inst getBBox]
+    lappend taken_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set taken {}
-  foreach cell $fixed_boxes {
-    if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]
-        && [$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin]} {
-      lappend taken [list [$cell xMin] [$cell xMax]]
+  foreach cell $taken_boxes {
+    lassign $cell x0 y0 x1 y1
+    if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+      lappend taken [list $x0 $x1]
     }
   }
   lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] $taken]
@@ -77,15 +309,38 @@ proc span_is_free {taken x0 x1} {
   return 1
 }
 
+# Sample points of the free rows, one every 1.08 um along every fourth row.
+# Every point is to be within the reach; the sites of new clusters are taken
+# from the points off the taken spans with room for a run.
+set step [ord::microns_to_dbu 1.08]
+set points_x {}
+set points_y {}
+set candidates {}
+foreach entry $rows {
+  lassign $entry row x0 y0 x1 taken
+  if {(($y0 - [$core yMin]) / $row_height) % 4 != 2} {
+    continue
+  }
+  set y [expr {$y0 + $row_height / 2}]
+  for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+    lappend points_x $x
+    lappend points_y $y
+    if {$x - $run_width / 2 >= $x0 && $x + $run_width / 2 <= $x1
+        && [span_is_free $taken [expr {$x - $step}] [expr {$x + $step}]]} {
+      lappend candidates [list $x $y]
+    }
+  }
+}
+
 proc connect_pin {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
-set total_cells 0
-set total_area 0
-foreach {name kind x y} $clusters {
-  set cx [ord::microns_to_dbu $x]
-  set cy [ord::microns_to_dbu $y]
+# Create and place one cluster, tie it off and fix it. It works on the rows
+# and totals of the caller and returns the centres of its flip-flops.
+proc place_cluster {name kind cx cy} {
+  upvar 1 block block db db rows rows logic_mix logic_mix bus_mix bus_mix row_height row_height \
+    site_width site_width run_width run_width gap gap total_cells total_cells total_area total_area
   set mix $logic_mix
   if {$kind eq "bus"} {
     set mix [concat $logic_mix $bus_mix]
@@ -114,7 +369,7 @@ foreach {name kind x y} $clusters {
   # rows nearest the site first, each taking one run
   set order [lsort -real -index 0 [lmap entry $rows {
     lassign $entry row x0 y0 x1 taken
-    list [expr {abs($y0 + [[$row getSite] getHeight] / 2 - $cy)}] $entry
+    list [expr {abs($y0 + $row_height / 2 - $cy)}] $entry
   }]]
   set start [expr {$cx - $run_width / 2}]
   set start [expr {$start - $start % $site_width}]
@@ -148,7 +403,8 @@ foreach {name kind x y} $clusters {
     }
   }
   if {[llength $cells] > 0} {
-    utl::error FLW 932 "Spare cells: no room for [llength $cells] cells of cluster $name near ($x, $y)"
+    utl::error FLW 932 "Spare cells: no room for [llength $cells] cells of cluster $name near\
+      ([um $cx], [um $cy])"
   }
 
   # Inputs are tied low through the cluster's own tie cell, clock pins too,
@@ -156,18 +412,17 @@ foreach {name kind x y} $clusters {
   set low [odb::dbNet_create $block spare_${name}_low]
   set high "NULL"
   foreach inst $placed {
-    set master [$inst getMaster]
-    set short [regsub {_ASAP7_75t_L$} [$master getName] {}]
+    set short [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {}]
     if {$short eq "TIELOx1"} {
       connect_pin $inst L $low
-    } elseif {$short eq "DFFASRHQNx1"} {
-      if {$high eq "NULL"} {
-        set high [odb::dbNet_create $block spare_${name}_high]
-      }
+    } elseif {$short eq "DFFASRHQNx1" && $high eq "NULL"} {
+      set high [odb::dbNet_create $block spare_${name}_high]
     }
   }
+  set flops {}
   foreach inst $placed {
-    set short [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {}]
+    set master [$inst getMaster]
+    set short [regsub {_ASAP7_75t_L$} [$master getName] {}]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
@@ -182,11 +437,13 @@ foreach {name kind x y} $clusters {
     if {$short eq "TIEHIx1" && $high ne "NULL"} {
       connect_pin $inst H $high
     }
-    incr total_cells
-    set total_area [expr {$total_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-  }
-  foreach inst $placed {
     $inst setDoNotTouch 1
+    if {[$master isSequential]} {
+      set box [$inst getBBox]
+      lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    incr total_cells
+    set total_area [expr {$total_area + [$master getWidth] * [$master getHeight]}]
   }
   $low setDoNotTouch 1
   if {$high ne "NULL"} {
@@ -204,9 +461,139 @@ foreach {name kind x y} $clusters {
     }
     list $row $x0 $y0 $x1 $taken
   }]
+  puts [format "Spare cells: %-16s %-5s site %7.2f %7.2f, %d cells" $name $kind [um $cx] [um $cy] [llength $placed]]
+  return $flops
+}
+
+# Distance from every sample point to the nearest of the given flip-flops
+proc nearest {distances flops points_x points_y} {
+  set result {}
+  foreach x $points_x y $points_y distance $distances {
+    foreach flop $flops {
+      lassign $flop fx fy
+      set distance [expr {min($distance, abs($x - $fx) + abs($y - $fy))}]
+    }
+    lappend result $distance
+  }
+  return $result
+}
+
+proc farthest {distances} {
+  set index 0
+  set best 0
+  set high -1
+  foreach distance $distances {
+    if {$distance > $high} {
+      set high $distance
+      set best $index
+    }
+    incr index
+  }
+  list $best $high
+}
+
+# Candidate nearest to a point
+proc snap {x y candidates} {
+  set best ""
+  set low ""
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$low eq "" || $distance < $low} {
+      set low $distance
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set total_cells 0
+set total_area 0
+set distances [lrepeat [llength $points_x] 1e12]
+foreach {name kind x y} $sites {
+  set distances [nearest $distances [place_cluster $name $kind $x $y] $points_x $points_y]
+}
+
+# Free area
+# The remaining clusters start where the free rows are farthest from every
+# spare flip-flop. Each then moves to the middle of the points that it serves,
+# by the Manhattan metric, as long as the greatest distance does not grow.
+set free_count [expr {max(0, $cluster_count - [llength $sites] / 4)}]
+set free_sites {}
+set trial $distances
+for {set i 0} {$i < $free_count} {incr i} {
+  lassign [farthest $trial] index
+  set point [snap [lindex $points_x $index] [lindex $points_y $index] $candidates]
+  lappend free_sites $point
+  set trial [nearest $trial [list $point] $points_x $points_y]
+}
+set best [lindex [farthest $trial] 1]
+for {set round 0} {$round < 20 && $free_count > 0} {incr round} {
+  set bounds [lrepeat $free_count {1e12 -1e12 1e12 -1e12}]
+  foreach x $points_x y $points_y distance $distances {
+    set owner -1
+    set index 0
+    foreach site $free_sites {
+      lassign $site sx sy
+      set to_site [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$to_site < $distance} {
+        set distance $to_site
+        set owner $index
+      }
+      incr index
+    }
+    if {$owner >= 0} {
+      lassign [lindex $bounds $owner] u_low u_high v_low v_high
+      set u [expr {$x + $y}]
+      set v [expr {$x - $y}]
+      lset bounds $owner [list [expr {min($u_low, $u)}] [expr {max($u_high, $u)}] \
+                               [expr {min($v_low, $v)}] [expr {max($v_high, $v)}]]
+    }
+  }
+  set moved {}
+  foreach site $free_sites bound $bounds {
+    lassign $bound u_low u_high v_low v_high
+    if {$u_high < $u_low} {
+      lappend moved $site
+      continue
+    }
+    set u [expr {($u_low + $u_high) / 2.0}]
+    set v [expr {($v_low + $v_high) / 2.0}]
+    lappend moved [snap [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}] $candidates]
+  }
+  set figure [lindex [farthest [nearest $distances $moved $points_x $points_y]] 1]
+  if {$figure > $best || $moved eq $free_sites} {
+    break
+  }
+  set best $figure
+  set free_sites $moved
+}
+
+# Free-area clusters are named by the region they stand in. One more is added
+# wherever a free row is still beyond the reach, up to twice the count.
+set queue [lsort -integer -index 0 [lsort -integer -index 1 $free_sites]]
+set region_counts [dict create]
+while {[llength $queue] > 0
+       || ([lindex [farthest $distances] 1] > $reach && [llength $sites] / 4 < 2 * $cluster_count)} {
+  if {[llength $queue] > 0} {
+    set queue [lassign $queue site]
+  } else {
+    lassign [farthest $distances] index
+    set site [snap [lindex $points_x $index] [lindex $points_y $index] $candidates]
+  }
+  lassign $site x y
+  set region [expr {$x >= $corner_x ? "se_arm" : ($y >= $corner_y ? "nw_arm" : "hub")}]
+  dict incr region_counts $region
+  set name ${region}_[expr {[dict get $region_counts $region] - 1}]
+  lappend sites $name logic $x $y
+  set distances [nearest $distances [place_cluster $name logic $x $y] $points_x $points_y]
 }
 
 global_connect
 set dbu [$block getDbUnitsPerMicron]
-puts [format "Spare cells: %d clusters, %d cells, %.2f um2" [expr {[llength $clusters] / 4}] $total_cells \
-  [expr {double($total_area) / $dbu / $dbu}]]
+set farthest_row [um [lindex [farthest $distances] 1]]
+puts [format "Spare cells: %d clusters, %d cells, %.2f um2, free rows within %.1f um of a spare flip-flop" \
+  [expr {[llength $sites] / 4}] $total_cells [expr {double($total_area) / $dbu / $dbu}] $farthest_row]
+if {$farthest_row > [um $reach]} {
+  utl::warn FLW 938 "Spare cells: a free row lies $farthest_row um from the nearest spare flip-flop"
+}
