@@ -273,9 +273,42 @@ foreach channel [lsort -integer -index 1 [faced_channels $banks $obstacles $core
 set channel [lindex [faced_channels $features $obstacles $core_box $run_width] 0]
 lappend sites feature logic {*}[channel_point $channel 0.5 $run_width]
 
-# occupied spans of each row: taps, end caps, anything placed before and the
-# placement blockages
-set taken_boxes {}
+# Station regions
+# Their rows are closed to other cells. Each box gets a cluster beside the
+# side from which its far corners are nearest.
+set station_boxes {}
+set station_sides {}
+foreach region [$block getRegions] {
+  if {![string match station_* [$region getName]]} {
+    continue
+  }
+  set number 0
+  foreach box [$region getBoundaries] {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    lappend station_boxes [list $x0 $y0 $x1 $y1]
+    set name [regsub -all {\W} [$region getName] _]
+    if {$number > 0} {
+      append name _$number
+    }
+    incr number
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set middle_x [expr {($x0 + $x1) / 2}]
+    set middle_y [expr {($y0 + $y1) / 2}]
+    set outside_y [expr {2 * $row_height}]
+    set outside_x [expr {$run_width / 2 + $gap}]
+    set sides [list \
+      [expr {$height + $width / 2}] $middle_x [expr {$y0 - $outside_y}] \
+      [expr {$height + $width / 2}] $middle_x [expr {$y1 + $outside_y}] \
+      [expr {$width + $height / 2}] [expr {$x0 - $outside_x}] $middle_y \
+      [expr {$width + $height / 2}] [expr {$x1 + $outside_x}] $middle_y]
+    lappend station_sides $name [lsort -integer -stride 3 -index 0 $sides]
+  }
+}
+
+# occupied spans of each row: taps, end caps, anything placed before, the
+# placement blockages and the station boxes
+set taken_boxes $station_boxes
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}} {
     set box [$inst getBBox]
@@ -512,6 +545,18 @@ set total_area 0
 set distances [lrepeat [llength $points_x] 1e12]
 foreach {name kind x y} $sites {
   set distances [nearest $distances [place_cluster $name $kind $x $y] $points_x $points_y]
+}
+foreach {name sides} $station_sides {
+  set chosen [snap {*}[lrange $sides 1 2] $candidates]
+  foreach {figure x y} $sides {
+    set point [snap $x $y $candidates]
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $run_width} {
+      set chosen $point
+      break
+    }
+  }
+  lappend sites $name logic {*}$chosen
+  set distances [nearest $distances [place_cluster $name logic {*}$chosen] $points_x $points_y]
 }
 
 # Free area
