@@ -134,8 +134,8 @@ if {[dict size $weights] == 0 || [llength $banks] == 0 || [llength $features] ==
 }
 
 # Channels that a group of macros face with their pins, each with the macros'
-# extent along it, the most faced first. A narrow channel is known by both its
-# sides, a wide one by the macros' edge alone.
+# extent along it and that of the first macro, the most faced first. A narrow
+# channel is known by both its sides, a wide one by the macros' edge alone.
 proc faced_channels {macros obstacles core_box run_width} {
   set channels [dict create]
   foreach inst $macros {
@@ -153,15 +153,19 @@ proc faced_channels {macros obstacles core_box run_width} {
       set key [list $axis [expr {$side > 0 ? $low : $high}] $side]
     }
     set count 0
+    set first [list $start $end]
     if {[dict exists $channels $key]} {
-      lassign [dict get $channels $key] axis old_low old_high count old_start old_end
+      lassign [dict get $channels $key] axis old_low old_high count old_start old_end side old_first
       if {$old_high - $old_low < $high - $low} {
         lassign [list $old_low $old_high] low high
+      }
+      if {[lindex $old_first 0] < $start} {
+        set first $old_first
       }
       set start [expr {min($start, $old_start)}]
       set end [expr {max($end, $old_end)}]
     }
-    dict set channels $key [list $axis $low $high [incr count] $start $end $side]
+    dict set channels $key [list $axis $low $high [incr count] $start $end $side $first]
   }
   lsort -integer -decreasing -index 3 [dict values $channels]
 }
@@ -169,7 +173,7 @@ proc faced_channels {macros obstacles core_box run_width} {
 # Point at a fraction of a channel's extent: in its middle when it is narrow,
 # one half run from the macros' edge when it is wide
 proc channel_point {channel fraction run_width} {
-  lassign $channel axis low high count start end side
+  lassign $channel axis low high count start end side first
   set width [expr {$high - $low}]
   if {$width <= 2 * $run_width} {
     set across [expr {($low + $high) / 2}]
@@ -264,13 +268,17 @@ dict for {arm boxes} $arms {
 }
 
 # Hub groups beside the shared macros: one in each channel that the banks'
-# pins face, one beside the feature SRAMs' pins
+# pins face, one beside the feature SRAMs' pins. Each stands level with the
+# middle of the first macro's pin edge, half a macro from its clock pin at the
+# edge's end, since the SRAM clock wires come down these channels.
 set index 0
 foreach channel [lsort -integer -index 1 [faced_channels $banks $obstacles $core_box $run_width]] {
+  set channel [lreplace $channel 4 5 {*}[lindex $channel 7]]
   lappend sites banks_$index logic {*}[channel_point $channel 0.5 $run_width]
   incr index
 }
 set channel [lindex [faced_channels $features $obstacles $core_box $run_width] 0]
+set channel [lreplace $channel 4 5 {*}[lindex $channel 7]]
 lappend sites feature logic {*}[channel_point $channel 0.5 $run_width]
 
 # Station regions
