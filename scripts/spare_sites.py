@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Picture of the spare clusters on the routed layout, drawn from the DEF:
-macros, spare cells, and registers shaded by their distance to the nearest
-spare flip-flop (grey within 80% of the reach, orange up to it, red beyond)."""
+macros, placement regions (green outline), spare cells, and registers shaded
+by their distance to the nearest spare flip-flop (grey within 80% of the
+reach, orange up to it, red beyond)."""
 import argparse
 import re
 import sys
@@ -55,6 +56,12 @@ def main():
             clusters.setdefault(cluster, []).append((master, x, y))
         elif re.match(r"(SDF|DFF)", master):
             registers.append((x, y))
+
+    if "\nREGIONS" in text:
+        section = text[text.index("\nREGIONS"):text.index("END REGIONS")]
+        for box in re.finditer(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+            x0, y0, x1, y1 = (int(value) / units for value in box.groups())
+            draw.rectangle([at(x0, y1), at(x1, y0)], outline=(0, 150, 0), width=2)
 
     reach = options.reach
     flops = [(x, y) for cells in clusters.values() for master, x, y in cells if re.match(r"(SDF|DFF)", master)]
