@@ -870,9 +870,10 @@ Spare cells
 ===========
 
 The base layers carry spare cells, so that a late functional change can be made in the metal layers alone. The
-spares stand in 34 clusters at fixed sites along the data flow, chosen so that every register of the block lies
-within reach of a spare flip-flop. They are not part of the logic: the cell counts, the estimate of about 82,000
-cells and the Vt mix of this specification leave them out, and they are counted on their own.
+spares stand in 34 clusters along the data flow, at sites that the placement script finds in the floorplan, so that
+every register of the block lies within reach of a spare flip-flop. They are not part of the logic: the cell counts,
+the estimate of about 82,000 cells and the Vt mix of this specification leave them out, and they are counted on their
+own. No spare is in use in this release, and every cluster holds its whole mix.
 
 Cluster mix
 -----------
@@ -925,35 +926,93 @@ change with a long wire uses the NAND2, an AOI or the BUFx2 as its driver.
 Sites
 -----
 
-The clusters' sites follow the data flow. Each logic channel between two macro stacks of an arm holds one cluster
-low and one high, the corridor between the arms and the bank channels hold their own, and the hub holds one at each
-unit. The script places each cluster in runs of 6 um on the rows nearest its site.
+``flow/spare_cells.tcl`` runs just before the first global placement. The macros with their halos, the rows, the
+taps, the pins and the placement blockages are in place by then, and the script finds every site from them, so a
+floorplan with another column count or other macro positions gets its own sites. It places the groups below in
+this order.
 
-==================  ================  ==================================================================
-Cluster             Site (um)         Serves
-==================  ================  ==================================================================
-bridge              120, 5            the AHB-Lite slave, ID and LOAD, the write FIFO's write side
-crossings           155, 5            the reset synchronizers, the read handshake and the grant
-sequencer           100, 40           the sequencer and the engine registers
-gate                135, 30           the gate unit
-hub_north           125, 75           the launch register, the down stations, the gate unit's upper part
-feat_in             175, 50           the feature receiver by the feature SRAMs
-stations            175, 92           the corner stations and the up capture at the notch's foot
-corridor_east       100, 92           the stations along the corridor between the arms
-corridor_mid        62, 95            the NW columns' lower ends and the corridor
-corridor_west       12, 95            column 7's lower end
-corridor_se         295, 90           the SE arm's upper strip
-banks_west          22, 25            the channel between the activation banks
-banks_mid           45, 25            the channel between the activation and state banks
-banks_east          68, 25            the channel between the state banks
-nw0 to nw4          x, 118 and 162    the NW arm's channels at x = 27, 60, 112, 145 and 179, columns 4 to 7
-                                      and the gain output at x = 179
-se0 to se4          x, 24 and 72      the SE arm's channels at x = 200, 235.5, 268.5, 320.3 and 353.2,
-                                      columns 0 to 3
-==================  ================  ==================================================================
+=================  ==========  ==================================================================================
+Group              Clusters    Site
+=================  ==========  ==================================================================================
+Bus side           2           over the ``ahb_*`` pins on the bottom edge, 3 um above the core edge, at a quarter
+                               and three quarters of their span, the crossings in the half toward the ``clk`` pin
+Columns            2 a column  in the channel that the pins of the column's weight macros face, at a quarter and
+                               three quarters of the arm's height
+Arm mouths         2 an arm    midway between x = H and the arm's nearest stack, at a quarter and three quarters
+                               of the arm's height
+Bank channels      1 each      in each channel that the pins of the activation and state banks face, level with
+                               the middle of the lowest bank's pin edge
+Feature SRAMs      1           beside their pin edge, level with the middle of the lower SRAM's pin edge
+Station regions    1 a box     beside each box of a placement region named ``station_*`` (section Station
+                               regions)
+Free area          the rest    where the free rows lie farthest from every spare flip-flop
+=================  ==========  ==================================================================================
 
-The sites were set from the registers of route-6, which lie at most 43 um from the nearest site, and the layout report
-judges them on each new layout against the 50 um reach.
+The script finds the weight macros by their names (``g_column[k]``), the banks and the feature SRAMs likewise, and a
+macro's pin edge from its signal pins. A channel is the free span beside a pin edge, as far as the next macro's halo
+or the core edge. A channel up to two runs (12 um) wide takes its cluster in the middle, and a wider one takes it
+half a run from the pin edge. The clusters beside the banks and the feature SRAMs stand half a macro from the clock
+pin at the top of the pin edge, because the SRAM clock wires come down these channels from the corridor between
+the arms. In a trial with the bank clusters at the middle of the channels, beside the lower bank's clock pin, the
+worst SRAM clock-pin slew at SS rose from 54.0 ps to 58.1 ps against the 60 ps limit (spare-d).
+
+The clusters of these groups take 27 of the 34 at eight columns, and the free area gets the other 7. The script
+samples the free rows every 1.08 um along every fourth row (1.08 um apart). Each free-area cluster starts at the
+sample that lies farthest from every spare flip-flop placed so far. Then, in up to 20 rounds, each moves to the
+point that minimizes its greatest Manhattan distance to the samples that it serves, for as long as the greatest
+distance over all samples does not grow. These clusters are named by the region they stand in (``hub_N``, ``nw_arm_N``, ``se_arm_N``). While a sample
+still lies beyond the 50 um reach, the script adds one more cluster there, up to 68 in all, and it warns if the reach
+is missed even then.
+
+Every cluster is placed in runs of at most 6 um centred on its site, on the rows nearest to it and clear of the
+taps, the end caps, the placement blockages and the station boxes. A cluster that finds no room for all its cells
+stops the flow.
+
+The sites at this floorplan (spare-f) are below, with the units whose registers lie nearest to each cluster on the
+routed layout.
+
+=========================  ==========================  ==============================================================
+Cluster                    Site (um)                   Nearest registers
+=========================  ==========================  ==============================================================
+bridge                     120.2, 4.1                  the AHB-Lite slave, the lower gate unit and the launch register
+crossings                  158.9, 4.1                  the AHB-Lite slave, the crossings, the gate unit, the sequencer
+column0 to column3,        x, 24.3 (low), 70.7 (high)  the SE columns, in their channels at x = 235.5, 268.5, 320.3
+low and high                                           and 353.2
+column4 to column7,        x, 118.5 (low), 165.5       the NW columns, in their channels at x = 144.6, 111.7, 59.9 and
+low and high               (high)                      27.0
+se_mouth, low and high     199.9, 24.3 and 70.7        the SE columns' logic at the arm mouth and the gate unit
+nw_mouth, low and high     179.8, 118.5 and 165.5      the gain output, the gate unit and the stations
+banks_0 to banks_2         x, 22.6                     the sequencer and the launch register, in the bank channels at
+                                                       x = 23.2, 46.4 and 69.7
+banks_3                    94.8, 22.6                  the gate unit and the launch register, on the hub side of the
+                                                       last bank stack
+feature                    180.1, 60.9                 the gate unit, the feature receiver and the SE down station
+hub_0 to hub_2             17.8, 45.9 and 83.7; 87.1   the NW columns' lower logic and the sequencer, in the corridor
+hub_3, hub_4               126.9, 50.4 and 72.0        the gate unit, the launch register and the NW down station
+se_arm_0, se_arm_1         293.2, 93.6; 353.7, 91.4    the SE columns' upper logic
+=========================  ==========================  ==============================================================
+
+Every free row of this floorplan lies within 41.8 um of a spare flip-flop, as the script reports. A register stands
+on a row, so none can lie much farther (about 1 um more, for the sampling) wherever the placer puts it. The fixed
+sites of the previous release left a free row 46.6 um from the nearest spare flip-flop, in the SE arm's upper strip,
+by the same sampling. The layout report measures the registers themselves on every routed layout.
+
+Station regions
+---------------
+
+The bus-station registers may be held in placement regions named ``station_*``, one box each, whose rows are closed
+to other cells. The script takes each box like a placement blockage and puts a cluster beside it, named after the
+region. The cluster stands at the middle of the side from which the box's far corners are nearest, so that for a box
+w wide and h high they lie h + w/2 from it when w >= h. The registers of a 30 x 30 um box are then within about 46 um,
+and those of a 30 x 23 um box within about 39 um. A cluster of another group whose site falls inside a box moves to
+the nearest free rows outside it. These clusters count among the 34, so the free area takes fewer, and a floorplan
+without such regions keeps the sites above.
+
+The floorplan holds no station region yet. A trial with two test boxes (spare-g), 30 x 30 um at the SE arm's mouth
+(x from 160 to 190 um, y from 40 to 70 um) and 30 x 23 um at the NW arm's mouth (x from 140 to 170 um, y from 95 to
+118 um), each holding its arm's down and up station (768 registers), put ``station_se`` at (175.5, 39.6) and
+``station_nw`` at (155.0, 94.6). Every station register stayed inside its box, the farthest lay 26.1 um from a spare
+flip-flop, and the greatest distance of any register was 47.0 um (``make layout-report``).
 
 How a spare stands in the base
 ------------------------------
@@ -989,12 +1048,12 @@ empty, so the loss is missed. An empty FIFO whose pointer stands at 5 looks full
 nothing. And a LOAD write, such as the release at the end of a weight load, cleared the flag before firmware had
 read it.
 
-Release 1.3 makes the change as the interface now specifies it (*Hokkaido-NR interface*, section Lost-write flag).
+Release 1.3 made the change as the interface now specifies it (*Hokkaido-NR interface*, section Lost-write flag).
 Two more registers judge the FIFO one and two cycles before the pointer is cleared, while the synchronized release
-pointer still shows its value from before the reset, and only a word read of LOAD clears the flag. The change is a
-script on release 1.2's routed database, ``eco/lost_write.tcl``. It finds every net by query: the registers by
-their RTL names, the write pointer's clock gate for the push, the gate that joins the four pointer compares for
-``write_empty``, the output buffer of ``ahb_hrdata[2]`` and the spares by cluster and cell. It uses these spares.
+pointer still shows its value from before the reset, and only a word read of LOAD clears the flag. The change was a
+script on release 1.2's routed database (eco-1). It found every net by query: the registers by their RTL names, the
+write pointer's clock gate for the push, the gate that joins the four pointer compares for ``write_empty``, the
+output buffer of ``ahb_hrdata[2]`` and the spares by cluster and cell. It used these spares.
 
 ===========================  ============================  ==================================================
 Function                     Spare                         Inputs
@@ -1022,17 +1081,17 @@ LOAD[2]                      bridge AO22x1 0               the NOR2 above and th
 Scan link delay              crossings BUFx2 0             ``cap_addr[14]`` QN into PENDING_LATE's SI
 ===========================  ============================  ==================================================
 
-The two pending registers follow the synthesized RTL's own scheme for the push. The write pointer's clock gate
-opens for a push or for the crossing reset, and PENDING is held at 0 while ``cross_rst_hclk`` is high, so its
-enable serves as the push. The three flip-flops join the nearest chain of ``hclk`` registers. LOST and PENDING go
-between two words of the write FIFO (``mem[0][5]`` and ``mem[0][4]``), and PENDING_LATE between ``cap_addr[14]``
-and ``cap_addr[13]``, so the ``hclk`` chain grows from 463 to 466 flip-flops. Their scan enables come from the
-previous register's branch of ``scan_en``. PENDING_LATE lies 35 um from the bridge on another leaf, and its scan
-link had 3.7 ps of hold at FF without the crossings cluster's buffer, under the 8 ps that the flow keeps at every
-endpoint. With the buffer it has 17.7 ps.
+The two pending registers followed the synthesized RTL's own scheme for the push. The write pointer's clock gate
+opens for a push or for the crossing reset, and PENDING was held at 0 while ``cross_rst_hclk`` is high, so its
+enable served as the push. The three flip-flops joined the nearest chain of ``hclk`` registers. LOST and PENDING
+went between two words of the write FIFO (``mem[0][5]`` and ``mem[0][4]``), and PENDING_LATE between
+``cap_addr[14]`` and ``cap_addr[13]``, so the ``hclk`` chain grew from 463 to 466 flip-flops. Their scan enables
+came from the previous register's branch of ``scan_en``. PENDING_LATE lay 35 um from the bridge on another leaf,
+and its scan link had 3.7 ps of hold at FF without the crossings cluster's buffer, under the 8 ps that the flow
+keeps at every endpoint. With the buffer it had 17.7 ps.
 
-The change uses 18 of the 64 cells of the two bus-side clusters and no other cluster, and 3 of their 14
-flip-flops.
+The change used 18 of the 64 cells of the two bus-side clusters and no other cluster, and 3 of their 14
+flip-flops. This table gives release 1.3's layout.
 
 ==========  =======================================================  ============================================
 Cluster     Used                                                     Left
@@ -1044,9 +1103,9 @@ crossings   1 SDFHx1, 1 BUFx2 (2)                                    the other 3
 other 32    none                                                     all 768
 ==========  =======================================================  ============================================
 
-The bridge cluster has no INVx1, OAI21, AO22 or SDFHx1 left. A later change there takes its inverters from NAND2 or
-NOR2 cells with both inputs on one net, as this one does twice, and its registers from the crossings cluster or as
-DFFHQNx1 without scan.
+The flag is now part of the bridge's RTL, so a layout built from it takes no spare into use, and both bus-side
+clusters are full again for the next change. The sizing case stands as the measure of the bus mix, since the
+change fitted in it with 46 cells to spare.
 
 Figures
 -------
@@ -1054,17 +1113,18 @@ Figures
 =============================  ===========================  ==========================================
 Figure                         Value                        Run
 =============================  ===========================  ==========================================
-Clusters, cells                34 clusters, 832 cells       route-7, ``make layout-report``
-Flip-flops                     110 (68 SDFHx1, 38           route-7, ``make layout-report`` (count by
+Clusters, cells                34 clusters, 832 cells       spare-f, ``make layout-report``
+Flip-flops                     110 (68 SDFHx1, 38           spare-f, ``make layout-report`` (count by
                                DFFHQNx1, 4 DFFASRHQNx1)     cluster)
-Cell area                      86.4 um2                     route-7, ``make layout-report``
-Share of the logic cells       1.13% of 73,495              route-7, ``make layout-report``
-Greatest register distance     41.3 um, reach 50 um         route-7, ``make layout-report``
-Leakage at TT                  0.62 uW, 0.01% of the block  route-7, ``make spare-power``
-In use in release 1.3          18 cells, 3 flip-flops       eco-1, ``make eco-layout-report``
-Idle flip-flops, reach         107, greatest distance       eco-1, ``make eco-layout-report``
-                               41.3 um
+Cell area                      86.4 um2                     spare-f, ``make layout-report``
+Share of the logic cells       1.12% of 74,236              spare-f, ``make layout-report``
+In use                         none                         spare-f, ``make layout-report``
+Free rows, greatest distance   41.8 um                      spare-f, placement log
+Greatest register distance     42.0 um, reach 50 um         spare-f, ``make layout-report``
 =============================  ===========================  ==========================================
+
+The leakage of the spares was measured on route-7 (0.62 uW at TT, 0.01% of the block, ``make spare-power``) and
+was not measured again, since the cells are the same.
 
 Verification
 ============
