@@ -270,7 +270,7 @@ dict for {arm boxes} $arms {
 # Hub groups beside the shared macros: one in each channel that the banks'
 # pins face, one beside the feature SRAMs' pins. Each stands level with the
 # middle of the first macro's pin edge, half a macro from its clock pin at the
-# edge's end, since the SRAM clock wires come down these channels.
+# edge's end, since each SRAM clock wire reaches its pin through the channel.
 set index 0
 foreach channel [lsort -integer -index 1 [faced_channels $banks $obstacles $core_box $run_width]] {
   set channel [lreplace $channel 4 5 {*}[lindex $channel 7]]
