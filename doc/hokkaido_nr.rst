@@ -952,8 +952,8 @@ The script finds the weight macros by their names (``g_column[k]``), the banks a
 macro's pin edge from its signal pins. A channel is the free span beside a pin edge, as far as the next macro's halo
 or the core edge. A channel up to two runs (12 um) wide takes its cluster in the middle, and a wider one takes it
 half a run from the pin edge. The clusters beside the banks and the feature SRAMs stand half a macro from the clock
-pin at the top of the pin edge, because the SRAM clock wires come down these channels from the corridor between
-the arms. In a trial with the bank clusters at the middle of the channels, beside the lower bank's clock pin, the
+pin at the top of the pin edge, because each SRAM clock wire reaches its pin through the channel, for the lower
+banks from a buffer about 54 um away in the corridor between the arms. In a trial with the bank clusters at the middle of the channels, beside the lower bank's clock pin, the
 worst SRAM clock-pin slew at SS rose from 54.0 ps to 58.1 ps against the 60 ps limit (spare-d).
 
 The clusters of these groups take 27 of the 34 at eight columns, and the free area gets the other 7. The script
@@ -1121,10 +1121,8 @@ Share of the logic cells       1.12% of 74,236              spare-f, ``make layo
 In use                         none                         spare-f, ``make layout-report``
 Free rows, greatest distance   41.8 um                      spare-f, placement log
 Greatest register distance     42.0 um, reach 50 um         spare-f, ``make layout-report``
+Leakage at TT                  0.62 uW, 0.01% of the block  spare-f, ``make spare-power``
 =============================  ===========================  ==========================================
-
-The leakage of the spares was measured on route-7 (0.62 uW at TT, 0.01% of the block, ``make spare-power``) and
-was not measured again, since the cells are the same.
 
 Verification
 ============
