@@ -46,6 +46,13 @@ release-5    release run of the        +40.1   0      +7.1   0         0      13
              change, PASS
 signoff-7    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-7.rst``
              (1.2 and the change)
+spare-c      GDS, trial, fixed sites   +43.8   0      +8.1   1         0      13,652  ``spare-2.rst``
+spare-c2     GDS, trial                +30.7   0      +8.1   1         0      13,700  ``spare-2.rst``
+spare-d      GDS, trial                +41.3   0      +8.2   1         0      13,587  ``spare-2.rst``
+spare-e      GDS, trial, failed        +40.7   0      +8.1   8         0      13,707  ``spare-2.rst``
+spare-f      GDS, sites by query       +27.3   0      +8.1   1         0      13,673  ``spare-2.rst``
+spare-f2     GDS, trial                +40.5   0      +8.1   4         0      13,657  ``spare-2.rst``
+spare-g      GDS, trial, regions       +40.1   0      +8.2   4         0      13,623  ``spare-2.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -88,3 +95,10 @@ gave no verdict in an hour. release-5 is the release run of the change from a cl
 figures: every check passed, ``record`` and ``frozen`` included. signoff-7 is ``make signoff`` from a clean checkout after formal-1:
 the sign-off command passed on release 1.2 (the row's figures) and on the change (hold +7.1 ps), and of the own
 checks only the flag's formal check failed, on a crash of its launch, and passed when run again after the fix.
+
+spare-c to spare-g ran the spare sites that the placement script finds in the floorplan, all on the RTL of
+c960b08. spare-c has the fixed sites as released, spare-d and spare-f the sites by query (spare-f with the committed
+script), and spare-e and spare-g add two test station regions. spare-c2 and spare-f2 move every cluster of spare-c
+and spare-f by one site, which shows how far the flow's figures move when the fixed cells move at all. spare-e
+failed the layout report on an SRAM clock-pin slew, and spare-e and spare-f2 failed ``make hold-classes`` on hold
+buffers ten cells upstream of an SRAM input.
