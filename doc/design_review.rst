@@ -356,12 +356,12 @@ or a layout at another column count.
      - The plan's tables and figures are taken from release 2.0's layout by one ``make bus-hops`` run.
      - ``make bus-hops`` on route-8, with the regions required
    * - R5-5
-     - Square boxes at 55% gathered each station's wires at two of their edges: st1's global route ended with 34
-       gcell edges over the reserve (free tracks left), against none without held stations, 21 of them on the NW
+     - Square boxes at 55% gathered each station's wires at two of their edges: st1's global route ended with 32
+       gcell edges over the reserve (free tracks left), against 1 without held stations, most of them on the NW
        down station's east edge.
      - minor
      - The down stations' boxes are twice as long along the mouth as across it, at 50% density with 5 um between
-       boxes. st3 ended with 13 such edges, and its detailed route with no violation.
+       boxes. st3 ended with 10 such edges, and its detailed route with no violation.
      - st1 to st3 (``runs/stations-2.rst``), route-8
    * - R5-6
      - The launch box is placed from the down stations alone. In st1 the path from the sequencer's slot register

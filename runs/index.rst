@@ -47,11 +47,18 @@ release-5    release run of the        +40.1   0      +7.1   0         0      13
 signoff-7    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-7.rst``
              (1.2 and the change)
 formal-2     flag's proof and mutants  n/a     n/a    n/a    n/a       n/a    n/a     ``formal-2.rst``
-r20a         GDS, flag in the RTL      +43.8   0      +8.1   0         0      13,652  ``stations-2.rst``
-st1          GDS, stations held        +62.7   0      +8.1   34        0      13,653  ``stations-2.rst``
-st2          GDS, stations held        +25.1   0      +8.4   5         0      13,737  ``stations-2.rst``
-st3          GDS, stations held        +34.5   0      +8.1   13        0      13,705  ``stations-2.rst``
              on rtl/
+r20a         GDS, flag in the RTL      +43.8   0      +8.1   1         0      13,652  ``stations-2.rst``
+st1          GDS, stations held        +62.7   0      +8.1   32        0      13,653  ``stations-2.rst``
+st2          GDS, stations held        +25.1   0      +8.4   5         0      13,737  ``stations-2.rst``
+st3          GDS, stations held        +34.5   0      +8.1   10        0      13,705  ``stations-2.rst``
+spare-c      GDS, trial, fixed sites   +43.8   0      +8.1   1         0      13,652  ``spare-2.rst``
+spare-c2     GDS, trial                +30.7   0      +8.1   1         0      13,700  ``spare-2.rst``
+spare-d      GDS, trial                +41.3   0      +8.2   1         0      13,587  ``spare-2.rst``
+spare-e      GDS, trial, failed        +40.7   0      +8.1   8         0      13,707  ``spare-2.rst``
+spare-f      GDS, sites by query       +27.3   0      +8.1   1         0      13,673  ``spare-2.rst``
+spare-f2     GDS, trial                +40.5   0      +8.1   4         0      13,657  ``spare-2.rst``
+spare-g      GDS, trial, regions       +40.1   0      +8.2   4         0      13,623  ``spare-2.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -97,5 +104,13 @@ checks only the flag's formal check failed, on a crash of its launch, and passed
 formal-2 moved the flag's proof, with its lemmas, into the bridge's proof on ``rtl/`` and its mutants onto ``rtl/``.
 Each of the 16 lemmas failed on a fault of its own, and all 15 mutants were killed.
 r20a is the flow on the RTL with the lost-write flag folded in, with no station held; st1 to st3 hold the bus
-stations in regions at the arm mouths at three settings, and their overflow column counts global-route edges over
-the router's reserve with free tracks left (``stations-2.rst``).
+stations in regions at the arm mouths at three settings. From these runs on, the overflow column counts the gcell
+edges in the global route's congestion report, each over the router's reserve with free tracks left
+(``stations-2.rst``, ``spare-2.rst``).
+
+spare-c to spare-g ran the spare sites that the placement script finds in the floorplan, all on the RTL of
+c960b08. spare-c has the fixed sites as released, spare-d and spare-f the sites by query (spare-f with the committed
+script), and spare-e and spare-g add two test station regions. spare-c2 and spare-f2 move every cluster of spare-c
+and spare-f by one site, which shows how far the flow's figures move when the fixed cells move at all. spare-e
+failed the layout report on an SRAM clock-pin slew, and spare-e and spare-f2 failed ``make hold-classes`` on hold
+buffers ten cells upstream of an SRAM input.

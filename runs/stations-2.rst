@@ -14,23 +14,23 @@ each leave the rest of the corner free, and every trial placed and routed.
 Run    Boxes                    Density  Gap um  Setup  Hold   GR edges  GR wire mm  Bus     Hold
                                                  SS     FF     over                  setup   buffers
 =====  =======================  =======  ======  =====  =====  ========  ==========  ======  ===========
-r20a   none                     n/a      n/a     +43.8  +8.1   0         933.9       +89.3   3,286
-st1    square                   55%      3       +62.7  +8.1   34        1,038.6     +105.2  3,868
+r20a   none                     n/a      n/a     +43.8  +8.1   1         933.9       +89.3   3,286
+st1    square                   55%      3       +62.7  +8.1   32        1,038.6     +105.2  3,868
 st2    square                   45%      5       +25.1  +8.4   5         1,058.3     +112.1  4,112
-st3    down stations 2:1        50%      5       +34.5  +8.1   13        1,037.4     +89.6   3,941
+st3    down stations 2:1        50%      5       +34.5  +8.1   10        1,037.4     +89.6   3,941
 =====  =======================  =======  ======  =====  =====  ========  ==========  ======  ===========
 
-Setup and hold are the flow's final report for ``clk`` in ps. GR edges over counts the global route's gcell
-edges over the router's reserve, each with free tracks left, GR wire its total wire length. Bus setup is the
+Setup and hold are the flow's final report for ``clk`` in ps. GR edges over counts the gcell edges in the global
+route's congestion report, each over the router's reserve with free tracks left, GR wire its total wire length. Bus setup is the
 tightest of the 30 hops at SS from ``make bus-hops``, hold buffers the total of ``make hold-classes``. Every trial
 ended with no router violation and every hop closed at SS.
 
-In st1 the global route's 34 edges over the reserve lay on the NW down station's east edge (21), the SE down
-station's west edge (8) and beside the launch box (3): the 668 wires of a down station came in and went out
+In st1 the global route's 32 edges over the reserve lay on the NW down station's east edge (21), the SE down
+station's west edge (8) and beside the launch box (3), by the router's own count of 34 at its last pass: the 668 wires of a down station came in and went out
 through the two sides of a small square. st2 spread the cells more thinly and cut the edges to 5, but left the
 boxes square. st3 keeps 50% and makes each down station's box twice as long along its mouth as across it, so that
 its inputs come in from the hub on one long side and its outputs leave across the mouth on the other. It ended
-with 13 edges, and its setup slack, 34.5 ps, lies between the other two. The worst paths of st2 and st3 are
+with 10 edges, and its setup slack, 34.5 ps, lies between the other two. The worst paths of st2 and st3 are
 inside column 0 (a weight register into the product register, and the state register into the write-back landing
 register), not on a bus, so the spread of setup slack between the trials is the placement's own and not the
 boxes'. The flow keeps st3's settings.
