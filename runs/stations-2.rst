@@ -26,14 +26,14 @@ tightest of the 30 hops at SS from ``make bus-hops``, hold buffers the total of 
 ended with no router violation and every hop closed at SS.
 
 In st1 the global route's 32 edges over the reserve lay on the NW down station's east edge (21), the SE down
-station's west edge (8) and beside the launch box (3), by the router's own count of 34 at its last pass: the 668 wires of a down station came in and went out
-through the two sides of a small square. st2 spread the cells more thinly and cut the edges to 5, but left the
-boxes square. st3 keeps 50% and makes each down station's box twice as long along its mouth as across it, so that
-its inputs come in from the hub on one long side and its outputs leave across the mouth on the other. It ended
-with 10 edges, and its setup slack, 34.5 ps, lies between the other two. The worst paths of st2 and st3 are
-inside column 0 (a weight register into the product register, and the state register into the write-back landing
-register), not on a bus, so the spread of setup slack between the trials is the placement's own and not the
-boxes'. The flow keeps st3's settings.
+station's west edge (8) and beside the launch box (3), by the router's own count of 34 at its last pass: the 668
+wires of a down station came in and went out through the two sides of a small square. st2 spread the cells more
+thinly and cut the edges to 5, but left the boxes square. st3 keeps 50% and makes each down station's box twice as
+long along its mouth as across it, so that its inputs come in from the hub on one long side and its outputs leave
+across the mouth on the other. It ended with 10 edges, and its setup slack, 34.5 ps, lies between the other two.
+The worst paths of st2 and st3 are inside column 0 (a weight register into the product register, and the state
+register into the write-back landing register), not on a bus, so the spread of setup slack between the trials is
+the placement's own and not the boxes'. The flow keeps st3's settings.
 
 Held stations move wire from the column hops into the launch hops. The hops from the launch register to the two
 down stations carry 151.8 mm of wire in st3 against 66.2 mm in r20a, where the placer had spread the launch
