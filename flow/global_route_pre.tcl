@@ -5,3 +5,15 @@
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir dont_use.tcl]
 source [file join $flow_dir fastroute.tcl]
+
+# Repair on the global routes
+# The stage repairs setup and hold in one call with the flow's margins. The
+# call gets this stage's hold options here, and the endpoints' hold is dumped
+# before it.
+source [file join $flow_dir timing_report.tcl]
+rename repair_timing_helper stock_repair_timing_helper
+proc repair_timing_helper {args} {
+  write_timing_report $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt "global route, before its repair"
+  write_hold_endpoints $::env(REPORTS_DIR)/5_1_grt_hold_before_repair.tsv fast
+  stock_repair_timing_helper {*}$::env(HOLD_GRT_ARGS) {*}$args
+}

@@ -24,6 +24,7 @@ export HOLD_SLACK_MARGIN = 0
 export FASTROUTE_TCL        = $(FLOW_DIR)fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
+export HOLD_GRT_ARGS ?=
 
 # hold repair on the routed layout, ahead of the fillers
 export PRE_FILLCELL_TCL = $(FLOW_DIR)hold_eco.tcl
