@@ -20,6 +20,7 @@ include tools/route_options.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) HOLD_ECO_ARGS="$(ROUTE_HOLD_ECO_ARGS)" \
+	HOLD_GRT_ARGS="$(ROUTE_HOLD_GRT_ARGS)" \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
