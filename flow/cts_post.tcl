@@ -197,7 +197,14 @@ write_timing_report $::env(REPORTS_DIR)/4_cts_before_repair.rpt "after the tree,
 write_hold_endpoints $::env(REPORTS_DIR)/4_cts_hold_before_repair.tsv fast
 
 # Repair: setup at the slow corner, hold at the fast one
-repair_timing_helper
+# The platform bars the kit's delay cells with its other weak cells. Only the
+# hold repair gets them: setup repair took them for small buffers on any path
+# and lost 13 ps of setup at SS. One of them stands in for two to three buffers.
+set delay_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
+repair_timing_helper -setup
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

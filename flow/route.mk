@@ -16,9 +16,11 @@ export CTS_BUF_LIST      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_DIR)cts_post.tcl
 export SETUP_SLACK_MARGIN = 5
-# Before routing, hold is repaired only where the estimate misses; the margins
-# are kept by the repair on the routed layout.
+# Before routing, hold is repaired where the estimate misses, and after the
+# tree also a few ps past it; the margins are kept by the repair on the routed
+# layout. Both repairs before routing may use the kit's delay cells.
 export HOLD_SLACK_MARGIN = 0
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # global route
 export FASTROUTE_TCL        = $(FLOW_DIR)fastroute.tcl
