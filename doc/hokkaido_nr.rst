@@ -764,10 +764,13 @@ taken back.
 Before routing, the estimates of the placed and globally routed layout read hold too high by up to 17.8 and 13.6
 ps on ordinary endpoints, and by up to 46 ps at an SRAM input after the tree, against the sign-off's extracted
 figures on the same endpoints of release 1.0 (route-5 and signoff-3). A margin that covered them would pad nearly
-every endpoint, and release 1.0's 12 ps margin before routing already gave it 17,393 hold buffers. The repairs
-after the tree and after global routing therefore mend only the endpoints that the estimate shows missing hold. The margins are kept by a hold repair on the routed layout,
-from its extracted parasitics, which read at most 7.5 ps above sign-off on ordinary endpoints and 6.2 ps at the
-SRAM inputs:
+every endpoint, and release 1.0's 12 ps margin before routing already gave it 17,393 hold buffers. The repair
+after global routing therefore mends only the endpoints that the estimate shows missing hold. The repair after the
+tree mends the misses and also pads the endpoints that meet hold narrowly, to about 6 ps by its estimate, which
+absorbs most of what the global routes change. Both repairs may use the kit's delay cells (HB1xp67 to HB4xp67) for hold,
+where one cell stands in for two or three buffers, while setup repair keeps the platform's bar on them. The margins
+are kept by a hold repair on the routed layout, from its extracted parasitics, which read at most 7.5 ps above
+sign-off on ordinary endpoints and 6.2 ps at the SRAM inputs:
 
 =========================  ==========  ======================================================================
 Endpoints                  Margin      Reason
@@ -780,7 +783,7 @@ SRAM inputs                12 ps       8 ps, and 4 ps more because the macros' 5
 
 The routed repair places its buffers between the cells that stand, legalizes them alone and routes their nets
 again, ahead of the fillers. The count of hold buffers by class of path, before and after this work, is in
-``runs/hold-1.rst``.
+``runs/hold-1.rst``, and the repairs before routing are measured in ``runs/hold-2.rst``.
 
 Clock gating
 ------------
