@@ -46,6 +46,14 @@ release-5    release run of the        +40.1   0      +7.1   0         0      13
              change, PASS
 signoff-7    whole sign-off, PASS      +40.1   0      +7.0   0         0      13,626  ``signoff-7.rst``
              (1.2 and the change)
+hold-5       GDS, baseline at c960b08  +43.8   0      +8.1   0         0      13,652  ``hold-2.rst``
+hold-5b      global route, probe       n/a     n/a    +1.1   n/a       n/a    n/a     ``hold-2.rst``
+hold-6       GDS, trial                +43.3   0      +8.1   0         0      13,616  ``hold-2.rst``
+hold-7       GDS, trial                +37.9   0      +8.1   0         0      13,583  ``hold-2.rst``
+hold-8       GDS, trial                +29.9   0      +8.1   1         0      13,545  ``hold-2.rst``
+hold-9       GDS, trial                +29.6   0      +8.1   0         0      13,548  ``hold-2.rst``
+hold-10      GDS, trial, kept          +43.9   0      +8.1   0         0      13,539  ``hold-2.rst``
+hold-11      GDS, trial                +4.8    0      +8.0   0         0      13,538  ``hold-2.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -88,3 +96,9 @@ gave no verdict in an hour. release-5 is the release run of the change from a cl
 figures: every check passed, ``record`` and ``frozen`` included. signoff-7 is ``make signoff`` from a clean checkout after formal-1:
 the sign-off command passed on release 1.2 (the row's figures) and on the change (hold +7.1 ps), and of the own
 checks only the flag's formal check failed, on a crash of its launch, and passed when run again after the fix.
+
+hold-5 to hold-11 are trials of the hold repair before routing, each from a fresh synthesis of c960b08, and hold-5
+is that commit's flow as it stands. hold-5b ran hold-5's global-route stage again with setup and hold repaired in
+two calls. Its hold column is the worst at FF before that stage's repair. hold-10's flow was built again from the
+committed scripts with the same DEF. Sign-off's slack check passed on hold-5, hold-6 and hold-10 (hold at FF +6.8,
++6.6 and +6.8 ps).
