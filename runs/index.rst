@@ -59,6 +59,14 @@ spare-e      GDS, trial, failed        +40.7   0      +8.1   8         0      13
 spare-f      GDS, sites by query       +27.3   0      +8.1   1         0      13,673  ``spare-2.rst``
 spare-f2     GDS, trial                +40.5   0      +8.1   4         0      13,657  ``spare-2.rst``
 spare-g      GDS, trial, regions       +40.1   0      +8.2   4         0      13,623  ``spare-2.rst``
+hold-5       GDS, baseline at c960b08  +43.8   0      +8.1   0         0      13,652  ``hold-2.rst``
+hold-5b      global route, probe       n/a     n/a    +1.1   n/a       n/a    n/a     ``hold-2.rst``
+hold-6       GDS, trial                +43.3   0      +8.1   0         0      13,616  ``hold-2.rst``
+hold-7       GDS, trial                +37.9   0      +8.1   0         0      13,583  ``hold-2.rst``
+hold-8       GDS, trial                +29.9   0      +8.1   1         0      13,545  ``hold-2.rst``
+hold-9       GDS, trial                +29.6   0      +8.1   0         0      13,548  ``hold-2.rst``
+hold-10      GDS, trial, kept          +43.9   0      +8.1   0         0      13,539  ``hold-2.rst``
+hold-11      GDS, trial                +4.8    0      +8.0   0         0      13,538  ``hold-2.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -114,3 +122,11 @@ script), and spare-e and spare-g add two test station regions. spare-c2 and spar
 and spare-f by one site, which shows how far the flow's figures move when the fixed cells move at all. spare-e
 failed the layout report on an SRAM clock-pin slew, and spare-e and spare-f2 failed ``make hold-classes`` on hold
 buffers ten cells upstream of an SRAM input.
+
+hold-5 to hold-11 are trials of the hold repair before routing, each from a fresh synthesis of c960b08, and hold-5
+is that commit's flow as it stands. hold-5b ran hold-5's global-route stage again with setup and hold repaired in
+two calls. Its hold column is the worst at FF before that stage's repair. hold-10's flow was built again from the
+committed scripts with the same DEF. Sign-off's slack check passed on hold-5, hold-6 and hold-10 (hold at FF +6.8,
++6.6 and +6.8 ps). Their overflow
+column is the router's own count of gcell edges over the adjusted capacity, which for the same layout can differ by
+one from the congestion report that the spare trials count (hold-5 is the layout of r20a and spare-c).
