@@ -67,6 +67,8 @@ hold-8       GDS, trial                +29.9   0      +8.1   1         0      13
 hold-9       GDS, trial                +29.6   0      +8.1   0         0      13,548  ``hold-2.rst``
 hold-10      GDS, trial, kept          +43.9   0      +8.1   0         0      13,539  ``hold-2.rst``
 hold-11      GDS, trial                +4.8    0      +8.0   0         0      13,538  ``hold-2.rst``
+r20b         GDS, stations and spares  +5.7    0      +8.1   28        0      n/a     ``route-8.rst``
+route-8      GDS, release 2.0          +21.5   0      +7.8   34        0      13,478  ``route-8.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -130,3 +132,7 @@ committed scripts with the same DEF. Sign-off's slack check passed on hold-5, ho
 +6.6 and +6.8 ps). Their overflow
 column is the router's own count of gcell edges over the adjusted capacity, which for the same layout can differ by
 one from the congestion report that the spare trials count (hold-5 is the layout of r20a and spare-c).
+
+r20b joined the held stations and the spare sites found by query, before the hold repair of hold-10, and route-8
+is the layout of release 2.0, built again bit for bit from a clean checkout for its sign-off. Their overflow is
+counted from the congestion report, as for the station and spare trials.
