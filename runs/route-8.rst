@@ -48,6 +48,11 @@ bus report's planned positions, and the floorplan check). All 668 flip-flops of 
 of them at the SRAM inputs, where the hold calls may now take delay cells, and at the ports, where the global
 route's repair no longer pads endpoints that meet hold.
 
+The picture (``scripts/spare_sites.py`` on route-8's DEF) shows the station regions in green, the spare
+clusters in red and each register shaded by its distance to the nearest spare flip-flop.
+
+.. image:: route8_stations_spares.png
+
 Global route
 ------------
 
