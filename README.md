@@ -185,10 +185,9 @@ Open, or known and not fixed:
   drives nothing and has each input on its cluster's tie nets, and that every spare in use has each input connected.
 - 3,158 hold buffers remain, most at the SRAM inputs (2,059). The ports class has 406 against release 1.1's 401
   (`runs/spare-1.rst`). Delay cells were not tried.
-- The arm stations do not stand at the arm mouths, as the plan had them; the placer puts them, and no placement
-  constraint holds them, because the placer closes every region to all other cells (`runs/route-4.rst`). The flow
-  repeats exactly for the same netlist, and every hop closes. The bus plan's tables are route-6's; route-7's hops
-  are summarized beside them.
+- The bus plan's tables are route-8's, the layout of release 2.0, in which the stations stand in placement regions
+  at the arm mouths and every hop and hub path closes (`make bus-hops`). No sign-off of release 2.0 is recorded
+  yet, and the layout that it rebuilds has not been compared with route-8.
 - 73,495 logic cells against the plan's estimate of about 82,000, and 57.2% of the free area against the 62% for
   which the outline was sized. The outline stays as it was fixed at RTL freeze, and no cells are added.
 - The DRC deck of the sign-off command checks a sample of 156 of the die's 780 windows in each run. route-7 was
