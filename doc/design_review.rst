@@ -69,11 +69,13 @@ layout of release 1.2, with spare cells) and signoff-5 (its whole sign-off), eac
        three columns the NW arm needs more area than it has.
      - serious
      - The nearest columns' logic partly in the corner, halos wide only on the pin side, the outline sized for
-       the chosen COLUMNS, and each region's utilization measured. The arm stations were planned at the arm
-       mouths, but the floorplan does not hold them there (*Hokkaido-NR bus plan*, section Stations).
+       the chosen COLUMNS, and each region's utilization measured. The arm stations stand at the arm mouths in
+       the corner, held there by placement regions since release 2.0 (*Hokkaido-NR bus plan*, section
+       Stations).
      - place-1 (NW 60.0%, SW 61.0%, SE 58.3%, whole L 59.9%); route-5, routed (NW 59.1%, SW 65.5%, SE
        59.0%, whole L 61.7%); route-6, routed with fewer hold buffers (NW 55.1%, SW 60.9%, SE 54.3%, whole L
-       57.2%); route-7, with spare cells (NW 55.8%, SW 60.5%, SE 54.2%, whole L 57.2%)
+       57.2%); route-7, with spare cells (NW 55.8%, SW 60.5%, SE 54.2%, whole L 57.2%); route-8,
+       with the stations held (NW 56.9%, SW 56.9%, SE 55.9%, whole L 56.6%)
    * - DR-7
      - Over a macro stack only M6 runs along the arm, and about 730 bus wires meet about 1,040 usable tracks
        (70%), less the macros' power vias.

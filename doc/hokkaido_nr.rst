@@ -497,7 +497,7 @@ Buses around the corner
 
 The hub sits at the inside corner of the L, at (H, H/2). The SE arm runs east from it and the NW arm lies above
 the corner and runs west. Each bus leaves the hub for the NW arm across the NW mouth, the boundary between the corner
-and the arm, over most of its length (*Hokkaido-NR bus plan*, section Route). No bus passes outside the L, and
+and the arm, from the NW stations, which stand against it (*Hokkaido-NR bus plan*, sections Stations and Route). No bus passes outside the L, and
 there is no feedthrough past the notch.
 
 ==============  ==========  ========================  =====================================  ==========
