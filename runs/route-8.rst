@@ -28,7 +28,7 @@ Hold buffers                                2,222               3,158
 - functional                                801                 581
 - ports                                     161                 406
 - crossings and resets                      1                   0
-Utilization, NW arm / corner / SE arm       56.9 / 56.9 / 55.9  n/a
+Utilization, NW arm / corner / SE arm       56.9 / 56.9 / 55.9  55.8 / 60.5 / 54.2
 Utilization, whole L (die less macros)      56.6%               57.2%
 SLVT share of logic cells                   6.9%                7.6%
 Spare cells, flip-flops, in use             832, 110, 0         832, 110, 0
