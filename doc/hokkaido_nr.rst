@@ -11,9 +11,9 @@ and its outline is an L that wraps around the voice detector in the upper-right 
 The ports and registers are given in *Hokkaido-NR interface*. Cycle figures of the engine follow from the RTL's
 schedule and stage tables, and the testbench measures the main ones at the ports. Figures of the layout name the
 run that produced them (synth-1, place-1, route-1 and signoff-1, each with its record among the runs). Where no run
-exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths. Until
-that layout has its own runs, the layout figures given here are those of release 1.2's layout (route-7 and
-signoff-5) and of the runs before it, each named where it is given.
+exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths, and
+that layout is route-8, built from commit 9be92e3. Its whole sign-off (signoff-8) has not been recorded yet, so
+the figures that only the sign-off gives are not stated for it.
 
 Function
 ========
@@ -325,9 +325,10 @@ eight-column arrangement. The other counts have been simulated (run columns-1), 
 (synth-1), but none has been laid out.
 
 Release 1.0 (route-5) still placed 88,111 such cells, 17,393 of them hold buffers. Once hold was repaired at its
-causes (section Hold repair), route-6 placed 74,664 for the same RTL, 3,570 of them hold buffers, and route-7
-(release 1.2) placed 73,495, 3,158 of them hold buffers, which is 10.4% under the estimate. The 832 spare cells of
-route-7 (section Spare cells) are counted apart. No cells are added to make up the difference.
+causes (section Hold repair), route-6 placed 74,664 for the same RTL, 3,570 of them hold buffers. Release 2.0's
+layout (route-8) places 72,770, which is 11.3% under the estimate, and 2,222 of them are hold buffers (``make
+layout-report`` and ``make hold-classes``). Its 832 spare cells (section Spare cells) are counted apart. No cells
+are added to make up the difference.
 
 Weights
 -------
@@ -613,9 +614,9 @@ take more than the allowance. The macros and their halos block 29,750 um2 whatev
 and H = 189.94 um. Rounded up to a multiple of 0.54 um, so that H/2 stays on the 0.27 um row grid, the outline is
 fixed at H = 190.08 um.
 
-The outline stays fixed after the hold buffers were cut. route-7 has 13,992 um2 of cells, spare cells and taps,
-57.2% of the free area against the 62% for which the outline was sized (``make layout-report``), as route-6 had
-without spares, and the room left serves later ECOs.
+The outline stays fixed after the hold buffers were cut. route-8 has 13,844 um2 of cells, spare cells and taps,
+56.6% of the free area against the 62% for which the outline was sized (``make layout-report``), and the room left
+serves later ECOs.
 
 ==================================  ======================================================
 Figure                              Value
@@ -648,21 +649,25 @@ Because the whole L is sized to 62%, the regions are balanced against each other
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
 well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason all six station
 regions lie in the corner, the columns nearest the corner keep part of their logic there, and halos are wide only
-on the macros' pin side. Release 1.2's layout (route-7, ``make layout-report``), in which the placer chose where
-the stations stood, gave these utilizations, counting cells, spare cells, taps, buffers and clock cells over each
-region less its macros and halos.
+on the macros' pin side. Release 2.0's layout (route-8, ``make layout-report``), with the stations held in their
+regions, gives these utilizations, counting cells, spare cells, taps, buffers and clock cells over each region less
+its macros and halos. The last two columns are those of the earlier layouts, in which the placer chose where the
+stations stood.
 
 ===========  =========  =========  ===========  =====================  =====================
-Region       Cells um2  Free um2   Utilization  Release 1.1 (route-6)  Release 1.0 (route-5)
+Region       Cells um2  Free um2   Utilization  Release 1.2 (route-7)  Release 1.0 (route-5)
 ===========  =========  =========  ===========  =====================  =====================
-NW arm       4,054      7,262      55.8%        55.1%                  59.1%
-SW corner    6,006      9,923      60.5%        60.9%                  65.5%
-SE arm       3,933      7,262      54.2%        54.3%                  59.0%
-Whole L      13,992     24,446     57.2%        57.2%                  61.7%
+NW arm       4,134      7,262      56.9%        55.8%                  59.1%
+SW corner    5,650      9,923      56.9%        60.5%                  65.5%
+SE arm       4,060      7,262      55.9%        54.2%                  59.0%
+Whole L      13,844     24,446     56.6%        57.2%                  61.7%
 ===========  =========  =========  ===========  =====================  =====================
 
-The arms lie within a point of each other, and the corner about 6 points above them (DR-6), since the hub's logic
-stays in the corner while the arms grew with H.
+In route-8 the three regions lie within a point of each other. The corner is 3.6 points below route-7's, and the
+arms are 1.1 and 1.7 points above. Part of that shift is the columns' input registers, of which the bus report
+(``make bus-hops``) finds 370 of 3,272 in the corner in route-8 and 821 in route-7. In the layouts before release
+2.0 the corner lay about 6 points above the arms (DR-6), since the hub's logic stays in the corner while the arms
+grew with H.
 
 Macros
 ------
@@ -714,12 +719,13 @@ on the register tree, not on a separate tree, but each gets a ``BUFx12f`` of its
 buffer. Hung straight on a leaf, one SRAM clock pin loads like about 60 flip-flops and gave 317 ps of slew. Where
 an SRAM's inputs miss hold, its buffer is fed from one to three buffer levels higher up (section Hold repair).
 
-In route-7 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins. At SS the registers' latency
-is 336 to 378 ps with 42 ps of skew, and the SRAM clock pins see 280 to 371 ps, since most of them hang higher up.
-The worst clock-pin slew at the slow corner is 55.8 ps, at an SRAM clock pin, below the 60 ps limit. A climb that
-would raise the slew on its new net past 54 ps by the placement's estimate is taken back. The final extracted
-slack of route-7 is +36.1 ps for setup at the slow corner and +8.1 ps for hold at the fast corner, and its whole
-sign-off (signoff-5) gives +40.1 ps and +7.0 ps, with all slack items passing in both modes at every corner. Paths
+In route-8 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins (``make layout-report``). At
+SS the registers' latency is 326 to 394 ps with 68 ps of skew, and the SRAM clock pins see 267 to 378 ps, since
+most of them hang higher up. The worst clock-pin slew at the slow corner is 56.5 ps, at the clock pin of
+activation bank 0, below the 60 ps limit. A climb that would raise the slew on its new net past 54 ps by the
+placement's estimate is taken back. The flow's final extracted slack of route-8 is +21.5 ps for setup at the slow
+corner and +7.8 ps for hold at the fast corner. That hold figure is 0.2 ps short of the 8 ps margin that the
+routed hold repair keeps at ordinary endpoints (section Hold repair), at a column's h register. The sign-off's slack in each mode and corner comes from signoff-8, which has not been recorded yet. Paths
 through the fakeram macros rest on their typical-only timing view with the 10% derate, so their slack is an estimate.
 
 Resets
@@ -773,9 +779,9 @@ an SRAM's inputs miss hold: after the tree is built, the clock buffer of such an
 level higher, up to three levels, as long as the inputs keep 60 ps of setup slack at SS. Clock gates are never
 crossed, so an SRAM stays behind its gate. A climb is taken back where it would raise the slew on its new
 net past 54 ps by the placement's estimate, which keeps 10% of the 60 ps clock-pin limit for the routed wires. In
-route-7 the 24 weight SRAMs, whose inputs have over 200 ps of setup slack, climb one to three levels, two of the
-activation banks and both feature SRAMs two, and one state bank one, and three climbs of two weight SRAMs were
-taken back.
+route-8 the 24 weight SRAMs, whose inputs keep the most setup slack, climb one to three levels, activation bank 2
+three, the two feature SRAMs two and one, and state banks 1 and 2 one each. Three climbs of two weight SRAMs were
+taken back (the tree stage's log).
 
 Before routing, the estimates of the placed and globally routed layout read hold too high by up to 17.8 and 13.6
 ps on ordinary endpoints, and by up to 46 ps at an SRAM input after the tree, against the sign-off's extracted
@@ -869,20 +875,19 @@ Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-Cells, workload activity         176.5 mW          252.2 mA
-Total                            216.1 mW          308.8 mA
+All macros                       39.6 mW           56.6 mA
 ===============================  ================  ===========================
 
-The cell power comes from the sign-off command's power check on route-7 (216.1 mW in all, less the macros'
-39.6 mW), with the activity of a workload simulation of the final netlist. On route-7 the worst drop is 2.10% on
-VDD and 2.15% on VSS (signoff-5), as on route-5 and route-6, since the macros' loads set it. signoff-1 had read 3.33% on VSS
-with M5 pairs every 10.8 um, at a row end beside the state banks.
+The cells add their power at workload activity, which the sign-off command's power check takes from a workload
+simulation of the final netlist, and its IR check gives the worst drop on each rail. For route-8 both come from
+signoff-8, which has not been recorded yet. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row
+end beside the state banks.
 
 Threshold voltages
 ==================
 
 Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
-of the cells. RVT may be used where slack allows. In route-7's routed netlist 7.6% of the logic cells (3.7% of their
+of the cells. RVT may be used where slack allows. In route-8's routed netlist 6.9% of the logic cells (2.7% of their
 area) are SLVT and the rest LVT (``make layout-report``). The spare cells are all LVT (section Spare cells).
 
 Spare cells
