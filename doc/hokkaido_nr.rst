@@ -980,7 +980,8 @@ pin at the top of the pin edge, because each SRAM clock wire reaches its pin thr
 banks from a buffer about 54 um away in the corridor between the arms. In a trial with the bank clusters at the middle of the channels, beside the lower bank's clock pin, the
 worst SRAM clock-pin slew at SS rose from 54.0 ps to 58.1 ps against the 60 ps limit (spare-d).
 
-The clusters of these groups take 27 of the 34 at eight columns, and the free area gets the other 7. The script
+At eight columns the groups before the station regions take 27 clusters, and the free area gets what remains of the
+34. The script
 samples the free rows every 1.08 um along every fourth row (1.08 um apart). Each free-area cluster starts at the
 sample that lies farthest from every spare flip-flop placed so far. Then, in up to 20 rounds, each moves to the
 point that minimizes its greatest Manhattan distance to the samples that it serves, for as long as the greatest
@@ -992,51 +993,51 @@ Every cluster is placed in runs of at most 6 um centred on its site, on the rows
 taps, the end caps, the placement blockages and the station boxes. A cluster that finds no room for all its cells
 stops the flow.
 
-The sites at this floorplan (spare-f) are below, with the units whose registers lie nearest to each cluster on the
-routed layout.
+The sites of route-8 are below, as its placement log gives them.
 
 =========================  ==========================  ==============================================================
-Cluster                    Site (um)                   Nearest registers
+Cluster                    Site (um)                   Stands
 =========================  ==========================  ==============================================================
-bridge                     120.2, 4.1                  the AHB-Lite slave, the lower gate unit and the launch register
-crossings                  158.9, 4.1                  the AHB-Lite slave, the crossings, the gate unit, the sequencer
-column0 to column3,        x, 24.3 (low), 70.7 (high)  the SE columns, in their channels at x = 235.5, 268.5, 320.3
-low and high                                           and 353.2
-column4 to column7,        x, 118.5 (low), 165.5       the NW columns, in their channels at x = 144.6, 111.7, 59.9 and
-low and high               (high)                      27.0
-se_mouth, low and high     199.9, 24.3 and 70.7        the SE columns' logic at the arm mouth and the gate unit
-nw_mouth, low and high     179.8, 118.5 and 165.5      the gain output, the gate unit and the stations
-banks_0 to banks_2         x, 22.6                     the sequencer and the launch register, in the bank channels at
-                                                       x = 23.2, 46.4 and 69.7
-banks_3                    94.8, 22.6                  the gate unit and the launch register, on the hub side of the
-                                                       last bank stack
-feature                    180.1, 60.9                 the gate unit, the feature receiver and the SE down station
-hub_0 to hub_2             17.8, 45.9 and 83.7; 87.1   the NW columns' lower logic and the sequencer, in the corridor
-hub_3, hub_4               126.9, 50.4 and 72.0        the gate unit, the launch register and the NW down station
-se_arm_0, se_arm_1         293.2, 93.6; 353.7, 91.4    the SE columns' upper logic
+bridge                     120.2, 4.1                  over the ``ahb_*`` pins, at a quarter of their span
+crossings                  158.9, 4.1                  over the ``ahb_*`` pins, at three quarters of their span
+column0 to column3,        x, 24.3 (low), 70.7 (high)  in the SE columns' channels at x = 235.5, 268.5, 320.3 and
+low and high                                           353.2
+column4 to column7,        x, 118.5 (low), 165.5       in the NW columns' channels at x = 144.6, 111.7, 59.9 and 27.0
+low and high               (high)
+se_mouth, low and high     199.9, 24.3 and 70.7        at the SE arm's mouth, between x = H and the first stack
+nw_mouth, low and high     179.8, 118.5 and 165.5      at the NW arm's mouth, between x = H and the first stack
+banks_0 to banks_2         x, 22.6                     in the bank channels at x = 23.2, 46.4 and 69.7
+banks_3                    94.8, 22.6                  on the hub side of the last bank stack
+feature                    180.1, 60.9                 beside the feature SRAMs' pin edge
+station_launch             125.8, 50.4                 west of the launch register's box
+station_se_down            171.2, 32.0                 west of the SE down station's box
+station_se_up              192.8, 57.9                 east of the SE up station's box, across the SE mouth
+station_nw_down            107.5, 78.4                 below the NW down station's box
+station_nw_up              124.7, 90.3                 west of the NW up station's box
+station_hub_in             136.6, 74.1                 west of the hub input register's box
+hub_0                      24.3, 87.1                  in the free area of the corner, in the corridor above the
+                                                       banks
 =========================  ==========================  ==============================================================
 
-Every free row of this floorplan lies within 41.8 um of a spare flip-flop, as the script reports. A register stands
-on a row, so none can lie much farther (about 1 um more, for the sampling) wherever the placer puts it. The fixed
-sites of the previous release left a free row 46.6 um from the nearest spare flip-flop, in the SE arm's upper strip,
-by the same sampling. The layout report measures the registers themselves on every routed layout.
+Every free row of route-8's floorplan lies within 48.0 um of a spare flip-flop, as the script reports. A register
+stands on a row, so none can lie much farther (about 1 um more, for the sampling) wherever the placer puts it. The
+six station clusters leave the free area one cluster, where the same script without station regions placed seven
+and kept every free row within 41.8 um (spare-f). The fixed sites used up to release 1.3 left a free row 46.6 um
+from the nearest spare flip-flop on a floorplan without regions, by the same sampling. The layout report measures
+the registers themselves on every routed layout, and in route-8 the farthest register lies 47.1 um from a spare
+flip-flop, in the SE arm's upper strip (section Figures).
 
 Station regions
 ---------------
 
-The bus-station registers may be held in placement regions named ``station_*``, one box each, whose rows are closed
-to other cells. The script takes each box like a placement blockage and puts a cluster beside it, named after the
-region. The cluster stands at the middle of the side from which the box's far corners are nearest, so that for a box
-w wide and h high they lie h + w/2 from it when w >= h. The registers of a 30 x 30 um box are then within about 46 um,
-and those of a 30 x 23 um box within about 39 um. A cluster of another group whose site falls inside a box moves to
-the nearest free rows outside it. These clusters count among the 34, so the free area takes fewer, and a floorplan
-without such regions keeps the sites above.
-
-The floorplan holds no station region yet. A trial with two test boxes (spare-g), 30 x 30 um at the SE arm's mouth
-(x from 160 to 190 um, y from 40 to 70 um) and 30 x 23 um at the NW arm's mouth (x from 140 to 170 um, y from 95 to
-118 um), each holding its arm's down and up station (768 registers), put ``station_se`` at (175.5, 39.6) and
-``station_nw`` at (155.0, 94.6). Every station register stayed inside its box, the farthest lay 26.1 um from a spare
-flip-flop, and the greatest distance of any register was 47.0 um (``make layout-report``).
+The bus-station registers are held in the six placement regions named ``station_*`` (section Buses and stations),
+one box each, whose rows are closed to other cells. The script takes each box like a placement blockage and puts a
+cluster beside it, named after the region. The cluster stands at the middle of the side from which the box's far
+corners are nearest, so that for a box w wide and h high they lie h + w/2 from it when w >= h. In route-8 the
+launch register's box (23.2 x 23.5 um) gives the largest such distance, about 35 um, and the down stations' boxes
+(31.8 x 15.9 um) about 32 um. A cluster of another group whose site falls inside a box moves to the nearest free
+rows outside it, which no cluster of route-8 needed. The station clusters count among the 34, so the free area
+takes fewer.
 
 How a spare stands in the base
 ------------------------------
@@ -1062,22 +1063,14 @@ The spare flip-flops' clock pins are tied low, not hung on a leaf of the tree, f
 Sizing case and the lost-write change
 -------------------------------------
 
-The first change expected was a record of the writes lost at a crossing reset (*Hokkaido-NR interface*, section
-Resets), and release 1.2 sized the bus mix for it. That sizing set the flag on ``hclk`` from ``write_empty`` in the
-first cycle with ``cross_rst_hclk`` high and cleared it on any LOAD access, in 8 cells with 1 flip-flop. Both
-choices were wrong, as the specification of the change found. In that cycle the FIFO's read side is already in
-reset, and the release pointer that ``write_empty`` compares with has taken its reset value through the
-synchronizer. After 16 pushes, with 3 writes still waiting, the write pointer is back at 0 and the FIFO looks
-empty, so the loss is missed. An empty FIFO whose pointer stands at 5 looks full of writes, so the flag is set for
-nothing. And a LOAD write, such as the release at the end of a weight load, cleared the flag before firmware had
-read it.
-
-Release 1.3 made the change as the interface now specifies it (*Hokkaido-NR interface*, section Lost-write flag).
-Two more registers judge the FIFO one and two cycles before the pointer is cleared, while the synchronized release
-pointer still shows its value from before the reset, and only a word read of LOAD clears the flag. The change was a
-script on release 1.2's routed database (eco-1). It found every net by query: the registers by their RTL names, the
-write pointer's clock gate for the push, the gate that joins the four pointer compares for ``write_empty``, the
-output buffer of ``ahb_hrdata[2]`` and the spares by cluster and cell. It used these spares.
+The bus mix was sized for the first change that was expected, a record of the writes lost at a crossing reset
+(*Hokkaido-NR interface*, section Lost-write flag). Release 1.2 had sized it at 8 cells and 1 flip-flop, from a
+flag design that missed some losses, could be set with none, and was cleared by any LOAD access (*Hokkaido-NR
+design review*, R4-7).
+Release 1.3 made the change as the interface now specifies it, in metal, as a script on release 1.2's routed
+database (eco-1). Release 2.0 has the flag in the bridge's RTL, so no spare is in use, and both bus-side clusters
+hold their whole mix. The sizing case still measures the bus mix, since release 1.3's change fitted in it with 46
+cells to spare. Its mapping is kept here as history.
 
 ===========================  ============================  ==================================================
 Function                     Spare                         Inputs
@@ -1105,31 +1098,10 @@ LOAD[2]                      bridge AO22x1 0               the NOR2 above and th
 Scan link delay              crossings BUFx2 0             ``cap_addr[14]`` QN into PENDING_LATE's SI
 ===========================  ============================  ==================================================
 
-The two pending registers followed the synthesized RTL's own scheme for the push. The write pointer's clock gate
-opens for a push or for the crossing reset, and PENDING was held at 0 while ``cross_rst_hclk`` is high, so its
-enable served as the push. The three flip-flops joined the nearest chain of ``hclk`` registers. LOST and PENDING
-went between two words of the write FIFO (``mem[0][5]`` and ``mem[0][4]``), and PENDING_LATE between
-``cap_addr[14]`` and ``cap_addr[13]``, so the ``hclk`` chain grew from 463 to 466 flip-flops. Their scan enables
-came from the previous register's branch of ``scan_en``. PENDING_LATE lay 35 um from the bridge on another leaf,
-and its scan link had 3.7 ps of hold at FF without the crossings cluster's buffer, under the 8 ps that the flow
-keeps at every endpoint. With the buffer it had 17.7 ps.
-
-The change used 18 of the 64 cells of the two bus-side clusters and no other cluster, and 3 of their 14
-flip-flops. This table gives release 1.3's layout.
-
-==========  =======================================================  ============================================
-Cluster     Used                                                     Left
-==========  =======================================================  ============================================
-bridge      2 SDFHx1, 3 INVx1, 4 NOR2xp33, 2 NAND2xp5, 2 OAI21xp5,   3 NAND2xp5, 1 NOR2xp33, 1 NAND3xp33, 1
-            1 AOI21xp5, 1 NOR3xp33, 1 AO22x1 (16)                    AOI21xp5, 1 AOI22xp5, 1 XOR2xp5, 1 BUFx2, 3
-                                                                     DFFHQNx1, 2 DFFASRHQNx1, tie cells (16)
-crossings   1 SDFHx1, 1 BUFx2 (2)                                    the other 30, with 1 SDFHx1
-other 32    none                                                     all 768
-==========  =======================================================  ============================================
-
-The flag is now part of the bridge's RTL, so a layout built from it takes no spare into use, and both bus-side
-clusters are full again for the next change. The sizing case stands as the measure of the bus mix, since the
-change fitted in it with 46 cells to spare.
+The change used 16 cells of the bridge cluster and 2 of the crossings cluster, 3 of their 14 flip-flops among them.
+The bridge cluster kept 3 NAND2xp5, 1 NOR2xp33, 1 NAND3xp33, 1 AOI21xp5, 1 AOI22xp5, 1 XOR2xp5, 1 BUFx2, 3
+DFFHQNx1, 2 DFFASRHQNx1 and its tie cells, and the crossings cluster all but one SDFHx1 and its BUFx2. The three
+flip-flops joined the ``hclk`` chain, which grew from 463 to 466 flip-flops.
 
 Figures
 -------
@@ -1137,15 +1109,15 @@ Figures
 =============================  ===========================  ==========================================
 Figure                         Value                        Run
 =============================  ===========================  ==========================================
-Clusters, cells                34 clusters, 832 cells       spare-f, ``make layout-report``
-Flip-flops                     110 (68 SDFHx1, 38           spare-f, ``make layout-report`` (count by
+Clusters, cells                34 clusters, 832 cells       route-8, ``make layout-report``
+Flip-flops                     110 (68 SDFHx1, 38           route-8, ``make layout-report`` (count by
                                DFFHQNx1, 4 DFFASRHQNx1)     cluster)
-Cell area                      86.4 um2                     spare-f, ``make layout-report``
-Share of the logic cells       1.12% of 74,236              spare-f, ``make layout-report``
-In use                         none                         spare-f, ``make layout-report``
-Free rows, greatest distance   41.8 um                      spare-f, placement log
-Greatest register distance     42.0 um, reach 50 um         spare-f, ``make layout-report``
-Leakage at TT                  0.62 uW, 0.01% of the block  spare-f, ``make spare-power``
+Cell area                      86.4 um2                     route-8, ``make layout-report``
+Share of the logic cells       1.14% of 72,770              route-8, ``make layout-report``
+In use                         none                         route-8, ``make layout-report``
+Free rows, greatest distance   48.0 um                      route-8, placement log
+Greatest register distance     47.1 um, reach 50 um         route-8, ``make layout-report``
+Leakage at TT                  0.62 uW, 0.01% of the block  route-8, ``make spare-power``
 =============================  ===========================  ==========================================
 
 Verification
