@@ -1153,18 +1153,16 @@ lost_traffic    48 minimum resets of random kind in random AHB-Lite traffic and 
                 slow ``clk``, from a scrambled start state
 ==============  ==============================================================================================
 
-No sign-off of release 2.0 is recorded yet, so the bench, coverage and mutant figures below are those of release
-1.2, whose RTL had no flag and whose bench had the first eight runs. They passed in the sign-off command's bench
-check, which took 118 s with its build in signoff-3. At eight columns the workload run measured a steady period of
-12,288 cycles (FRAME_CYCLES reads 12,269), and the loop run measured R = 19. The sign-off command recorded the same
-figures (frame cycles 12,288, 8 columns, round trip 19). In signoff-5 its mutant check caught 30 of 30 mutants drawn
-over all modules and 20 of 20 drawn in the control logic, each with one more proved equivalent, and its coverage
-check measured 99.4% of lines and 98.9% of branches. In signoff-4 one mutant survived, which changes a comparison
-with a value of ``build_band`` above 66, so no test can catch it. ``make formal-band`` proves on the whole
-sequencer, with every input free after the power-up reset, that the counter never passes 66, and the sign-off's
-own proof found that mutant equivalent in release-2 and signoff-5. The scan shift simulation through all 16 chains
-and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
-``make four-state`` and pass on route-7.
+The sign-off command's bench check runs the eleven runs, and the command records the frame cycles, the column count
+and the round trip that they measure. Its mutant check draws mutants over all modules and in the control logic, and
+its coverage check measures lines and branches. On release 2.0's RTL, with the flag and the three lost-write runs,
+these results and the bench's time come from signoff-8, which has not been recorded yet. In signoff-4 one mutant
+survived, which changes a comparison with a value of ``build_band`` above 66, so no test can catch it. ``make
+formal-band`` proves on the whole sequencer, with every input free after the power-up reset, that the counter never
+passes 66, and the sign-off's own proof found that mutant equivalent in release-2 and signoff-5. The scan shift
+simulation through all 16 chains (``make scan-shift``) passes on route-8's final netlist, and the four-state
+simulation, in which no control output is unknown after reset (``make four-state``), passes on the RTL of commit
+9be92e3.
 
 The flag has checks of its own beside the sign-off command's. ``make flag-mutants`` runs the three lost-write runs
 on 15 mutants of the flag logic and passes only when every mutant is killed. ``make flag-mutants-bad`` gives it a
