@@ -53,8 +53,8 @@ timer credit the clock path that an output's launching register shares with that
 pessimism removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that
 credit more pessimistically, and the port comparison is made with the credit off in both runs. The real receiving
 register at the top does not share the block's tree, so the top should not count on that credit either. The
-largest credit on an output path is printed by ``make views-check``, and on route-7 it is 24.0 ps at the slow
-corner and 17.5 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
+largest credit on an output path is printed by ``make views-check``, and on route-8 it is 42.6 ps at the slow
+corner and 23.9 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
 pick another register near the mean than the router's session does, so the hand-off budgets may differ from the
 sign-off's by a few ps. The reference registers of the final layout are in the headers of the hand-off files.
 
@@ -70,7 +70,8 @@ which are given with ``-to``, are left out of the models, since no port arc cros
 The shift models carry the same arcs as the functional ones. ``scan_en`` is held constant in both modes, and the
 kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
 periods and budgets of the hand-off constraints, which the top applies with the model of the same mode. On
-route-7 the worst ``gain_tdata`` clock-to-output is 527.3 ps in both slow models and 301.8 ps in both fast ones.
+route-8 the worst ``gain_tdata`` clock-to-output is 569.4 ps in both slow models and 314.0 ps in both fast ones
+(``make views-check``).
 
 The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
 worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
@@ -79,7 +80,7 @@ reports. The specification asks for 5% OCV at every corner, and the block is sig
 the same 0.95 and 1.05 on cell delays, as it derates its own cells, because each arc of the model stands for cells
 and nets of the block that the sign-off derates. The 10% derate that the project gives the SRAM macros, which have
 a typical view only, does not apply, because no port path of the block starts or ends at a macro (``make
-port-macros`` on route-7's layout with the functional constraints at the slow corner, which must find the paths
+port-macros`` on route-8's layout with the functional constraints at the slow corner, which must find the paths
 between registers and macros and fails when the flip-flops are counted as macros). A derated setup or
 hold check of the model is only an approximation of the checks inside the block, so a port path with little slack
 at the top is timed flat, with the netlist and SPEF.
@@ -129,28 +130,28 @@ Clocks and timing at the top
 ==========  ==================================  ==================================
 Clock       Slow corner (SS)                    Fast corner (FF)
 ==========  ==================================  ==================================
-``clk``     336 to 378 ps, SRAMs 280 to 371 ps  196 to 228 ps, SRAMs 167 to 217 ps
-``hclk``    150 to 157 ps                       87 to 93 ps
+``clk``     326 to 394 ps, SRAMs 267 to 378 ps  192 to 232 ps, SRAMs 162 to 228 ps
+``hclk``    131 to 137 ps                       74 to 79 ps
 ==========  ==================================  ==================================
 
-These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-7. The SRAM
-clocks are taken from higher up the tree where their inputs need it, so they arrive up to 56 ps before the
+These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-8. The SRAM
+clocks are taken from higher up the tree where their inputs need it, so they arrive up to 59 ps before the
 registers. The port budgets of the constraints count from the registers' mean clock arrival, so the block's views
 already contain this latency.
 
-The block meets setup at the slow corner with 40.1 ps and hold at the fast corner with 7.0 ps to spare
-(signoff-5). The worst hold path runs from the input ``ahb_haddr[10]`` to its capture register, against the
-input budget of the requirements, and the worst hold path at an output port has 55.9 ps at the fast corner. Flat timing of a
-block inside a top is often a few ps worse on hold than the block alone, so the top should time the block flat
-with its SPEF, or keep a margin of about 5 ps on the paths that enter it.
+The flow's own final timing of route-8 meets setup at the slow corner with 21.5 ps and hold at the fast corner
+with 7.8 ps to spare. The sign-off's slack, its worst hold path and the worst hold path at an output port come
+from signoff-8, which has not been recorded yet. Flat timing of a block inside a top is often a few ps worse on
+hold than the block alone, so the top should time the block flat with its SPEF, or keep a margin of about 5 ps on
+the paths that enter it.
 
 Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid
-down to those pins adds its own drop. On route-7 the block drops 2.10% on VDD and 2.15% on VSS at 216.1 mW
-(176.5 mW in the cells at workload activity, 39.6 mW in the 34 macros at the powers that the requirements assume),
-from signoff-5.
+down to those pins adds its own drop. The block's drop on each rail and its power (the cells at workload activity,
+and 39.6 mW in the 34 macros at the powers that the requirements assume) come from the sign-off's power and IR
+checks on route-8 (signoff-8), which have not been recorded yet.
 
 Resets and bus
 ==============
@@ -167,11 +168,11 @@ after ``rst_n`` and repeats a weight load that a reset interrupted.
 Scan
 ====
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 463 ``hclk`` flip-flops
-and shifts on ``hclk``. Chains 1 to 15 hold the ``clk`` flip-flops, 1,411 or 1,412 each, and shift on ``clk``.
-All chains but chain 1 invert from input to output, because the kit's scan flip-flop has only an inverted output
-(route-7, ``make scan-shift``). The order of the flip-flops in a chain follows the clock tree, not their location,
-so neighbours in a chain can stand apart. The hand-off netlist gives the order. The flip-flops of the reset synchronizers and of the crossing synchronizers are
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 466 ``hclk`` flip-flops,
+the flag's three among them, and shifts on ``hclk``. Chains 1 to 15 hold the ``clk`` flip-flops, 1,411 or 1,412
+each, and shift on ``clk``. Chains 2 to 15 invert from input to output, because the kit's scan flip-flop has only
+an inverted output, and chains 0 and 1 do not (route-8, ``make scan-shift``). The order of the flip-flops in a
+chain follows the clock tree, not their location, so neighbours in a chain can stand apart. The hand-off netlist gives the order. The flip-flops of the reset synchronizers and of the crossing synchronizers are
 on no chain. The tester shifts at 100 MHz on both clock ports with ``scan_en`` at 1, and the engine clock gate
 passes the clock while ``scan_en`` is 1. ``scan_en`` reaches every scan enable and the test enable of every clock
 gate through a buffer tree, and it must be held at 0 in functional mode. Each ``scan_in`` and ``scan_out`` is
@@ -191,7 +192,7 @@ and the SPEF like any other cell, fixed in place with their inputs tied low (the
 high) through their cluster's own tie cells and their outputs open. They reach no port and no clock, so the
 abstract and the timing models do not show them. A chip-level flow must keep them: they have no load, and a tool
 that removes dangling cells would take them out. The 110 spare flip-flops have their clock pins tied low and are
-on no scan chain. None of the spare cells is in use.
+on no scan chain. None of the spare cells is in use (route-8, ``make layout-report``).
 
 Changes since release 1.3
 =========================
@@ -213,18 +214,18 @@ Release 2.0 is a new base-layer revision. For the integrator the following chang
 - The spare cells' sites are found from the floorplan by query, so the spares stand at other places than in
   release 1.3. None of them is in use.
 
-The clock arrivals, timing-model figures, clock reconvergence credits, slacks, static drop and scan chain lengths
-given in these notes are still those of release 1.2's layout (route-7 and signoff-5). They will be taken from
-release 2.0's views and sign-off, and until then they are estimates for release 2.0.
+The figures in these notes are those of release 2.0's layout (route-8, commit 9be92e3) and its views. The
+sign-off's slack, static drop and DRC draws on that layout come from signoff-8, which has not been recorded yet.
 
 Known limitations
 =================
 
 - The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate and are
   estimates, and their power is the figure that the requirements assume.
-- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. route-7 was checked at
-  the default draw and two more (signoff-5 and seeds 2 and 3), and four draws on route-5 (signoff-3 and three more
-  seeds) found no marker outside the rules that stock blocks break too.
+- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. The draws on
+  route-8 come with signoff-8, which has not been recorded yet. On earlier layouts, three draws on route-7
+  (signoff-5 and seeds 2 and 3) and four on route-5 (signoff-3 and three more seeds) found no marker outside the
+  rules that stock blocks break too.
 - No placer has been seen to honour the abstract's overlap shapes, and OpenROAD reads the overlap layer only from a
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).
