@@ -720,13 +720,14 @@ buffer. Hung straight on a leaf, one SRAM clock pin loads like about 60 flip-flo
 an SRAM's inputs miss hold, its buffer is fed from one to three buffer levels higher up (section Hold repair).
 
 In route-8 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins (``make layout-report``). At
-SS the registers' latency is 326 to 394 ps with 68 ps of skew, and the SRAM clock pins see 267 to 378 ps, since
-most of them hang higher up. The worst clock-pin slew at the slow corner is 56.5 ps, at the clock pin of
-activation bank 0, below the 60 ps limit. A climb that would raise the slew on its new net past 54 ps by the
-placement's estimate is taken back. The flow's final extracted slack of route-8 is +21.5 ps for setup at the slow
-corner and +7.8 ps for hold at the fast corner. That hold figure is 0.2 ps short of the 8 ps margin that the
-routed hold repair keeps at ordinary endpoints (section Hold repair), at a column's h register. The sign-off's slack in each mode and corner comes from signoff-8, which has not been recorded yet. Paths
-through the fakeram macros rest on their typical-only timing view with the 10% derate, so their slack is an estimate.
+SS the registers' latency is 326 to 394 ps with 68 ps of skew, and the SRAM clock pins see 267 to 378 ps, since most
+of them hang higher up. The worst clock-pin slew at the slow corner is 56.5 ps, at the clock pin of activation bank
+0, below the 60 ps limit. A climb that would raise the slew on its new net past 54 ps by the placement's estimate is
+taken back. The flow's final extracted slack of route-8 is +21.5 ps for setup at the slow corner and +7.8 ps for
+hold at the fast corner. That hold figure is 0.2 ps short of the 8 ps margin that the routed hold repair keeps at
+ordinary endpoints (section Hold repair), at a column's h register. The sign-off's slack in each mode and corner
+comes from signoff-8, which has not been recorded yet. Paths through the fakeram macros rest on their typical-only
+timing view with the 10% derate, so their slack is an estimate.
 
 Resets
 ------
@@ -842,7 +843,7 @@ launches late and captures early, so that its hold check gains the skew instead 
 repair). The scan-out port follows the new last flip-flop. In the RTL ``scan_out`` is tied to 0 and
 ``scan_in`` is unread. Shift runs at 100 MHz on both clock ports with ``scan_en`` at 1. The scan shift simulation
 (``make scan-shift``) traces every chain of the laid-out netlist, reports its length and shifts a pattern through
-it, and it passes.
+it, and it passes on route-8.
 
 Power
 =====
@@ -981,13 +982,12 @@ banks from a buffer about 54 um away in the corridor between the arms. In a tria
 worst SRAM clock-pin slew at SS rose from 54.0 ps to 58.1 ps against the 60 ps limit (spare-d).
 
 At eight columns the groups before the station regions take 27 clusters, and the free area gets what remains of the
-34. The script
-samples the free rows every 1.08 um along every fourth row (1.08 um apart). Each free-area cluster starts at the
-sample that lies farthest from every spare flip-flop placed so far. Then, in up to 20 rounds, each moves to the
-point that minimizes its greatest Manhattan distance to the samples that it serves, for as long as the greatest
-distance over all samples does not grow. These clusters are named by the region they stand in (``hub_N``, ``nw_arm_N``, ``se_arm_N``). While a sample
-still lies beyond the 50 um reach, the script adds one more cluster there, up to 68 in all, and it warns if the reach
-is missed even then.
+34. The script samples the free rows every 1.08 um along every fourth row (1.08 um apart). Each free-area cluster
+starts at the sample that lies farthest from every spare flip-flop placed so far. Then, in up to 20 rounds, each
+moves to the point that minimizes its greatest Manhattan distance to the samples that it serves, for as long as the
+greatest distance over all samples does not grow. These clusters are named by the region they stand in (``hub_N``,
+``nw_arm_N``, ``se_arm_N``). While a sample still lies beyond the 50 um reach, the script adds one more cluster
+there, up to 68 in all, and it warns if the reach is missed even then.
 
 Every cluster is placed in runs of at most 6 um centred on its site, on the rows nearest to it and clear of the
 taps, the end caps, the placement blockages and the station boxes. A cluster that finds no room for all its cells
@@ -1064,13 +1064,12 @@ Sizing case and the lost-write change
 -------------------------------------
 
 The bus mix was sized for the first change that was expected, a record of the writes lost at a crossing reset
-(*Hokkaido-NR interface*, section Lost-write flag). Release 1.2 had sized it at 8 cells and 1 flip-flop, from a
-flag design that missed some losses, could be set with none, and was cleared by any LOAD access (*Hokkaido-NR
-design review*, R4-7).
-Release 1.3 made the change as the interface now specifies it, in metal, as a script on release 1.2's routed
-database (eco-1). Release 2.0 has the flag in the bridge's RTL, so no spare is in use, and both bus-side clusters
-hold their whole mix. The sizing case still measures the bus mix, since release 1.3's change fitted in it with 46
-cells to spare. Its mapping is kept here as history.
+(*Hokkaido-NR interface*, section Lost-write flag). Release 1.2 had sized it at 8 cells and 1 flip-flop, from a flag
+design that missed some losses, could be set with none, and was cleared by any LOAD access (*Hokkaido-NR design
+review*, R4-7). Release 1.3 made the change as the interface now specifies it, in metal, as a script on release
+1.2's routed database (eco-1). Release 2.0 has the flag in the bridge's RTL, so no spare is in use, and both
+bus-side clusters hold their whole mix. The sizing case still measures the bus mix, since release 1.3's change
+fitted in it with 46 cells to spare. Its mapping is kept here as history.
 
 ===========================  ============================  ==================================================
 Function                     Spare                         Inputs
