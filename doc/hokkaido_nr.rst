@@ -11,9 +11,9 @@ and its outline is an L that wraps around the voice detector in the upper-right 
 The ports and registers are given in *Hokkaido-NR interface*. Cycle figures of the engine follow from the RTL's
 schedule and stage tables, and the testbench measures the main ones at the ports. Figures of the layout name the
 run that produced them (synth-1, place-1, route-1 and signoff-1, each with its record among the runs). Where no run
-exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths. Until
-that layout has its own runs, the layout figures given here are those of release 1.2's layout (route-7 and
-signoff-5) and of the runs before it, each named where it is given.
+exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths, and
+that layout is route-8, built from commit 9be92e3. Its whole sign-off (signoff-8) has not been recorded yet, so
+the figures that only the sign-off gives are not stated for it.
 
 Function
 ========
@@ -325,9 +325,10 @@ eight-column arrangement. The other counts have been simulated (run columns-1), 
 (synth-1), but none has been laid out.
 
 Release 1.0 (route-5) still placed 88,111 such cells, 17,393 of them hold buffers. Once hold was repaired at its
-causes (section Hold repair), route-6 placed 74,664 for the same RTL, 3,570 of them hold buffers, and route-7
-(release 1.2) placed 73,495, 3,158 of them hold buffers, which is 10.4% under the estimate. The 832 spare cells of
-route-7 (section Spare cells) are counted apart. No cells are added to make up the difference.
+causes (section Hold repair), route-6 placed 74,664 for the same RTL, 3,570 of them hold buffers. Release 2.0's
+layout (route-8) places 72,770, which is 11.3% under the estimate, and 2,222 of them are hold buffers (``make
+layout-report`` and ``make hold-classes``). Its 832 spare cells (section Spare cells) are counted apart. No cells
+are added to make up the difference.
 
 Weights
 -------
@@ -613,9 +614,9 @@ take more than the allowance. The macros and their halos block 29,750 um2 whatev
 and H = 189.94 um. Rounded up to a multiple of 0.54 um, so that H/2 stays on the 0.27 um row grid, the outline is
 fixed at H = 190.08 um.
 
-The outline stays fixed after the hold buffers were cut. route-7 has 13,992 um2 of cells, spare cells and taps,
-57.2% of the free area against the 62% for which the outline was sized (``make layout-report``), as route-6 had
-without spares, and the room left serves later ECOs.
+The outline stays fixed after the hold buffers were cut. route-8 has 13,844 um2 of cells, spare cells and taps,
+56.6% of the free area against the 62% for which the outline was sized (``make layout-report``), and the room left
+serves later ECOs.
 
 ==================================  ======================================================
 Figure                              Value
@@ -648,21 +649,25 @@ Because the whole L is sized to 62%, the regions are balanced against each other
 arm keeps about 4,800 um2 of free area and the corner about 7,500 um2 at H = 180 um, so four columns fill an arm
 well above 62% while the corner stays near 50% (*Hokkaido-NR design review*, DR-6). For this reason all six station
 regions lie in the corner, the columns nearest the corner keep part of their logic there, and halos are wide only
-on the macros' pin side. Release 1.2's layout (route-7, ``make layout-report``), in which the placer chose where
-the stations stood, gave these utilizations, counting cells, spare cells, taps, buffers and clock cells over each
-region less its macros and halos.
+on the macros' pin side. Release 2.0's layout (route-8, ``make layout-report``), with the stations held in their
+regions, gives these utilizations, counting cells, spare cells, taps, buffers and clock cells over each region less
+its macros and halos. The last two columns are those of the earlier layouts, in which the placer chose where the
+stations stood.
 
 ===========  =========  =========  ===========  =====================  =====================
-Region       Cells um2  Free um2   Utilization  Release 1.1 (route-6)  Release 1.0 (route-5)
+Region       Cells um2  Free um2   Utilization  Release 1.2 (route-7)  Release 1.0 (route-5)
 ===========  =========  =========  ===========  =====================  =====================
-NW arm       4,054      7,262      55.8%        55.1%                  59.1%
-SW corner    6,006      9,923      60.5%        60.9%                  65.5%
-SE arm       3,933      7,262      54.2%        54.3%                  59.0%
-Whole L      13,992     24,446     57.2%        57.2%                  61.7%
+NW arm       4,134      7,262      56.9%        55.8%                  59.1%
+SW corner    5,650      9,923      56.9%        60.5%                  65.5%
+SE arm       4,060      7,262      55.9%        54.2%                  59.0%
+Whole L      13,844     24,446     56.6%        57.2%                  61.7%
 ===========  =========  =========  ===========  =====================  =====================
 
-The arms lie within a point of each other, and the corner about 6 points above them (DR-6), since the hub's logic
-stays in the corner while the arms grew with H.
+In route-8 the three regions lie within a point of each other. The corner is 3.6 points below route-7's, and the
+arms are 1.1 and 1.7 points above. Part of that shift is the columns' input registers, of which the bus report
+(``make bus-hops``) finds 370 of 3,272 in the corner in route-8 and 821 in route-7. In the layouts before release
+2.0 the corner lay about 6 points above the arms (DR-6), since the hub's logic stays in the corner while the arms
+grew with H.
 
 Macros
 ------
@@ -714,13 +719,15 @@ on the register tree, not on a separate tree, but each gets a ``BUFx12f`` of its
 buffer. Hung straight on a leaf, one SRAM clock pin loads like about 60 flip-flops and gave 317 ps of slew. Where
 an SRAM's inputs miss hold, its buffer is fed from one to three buffer levels higher up (section Hold repair).
 
-In route-7 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins. At SS the registers' latency
-is 336 to 378 ps with 42 ps of skew, and the SRAM clock pins see 280 to 371 ps, since most of them hang higher up.
-The worst clock-pin slew at the slow corner is 55.8 ps, at an SRAM clock pin, below the 60 ps limit. A climb that
-would raise the slew on its new net past 54 ps by the placement's estimate is taken back. The final extracted
-slack of route-7 is +36.1 ps for setup at the slow corner and +8.1 ps for hold at the fast corner, and its whole
-sign-off (signoff-5) gives +40.1 ps and +7.0 ps, with all slack items passing in both modes at every corner. Paths
-through the fakeram macros rest on their typical-only timing view with the 10% derate, so their slack is an estimate.
+In route-8 the ``clk`` tree reaches 21,182 register clock pins and 34 SRAM clock pins (``make layout-report``). At
+SS the registers' latency is 326 to 394 ps with 68 ps of skew, and the SRAM clock pins see 267 to 378 ps, since most
+of them hang higher up. The worst clock-pin slew at the slow corner is 56.5 ps, at the clock pin of activation bank
+0, below the 60 ps limit. A climb that would raise the slew on its new net past 54 ps by the placement's estimate is
+taken back. The flow's final extracted slack of route-8 is +21.5 ps for setup at the slow corner and +7.8 ps for
+hold at the fast corner. That hold figure is 0.2 ps short of the 8 ps margin that the routed hold repair keeps at
+ordinary endpoints (section Hold repair), at a column's h register. The sign-off's slack in each mode and corner
+comes from signoff-8, which has not been recorded yet. Paths through the fakeram macros rest on their typical-only
+timing view with the 10% derate, so their slack is an estimate.
 
 Resets
 ------
@@ -773,9 +780,9 @@ an SRAM's inputs miss hold: after the tree is built, the clock buffer of such an
 level higher, up to three levels, as long as the inputs keep 60 ps of setup slack at SS. Clock gates are never
 crossed, so an SRAM stays behind its gate. A climb is taken back where it would raise the slew on its new
 net past 54 ps by the placement's estimate, which keeps 10% of the 60 ps clock-pin limit for the routed wires. In
-route-7 the 24 weight SRAMs, whose inputs have over 200 ps of setup slack, climb one to three levels, two of the
-activation banks and both feature SRAMs two, and one state bank one, and three climbs of two weight SRAMs were
-taken back.
+route-8 the 24 weight SRAMs, whose inputs keep the most setup slack, climb one to three levels, activation bank 2
+three, the two feature SRAMs two and one, and state banks 1 and 2 one each. Three climbs of two weight SRAMs were
+taken back (the tree stage's log).
 
 Before routing, the estimates of the placed and globally routed layout read hold too high by up to 17.8 and 13.6
 ps on ordinary endpoints, and by up to 46 ps at an SRAM input after the tree, against the sign-off's extracted
@@ -836,7 +843,7 @@ launches late and captures early, so that its hold check gains the skew instead 
 repair). The scan-out port follows the new last flip-flop. In the RTL ``scan_out`` is tied to 0 and
 ``scan_in`` is unread. Shift runs at 100 MHz on both clock ports with ``scan_en`` at 1. The scan shift simulation
 (``make scan-shift``) traces every chain of the laid-out netlist, reports its length and shifts a pattern through
-it, and it passes.
+it, and it passes on route-8.
 
 Power
 =====
@@ -869,20 +876,19 @@ Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-Cells, workload activity         176.5 mW          252.2 mA
-Total                            216.1 mW          308.8 mA
+All macros                       39.6 mW           56.6 mA
 ===============================  ================  ===========================
 
-The cell power comes from the sign-off command's power check on route-7 (216.1 mW in all, less the macros'
-39.6 mW), with the activity of a workload simulation of the final netlist. On route-7 the worst drop is 2.10% on
-VDD and 2.15% on VSS (signoff-5), as on route-5 and route-6, since the macros' loads set it. signoff-1 had read 3.33% on VSS
-with M5 pairs every 10.8 um, at a row end beside the state banks.
+The cells add their power at workload activity, which the sign-off command's power check takes from a workload
+simulation of the final netlist, and its IR check gives the worst drop on each rail. For route-8 both come from
+signoff-8, which has not been recorded yet. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row
+end beside the state banks.
 
 Threshold voltages
 ==================
 
 Flip-flops and clock buffers are LVT. Logic is LVT, with SLVT only where timing needs it, and SLVT is at most 28%
-of the cells. RVT may be used where slack allows. In route-7's routed netlist 7.6% of the logic cells (3.7% of their
+of the cells. RVT may be used where slack allows. In route-8's routed netlist 6.9% of the logic cells (2.7% of their
 area) are SLVT and the rest LVT (``make layout-report``). The spare cells are all LVT (section Spare cells).
 
 Spare cells
@@ -975,63 +981,63 @@ pin at the top of the pin edge, because each SRAM clock wire reaches its pin thr
 banks from a buffer about 54 um away in the corridor between the arms. In a trial with the bank clusters at the middle of the channels, beside the lower bank's clock pin, the
 worst SRAM clock-pin slew at SS rose from 54.0 ps to 58.1 ps against the 60 ps limit (spare-d).
 
-The clusters of these groups take 27 of the 34 at eight columns, and the free area gets the other 7. The script
-samples the free rows every 1.08 um along every fourth row (1.08 um apart). Each free-area cluster starts at the
-sample that lies farthest from every spare flip-flop placed so far. Then, in up to 20 rounds, each moves to the
-point that minimizes its greatest Manhattan distance to the samples that it serves, for as long as the greatest
-distance over all samples does not grow. These clusters are named by the region they stand in (``hub_N``, ``nw_arm_N``, ``se_arm_N``). While a sample
-still lies beyond the 50 um reach, the script adds one more cluster there, up to 68 in all, and it warns if the reach
-is missed even then.
+At eight columns the groups before the station regions take 27 clusters, and the free area gets what remains of the
+34. The script samples the free rows every 1.08 um along every fourth row (1.08 um apart). Each free-area cluster
+starts at the sample that lies farthest from every spare flip-flop placed so far. Then, in up to 20 rounds, each
+moves to the point that minimizes its greatest Manhattan distance to the samples that it serves, for as long as the
+greatest distance over all samples does not grow. These clusters are named by the region they stand in (``hub_N``,
+``nw_arm_N``, ``se_arm_N``). While a sample still lies beyond the 50 um reach, the script adds one more cluster
+there, up to 68 in all, and it warns if the reach is missed even then.
 
 Every cluster is placed in runs of at most 6 um centred on its site, on the rows nearest to it and clear of the
 taps, the end caps, the placement blockages and the station boxes. A cluster that finds no room for all its cells
 stops the flow.
 
-The sites at this floorplan (spare-f) are below, with the units whose registers lie nearest to each cluster on the
-routed layout.
+The sites of route-8 are below, as its placement log gives them.
 
 =========================  ==========================  ==============================================================
-Cluster                    Site (um)                   Nearest registers
+Cluster                    Site (um)                   Stands
 =========================  ==========================  ==============================================================
-bridge                     120.2, 4.1                  the AHB-Lite slave, the lower gate unit and the launch register
-crossings                  158.9, 4.1                  the AHB-Lite slave, the crossings, the gate unit, the sequencer
-column0 to column3,        x, 24.3 (low), 70.7 (high)  the SE columns, in their channels at x = 235.5, 268.5, 320.3
-low and high                                           and 353.2
-column4 to column7,        x, 118.5 (low), 165.5       the NW columns, in their channels at x = 144.6, 111.7, 59.9 and
-low and high               (high)                      27.0
-se_mouth, low and high     199.9, 24.3 and 70.7        the SE columns' logic at the arm mouth and the gate unit
-nw_mouth, low and high     179.8, 118.5 and 165.5      the gain output, the gate unit and the stations
-banks_0 to banks_2         x, 22.6                     the sequencer and the launch register, in the bank channels at
-                                                       x = 23.2, 46.4 and 69.7
-banks_3                    94.8, 22.6                  the gate unit and the launch register, on the hub side of the
-                                                       last bank stack
-feature                    180.1, 60.9                 the gate unit, the feature receiver and the SE down station
-hub_0 to hub_2             17.8, 45.9 and 83.7; 87.1   the NW columns' lower logic and the sequencer, in the corridor
-hub_3, hub_4               126.9, 50.4 and 72.0        the gate unit, the launch register and the NW down station
-se_arm_0, se_arm_1         293.2, 93.6; 353.7, 91.4    the SE columns' upper logic
+bridge                     120.2, 4.1                  over the ``ahb_*`` pins, at a quarter of their span
+crossings                  158.9, 4.1                  over the ``ahb_*`` pins, at three quarters of their span
+column0 to column3,        x, 24.3 (low), 70.7 (high)  in the SE columns' channels at x = 235.5, 268.5, 320.3 and
+low and high                                           353.2
+column4 to column7,        x, 118.5 (low), 165.5       in the NW columns' channels at x = 144.6, 111.7, 59.9 and 27.0
+low and high               (high)
+se_mouth, low and high     199.9, 24.3 and 70.7        at the SE arm's mouth, between x = H and the first stack
+nw_mouth, low and high     179.8, 118.5 and 165.5      at the NW arm's mouth, between x = H and the first stack
+banks_0 to banks_2         x, 22.6                     in the bank channels at x = 23.2, 46.4 and 69.7
+banks_3                    94.8, 22.6                  on the hub side of the last bank stack
+feature                    180.1, 60.9                 beside the feature SRAMs' pin edge
+station_launch             125.8, 50.4                 west of the launch register's box
+station_se_down            171.2, 32.0                 west of the SE down station's box
+station_se_up              192.8, 57.9                 east of the SE up station's box, across the SE mouth
+station_nw_down            107.5, 78.4                 below the NW down station's box
+station_nw_up              124.7, 90.3                 west of the NW up station's box
+station_hub_in             136.6, 74.1                 west of the hub input register's box
+hub_0                      24.3, 87.1                  in the free area of the corner, in the corridor above the
+                                                       banks
 =========================  ==========================  ==============================================================
 
-Every free row of this floorplan lies within 41.8 um of a spare flip-flop, as the script reports. A register stands
-on a row, so none can lie much farther (about 1 um more, for the sampling) wherever the placer puts it. The fixed
-sites of the previous release left a free row 46.6 um from the nearest spare flip-flop, in the SE arm's upper strip,
-by the same sampling. The layout report measures the registers themselves on every routed layout.
+Every free row of route-8's floorplan lies within 48.0 um of a spare flip-flop, as the script reports. A register
+stands on a row, so none can lie much farther (about 1 um more, for the sampling) wherever the placer puts it. The
+six station clusters leave the free area one cluster, where the same script without station regions placed seven
+and kept every free row within 41.8 um (spare-f). The fixed sites used up to release 1.3 left a free row 46.6 um
+from the nearest spare flip-flop on a floorplan without regions, by the same sampling. The layout report measures
+the registers themselves on every routed layout, and in route-8 the farthest register lies 47.1 um from a spare
+flip-flop, in the SE arm's upper strip (section Figures).
 
 Station regions
 ---------------
 
-The bus-station registers may be held in placement regions named ``station_*``, one box each, whose rows are closed
-to other cells. The script takes each box like a placement blockage and puts a cluster beside it, named after the
-region. The cluster stands at the middle of the side from which the box's far corners are nearest, so that for a box
-w wide and h high they lie h + w/2 from it when w >= h. The registers of a 30 x 30 um box are then within about 46 um,
-and those of a 30 x 23 um box within about 39 um. A cluster of another group whose site falls inside a box moves to
-the nearest free rows outside it. These clusters count among the 34, so the free area takes fewer, and a floorplan
-without such regions keeps the sites above.
-
-The floorplan holds no station region yet. A trial with two test boxes (spare-g), 30 x 30 um at the SE arm's mouth
-(x from 160 to 190 um, y from 40 to 70 um) and 30 x 23 um at the NW arm's mouth (x from 140 to 170 um, y from 95 to
-118 um), each holding its arm's down and up station (768 registers), put ``station_se`` at (175.5, 39.6) and
-``station_nw`` at (155.0, 94.6). Every station register stayed inside its box, the farthest lay 26.1 um from a spare
-flip-flop, and the greatest distance of any register was 47.0 um (``make layout-report``).
+The bus-station registers are held in the six placement regions named ``station_*`` (section Buses and stations),
+one box each, whose rows are closed to other cells. The script takes each box like a placement blockage and puts a
+cluster beside it, named after the region. The cluster stands at the middle of the side from which the box's far
+corners are nearest, so that for a box w wide and h high they lie h + w/2 from it when w >= h. In route-8 the
+launch register's box (23.2 x 23.5 um) gives the largest such distance, about 35 um, and the down stations' boxes
+(31.8 x 15.9 um) about 32 um. A cluster of another group whose site falls inside a box moves to the nearest free
+rows outside it, which no cluster of route-8 needed. The station clusters count among the 34, so the free area
+takes fewer.
 
 How a spare stands in the base
 ------------------------------
@@ -1057,22 +1063,13 @@ The spare flip-flops' clock pins are tied low, not hung on a leaf of the tree, f
 Sizing case and the lost-write change
 -------------------------------------
 
-The first change expected was a record of the writes lost at a crossing reset (*Hokkaido-NR interface*, section
-Resets), and release 1.2 sized the bus mix for it. That sizing set the flag on ``hclk`` from ``write_empty`` in the
-first cycle with ``cross_rst_hclk`` high and cleared it on any LOAD access, in 8 cells with 1 flip-flop. Both
-choices were wrong, as the specification of the change found. In that cycle the FIFO's read side is already in
-reset, and the release pointer that ``write_empty`` compares with has taken its reset value through the
-synchronizer. After 16 pushes, with 3 writes still waiting, the write pointer is back at 0 and the FIFO looks
-empty, so the loss is missed. An empty FIFO whose pointer stands at 5 looks full of writes, so the flag is set for
-nothing. And a LOAD write, such as the release at the end of a weight load, cleared the flag before firmware had
-read it.
-
-Release 1.3 made the change as the interface now specifies it (*Hokkaido-NR interface*, section Lost-write flag).
-Two more registers judge the FIFO one and two cycles before the pointer is cleared, while the synchronized release
-pointer still shows its value from before the reset, and only a word read of LOAD clears the flag. The change was a
-script on release 1.2's routed database (eco-1). It found every net by query: the registers by their RTL names, the
-write pointer's clock gate for the push, the gate that joins the four pointer compares for ``write_empty``, the
-output buffer of ``ahb_hrdata[2]`` and the spares by cluster and cell. It used these spares.
+The bus mix was sized for the first change that was expected, a record of the writes lost at a crossing reset
+(*Hokkaido-NR interface*, section Lost-write flag). Release 1.2 had sized it at 8 cells and 1 flip-flop, from a flag
+design that missed some losses, could be set with none, and was cleared by any LOAD access (*Hokkaido-NR design
+review*, R4-7). Release 1.3 made the change as the interface now specifies it, in metal, as a script on release
+1.2's routed database (eco-1). Release 2.0 has the flag in the bridge's RTL, so no spare is in use, and both
+bus-side clusters hold their whole mix. The sizing case still measures the bus mix, since release 1.3's change
+fitted in it with 46 cells to spare. Its mapping is kept here as history.
 
 ===========================  ============================  ==================================================
 Function                     Spare                         Inputs
@@ -1100,31 +1097,10 @@ LOAD[2]                      bridge AO22x1 0               the NOR2 above and th
 Scan link delay              crossings BUFx2 0             ``cap_addr[14]`` QN into PENDING_LATE's SI
 ===========================  ============================  ==================================================
 
-The two pending registers followed the synthesized RTL's own scheme for the push. The write pointer's clock gate
-opens for a push or for the crossing reset, and PENDING was held at 0 while ``cross_rst_hclk`` is high, so its
-enable served as the push. The three flip-flops joined the nearest chain of ``hclk`` registers. LOST and PENDING
-went between two words of the write FIFO (``mem[0][5]`` and ``mem[0][4]``), and PENDING_LATE between
-``cap_addr[14]`` and ``cap_addr[13]``, so the ``hclk`` chain grew from 463 to 466 flip-flops. Their scan enables
-came from the previous register's branch of ``scan_en``. PENDING_LATE lay 35 um from the bridge on another leaf,
-and its scan link had 3.7 ps of hold at FF without the crossings cluster's buffer, under the 8 ps that the flow
-keeps at every endpoint. With the buffer it had 17.7 ps.
-
-The change used 18 of the 64 cells of the two bus-side clusters and no other cluster, and 3 of their 14
-flip-flops. This table gives release 1.3's layout.
-
-==========  =======================================================  ============================================
-Cluster     Used                                                     Left
-==========  =======================================================  ============================================
-bridge      2 SDFHx1, 3 INVx1, 4 NOR2xp33, 2 NAND2xp5, 2 OAI21xp5,   3 NAND2xp5, 1 NOR2xp33, 1 NAND3xp33, 1
-            1 AOI21xp5, 1 NOR3xp33, 1 AO22x1 (16)                    AOI21xp5, 1 AOI22xp5, 1 XOR2xp5, 1 BUFx2, 3
-                                                                     DFFHQNx1, 2 DFFASRHQNx1, tie cells (16)
-crossings   1 SDFHx1, 1 BUFx2 (2)                                    the other 30, with 1 SDFHx1
-other 32    none                                                     all 768
-==========  =======================================================  ============================================
-
-The flag is now part of the bridge's RTL, so a layout built from it takes no spare into use, and both bus-side
-clusters are full again for the next change. The sizing case stands as the measure of the bus mix, since the
-change fitted in it with 46 cells to spare.
+The change used 16 cells of the bridge cluster and 2 of the crossings cluster, 3 of their 14 flip-flops among them.
+The bridge cluster kept 3 NAND2xp5, 1 NOR2xp33, 1 NAND3xp33, 1 AOI21xp5, 1 AOI22xp5, 1 XOR2xp5, 1 BUFx2, 3
+DFFHQNx1, 2 DFFASRHQNx1 and its tie cells, and the crossings cluster all but one SDFHx1 and its BUFx2. The three
+flip-flops joined the ``hclk`` chain, which grew from 463 to 466 flip-flops.
 
 Figures
 -------
@@ -1132,15 +1108,15 @@ Figures
 =============================  ===========================  ==========================================
 Figure                         Value                        Run
 =============================  ===========================  ==========================================
-Clusters, cells                34 clusters, 832 cells       spare-f, ``make layout-report``
-Flip-flops                     110 (68 SDFHx1, 38           spare-f, ``make layout-report`` (count by
+Clusters, cells                34 clusters, 832 cells       route-8, ``make layout-report``
+Flip-flops                     110 (68 SDFHx1, 38           route-8, ``make layout-report`` (count by
                                DFFHQNx1, 4 DFFASRHQNx1)     cluster)
-Cell area                      86.4 um2                     spare-f, ``make layout-report``
-Share of the logic cells       1.12% of 74,236              spare-f, ``make layout-report``
-In use                         none                         spare-f, ``make layout-report``
-Free rows, greatest distance   41.8 um                      spare-f, placement log
-Greatest register distance     42.0 um, reach 50 um         spare-f, ``make layout-report``
-Leakage at TT                  0.62 uW, 0.01% of the block  spare-f, ``make spare-power``
+Cell area                      86.4 um2                     route-8, ``make layout-report``
+Share of the logic cells       1.14% of 72,770              route-8, ``make layout-report``
+In use                         none                         route-8, ``make layout-report``
+Free rows, greatest distance   48.0 um                      route-8, placement log
+Greatest register distance     47.1 um, reach 50 um         route-8, ``make layout-report``
+Leakage at TT                  0.62 uW, 0.01% of the block  route-8, ``make spare-power``
 =============================  ===========================  ==========================================
 
 Verification
@@ -1176,18 +1152,16 @@ lost_traffic    48 minimum resets of random kind in random AHB-Lite traffic and 
                 slow ``clk``, from a scrambled start state
 ==============  ==============================================================================================
 
-No sign-off of release 2.0 is recorded yet, so the bench, coverage and mutant figures below are those of release
-1.2, whose RTL had no flag and whose bench had the first eight runs. They passed in the sign-off command's bench
-check, which took 118 s with its build in signoff-3. At eight columns the workload run measured a steady period of
-12,288 cycles (FRAME_CYCLES reads 12,269), and the loop run measured R = 19. The sign-off command recorded the same
-figures (frame cycles 12,288, 8 columns, round trip 19). In signoff-5 its mutant check caught 30 of 30 mutants drawn
-over all modules and 20 of 20 drawn in the control logic, each with one more proved equivalent, and its coverage
-check measured 99.4% of lines and 98.9% of branches. In signoff-4 one mutant survived, which changes a comparison
-with a value of ``build_band`` above 66, so no test can catch it. ``make formal-band`` proves on the whole
-sequencer, with every input free after the power-up reset, that the counter never passes 66, and the sign-off's
-own proof found that mutant equivalent in release-2 and signoff-5. The scan shift simulation through all 16 chains
-and the four-state simulation, in which no control output is unknown after reset, run as ``make scan-shift`` and
-``make four-state`` and pass on route-7.
+The sign-off command's bench check runs the eleven runs, and the command records the frame cycles, the column count
+and the round trip that they measure. Its mutant check draws mutants over all modules and in the control logic, and
+its coverage check measures lines and branches. On release 2.0's RTL, with the flag and the three lost-write runs,
+these results and the bench's time come from signoff-8, which has not been recorded yet. In signoff-4 one mutant
+survived, which changes a comparison with a value of ``build_band`` above 66, so no test can catch it. ``make
+formal-band`` proves on the whole sequencer, with every input free after the power-up reset, that the counter never
+passes 66, and the sign-off's own proof found that mutant equivalent in release-2 and signoff-5. The scan shift
+simulation through all 16 chains (``make scan-shift``) passes on route-8's final netlist, and the four-state
+simulation, in which no control output is unknown after reset (``make four-state``), passes on the RTL of commit
+9be92e3.
 
 The flag has checks of its own beside the sign-off command's. ``make flag-mutants`` runs the three lost-write runs
 on 15 mutants of the flag logic and passes only when every mutant is killed. ``make flag-mutants-bad`` gives it a
