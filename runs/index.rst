@@ -69,6 +69,7 @@ hold-10      GDS, trial, kept          +43.9   0      +8.1   0         0      13
 hold-11      GDS, trial                +4.8    0      +8.0   0         0      13,538  ``hold-2.rst``
 r20b         GDS, stations and spares  +5.7    0      +8.1   28        0      n/a     ``route-8.rst``
 route-8      GDS, release 2.0          +21.5   0      +7.8   34        0      13,478  ``route-8.rst``
+signoff-8    whole sign-off, PASS      +29.8   0      +5.5   34        0      13,478  ``signoff-8.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -135,4 +136,6 @@ one from the congestion report that the spare trials count (hold-5 is the layout
 
 r20b joined the held stations and the spare sites found by query, before the hold repair of hold-10, and route-8
 is the layout of release 2.0, built again bit for bit from a clean checkout for its sign-off. Their overflow is
-counted from the congestion report, as for the station and spare trials.
+counted from the congestion report, as for the station and spare trials. signoff-8 is ``make signoff`` of route-8 from a clean checkout of 9be92e3, which
+exited with 0: SIGNOFF PASS with its figures recorded, every own check passed, and the DRC sample passed at the
+default draw and at seeds 2 and 3.
