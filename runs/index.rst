@@ -139,3 +139,22 @@ is the layout of release 2.0, built again bit for bit from a clean checkout for 
 counted from the congestion report, as for the station and spare trials. signoff-8 is ``make signoff`` of route-8 from a clean checkout of 9be92e3, which
 exited with 0: SIGNOFF PASS with its figures recorded, every own check passed, and the DRC sample passed at the
 default draw and at seeds 2 and 3.
+
+Releases
+--------
+
+=======  ========  ===============================  ===========================================================
+Release  Commit    Layout and sign-off runs         Content
+=======  ========  ===============================  ===========================================================
+1.0      64c642f   route-5, signoff-3, release-1    first release, with the AHB-Lite bridge's crossing-reset fix
+1.1      3eb1846   route-6, signoff-4, release-2    hold repaired at its causes
+1.2      444ff1a   route-7, signoff-5, release-3    spare cells at fixed sites
+1.3      6aa6ac0,  eco-1, signoff-6, signoff-7,     lost-write flag as a metal-only change on route-7, patches
+         3d078b2   release-4, release-5             and change script in ``eco/``; 3d078b2 holds its formal check
+2.0      9be92e3   route-8, signoff-8               flag in the RTL, bus stations held at the arm mouths, spare
+                                                    sites by query, hold repair at its causes
+=======  ========  ===============================  ===========================================================
+
+The RTL was frozen at commit 1f9b82f with the outline. Up to release 1.3 ``make`` built release 1.2's layout and
+``make eco`` release 1.3's change on it; since release 2.0 ``make`` builds release 2.0's layout, and release 1.3 is
+rebuilt from a checkout of 3d078b2.
