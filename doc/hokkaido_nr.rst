@@ -9,11 +9,11 @@ controls the engine over AHB-Lite. The block is one flat ASAP7 layout, clocked a
 and its outline is an L that wraps around the voice detector in the upper-right quarter of a 2:1 bounding box.
 
 The ports and registers are given in *Hokkaido-NR interface*. Cycle figures of the engine follow from the RTL's
-schedule and stage tables, and the testbench measures the main ones at the ports. Figures of the layout name the
-run that produced them (synth-1, place-1, route-1 and signoff-1, each with its record among the runs). Where no run
-exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths, and
-that layout is route-8, built from commit 9be92e3. Its whole sign-off (signoff-8) has not been recorded yet, so
-the figures that only the sign-off gives are not stated for it.
+schedule and stage tables, and the testbench measures the main ones at the ports. Figures of the layout name the run
+that produced them (synth-1, place-1, route-1 and signoff-1, each with its record among the runs). Where no run
+exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths, and that
+layout is route-8, built from commit 9be92e3. Its whole sign-off is signoff-8, which rebuilt the same layout from a
+clean checkout of that commit and gave SIGNOFF PASS. The release run of the same commit follows in the run records.
 
 Function
 ========
@@ -400,13 +400,13 @@ Part of the frame period (8 columns)           Plan estimate  RTL
 Context build, overlapped with earlier frames  0              0 (about 330 cycles a hop)
 Issue, 256 x S                                 12,288         12,288
 Fill and drain                                 about 90       0
-Frame period P0 (hops back to back)            about 12,400   12,288, measured by the workload run
+Frame period P0 (hops back to back)            about 12,400   12,288, workload run in signoff-8
 Limit                                          16,384         16,384
 =============================================  =============  ==========================================
 
-The workload run measured a steady period of 12,288 cycles and read 12,269 from FRAME_CYCLES. The margin to the
-limit is 4,096 cycles at eight columns, and 2,729 at twelve (8,193 against 10,922). The latency from a hop to its
-gains is given in *Hokkaido-NR interface*, section Latencies.
+In signoff-8 the workload run measured a steady period of 12,288 cycles and read 12,269 from FRAME_CYCLES. The
+margin to the limit is 4,096 cycles at eight columns, and 2,729 at twelve (8,193 against 10,922). The latency from a
+hop to its gains is given in *Hokkaido-NR interface*, section Latencies.
 
 Round trip
 ----------
@@ -459,9 +459,9 @@ design review* (DR-8, DR-10).
      - 3
      - 3
 
-Only the queue row depends on the column count, so R is 17 at three and four columns and 18 at six. The loop run
-measured ``R = (14,568 - 12,288) / 120 = 19`` at eight columns. At the other counts the loop run passes with the R
-of this formula, in a copy of the RTL with the parameter's default changed.
+Only the queue row depends on the column count, so R is 17 at three and four columns and 18 at six. In signoff-8 the
+loop run measured ``R = (14,568 - 12,288) / 120 = 19`` at eight columns. At the other counts the loop run passes
+with the R of this formula, in a copy of the RTL with the parameter's default changed.
 
 Units and clocks
 ================
@@ -725,9 +725,11 @@ of them hang higher up. The worst clock-pin slew at the slow corner is 56.5 ps, 
 0, below the 60 ps limit. A climb that would raise the slew on its new net past 54 ps by the placement's estimate is
 taken back. The flow's final extracted slack of route-8 is +21.5 ps for setup at the slow corner and +7.8 ps for
 hold at the fast corner. That hold figure is 0.2 ps short of the 8 ps margin that the routed hold repair keeps at
-ordinary endpoints (section Hold repair), at a column's h register. The sign-off's slack in each mode and corner
-comes from signoff-8, which has not been recorded yet. Paths through the fakeram macros rest on their typical-only
-timing view with the 10% derate, so their slack is an estimate.
+ordinary endpoints (section Hold repair), at a column's h register. The whole sign-off (signoff-8) gives +29.8 ps
+for setup at SS and +5.5 ps for hold at FF, and every slack item passes in both modes at every corner. Its worst
+setup path lies between two pipeline registers of the gate arithmetic. Its worst hold path runs from the input
+``feat_tdata[38]``, which has a minimum input delay of 0, to the feature buffer's write register. Paths through the
+fakeram macros rest on their typical-only timing view with the 10% derate, so their slack is an estimate.
 
 Resets
 ------
@@ -876,13 +878,19 @@ Load                             Power             Current at 0.7 V
 ===============================  ================  ===========================
 32 macros 256x64 at 1.2 mW       38.4 mW           54.9 mA
 2 macros 128x64 at 0.6 mW        1.2 mW            1.7 mA
-All macros                       39.6 mW           56.6 mA
+All macros, assumed              39.6 mW           56.6 mA
+Macros' Liberty power, workload  127.8 mW          182.6 mA
+Cells, workload activity         47.9 mW           68.5 mA
+Total                            215.3 mW          307.6 mA
 ===============================  ================  ===========================
 
-The cells add their power at workload activity, which the sign-off command's power check takes from a workload
-simulation of the final netlist, and its IR check gives the worst drop on each rail. For route-8 both come from
-signoff-8, which has not been recorded yet. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a row
-end beside the state banks.
+The sign-off command's power check takes the activity from a workload simulation of the final netlist. It charges
+each macro the power that its Liberty view gives at that activity (about 3.76 mW per macro) on top of the assumed
+figure, and the IR check spreads the whole 215.3 mW over the grid. The last three rows of the table come from
+signoff-8 on route-8. Its worst drop is 2.10% (14.7 mV) on VDD and 2.15% (15.1 mV) on VSS, both at a column's weight
+macro, so each rail keeps about 6 mV of the budget. The macros' share rests on their fakeram views and the assumed
+figures, so the power and the drop are estimates. signoff-1 had read 3.33% on VSS with M5 pairs every 10.8 um, at a
+row end beside the state banks.
 
 Threshold voltages
 ==================
@@ -1155,13 +1163,21 @@ lost_traffic    48 minimum resets of random kind in random AHB-Lite traffic and 
 The sign-off command's bench check runs the eleven runs, and the command records the frame cycles, the column count
 and the round trip that they measure. Its mutant check draws mutants over all modules and in the control logic, and
 its coverage check measures lines and branches. On release 2.0's RTL, with the flag and the three lost-write runs,
-these results and the bench's time come from signoff-8, which has not been recorded yet. In signoff-4 one mutant
-survived, which changes a comparison with a value of ``build_band`` above 66, so no test can catch it. ``make
-formal-band`` proves on the whole sequencer, with every input free after the power-up reset, that the counter never
-passes 66, and the sign-off's own proof found that mutant equivalent in release-2 and signoff-5. The scan shift
-simulation through all 16 chains (``make scan-shift``) passes on route-8's final netlist, and the four-state
-simulation, in which no control output is unknown after reset (``make four-state``), passes on the RTL of commit
-9be92e3.
+all eleven runs pass in signoff-8, and the bench check took 549 s with its build. The command recorded 12,288 frame
+cycles at 8 columns and a round trip of 19 cycles. Its mutant check caught 30 of 30 mutants drawn over all modules
+(two others were set aside and redrawn under the command's rule for changes to a RAM's idle pins, unused reads or
+word order, or to scan mode) and 20 of 20 drawn in the control logic (one more proved equivalent). Its coverage
+check measured 99.4% of lines (842 of 847) and 98.9% of branches (367 of 371). The points not covered are the two
+clamps of the new state in the gate unit and, in the sequencer, the default of the register read and one ``else`` of
+the context build. The eleven runs also pass on the synthesized and on the final netlist from four start states
+each.
+
+In signoff-4 one mutant survived, which changes a comparison with a value of ``build_band`` above 66, so no test can
+catch it. ``make formal-band`` proves on the whole sequencer, with every input free after the power-up reset, that
+the counter never passes 66, and the sign-off's own proof found that mutant equivalent in release-2 and signoff-5.
+The scan shift simulation through all 16 chains (``make scan-shift``) passes on route-8's final netlist, and the
+four-state simulation, in which no control output is unknown after reset (``make four-state``), passes on the RTL of
+commit 9be92e3. Both passed again in signoff-8.
 
 The flag has checks of its own beside the sign-off command's. ``make flag-mutants`` runs the three lost-write runs
 on 15 mutants of the flag logic and passes only when every mutant is killed. ``make flag-mutants-bad`` gives it a
@@ -1173,4 +1189,6 @@ some bits, held) and tie them to the check's counts of pushes and pops. The same
 them is assumed, and it passes only when its covers show the lemmas' cases reached. ``make formal-lemmas`` runs
 each lemma alone against a fault that breaks it and passes only when every lemma gets a counterexample. The proof
 must fail with the crossing decision frozen (``make formal-bridge-bad``) and with the flag's set term removed
-(``make formal-flag-bad``).
+(``make formal-flag-bad``). In signoff-8 ``make flag-mutants`` killed 15 of 15 mutants, and ``make formal-bridge``
+and ``make formal-band`` passed. ``make formal-lemmas`` and the two proofs that must fail run in CI and are not part
+of ``make signoff``.
