@@ -560,9 +560,9 @@ must be an integer, equal the R of the RTL's stage table (``15 + ceil(COLUMNS / 
 must be at most 131,072 / COLUMNS (16,384 at eight columns). FRAME_CYCLES gives the issue-to-last-gain part of each
 period for comparison.
 
-At eight columns the loop run measured P0 = 12,288 cycles (as did the workload run) and P1 = 14,568 cycles, so
-R = (14,568 - 12,288) / 120 = 19, which is the R of the stage table. At the other legal counts the loop run passes
-with R = 17 (3 and 4 columns), 18 (6) and 19 (12).
+At eight columns the loop run of signoff-8 measured P0 = 12,288 cycles (as did the workload run) and P1 = 14,568
+cycles, so R = (14,568 - 12,288) / 120 = 19, which is the R of the stage table. At the other legal counts the loop
+run passes with R = 17 (3 and 4 columns), 18 (6) and 19 (12).
 
 Latencies
 =========
@@ -611,7 +611,8 @@ Latencies
      - 19 ``clk`` cycles
      - loop
 
-The workload and loop runs measured the last three rows. The other values follow from the RTL, and the run in the
-last column exercises them. It holds some of them to the exact cycle, such as ``feat_tready`` in the first cycle
-after ``engine_rst`` falls, and others only to a bound. The hop-to-gain and read figures were seen in simulations of
-the RTL outside the testbench, the read figures with an engine that answers within about three ``clk`` cycles.
+The workload and loop runs of signoff-8 measured the last three rows. The other values follow from the RTL, and the
+run in the last column exercises them. It holds some of them to the exact cycle, such as ``feat_tready`` in the
+first cycle after ``engine_rst`` falls, and others only to a bound. The hop-to-gain and read figures were seen in
+simulations of the RTL outside the testbench, the read figures with an engine that answers within about three
+``clk`` cycles.
