@@ -139,19 +139,22 @@ clocks are taken from higher up the tree where their inputs need it, so they arr
 registers. The port budgets of the constraints count from the registers' mean clock arrival, so the block's views
 already contain this latency.
 
-The flow's own final timing of route-8 meets setup at the slow corner with 21.5 ps and hold at the fast corner
-with 7.8 ps to spare. The sign-off's slack, its worst hold path and the worst hold path at an output port come
-from signoff-8, which has not been recorded yet. Flat timing of a block inside a top is often a few ps worse on
-hold than the block alone, so the top should time the block flat with its SPEF, or keep a margin of about 5 ps on
-the paths that enter it.
+The flow's own final timing of route-8 meets setup at the slow corner with 21.5 ps and hold at the fast corner with
+7.8 ps to spare. The whole sign-off of that layout (signoff-8) gives +29.8 ps for setup at the slow corner and +5.5
+ps for hold at the fast corner. Its worst hold path runs from the input ``feat_tdata[38]`` to the feature buffer's
+write register, timed with a minimum input delay of 0. The worst hold path at an output port, from a column's h
+register to ``scan_out[13]``, has 54.0 ps at the fast corner. Flat timing of a block inside a top is often a few ps
+worse on hold than the block alone, so the top should time the block flat with its SPEF, or keep a margin of about 5
+ps on the paths that enter it.
 
 Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid
-down to those pins adds its own drop. The block's drop on each rail and its power (the cells at workload activity,
-and 39.6 mW in the 34 macros at the powers that the requirements assume) come from the sign-off's power and IR
-checks on route-8 (signoff-8), which have not been recorded yet.
+down to those pins adds its own drop. On route-8 the block drops 2.10% on VDD and 2.15% on VSS at 215.3 mW
+(signoff-8). Of that power, 47.9 mW is in the cells at workload activity and 167.4 mW in the 34 macros, which is
+the 39.6 mW that the requirements assume plus 127.8 mW that the macros' Liberty views give at the same activity.
+The macros' share is an estimate.
 
 Resets and bus
 ==============
@@ -214,18 +217,20 @@ Release 2.0 is a new base-layer revision. For the integrator the following chang
 - The spare cells' sites are found from the floorplan by query, so the spares stand at other places than in
   release 1.3. None of them is in use.
 
-The figures in these notes are those of release 2.0's layout (route-8, commit 9be92e3) and its views. The
-sign-off's slack, static drop and DRC draws on that layout come from signoff-8, which has not been recorded yet.
+The figures in these notes are those of release 2.0's layout (route-8, commit 9be92e3), its views and its sign-off
+(signoff-8).
 
 Known limitations
 =================
 
 - The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate and are
-  estimates, and their power is the figure that the requirements assume.
-- The sign-off's DRC deck checks a sample of the die's windows in each run, a fifth of them. The draws on
-  route-8 come with signoff-8, which has not been recorded yet. On earlier layouts, three draws on route-7
-  (signoff-5 and seeds 2 and 3) and four on route-5 (signoff-3 and three more seeds) found no marker outside the
-  rules that stock blocks break too.
+  estimates. Their power is the figure that the requirements assume plus what their Liberty views give, and is
+  an estimate too.
+- The sign-off's DRC deck checks a sample of the die's windows in each run, 156 of 780. route-8 was checked at
+  the default draw and two more (signoff-8 and seeds 2 and 3), and none found a violation or a marker outside the
+  15 rules that stock blocks break too. The runs do not say where their windows lie, so the three draws cover at
+  most 468 of the 780 windows and may overlap. Three draws on route-7 (signoff-5 and seeds 2 and 3) and four on
+  route-5 (signoff-3 and three more seeds) had found the same.
 - No placer has been seen to honour the abstract's overlap shapes, and OpenROAD reads the overlap layer only from a
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).
