@@ -432,8 +432,9 @@ What this plan does not cover
 - The round trip is measured in simulation of the RTL, by the bench's loop run. The sign-off repeats the bench on
   the netlists without delays. No simulation with the layout's delays measures it, and the hop timing above
   stands for that.
-- The figures are route-8's. No sign-off of release 2.0 is recorded yet, and the layout that the sign-off rebuilds
-  from a clean checkout has not been compared with them.
+- The figures are route-8's. signoff-8 rebuilt the same layout from a clean checkout (the same DEF at every
+  stage) and times the whole block, so the hops' slack at sign-off is within its block figures, not listed hop by
+  hop.
 - Track use is averaged over the M6 band and over each region's M5 tracks. A local peak at one gcell edge shows in
   the global route's congestion report, not here.
 - Wire per hop counts a net in every hop whose paths it serves. The per-bus layer table counts each net once.
