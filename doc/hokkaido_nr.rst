@@ -1001,7 +1001,11 @@ Every cluster is placed in runs of at most 6 um centred on its site, on the rows
 taps, the end caps, the placement blockages and the station boxes. A cluster that finds no room for all its cells
 stops the flow.
 
-The sites of route-8 are below, as its placement log gives them.
+The sites of route-8 are below, as its placement log gives them. The picture (``scripts/spare_sites.py`` on
+route-8's DEF) shows the station regions in green, the clusters in red, and each register shaded grey within 40 um
+of a spare flip-flop, orange up to the 50 um reach and red beyond.
+
+.. image:: ../runs/route8_stations_spares.png
 
 =========================  ==========================  ==============================================================
 Cluster                    Site (um)                   Stands
