@@ -70,6 +70,7 @@ hold-11      GDS, trial                +4.8    0      +8.0   0         0      13
 r20b         GDS, stations and spares  +5.7    0      +8.1   28        0      n/a     ``route-8.rst``
 route-8      GDS, release 2.0          +21.5   0      +7.8   34        0      13,478  ``route-8.rst``
 signoff-8    whole sign-off, PASS      +29.8   0      +5.5   34        0      13,478  ``signoff-8.rst``
+release-6    release run, PASS         +29.8   0      +5.5   34        0      13,478  ``signoff-8.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -138,7 +139,8 @@ r20b joined the held stations and the spare sites found by query, before the hol
 is the layout of release 2.0, built again bit for bit from a clean checkout for its sign-off. Their overflow is
 counted from the congestion report, as for the station and spare trials. signoff-8 is ``make signoff`` of route-8 from a clean checkout of 9be92e3, which
 exited with 0: SIGNOFF PASS with its figures recorded, every own check passed, and the DRC sample passed at the
-default draw and at seeds 2 and 3.
+default draw and at seeds 2 and 3. release-6 is the release run that followed in the same checkout: SIGNOFF PASS
+with 30 checks, ``record`` among them.
 
 Releases
 --------
@@ -151,7 +153,7 @@ Release  Commit    Layout and sign-off runs         Content
 1.2      444ff1a   route-7, signoff-5, release-3    spare cells at fixed sites
 1.3      6aa6ac0,  eco-1, signoff-6, signoff-7,     lost-write flag as a metal-only change on route-7, patches
          3d078b2   release-4, release-5             and change script in ``eco/``; 3d078b2 holds its formal check
-2.0      9be92e3   route-8, signoff-8               flag in the RTL, bus stations held at the arm mouths, spare
+2.0      9be92e3   route-8, signoff-8, release-6    flag in the RTL, bus stations held at the arm mouths, spare
                                                     sites by query, hold repair at its causes
 =======  ========  ===============================  ===========================================================
 
