@@ -13,7 +13,7 @@ schedule and stage tables, and the testbench measures the main ones at the ports
 that produced them (synth-1, place-1, route-1 and signoff-1, each with its record among the runs). Where no run
 exists yet, the text says so. Release 2.0 rebuilds the layout with the bus stations held at the arm mouths, and that
 layout is route-8, built from commit 9be92e3. Its whole sign-off is signoff-8, which rebuilt the same layout from a
-clean checkout of that commit and gave SIGNOFF PASS. The release run of the same commit follows in the run records.
+clean checkout of that commit and gave SIGNOFF PASS, and its release run (release-6) passed in the same checkout.
 
 Function
 ========
