@@ -6,6 +6,13 @@ CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 12
 SIGNOFF = signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
+# The speed grade that the layout is built at: the engine clock's period in ps, which the constraints read. One
+# layout serves both grades, so it is built at the faster one. The stamp changes only when the period does, and the
+# stages that read the constraints are made anew then.
+export CLK_PERIOD_PS ?= 666.7
+PERIOD_STAMP := build/clk_period_ps
+$(shell mkdir -p build; echo $(CLK_PERIOD_PS) | cmp -s - $(PERIOD_STAMP) || echo $(CLK_PERIOD_PS) > $(PERIOD_STAMP))
+
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk

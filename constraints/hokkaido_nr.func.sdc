@@ -1,7 +1,12 @@
 # Hokkaido-NR functional mode (times in ps, loads in fF)
 
 # clocks
-set clk_period 740.7
+# The engine clock's period is the speed grade's, in ps: 740.7 at 1.35 GHz and 666.7 at 1.5 GHz. Each grade's sign-off
+# configuration sets CLK_PERIOD_PS for its modes, and the build exports the period that the layout is made at.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set: the speed grade's engine period in ps"
+}
+set clk_period $::env(CLK_PERIOD_PS)
 set hclk_period 5000.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]

@@ -1,6 +1,11 @@
 # Hokkaido-NR scan shift mode (times in ps, loads in fF)
 
 # clocks, both at the shift rate
+# The functional engine period, in ps, bounds the resets and crossings below: CLK_PERIOD_PS, as in functional mode.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set: the speed grade's engine period in ps"
+}
+set engine_period $::env(CLK_PERIOD_PS)
 set shift_period 10000.0
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name hclk -period $shift_period [get_ports hclk]
@@ -66,16 +71,16 @@ set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[0]}]
 # asynchronous resets
 # rst_n and hresetn are asynchronous and reach only the clear pins of the reset synchronizers. They keep the bound of
 # the functional mode, one engine period, from the pin to those flip-flops.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency $engine_period -from [get_ports {rst_n hresetn}]
 # The synchronizers release on a clock edge of their own, so the raw resets need no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # clk and hclk crossings
 # The two clocks stay asynchronous in shift. Functional paths between them keep the bound of the functional mode, one
 # engine period, since no chain crosses from one clock to the other.
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $engine_period -from [get_clocks clk] -to [get_clocks hclk]
 # The same bound from hclk to clk.
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $engine_period -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning; the synchronizers take care of metastability.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # The same for the other direction.
