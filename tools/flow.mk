@@ -43,7 +43,7 @@ FLOW_ROUTE_SETTINGS = flow/route.mk flow/wire_rc.tcl flow/cts_pre.tcl flow/cts_p
 
 # A new netlist or SDC removes the flow's database, since -o hides the change,
 # and a setting or hook whose content changed the stages that it feeds.
-flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
+flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC) $(PERIOD_STAMP)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	scripts/stamp.sh $(FLOW_RESULTS)/settings.sha $(FLOW_PLACE_SETTINGS)
 	scripts/stamp.sh $(FLOW_RESULTS)/route_settings.sha $(FLOW_ROUTE_SETTINGS)
@@ -55,10 +55,12 @@ flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 	   [ $(FLOW_RESULTS)/route_settings.sha -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
 	  rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
 	fi
-	if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
+	if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc || \
+	   ! cmp -s $(PERIOD_STAMP) $(FLOW_RESULTS)/clk_period_ps; then \
 	  rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc; \
 	  cp -p $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
 	  cp -p $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  cp -p $(PERIOD_STAMP) $(FLOW_RESULTS)/clk_period_ps; \
 	fi
 
 flow-floorplan: flow-netlist

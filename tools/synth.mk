@@ -19,7 +19,7 @@ KIT_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC)
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC) $(PERIOD_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/run.txt tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) \
 		$(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
