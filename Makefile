@@ -10,6 +10,11 @@ SIGNOFF = signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 # layout serves both grades, so it is built at the faster one. The stamp changes only when the period does, and the
 # stages that read the constraints are made anew then.
 export CLK_PERIOD_PS ?= 666.7
+
+# Each grade's sign-off configuration, with its engine period in ps
+GRADES = hokkaido_nr:740.7 hokkaido_nr_1g5:666.7
+GRADE_CONFIGS = $(foreach grade,$(GRADES),signoff/$(firstword $(subst :, ,$(grade))).toml)
+export GRADE_PERIODS_PS = $(foreach grade,$(GRADES),$(lastword $(subst :, ,$(grade))))
 PERIOD_STAMP := build/clk_period_ps
 $(shell mkdir -p build; echo $(CLK_PERIOD_PS) | cmp -s - $(PERIOD_STAMP) || echo $(CLK_PERIOD_PS) > $(PERIOD_STAMP))
 
@@ -71,9 +76,12 @@ signoff: flow-final
 	$(SIGNOFF) --record || status=1; \
 	wait $$seeds || { echo "drc-seeds: FAIL"; status=1; }; cat build/drc-seeds.log; exit $$status
 
-# Constraints and taps on the placed layout
+# Constraints and taps on the placed layout, at each grade
 early: flow-place
-	$(SIGNOFF) --early $(FLOW_PLACED).def --out build/signoff-early
+	status=0; for config in $(GRADE_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_JOBS) --early $(FLOW_PLACED).def --out build/signoff-early-$$(basename $$config .toml) \
+	    || status=1; \
+	done; exit $$status
 
 docs:
 	for f in doc/*.rst tools/README.rst runs/*.rst; do \
