@@ -154,23 +154,29 @@ flow-routed-image:
 	  $(OPENROAD) -exit $(CURDIR)/flow/placed_image.tcl > $(FLOW_LOGS)/routed_image.log 2>&1
 	test -s $(FLOW_WORK)/routed.png
 
-# Router violations, unrouted nets and slack of the final layout, against the
-# open items of signoff/pending
-FLOW_ROUTE_CHECK = DESIGN_NAME=hokkaido_nr STAGE_ODB=$(FLOW_RESULTS)/6_final.odb
+# Router violations, unrouted nets and slack of the final layout at each grade, against the open items of
+# signoff/pending. Each grade's slack comes from its own timing report of the final database.
+FLOW_ROUTE_CHECK = STAGE_ODB=$(FLOW_RESULTS)/6_final.odb DRC_REPORT=$(FLOW_REPORTS)/6_route_check_drc.rpt
 
 flow-route-check:
-	$(FLOW_ROUTE_CHECK) TIMING_REPORT=$(FLOW_REPORTS)/6_timing.rpt DRC_REPORT=$(FLOW_REPORTS)/6_route_check_drc.rpt \
-	  PENDING=$(CURDIR)/signoff/pending $(LAYPNR) -exit $(CURDIR)/flow/route_check.tcl
+	status=0; for grade in $(GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; echo "== $$name, engine clock $$period ps"; \
+	  $(FLOW_ROUTE_CHECK) DESIGN_NAME=$$name TIMING_REPORT=$(FLOW_REPORTS)/6_timing_$$period.rpt \
+	    PENDING=$(CURDIR)/signoff/pending $(LAYPNR) -exit $(CURDIR)/flow/route_check.tcl || status=1; \
+	done; exit $$status
 
 # The check must fail on a setup miss at the slow corner that no open item
-# lists: the final report with its first slow setup row made negative.
+# lists: the faster grade's report with its first slow setup row made negative.
+FLOW_BAD_GRADE = $(lastword $(GRADES))
+
 flow-route-check-bad:
 	awk '!done && $$1 == "slow" && $$2 == "setup" { $$4 = "-1.0"; done = 1 } { print }' \
-	  $(FLOW_REPORTS)/6_timing.rpt > $(FLOW_WORK)/bad_timing.rpt
+	  $(FLOW_REPORTS)/6_timing_$(lastword $(subst :, ,$(FLOW_BAD_GRADE))).rpt > $(FLOW_WORK)/bad_timing.rpt
 	printf '' > $(FLOW_WORK)/empty_pending
-	! $(FLOW_ROUTE_CHECK) TIMING_REPORT=$(FLOW_WORK)/bad_timing.rpt DRC_REPORT=$(FLOW_WORK)/bad_drc.rpt \
-	  PENDING=$(FLOW_WORK)/empty_pending $(LAYPNR) -exit $(CURDIR)/flow/route_check.tcl > $(FLOW_WORK)/bad_route_check.log
-	grep -q 'FAIL hokkaido_nr:slack:setup/func/slow' $(FLOW_WORK)/bad_route_check.log
+	! $(FLOW_ROUTE_CHECK) DESIGN_NAME=$(firstword $(subst :, ,$(FLOW_BAD_GRADE))) TIMING_REPORT=$(FLOW_WORK)/bad_timing.rpt \
+	  DRC_REPORT=$(FLOW_WORK)/bad_drc.rpt PENDING=$(FLOW_WORK)/empty_pending $(LAYPNR) -exit $(CURDIR)/flow/route_check.tcl \
+	  > $(FLOW_WORK)/bad_route_check.log
+	grep -q 'FAIL $(firstword $(subst :, ,$(FLOW_BAD_GRADE))):slack:setup/func/slow' $(FLOW_WORK)/bad_route_check.log
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
