@@ -356,8 +356,9 @@ if {$step eq "abstract"} {
   finish "VIEWS ABSTRACT"
 }
 
-# Hand-off constraints of one mode and corner, the project's SDC in plain SDC
+# Hand-off constraints of one grade, mode and corner, the project's SDC in plain SDC
 if {$step eq "sdc"} {
+  set grade $::env(VIEWS_GRADE)
   set mode $::env(VIEWS_MODE)
   set corner $::env(VIEWS_CORNER)
   set project_sdc $::env(VIEWS_PROJECT_SDC)
@@ -367,7 +368,7 @@ if {$step eq "sdc"} {
     need_file $name
   }
   if {$failures > 0} {
-    finish "VIEWS SDC $mode $corner"
+    finish "VIEWS SDC $grade $mode $corner"
   }
   set_thread_count $::env(VIEWS_THREADS)
   foreach library $::env(VIEWS_LIBS) {
@@ -433,7 +434,7 @@ if {$step eq "sdc"} {
   }
   if {[catch {$replay eval [list replay_source $project_sdc]} message]} {
     fail "replay of $project_sdc: $message"
-    finish "VIEWS SDC $mode $corner"
+    finish "VIEWS SDC $grade $mode $corner"
   }
   interp delete $replay
 
@@ -462,7 +463,7 @@ if {$step eq "sdc"} {
     dict set references $clock [list $pin_name $early $late]
   }
   if {$failures > 0} {
-    finish "VIEWS SDC $mode $corner"
+    finish "VIEWS SDC $grade $mode $corner"
   }
 
   proc number {value} {
@@ -570,15 +571,17 @@ if {$step eq "sdc"} {
     incr index
   }
   if {$failures > 0} {
-    finish "VIEWS SDC $mode $corner"
+    finish "VIEWS SDC $grade $mode $corner"
   }
 
   set header [list \
-    "[string trimright [regsub {\s*\(.*\)\s*$} $title {}]] at the $corner corner, hand-off constraints (times in ps, loads in fF)" \
-    "# Written by make views from [file tail $project_sdc] on the routed layout. The port budgets count from each" \
-    "# clock's arrival at the register nearest its mean arrival at this corner, resolved to numbers here: inputs add" \
-    "# the late arrival to -max and the early one to -min, outputs subtract the early one from -max and the late one" \
-    "# from -min." \
+    "[string trimright [regsub {\s*\(.*\)\s*$} $title {}]], grade $grade at the $corner corner, hand-off constraints\
+      (times in ps, loads in fF)" \
+    "# Written by make views from [file tail $project_sdc] on the routed layout, with the engine clock at\
+      $::env(CLK_PERIOD_PS) ps." \
+    "# The port budgets count from each clock's arrival at the register nearest its mean arrival at this corner," \
+    "# resolved to numbers here: inputs add the late arrival to -max and the early one to -min, outputs subtract" \
+    "# the early one from -max and the late one from -min." \
     "#" \
     "# clock  reference register clock pin  early  late (ps)"]
   dict for {clock reference} $references {
@@ -591,14 +594,15 @@ if {$step eq "sdc"} {
   write_text $handoff_sdc "[join [concat $header {""} $body] "\n"]\n"
   need_file $handoff_sdc
   dict for {clock reference} $references {
-    puts "reference $mode $corner $clock [join $reference { }]"
+    puts "reference $grade $mode $corner $clock [join $reference { }]"
   }
   puts "written: $handoff_sdc, [llength $records] constraints of [file tail $project_sdc]"
-  finish "VIEWS SDC $mode $corner"
+  finish "VIEWS SDC $grade $mode $corner"
 }
 
-# Timing model of one mode and corner
+# Timing model of one grade, mode and corner
 if {$step eq "model"} {
+  set grade $::env(VIEWS_GRADE)
   set mode $::env(VIEWS_MODE)
   set corner $::env(VIEWS_CORNER)
   set liberty_file $::env(VIEWS_LIBERTY)
@@ -607,7 +611,7 @@ if {$step eq "model"} {
     need_file $name
   }
   if {$failures > 0} {
-    finish "VIEWS MODEL $mode $corner"
+    finish "VIEWS MODEL $grade $mode $corner"
   }
 
   foreach library $::env(VIEWS_LIBS) {
@@ -624,13 +628,13 @@ if {$step eq "model"} {
   }
   if {[llength $unlinked] > 0} {
     fail "no $corner Liberty for [join $unlinked {, }]"
-    finish "VIEWS MODEL $mode $corner"
+    finish "VIEWS MODEL $grade $mode $corner"
   }
 
   # The SDC has no driving cell on the inputs, since the model would count that cell into every arc.
   read_sdc $::env(VIEWS_SDC)
   read_spef $::env(VIEWS_SPEF)
-  write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $liberty_file
+  write_timing_model -library_name ${top}_${grade}_${mode}_$corner -cell_name $top $liberty_file
   need_file $liberty_file
 
   # clock-to-output on the layout, derated, for comparison with the model
@@ -644,10 +648,10 @@ if {$step eq "model"} {
       fail "$side paths reach [llength $arrivals] of the 32 gain_tdata outputs on the layout"
       continue
     }
-    puts [format "FIGURE layout %s_%s gain_tdata clock_to_output_%s_ps %.1f" $mode $corner $side \
+    puts [format "FIGURE layout %s_%s_%s gain_tdata clock_to_output_%s_ps %.1f" $grade $mode $corner $side \
       [tcl::mathfunc::$side {*}$arrivals]]
   }
-  finish "VIEWS MODEL $mode $corner"
+  finish "VIEWS MODEL $grade $mode $corner"
 }
 
 # Abstract read back with the technology LEF and the overlap addition alone
@@ -953,12 +957,13 @@ if {$step eq "check_lib"} {
 # Timing of the hand-off netlist and SPEF under one SDC at one corner. With a reference, the figures of the
 # project's SDC, the hand-off SDC must first be plain SDC and then time the same.
 if {$step eq "timing"} {
+  set grade $::env(VIEWS_GRADE)
   set mode $::env(VIEWS_MODE)
   set corner $::env(VIEWS_CORNER)
   set sdc_file $::env(VIEWS_SDC)
   set figures_file $::env(VIEWS_FIGURES)
   set reference_file [expr {[info exists ::env(VIEWS_REFERENCE)] ? $::env(VIEWS_REFERENCE) : ""}]
-  set title "VIEWS TIMING $mode $corner [file tail $sdc_file]"
+  set title "VIEWS TIMING $grade $mode $corner [file tail $sdc_file]"
   foreach name [list $::env(VIEWS_NETLIST) $::env(VIEWS_SPEF) $sdc_file {*}$::env(VIEWS_LIBS)] {
     need_file $name
   }
@@ -1082,7 +1087,7 @@ if {$step eq "timing"} {
   close $stream
   foreach key {setup_ps hold_ps setup_endpoints hold_endpoints timed_endpoints unconstrained_endpoints
       check_setup_unconstrained output_crpr_ps} {
-    puts "FIGURE $mode $corner [file tail $sdc_file] $key [dict get $figures $key]"
+    puts "FIGURE $grade $mode $corner [file tail $sdc_file] $key [dict get $figures $key]"
   }
 
   if {$reference_file ne ""} {
@@ -1122,7 +1127,7 @@ if {$step eq "timing"} {
     }
     foreach key {setup_ps hold_ps setup_endpoints hold_endpoints timed_endpoints unconstrained_endpoints
         check_setup_unconstrained} {
-      puts [format "TABLE %-6s %-5s %-24s %12s %12s" $mode $corner $key [dict get $reference $key] \
+      puts [format "TABLE %-4s %-6s %-5s %-24s %12s %12s" $grade $mode $corner $key [dict get $reference $key] \
         [dict get $figures $key]]
     }
     puts "ports: $ports setup and hold slacks compared within $tolerance ps, reconvergence credit off;\
