@@ -10,8 +10,11 @@ Views
 =====
 
 ``make views`` writes every view into ``build/views/`` from the routed database, and ``make views-check`` reads
-each one back. The constraints and the timing models come in one file for each mode (``func``, ``shift``) and
-corner (``slow`` at SS, 0.63 V, 100 C, and ``fast`` at FF).
+each one back. One layout serves both speed grades, so the layout, abstract, netlist and SPEF come once. The
+constraints and the timing models come in one file for each speed grade (``1g35`` with the engine clock at 740.7
+ps, ``1g5`` at 666.7 ps), mode (``func``, ``shift``) and corner (``slow`` at SS, 0.63 V, 100 C, and ``fast`` at
+FF). The functional constraints of the 1.5 GHz grade at the slow corner, for example, are in
+``hokkaido_nr_1g5_func_slow.sdc``, and its model is ``hokkaido_nr_1g5_func_slow.lib``.
 
 ==============================================  ==============================================================
 File                                            Content
@@ -22,8 +25,8 @@ File                                            Content
 ``hokkaido_nr.tech_overlap.lef``                technology addition that defines the overlap layer
 ``hokkaido_nr.v``                               final netlist, scan chains stitched
 ``hokkaido_nr.spef``                            extracted parasitics of the final layout
-``hokkaido_nr_MODE_CORNER.sdc``                 constraints of one mode at one corner, in plain SDC
-``hokkaido_nr_MODE_CORNER.lib``                 timing model of one mode at one corner
+``hokkaido_nr_GRADE_MODE_CORNER.sdc``           constraints of one mode at one grade and corner, in plain SDC
+``hokkaido_nr_GRADE_MODE_CORNER.lib``           timing model of one mode at one grade and corner
 ==============================================  ==============================================================
 
 Constraints
@@ -32,21 +35,22 @@ Constraints
 The project's own constraint files count each port budget from the mean clock arrival at the registers. They get
 that arrival from the sign-off command's SDC procedures, which are installed on the build machine only, so they
 stay in the repository for the flow and sign-off and are not handed over. The hand-off files carry the same
-constraints with the procedure calls resolved. Each port budget is counted from the clock's arrival at the
-register nearest the mean arrival, and that arrival differs between the corners, so there is one file for each
-mode and corner. Take an input of the feature stream in functional mode at the slow corner as an example. The
-budget of 330 ps is written as ``set_input_delay -clock clk -max`` with 330 ps plus the late arrival at that
-register, and the hold side as ``-min`` with the early arrival. Outputs subtract the early arrival from their
-``-max`` budget and the late one from their ``-min`` budget. The header of each file names the register and gives
-both arrivals. Clocks, uncertainty, derates, case analysis, drivers, loads and the exceptions follow the
-project's files in the same order, and every exception keeps its reason as a comment. The clocks are set
+constraints with the procedure calls resolved. Each port budget is counted from the clock's arrival at the register
+nearest the mean arrival, and that arrival differs between the corners, so there is one file for each mode and
+corner at each grade. The files of the two grades differ only in the engine clock's period and in the budgets and
+bounds that the constraints derive from it. Take an input of the feature stream in functional mode at the slow
+corner as an example. The budget of 330 ps is written as ``set_input_delay -clock clk -max`` with 330 ps plus the
+late arrival at that register, and the hold side as ``-min`` with the early arrival. Outputs subtract the early
+arrival from their ``-max`` budget and the late one from their ``-min`` budget. The header of each file names the
+register and gives both arrivals. Clocks, uncertainty, derates, case analysis, drivers, loads and the exceptions
+follow the project's files in the same order, and every exception keeps its reason as a comment. The clocks are set
 propagated, since the tree is built.
 
-``make views-check`` times the final netlist and SPEF at each corner twice, once with the project's file of the
-mode and once with the hand-off file. It requires the same worst setup and hold slack within 1 ps, the same
-number of endpoints with setup and with hold paths, and the same number of unconstrained endpoints. It also
-compares the worst setup and hold slack of every port within 1 ps, so that a budget left out of a hand-off file
-fails even where the block's worst paths lie elsewhere.
+``make views-check`` times the final netlist and SPEF at each grade and corner twice, once with the project's file
+of the mode at the grade's engine period and once with the hand-off file. It requires the same worst setup and hold
+slack within 1 ps, the same number of endpoints with setup and with hold paths, and the same number of
+unconstrained endpoints. It also compares the worst setup and hold slack of every port within 1 ps, so that a
+budget left out of a hand-off file fails even where the block's worst paths lie elsewhere.
 
 Two differences remain, and both are on the safe side. A budget given against the reference register lets the
 timer credit the clock path that an output's launching register shares with that register (clock reconvergence
@@ -62,16 +66,17 @@ Timing models
 -------------
 
 Each model is written in a session of its own with only that corner's Liberty loaded, so the fast model carries
-fast clock-to-output figures, and from the hand-off constraints of its mode and corner without their driving
+fast clock-to-output figures, and from the hand-off constraints of its grade, mode and corner without their driving
 cell, which would otherwise be counted into every arc. ``scan_en`` and the unread AHB inputs (``ahb_hburst``,
 ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``) have no arcs, and the bounds between ``clk`` and ``hclk``,
 which are given with ``-to``, are left out of the models, since no port arc crosses the two clocks.
 
 The shift models carry the same arcs as the functional ones. ``scan_en`` is held constant in both modes, and the
 kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
-periods and budgets of the hand-off constraints, which the top applies with the model of the same mode. On
-route-8 the worst ``gain_tdata`` clock-to-output is 569.4 ps in both slow models and 314.0 ps in both fast ones
-(``make views-check``).
+periods and budgets of the hand-off constraints, which the top applies with the model of the same grade and mode.
+The grade, too, shows only in the constraints, so the models of the two grades carry the same arcs and differ in
+their library name alone. On route-8 the worst ``gain_tdata`` clock-to-output is 569.4 ps in both slow models and
+314.0 ps in both fast ones (``make views-check``).
 
 The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
 worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
