@@ -70,10 +70,22 @@ drc-seeds: $(DRC_FLOW)
 	  grep -Eq '^PASS +drc' build/signoff-drc-s$$seed.log || { echo "seed $$seed: no drc pass"; status=1; }; \
 	done; exit $$status
 
+# The whole sign-off of each grade runs side by side, each in its own folder, and both record their figures in
+# runs/signoff.csv, so the file must hold both grades' rows afterwards.
+GRADE_JOBS ?= 6
+
 signoff: flow-final
 	status=0; $(MAKE) --no-print-directory drc-seeds DRC_FLOW= > build/drc-seeds.log 2>&1 & seeds=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) --record || status=1; \
+	pids=""; for config in $(GRADE_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(GRADE_JOBS) --record > build/signoff-$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(GRADE_CONFIGS); do \
+	  name=$$(basename $$config .toml); tail -1 build/signoff-$$name.log | sed "s/^/$$name: /"; \
+	  grep -q "^$$name,period_ns," runs/signoff.csv || { echo "$$name: no figures recorded"; status=1; }; \
+	done; \
 	wait $$seeds || { echo "drc-seeds: FAIL"; status=1; }; cat build/drc-seeds.log; exit $$status
 
 # Constraints and taps on the placed layout, at each grade
