@@ -113,6 +113,10 @@ estimate_parasitics -placement
 source [file join $flow_dir scan_order.tcl]
 estimate_parasitics -placement
 
+# Clock gates with slow leaf edges
+source [file join $flow_dir clock_gates.tcl]
+size_clock_gates 45.0
+
 # SRAM clocks earlier where their inputs miss hold
 # The SRAM inputs hold 50 ps after the clock, against a few ps at a register.
 # Where an SRAM's inputs miss that and their setup slack allows, its clock
@@ -208,6 +212,14 @@ set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# The repair and its legalization move registers and reshape the tree above the gates, so the gates are looked at
+# again.
+if {[size_clock_gates 45.0] > 0} {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
 
 write_timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt "after the tree and its repair"
 write_hold_endpoints $::env(REPORTS_DIR)/4_cts_hold.tsv fast
