@@ -35,7 +35,7 @@ FLOW_PLACE_SETTINGS = flow/config.mk flow/dont_use.tcl flow/macros.tcl flow/pins
 	flow/route.mk tools/route_options.mk
 FLOW_ROUTE_SETTINGS = flow/route.mk flow/wire_rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/fastroute.tcl \
 	flow/global_route_pre.tcl flow/global_route_post.tcl flow/final_post.tcl flow/layer_rc.tcl flow/timing_report.tcl \
-	flow/scan_order.tcl flow/hold_eco.tcl tools/route_options.mk
+	flow/scan_order.tcl flow/hold_eco.tcl flow/clock_gates.tcl tools/route_options.mk
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-defs flow-groute flow-slack flow-image \
 	flow-check flow-check-bad equivalence-flow flow-clean flow-cts flow-grt flow-route flow-final \
