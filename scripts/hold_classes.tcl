@@ -57,7 +57,7 @@ proc is_hold {inst} {
 }
 
 # Endpoints that a buffer's output reaches through further hold buffers and
-# combinational cells, as pin names the way timing reports write them
+# up to eight combinational cells, as pin names the way timing reports write them
 proc endpoints_of {inst} {
   set found {}
   set queue [list [list $inst 0]]
@@ -84,8 +84,9 @@ proc endpoints_of {inst} {
         if {[$master isSequential] || [$master getType] eq "BLOCK"} {
           lappend found "[plain [$load getName]]/[plain [[$sink getMTerm] getName]]"
         } elseif {![dict exists $seen [$load getName]] && $depth < 8} {
+          # A chain of hold buffers counts as one level, however long.
           dict set seen [$load getName] 1
-          lappend queue [list $load [expr {$depth + 1}]]
+          lappend queue [list $load [expr {[is_hold $load] ? $depth : $depth + 1}]]
         }
       }
     }
