@@ -847,6 +847,61 @@ repair). The scan-out port follows the new last flip-flop. In the RTL ``scan_out
 (``make scan-shift``) traces every chain of the laid-out netlist, reports its length and shifts a pattern through
 it, and it passes on route-8.
 
+Speed grades
+============
+
+The block is sold at two speed grades, 1.35 GHz (``clk`` at 740.7 ps) and 1.5 GHz (666.7 ps). Both are timed at
+SS (0.63 V, 100 C) with the same 5% OCV, uncertainty, hold corners, port budgets, modes and AHB-Lite and scan
+clocks (section Clocks). There is one RTL and one layout, built at 666.7 ps and signed off at both grades: the
+1.5 GHz grade's configuration is ``signoff/hokkaido_nr_1g5.toml`` and the 1.35 GHz grade's is
+``signoff/hokkaido_nr.toml``. The constraints are one set of files that read the engine period in ps from
+``CLK_PERIOD_PS``, which each configuration sets and the build exports as 666.7. The port budgets stay in ns,
+because the neighbours' delays do not scale with our clock, so the feature inputs keep 330 ps of input delay and
+leave 336.7 ps of the period at 1.5 GHz (410.7 at 1.35 GHz). Scan shift stays at 100 MHz.
+
+Every cycle figure stays as it is: the round trip of the frequency recurrence is 19 cycles (22 allowed) and a frame
+takes 12,288 cycles at eight columns (16,384 allowed). At 1.5 GHz a frame of 12,288 cycles takes 8.19 us, against
+9.10 us at 1.35 GHz.
+
+Budget by class
+---------------
+
+The trial (``runs/grade-1.rst``) timed release 2.0's layout at 666.7 ps and sorted the 363 endpoints that missed
+setup at SS into classes. It also built the current RTL at 666.7 ps. The table gives each class's miss on release
+2.0's layout and where the picoseconds come from.
+
+=============================  ===========  ==========================================================================
+Class                          Route-8 at   Where the picoseconds come from
+                               666.7 ps
+=============================  ===========  ==========================================================================
+Gate unit arithmetic           -44.8 ps     synthesis at 666.7 ps: SLVT and larger drives on the ``g2`` to ``g3``
+                                            and ``g0`` to ``g1`` stages
+Column MAC and adder tree      -43.8 ps     the same, on the product and partial-sum stages
+Feature and gain ports         -45.6 ps     the same, on ``gain_tready`` into the gain output's counters; the
+                                            budget stays 330 ps
+SRAM inputs                    -25.7 ps     the same, on the activation banks' write data
+Sequencer                      -26.9 ps     the same
+Clock gating                   -11.2 ps     the same, on the gain output's gate enable
+SRAM outputs                   met          nothing needed
+Bus hops and hub paths         met          nothing needed; the tightest hop had 91.6 ps at 740.7 ps
+AHB-Lite side                  met          nothing needed; ``hclk`` is unchanged
+=============================  ===========  ==========================================================================
+
+Every class misses by less than the 74 ps that the period loses, and the RTL synthesized at 666.7 ps meets setup
+at SS on its placement with no endpoint under 0 ps. The plan is therefore:
+
+- synthesis at 666.7 ps, within the 28% SLVT share; the flip-flops and clock gates stay LVT (section Threshold
+  voltages)
+- the flow, outline, macros, stations and spare clusters of release 2.0, unchanged
+- one fix in the tree stage: a one-wide clock gate whose registers see more than 45 ps of clock slew at SS by the
+  placement's estimate goes up a size, up to ``ICGx5``, after the tree's repair (one gate reached 64.5 ps when
+  routed, against the 60 ps clock-pin limit)
+- no register in the RTL, no change to the floorplan and no change to the tree's skew targets
+
+RTL pipelining would only be used for a class that the layout cannot close, and none is. A register added inside the
+frequency recurrence would raise the round trip from 19 cycles, and the frame would still have to fit in 16,384
+cycles at eight columns.
+
 Power
 =====
 
