@@ -71,6 +71,9 @@ r20b         GDS, stations and spares  +5.7    0      +8.1   28        0      n/
 route-8      GDS, release 2.0          +21.5   0      +7.8   34        0      13,478  ``route-8.rst``
 signoff-8    whole sign-off, PASS      +29.8   0      +5.5   34        0      13,478  ``signoff-8.rst``
 release-6    release run, PASS         +29.8   0      +5.5   34        0      13,478  ``signoff-8.rst``
+grade-1      route-8 at 666.7 ps       -44.2   -5717  +5.5   34        0      13,478  ``grade-1.rst``
+grade-1A     GDS at 666.7 ps           +21.9   0      +7.8   12        0      13,723  ``grade-1.rst``
+route-9      GDS, release 3.0          +18.2   0      +7.8   12        0      13,719  ``route-9.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -141,6 +144,12 @@ counted from the congestion report, as for the station and spare trials. signoff
 exited with 0: SIGNOFF PASS with its figures recorded, every own check passed, and the DRC sample passed at the
 default draw and at seeds 2 and 3. release-6 is the release run that followed in the same checkout: SIGNOFF PASS
 with 30 checks, ``record`` among them.
+
+From grade-1 on, the engine clock is 666.7 ps, the 1.5 GHz grade's. grade-1 is the sign-off command's slack check
+of route-8 at that period, whose WNS and TNS are the sign-off's. grade-1A is the whole flow at 666.7 ps before the
+clock gate fix, and route-9 (the trial's grade-1C) the flow with it, which is the layout of release 3.0. Their
+WNS is the flow's final report with the project's constraints read again at 666.7 ps; at 740.7 ps the same report
+gives route-9 +92.2 ps.
 
 Releases
 --------
