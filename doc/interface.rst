@@ -18,7 +18,7 @@ computes the same function at each of them. The block is built at 8. The choice 
 ==================  ===  =====  =====  =========================================================
 Port                Dir  Width  Clock  Function
 ==================  ===  =====  =====  =========================================================
-``clk``             in   1             engine clock, 1.35 GHz
+``clk``             in   1             engine clock, 1.35 GHz or 1.5 GHz by speed grade
 ``rst_n``           in   1      async  engine reset, active low
 ``hclk``            in   1             AHB-Lite clock, 200 MHz
 ``hresetn``         in   1      async  AHB-Lite reset, active low
