@@ -52,15 +52,16 @@ slack within 1 ps, the same number of endpoints with setup and with hold paths, 
 unconstrained endpoints. It also compares the worst setup and hold slack of every port within 1 ps, so that a
 budget left out of a hand-off file fails even where the block's worst paths lie elsewhere.
 
-Two differences remain, and both are on the safe side. A budget given against the reference register lets the
-timer credit the clock path that an output's launching register shares with that register (clock reconvergence
-pessimism removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that
-credit more pessimistically, and the port comparison is made with the credit off in both runs. The real receiving
-register at the top does not share the block's tree, so the top should not count on that credit either. The
-largest credit on an output path is printed by ``make views-check``, and on route-8 it is 42.6 ps at the slow
-corner and 23.9 ps at the fast one. The second difference is that the sign-off runs in OpenROAD, whose copy of the procedures can
-pick another register near the mean than the router's session does, so the hand-off budgets may differ from the
-sign-off's by a few ps. The reference registers of the final layout are in the headers of the hand-off files.
+Two differences remain, and both are on the safe side. A budget given against the reference register lets the timer
+credit the clock path that an output's launching register shares with that register (clock reconvergence pessimism
+removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that credit more
+pessimistically, and the port comparison is made with the credit off in both runs. The real receiving register at
+the top does not share the block's tree, so the top should not count on that credit either. The largest credit on an
+output path is printed by ``make views-check``, and on route-8 it was 42.6 ps at the slow corner and 23.9 ps at the
+fast one. It has not yet been printed for route-9. The second difference is that the sign-off runs in OpenROAD,
+whose copy of the procedures can pick another register near the mean than the router's session does, so the hand-off
+budgets may differ from the sign-off's by a few ps. The reference registers of the final layout are in the headers
+of the hand-off files.
 
 Timing models
 -------------
@@ -75,8 +76,9 @@ The shift models carry the same arcs as the functional ones. ``scan_en`` is held
 kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
 periods and budgets of the hand-off constraints, which the top applies with the model of the same grade and mode.
 The grade, too, shows only in the constraints, so the models of the two grades carry the same arcs and differ in
-their library name alone. On route-8 the worst ``gain_tdata`` clock-to-output is 569.4 ps in both slow models and
-314.0 ps in both fast ones (``make views-check``).
+their library name alone. On route-8 the worst ``gain_tdata`` clock-to-output was 569.4 ps in both slow models and
+314.0 ps in both fast ones (``make views-check``). The models of route-9 have not yet been read back by ``make
+views-check``, so its figures are not given here.
 
 The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
 worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
@@ -135,31 +137,34 @@ Clocks and timing at the top
 ==========  ==================================  ==================================
 Clock       Slow corner (SS)                    Fast corner (FF)
 ==========  ==================================  ==================================
-``clk``     326 to 394 ps, SRAMs 267 to 378 ps  192 to 232 ps, SRAMs 162 to 228 ps
-``hclk``    131 to 137 ps                       74 to 79 ps
+``clk``     317 to 371 ps, SRAMs 282 to 354 ps  190 to 224 ps, SRAMs 173 to 216 ps
+``hclk``    149 to 154 ps                       86 to 91 ps
 ==========  ==================================  ==================================
 
-These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-8. The SRAM
-clocks are taken from higher up the tree where their inputs need it, so they arrive up to 59 ps before the
-registers. The port budgets of the constraints count from the registers' mean clock arrival, so the block's views
-already contain this latency.
+These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-9. They are the
+same at both speed grades, since one layout and one tree serve both. The SRAM clocks are taken from higher up the
+tree where their inputs need it, so they arrive up to 35 ps before the registers. The port budgets of the
+constraints count from the registers' mean clock arrival, so the block's views already contain this latency.
 
-The flow's own final timing of route-8 meets setup at the slow corner with 21.5 ps and hold at the fast corner with
-7.8 ps to spare. The whole sign-off of that layout (signoff-8) gives +29.8 ps for setup at the slow corner and +5.5
-ps for hold at the fast corner. Its worst hold path runs from the input ``feat_tdata[38]`` to the feature buffer's
-write register, timed with a minimum input delay of 0. The worst hold path at an output port, from a column's h
-register to ``scan_out[13]``, has 54.0 ps at the fast corner. Flat timing of a block inside a top is often a few ps
-worse on hold than the block alone, so the top should time the block flat with its SPEF, or keep a margin of about 5
-ps on the paths that enter it.
+The flow's own final timing of route-9 meets setup on ``clk`` at the slow corner with 18.2 ps to spare at 666.7 ps
+and 92.2 ps at 740.7 ps, and hold at the fast corner with 7.8 ps at both grades (8.0 ps on ``hclk``). The sign-off's
+own setup and hold figures of route-9 are not yet recorded at either grade. Release 2.0's sign-off (signoff-8) gave
++29.8 ps for setup at the slow corner and +5.5 ps for hold at the fast corner. Its worst hold path ran from the
+input ``feat_tdata[38]`` to the feature buffer's write register, timed with a minimum input delay of 0, and the
+worst hold path at an output port, from a column's h register to ``scan_out[13]``, had 54.0 ps at the fast corner.
+Flat timing of a block inside a top is often a few ps worse on hold than the block alone, so the top should time the
+block flat with its SPEF, or keep a margin of about 5 ps on the paths that enter it.
 
 Supply and power
 ================
 
-The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid
-down to those pins adds its own drop. On route-8 the block drops 2.10% on VDD and 2.15% on VSS at 215.3 mW
-(signoff-8). Of that power, 47.9 mW is in the cells at workload activity and 167.4 mW in the 34 macros, which is
-the 39.6 mW that the requirements assume plus 127.8 mW that the macros' Liberty views give at the same activity.
-The macros' share is an estimate.
+The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid down
+to those pins adds its own drop. Route-9's grid check passes at both grades (route-9's sign-off slack run, 7 of 7
+items at each), but its static drop and its workload power are not yet recorded at either grade. On route-8 the
+block dropped 2.10% on VDD and 2.15% on VSS at 215.3 mW at 1.35 GHz (signoff-8). Of that power, 47.9 mW was in the
+cells at workload activity and 167.4 mW in the 34 macros, which is the 39.6 mW that the requirements assume plus
+127.8 mW that the macros' Liberty views give at the same activity. The macros' share is an estimate. At 1.5 GHz the
+switching power rises with the clock, by about 11% at the same activity per cycle, and the drop with the current.
 
 Resets and bus
 ==============
@@ -200,7 +205,74 @@ and the SPEF like any other cell, fixed in place with their inputs tied low (the
 high) through their cluster's own tie cells and their outputs open. They reach no port and no clock, so the
 abstract and the timing models do not show them. A chip-level flow must keep them: they have no load, and a tool
 that removes dangling cells would take them out. The 110 spare flip-flops have their clock pins tied low and are
-on no scan chain. None of the spare cells is in use (route-8, ``make layout-report``).
+on no scan chain. None of the spare cells is in use (route-9, ``make layout-report``).
+
+Changes since release 2.0
+=========================
+
+Release 3.0 has the RTL of release 2.0, synthesized and laid out anew with the engine clock at 666.7 ps. Its one
+layout, route-9, is signed off at two speed grades (*Hokkaido-NR block specification*, section Speed grades). For
+the integrator the following changed.
+
+=========  ===========  ================================  ==========================================
+Grade      ``clk``      Sign-off configuration            Hand-off constraints and models
+=========  ===========  ================================  ==========================================
+1.35 GHz   740.7 ps     ``signoff/hokkaido_nr.toml``      ``hokkaido_nr_1g35_MODE_CORNER.sdc``, ``.lib``
+1.5 GHz    666.7 ps     ``signoff/hokkaido_nr_1g5.toml``  ``hokkaido_nr_1g5_MODE_CORNER.sdc``, ``.lib``
+=========  ===========  ================================  ==========================================
+
+- The chip picks one grade and applies that grade's constraints with the models of the same grade (section Views).
+  Release 2.0's files, named ``hokkaido_nr_MODE_CORNER``, had the 1.35 GHz period. The GDS, the abstract, the
+  netlist and the SPEF come once and serve both grades.
+- The port budgets stay in ns at both grades: 330 ps of input delay on the feature stream, 300 ps of output delay
+  on the gain stream, and 2.5 ns and 2.25 ns on AHB-Lite. At 1.5 GHz the feature inputs therefore leave 336.7 ps of
+  the engine cycle inside the block and the gain outputs 366.7 ps, against 410.7 and 440.7 ps at 1.35 GHz. ``hclk``
+  stays at 200 MHz and scan shift at 100 MHz. The two grades' files differ only in the engine period and the bounds
+  that the constraints derive from it.
+- The clock tree is built anew. ``clk`` reaches the registers 317 to 371 ps after the port at SS, against 326 to
+  394 ps on route-8, and the SRAM clocks lead the registers by up to 35 ps, against 59 ps. ``hclk`` arrives later
+  than before, 149 to 154 ps against 131 to 137 ps. The arrivals are the same at both grades (section Clocks and
+  timing at the top), and the views already contain them.
+- The outline, the pins, the supply grid, the macros, the station regions and the spare clusters come from release
+  2.0's floorplan scripts unchanged. Placement, tree and routing are new, so every view is rebuilt from route-9 and
+  no view of release 2.0 may be mixed with them.
+- The netlist is new. Synthesis keeps the same 21,666 registers (run record grade-1), and the 16 chains are
+  stitched anew on the new layout, so their order differs from release 2.0's and test patterns must be made again
+  from the hand-off netlist. The scan figures in section Scan are route-8's and have not been taken again on
+  route-9.
+- The cycle counts are unchanged. A frame takes 12,288 cycles at eight columns, which is 8.19 us at 1.5 GHz and
+  9.10 us at 1.35 GHz, and the round trip of the frequency recurrence stays 19 cycles.
+
+Cost of the 1.5 GHz grade
+-------------------------
+
+The cells are shared, so both grades carry what synthesis and layout at 666.7 ps added, and only the power
+differs between them. Synthesis at 666.7 ps uses more SLVT cells and larger drives, and route-9 carries more hold
+buffers than route-8.
+
+=====================================  ===================  ===================  ==================================
+Figure                                 route-9 (3.0)        route-8 (2.0)        Source on route-9
+=====================================  ===================  ===================  ==================================
+Logic cells, spares and fill apart     75,083               72,770               ``make layout-report``
+Logic cell area                        13,718.7 um2         13,477.5 um2         ``make layout-report``
+Hold buffers                           3,312                2,222                ``make hold-classes``
+SLVT share of logic cells (of area)    10.4% (5.3%)         6.9% (2.7%)          ``make layout-report``
+Utilization, whole L                   57.6%                56.6%                ``make layout-report``
+Leakage at TT                          4.544 mW             4.534 mW             ``make spare-power``
+Workload power at TT, 1.35 GHz         not yet recorded     215.3 mW             route-9's sign-off slack run
+Workload power at TT, 1.5 GHz          not yet recorded     not run              route-9's sign-off slack run
+Static drop VDD / VSS, 1.35 GHz        not yet recorded     2.10% / 2.15%        route-9's sign-off slack run
+Static drop VDD / VSS, 1.5 GHz         not yet recorded     not run              route-9's sign-off slack run
+=====================================  ===================  ===================  ==================================
+
+Route-9 has 2,313 more logic cells than route-8 (3.2%) and 241.2 um2 more cell area (1.8%). Nearly half of the
+added cells are hold buffers, most of them at the SRAM inputs (2,309 against 1,200). The SLVT share stays far
+below the limit of 28%.
+
+Route-8's leakage, power and drop are signoff-8's at 1.35 GHz, and route-9's leakage comes from ``make
+spare-power``, a different run at the same corner, so the two leakage figures agree only to within the tools'
+difference. The leakage does not depend on the grade. The workload power and the static drop of route-9 at each
+grade are left to its sign-off runs.
 
 Changes since release 1.3
 =========================
@@ -222,15 +294,15 @@ Release 2.0 is a new base-layer revision. For the integrator the following chang
 - The spare cells' sites are found from the floorplan by query, so the spares stand at other places than in
   release 1.3. None of them is in use.
 
-The figures in these notes are those of release 2.0's layout (route-8, commit 9be92e3), its views and its sign-off
-(signoff-8).
-
 Known limitations
 =================
 
 - The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate and are
   estimates. Their power is the figure that the requirements assume plus what their Liberty views give, and is
   an estimate too.
+- The figures in these notes are route-9's where its runs give them, each naming its run. The views-check figures
+  (reconvergence credit, clock-to-output of the models), the scan figures and the DRC draws below are still
+  route-8's. Route-9's sign-off figures for slack, power and static drop are not yet recorded.
 - The sign-off's DRC deck checks a sample of the die's windows in each run, 156 of 780. route-8 was checked at
   the default draw and two more (signoff-8 and seeds 2 and 3), and none found a violation or a marker outside the
   15 rules that stock blocks break too. The runs do not say where their windows lie, so the three draws cover at
