@@ -1,5 +1,5 @@
 grade-1: release 2.0 at the 1.5 GHz grade, and the RTL placed at 666.7 ps
-========================================================================
+=========================================================================
 
 Before any change for the 1.5 GHz grade we timed release 2.0's layout (route-8, the GDS and DEF that signoff-8
 rebuilt from commit 9be92e3) at an engine period of 666.7 ps, and built the current RTL at that period. The grade
