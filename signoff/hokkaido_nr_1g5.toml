@@ -13,3 +13,8 @@ vars = { CLK_PERIOD_PS = "666.7" }
 name = "shift"
 sdc = ["constraints/hokkaido_nr.shift.sdc"]
 vars = { CLK_PERIOD_PS = "666.7" }
+
+# The bench runs at the design's first clock period (740.7 ps) unless a run gives its own, and the workload must run
+# at this grade's period, so its run gets the period ahead of the bench's.
+[power]
+workload = "test=workload,seed=1 +period_ns=0.6667"
