@@ -9,7 +9,7 @@ SIGNOFF = signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 # The speed grade that the layout is built at: the engine clock's period in ps, which the constraints read. One
 # layout serves both grades, so it is built at the faster one. The stamp changes only when the period does, and the
 # stages that read the constraints are made anew then.
-export CLK_PERIOD_PS ?= 666.7
+export CLK_PERIOD_PS = 666.7
 
 # Each grade's sign-off configuration, with its engine period in ps
 GRADES = hokkaido_nr:740.7 hokkaido_nr_1g5:666.7
