@@ -386,3 +386,159 @@ or a layout at another column count.
      - The specification says that the floorplan scripts take eight columns, and that another count needs its
        own macro arrangement.
      - reasoning
+
+Sixth review: the 1.5 GHz grade
+===============================
+
+The 1.5 GHz speed grade keeps the RTL, the floorplan and the tree's targets of release 2.0 and builds one layout at
+666.7 ps that is signed off at both grades (*Hokkaido-NR block specification*, section Speed grades). We read that
+section, the trial record grade-1, the bus plan, the interface, the section Hold repair, the period handling of the
+constraints, the sign-off configurations and the Makefile, and the new clock gate step in the tree stage. The cases
+were worked on grade-1C, the layout that the plan builds (synthesis at 666.7 ps, the placement of grade-1A, and the
+tree, routes and repairs with the clock gate step). Its figures come from the flow's log and final reports, from
+``make bus-hops``, ``make layout-report``, ``make hold-classes`` and ``make spare-power`` on it, and from grade-1C's
+sign-off slack run, a ``signoff run --only`` of the slack, electrical, clocks, power, IR and grid checks with each
+grade's configuration. Both runs stopped after the grid check and the timing sessions, so we read their timing
+reports and their grid verdicts and have no other verdict from them. Route-8's figures come from its own database,
+reports and tree-stage log. Where a row says "we counted" or "we timed", the figure comes from a short read-only
+script of ours on copies of the two routed databases: a count of the hold buffers by cell type and by the SRAM or
+port that they feed, and the worst setup slack at SS on each SRAM's input pins with the flow's extracted
+parasitics. We did not run the flow, the whole sign-off, the bench or a gate-level simulation, and no layout was
+made at 740.7 ps to compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R6-1
+     - Bus hops and hub paths at 666.7 ps on grade-1C, setup at SS and hold at SS and FF. The tightest are the
+       write-back hops from the NW station to column 7 (+79.1 ps) and from the SE station to column 2 (+79.7 ps),
+       then NW to column 6 (+81.0 ps). The broadcast keeps at least +204.5 ps and the result bus +194.1 ps. Of
+       the hub paths, the hub input register into the gate unit keeps +70.8 ps and the sequencer into the launch
+       register +82.5 ps. No hop or hub path is within 20 ps. The worst hold is +34.1 ps at SS (result, column 7
+       to the NW station) and +9.2 ps at FF (result, column 5 to the NW station, and the hub input register into
+       the gate unit). In the sign-off slack run's SS report at 666.7 ps, sorted by the stations at either end,
+       the worst down-station hop keeps +81.5 ps and the hub input register into the gate unit +78.7 ps.
+     - none
+     - The case holds. Route-8's tightest hop kept +91.6 ps at 740.7 ps, so grade-1C lost 12.5 ps of it where the
+       period lost 74.0 ps.
+     - ``make bus-hops`` on grade-1C; grade-1C's sign-off slack run
+   * - R6-2
+     - The plan's class table says bus hops and hub paths are met on route-8 at 666.7 ps and quotes the tightest
+       hop at +91.6 ps. With route-8's own bus report the same layout at 666.7 ps leaves the hub input register
+       into the gate unit at 66.7 - 74.0 = -7.3 ps and the NW write-back hops at +17.6 ps, since setup slack on
+       one layout moves by exactly the change of period on these register paths. The class script found no miss
+       there only because it reads the sign-off's parasitics, which read route-8 about 8 ps better (+29.8 ps of
+       setup in signoff-8 against +21.5 ps in the flow's final report).
+     - minor
+     - The row should name the hub path and give grade-1C's figures (R6-1), which close with both extractions.
+     - ``make bus-hops`` on grade-1C
+   * - R6-3
+     - Hold buffers. grade-1C holds 3,312 against route-8's 2,222: SRAM inputs 2,309 against 1,200, ports 335
+       against 161, functional 592 against 801, scan hops 74 against 59, crossings 2 against 1. Hold still
+       closes. In grade-1C's sign-off slack run at FF the SRAM inputs keep +9.6 ps (state bank 1, ``wd_in[40]``),
+       the feature inputs +9.6 ps, ``scan_in[11]`` +6.8 ps, the output ports +50.9 ps, and the block +6.0 ps at a
+       column's h register, the same at both grades. We found two causes. First, the tree stage's setup call
+       found 400 setup misses (13 on route-8), and the hold fix that the call makes for its own sizing placed
+       1,618 buffers (43 on route-8) without the delay cells, which only the separate hold call gets. The hold
+       call then found nothing to do (1,169 buffers on route-8), and the routed repair placed 526 (142). We
+       counted 1,903 buffers among the hold cells of grade-1C, 500 of them SLVT, and 1,409 delay cells, against
+       138 buffers and 2,084 delay cells on route-8. Second, activation bank 2 and state banks 1 and 2 no longer
+       climb the tree, because their inputs keep less setup slack than the climb's 60 ps floor (we timed 56.9,
+       57.4 and 53.7 ps on grade-1C). Their clocks arrive at 350.3, 333.0 and 347.0 ps at SS, against 302.3,
+       304.3 and 318.2 ps on route-8. The hold buffers that we counted in chains right in front of the four
+       activation banks rose from 414 to 1,057 and at the state banks from 108 to 240, while the weight SRAMs had
+       278 against 320. The port class had about as many misses before repair (90 endpoints, worst -38.2 ps,
+       against 84 and -42.5 ps), so we take its rise to come from the first cause, but we did not count cell
+       types by class.
+     - moderate
+     - Open. The plan says nothing of it. The tree stage should keep the hold work in the call that has the delay
+       cells and keep SLVT out of hold buffers, and the SRAM climb's floor and the 500 SLVT hold buffers should be
+       set against the Vt rule (SLVT only where timing needs it). A run record should give the counts by class
+       and cell type before and after.
+     - ``make hold-classes`` on grade-1C and route-8; the tree stage's log
+   * - R6-4
+     - SLVT share on grade-1C: 7,785 of 75,083 logic cells (10.4%, 5.3% of the area) against the limit of 28%.
+       Every flip-flop (21,776), clock gate (1,570) and clock tree buffer (2,962) is LVT, as we counted.
+     - none
+     - The case holds. 500 of the SLVT cells are hold buffers (R6-3).
+     - ``make layout-report`` on grade-1C
+   * - R6-5
+     - Static IR drop at 1.5 GHz. The section gives no power or drop at the 1.5 GHz grade, and the figures of
+       section Static IR budget (215.3 mW, 2.10% on VDD and 2.15% on VSS) are signoff-8's on route-8 at
+       740.7 ps. grade-1C's sign-off slack run passed its grid check at both grades (7 of 7 items) but stopped
+       before its power and IR checks gave a figure, so no run shows the drop of grade-1C at either grade. As a
+       bound, if all of route-8's 215.3 mW rose with the clock rate (740.7 / 666.7 = 1.111), the power would be
+       239.2 mW and the drops 2.33% and 2.39% against 3%. That is our arithmetic on signoff-8's figures, and it
+       leaves out grade-1C's 2,313 more logic cells and 1,090 more hold buffers.
+     - minor
+     - Open. The section should give both grades' power and drop from grade-1C's sign-off, once the 1.5 GHz
+       workload runs at its own period (R6-8).
+     - grade-1C's sign-off slack run (grid; power and IR not finished)
+   * - R6-6
+     - Changes to the RTL against the bench, the reference model and the interface. There are none:
+       ``git diff 9be92e3 -- rtl/ tb/ model/`` is empty, and the bench and the model are byte for byte their
+       locked copies. The round trip stays 19 cycles and the frame 12,288 cycles (8.19 us at 1.5 GHz) by the
+       RTL's stage table, which we did not run. The interface and the specification still give ``clk`` as
+       1.35 GHz (the interface's port table, the specification's opening and section Clocks), and the interface
+       gives a weight write's 6 ``clk`` edges as 4.4 ns, which is 4.0 ns at 1.5 GHz.
+     - minor
+     - The port table and section Clocks should name both grades, and the latency should stand in cycles alone.
+     - reasoning
+   * - R6-7
+     - Spare reach. The specification derives the 50 um reach from one tenth of the ``clk`` period at SS (74 ps).
+       At 666.7 ps that budget is 66.7 ps, and its own cost formula gives a reach of 46.0 um. grade-1C's greatest
+       distance from a register to a spare flip-flop is 47.0 um (``g_column[1].u_column.h_reg[1][217]``), which
+       ``make layout-report`` passes against the unchanged 50 um.
+     - minor
+     - The reach should be derived at the faster grade, and either the report set to 46 um with a cluster moved or
+       added, or the change budget stated as a share of the 1.35 GHz period with its reason.
+     - ``make layout-report`` on grade-1C
+   * - R6-8
+     - The 1.5 GHz configuration reads the design file of both grades, whose ``clk`` entry is 0.7407 ns, and
+       the sign-off runs the bench at the first clock's period from that file. In grade-1C's sign-off slack run
+       at 1.5 GHz the workload for power was started with ``+period_ns=0.7407``, while the functional SDC sets
+       666.7 ps and the power check wants the workload at the SDC's period within 1%. The 1.5 GHz grade's power
+       is therefore either refused or taken at the 1.35 GHz rate, up to 10% low. The run stopped before the
+       check ended, so we did not see which.
+     - moderate
+     - The 1.5 GHz configuration should name a design file of its own whose ``clk`` period is 0.6667 ns, and
+       the common file should leave the design out.
+     - grade-1C's sign-off slack run (the workload's command line)
+   * - R6-9
+     - Setup at SS on grade-1C. The sign-off slack run gives +23.1 ps at 666.7 ps and +97.1 ps at 740.7 ps, both
+       on column 1's product stage, and the flow's own final report +18.2 and +92.2 ps. Hold at FF is +6.0 ps at
+       both grades. The section cites only grade-1A (+28.6 ps on a clock gate's enable).
+     - none
+     - The case holds. The section should give grade-1C's figures, since it is the layout of the plan.
+     - grade-1C's sign-off slack run; the flow's ``6_timing_666.7.rpt`` and ``6_timing_740.7.rpt``
+   * - R6-10
+     - The clock gate step (``flow/clock_gates.tcl``). On grade-1C the second call, after the tree's repair, took
+       ``clockgate$_1136`` (52.1 ps) and ``clockgate$_1177`` (53.5 ps) up to ICGx2, and the first call, before the
+       repair, took none. The routed layout's worst clock-gate pin is 49.0 ps and its worst register clock pin
+       41.0 ps at SS, and the worst clock pin 54.7 ps at activation bank 2, under the 60 ps limit (grade-1A had
+       64.5 ps). The section describes a one-wide gate sized after the repair, while the script also runs before
+       the repair, takes any LVT gate from ICGx1 to ICGx4 up one size a round, skips a gate of another flavour
+       without a word, and counts a gate taken up twice as two.
+     - minor
+     - The fix works on grade-1C. The text should say what the script does, and a gate left over the aim at
+       ICGx5 or of another flavour should be reported, not passed over.
+     - ``make layout-report`` on grade-1C; the tree stage's log
+   * - R6-11
+     - The engine period in the constraints and the configurations. Both SDC files stop with an error when
+       ``CLK_PERIOD_PS`` is unset, each grade's configuration sets it for both modes, and every constraint that
+       reads it (the ``clk`` period, the 30% scan budgets and the one-period bounds on the resets and crossings)
+       is looser at 740.7 ps, so hold is the same at both grades and setup differs by the 74.0 ps of period. The
+       Makefile sets the build period with ``?=``, so a ``CLK_PERIOD_PS`` left in the caller's environment builds
+       the layout at another period without a word, and the project's own reports (``make bus-hops``,
+       ``make layout-report``, ``make hold-classes``) then time the layout at that period. They never time the
+       1.35 GHz grade.
+     - minor
+     - The build period should be the fastest grade of ``GRADES``, or the build should stop when the two differ.
+       The 1.35 GHz grade needs no run of the own reports as long as no constraint tightens with the period.
+     - reasoning
