@@ -437,6 +437,7 @@ made at 740.7 ps to compare.
        setup in signoff-8 against +21.5 ps in the flow's final report).
      - minor
      - The row should name the hub path and give grade-1C's figures (R6-1), which close with both extractions.
+       Done: the class table names the hub path with both figures, and the bus plan gives route-9's (grade-1C).
      - ``make bus-hops`` on grade-1C
    * - R6-3
      - Hold buffers. grade-1C holds 3,312 against route-8's 2,222: SRAM inputs 2,309 against 1,200, ports 335
@@ -489,6 +490,7 @@ made at 740.7 ps to compare.
        gives a weight write's 6 ``clk`` edges as 4.4 ns, which is 4.0 ns at 1.5 GHz.
      - minor
      - The port table and section Clocks should name both grades, and the latency should stand in cycles alone.
+       Done in the interface and the specification.
      - reasoning
    * - R6-7
      - Spare reach. The specification derives the 50 um reach from one tenth of the ``clk`` period at SS (74 ps).
@@ -497,7 +499,9 @@ made at 740.7 ps to compare.
        ``make layout-report`` passes against the unchanged 50 um.
      - minor
      - The reach should be derived at the faster grade, and either the report set to 46 um with a cluster moved or
-       added, or the change budget stated as a share of the 1.35 GHz period with its reason.
+       added, or the change budget stated as a share of the 1.35 GHz period with its reason. Open: the
+       specification's section Reach now states the 74 ps as 11.1% of the 1.5 GHz period and the 46.0 um that
+       one tenth would give; no cluster was moved, since the release keeps release 2.0's spare sites.
      - ``make layout-report`` on grade-1C
    * - R6-8
      - The 1.5 GHz configuration reads the design file of both grades, whose ``clk`` entry is 0.7407 ns, and
@@ -508,8 +512,10 @@ made at 740.7 ps to compare.
        check ended, so we did not see which.
      - moderate
      - The 1.5 GHz configuration should name a design file of its own whose ``clk`` period is 0.6667 ns, and
-       the common file should leave the design out.
-     - grade-1C's sign-off slack run (the workload's command line)
+       the common file should leave the design out. Done otherwise, since both grades read one design: the
+       1.5 GHz configuration names the workload run with ``+period_ns=0.6667`` ahead of the bench's period, which
+       the bench reads first (commit e244f79).
+     - grade-1C's sign-off slack run (the workload's command line); the 1.5 GHz whole sign-off run
    * - R6-9
      - Setup at SS on grade-1C. The sign-off slack run gives +23.1 ps at 666.7 ps and +97.1 ps at 740.7 ps, both
        on column 1's product stage, and the flow's own final report +18.2 and +92.2 ps. Hold at FF is +6.0 ps at
@@ -527,7 +533,8 @@ made at 740.7 ps to compare.
        without a word, and counts a gate taken up twice as two.
      - minor
      - The fix works on grade-1C. The text should say what the script does, and a gate left over the aim at
-       ICGx5 or of another flavour should be reported, not passed over.
+       ICGx5 or of another flavour should be reported, not passed over. The specification now says what the
+       script does. Open: the script still passes over such a gate without a word; route-9 has none, since every gate is LVT and the largest is ICGx2.
      - ``make layout-report`` on grade-1C; the tree stage's log
    * - R6-11
      - The engine period in the constraints and the configurations. Both SDC files stop with an error when
@@ -541,4 +548,6 @@ made at 740.7 ps to compare.
      - minor
      - The build period should be the fastest grade of ``GRADES``, or the build should stop when the two differ.
        The 1.35 GHz grade needs no run of the own reports as long as no constraint tightens with the period.
+       Done in part: the Makefile sets the period with ``=``, so the caller's environment no longer changes it
+       (commit 4cc8f8e); a period given on make's command line still does.
      - reasoning

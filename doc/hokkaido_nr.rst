@@ -5,7 +5,7 @@ Hokkaido-NR block specification
 Hokkaido-NR is the frequency-domain noise suppressor of the earbud call chip. Once per 4 ms hop the audio DSP
 sends 64 bands of compressed features over a 64-bit AXI4-Stream. The engine runs two dual-path GRU blocks over
 them and returns one 16-bit suppression gain per band on a 32-bit AXI4-Stream. Firmware loads the weights and
-controls the engine over AHB-Lite. The block is one flat ASAP7 layout, clocked at 1.35 GHz, with 34 SRAM macros,
+controls the engine over AHB-Lite. The block is one flat ASAP7 layout, clocked at 1.35 GHz or 1.5 GHz by speed grade, with 34 SRAM macros,
 and its outline is an L that wraps around the voice detector in the upper-right quarter of a 2:1 bounding box.
 
 The ports and registers are given in *Hokkaido-NR interface*. Cycle figures of the engine follow from the RTL's
@@ -700,7 +700,8 @@ Clocks, resets and test
 Clocks
 ------
 
-``clk`` runs at 1.35 GHz (740.7 ps) and ``hclk`` at 200 MHz, asynchronous to it. In shift mode both run at 100 MHz
+``clk`` runs at 1.35 GHz (740.7 ps) or 1.5 GHz (666.7 ps) by speed grade (section Speed grades), and ``hclk``
+at 200 MHz, asynchronous to it. In shift mode both run at 100 MHz
 with ``scan_en`` at 1. Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV on
 cells and nets, 10% on the fakeram macros (whose only view is typical), 22 ps setup and 8 ps hold uncertainty on
 all clocks in all modes. Each port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
@@ -883,7 +884,9 @@ SRAM inputs                    -25.7 ps     the same, on the activation banks' w
 Sequencer                      -26.9 ps     the same
 Clock gating                   -11.2 ps     the same, on the gain output's gate enable
 SRAM outputs                   met          nothing needed
-Bus hops and hub paths         met          nothing needed; the tightest hop had 91.6 ps at 740.7 ps
+Bus hops and hub paths         met at       the hub input register into the gate unit: no miss with the sign-off's
+                               sign-off     extraction, but -7.3 ps by route-8's bus report (+66.7 ps at 740.7 ps)
+                                            and the NW write-back hops +17.6 ps; synthesis at 666.7 ps
 AHB-Lite side                  met          nothing needed; ``hclk`` is unchanged
 =============================  ===========  ==========================================================================
 
@@ -893,9 +896,9 @@ at SS on its placement with no endpoint under 0 ps. The plan is therefore:
 - synthesis at 666.7 ps, within the 28% SLVT share; the flip-flops and clock gates stay LVT (section Threshold
   voltages)
 - the flow, outline, macros, stations and spare clusters of release 2.0, unchanged
-- one fix in the tree stage: a one-wide clock gate whose registers see more than 45 ps of clock slew at SS by the
-  placement's estimate goes up a size, up to ``ICGx5``, after the tree's repair (one gate reached 64.5 ps when
-  routed, against the 60 ps clock-pin limit)
+- one fix in the tree stage: an LVT clock gate from ``ICGx1`` to ``ICGx4`` whose registers see more than 45 ps of
+  clock slew at SS by the placement's estimate goes up one size a round, before the tree's repair and again after
+  it (one gate reached 64.5 ps when routed, against the 60 ps clock-pin limit)
 - no register in the RTL, no change to the floorplan and no change to the tree's skew targets
 
 RTL pipelining would only be used for a class that the layout cannot close, and none is. A register added inside the
@@ -1010,6 +1013,11 @@ which is 73 ps at L = 50 um, with a slew of about 160 ps at the far end, half th
 therefore 50 um of Manhattan distance from a register to the nearest spare flip-flop, and ``make layout-report``
 measures the greatest such distance on the routed layout. The weaker NOR2xp33 gets about 28 um for the same cost, so a
 change with a long wire uses the NAND2, an AOI or the BUFx2 as its driver.
+
+The reach is kept at 50 um at both speed grades, so at 1.5 GHz the same 74 ps is 11.1% of the period. One tenth of
+666.7 ps would give 46.0 um by the formula above, and route-9's greatest distance is 47.0 um, so at the faster grade a
+change that reaches the farthest registers may need a buffer or a retimed neighbour. Moving clusters for 46 um is
+left open (review R6-7).
 
 Sites
 -----

@@ -431,7 +431,7 @@ Cases where a reset meets a write:
        and popped before the read side resets
      - Not lost, but the flag is set on J, because the write side cannot tell the pop from a waiting write. This
        false-set window reaches back at most two ``hclk`` periods (10 ns) before the pin falls. A weight write
-       popped in it is also still on its way to the macro (6 ``clk`` edges, 4.4 ns).
+       popped in it is also still on its way to the macro (6 ``clk`` edges).
    * - Head entry taken by the engine on the ``clk`` edge at which the read side's reset asserts
      - The entry is applied (with ``rst_n`` the engine resets on the same edge). The release pointer is cleared
        rather than advanced, so the flag is set on J.
