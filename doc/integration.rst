@@ -148,7 +148,8 @@ constraints count from the registers' mean clock arrival, so the block's views a
 
 The flow's own final timing of route-9 meets setup on ``clk`` at the slow corner with 18.2 ps to spare at 666.7 ps
 and 92.2 ps at 740.7 ps, and hold at the fast corner with 7.8 ps at both grades (8.0 ps on ``hclk``). The sign-off's
-own setup and hold figures of route-9 are not yet recorded at either grade. Release 2.0's sign-off (signoff-8) gave
+slack check on route-9 (signoff-9) passed at both grades, with +23.1 ps of setup at the slow corner at 666.7 ps,
++97.1 ps at 740.7 ps and +6.0 ps of hold at the fast corner at both, from its own timing reports. Release 2.0's sign-off (signoff-8) gave
 +29.8 ps for setup at the slow corner and +5.5 ps for hold at the fast corner. Its worst hold path ran from the
 input ``feat_tdata[38]`` to the feature buffer's write register, timed with a minimum input delay of 0, and the
 worst hold path at an output port, from a column's h register to ``scan_out[13]``, had 54.0 ps at the fast corner.
@@ -159,8 +160,9 @@ Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid down
-to those pins adds its own drop. Route-9's grid check passes at both grades (route-9's sign-off slack run, 7 of 7
-items at each), but its static drop and its workload power are not yet recorded at either grade. On route-8 the
+to those pins adds its own drop. Route-9's grid check passes at both grades (signoff-9, 7 of 7 items at each), and the
+1.5 GHz grade's power check passed (4 of 4 items), but its static drop and its workload power were not reported at
+either grade before signoff-9 was stopped. On route-8 the
 block dropped 2.10% on VDD and 2.15% on VSS at 215.3 mW at 1.35 GHz (signoff-8). Of that power, 47.9 mW was in the
 cells at workload activity and 167.4 mW in the 34 macros, which is the 39.6 mW that the requirements assume plus
 127.8 mW that the macros' Liberty views give at the same activity. The macros' share is an estimate. At 1.5 GHz the
@@ -259,10 +261,10 @@ Hold buffers                           3,312                2,222               
 SLVT share of logic cells (of area)    10.4% (5.3%)         6.9% (2.7%)          ``make layout-report``
 Utilization, whole L                   57.6%                56.6%                ``make layout-report``
 Leakage at TT                          4.544 mW             4.534 mW             ``make spare-power``
-Workload power at TT, 1.35 GHz         not yet recorded     215.3 mW             route-9's sign-off slack run
-Workload power at TT, 1.5 GHz          not yet recorded     not run              route-9's sign-off slack run
-Static drop VDD / VSS, 1.35 GHz        not yet recorded     2.10% / 2.15%        route-9's sign-off slack run
-Static drop VDD / VSS, 1.5 GHz         not yet recorded     not run              route-9's sign-off slack run
+Workload power at TT, 1.35 GHz         not yet reported     215.3 mW             signoff-9, not finished
+Workload power at TT, 1.5 GHz          not yet reported     not run              signoff-9, not finished
+Static drop VDD / VSS, 1.35 GHz        not yet reported     2.10% / 2.15%        signoff-9, not finished
+Static drop VDD / VSS, 1.5 GHz         not yet reported     not run              signoff-9, not finished
 =====================================  ===================  ===================  ==================================
 
 Route-9 has 2,313 more logic cells than route-8 (3.2%) and 241.2 um2 more cell area (1.8%). Nearly half of the
@@ -302,7 +304,8 @@ Known limitations
   an estimate too.
 - The figures in these notes are route-9's where its runs give them, each naming its run. The views-check figures
   (reconvergence credit, clock-to-output of the models), the scan figures and the DRC draws below are still
-  route-8's. Route-9's sign-off figures for slack, power and static drop are not yet recorded.
+  route-8's, although ``views-check`` and ``make scan-shift`` passed on route-9 and seeds 2 and 3 of the DRC draw
+  passed on it (signoff-9). Route-9's power and static drop are not yet reported.
 - The sign-off's DRC deck checks a sample of the die's windows in each run, 156 of 780. route-8 was checked at
   the default draw and two more (signoff-8 and seeds 2 and 3), and none found a violation or a marker outside the
   15 rules that stock blocks break too. The runs do not say where their windows lie, so the three draws cover at

@@ -74,6 +74,7 @@ release-6    release run, PASS         +29.8   0      +5.5   34        0      13
 grade-1      route-8 at 666.7 ps       -44.2   -5717  +5.5   34        0      13,478  ``grade-1.rst``
 grade-1A     GDS at 666.7 ps           +21.9   0      +7.8   12        0      13,723  ``grade-1.rst``
 route-9      GDS, release 3.0          +18.2   0      +7.8   12        0      13,719  ``route-9.rst``
+signoff-9    whole sign-off, stopped   +23.1   0      +6.0   12        0      13,719  ``signoff-9.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -150,6 +151,9 @@ of route-8 at that period, whose WNS and TNS are the sign-off's. grade-1A is the
 clock gate fix, and route-9 (the trial's grade-1C) the flow with it, which is the layout of release 3.0. Their
 WNS is the flow's final report with the project's constraints read again at 666.7 ps; at 740.7 ps the same report
 gives route-9 +92.2 ps.
+signoff-9 is ``make signoff`` of route-9 from a clean checkout of 36a2faa with both grades' whole runs. Every check
+that ended passed, slack among them, but it was stopped before either whole run gave its verdict; its WNS and hold
+are the 1.5 GHz slack check's, from that check's own timing reports.
 
 Releases
 --------
@@ -164,6 +168,8 @@ Release  Commit    Layout and sign-off runs         Content
          3d078b2   release-4, release-5             and change script in ``eco/``; 3d078b2 holds its formal check
 2.0      9be92e3   route-8, signoff-8, release-6    flag in the RTL, bus stations held at the arm mouths, spare
                                                     sites by query, hold repair at its causes
+3.0      36a2faa   route-9, signoff-9 (stopped)     candidate, not signed off: one layout at 666.7 ps for the
+                                                    1.35 GHz and 1.5 GHz grades
 =======  ========  ===============================  ===========================================================
 
 The RTL was frozen at commit 1f9b82f with the outline. Up to release 1.3 ``make`` built release 1.2's layout and
