@@ -911,8 +911,8 @@ Results
 The release layout is route-9 (``runs/route-9.rst``), the plan's build, and its whole sign-off at both grades is
 signoff-9 (``runs/signoff-9.rst``), which had passed every check that ended, slack among them, when it was stopped
 before its verdict. Its slack figures below come from the slack check's own timing reports. The flow's own final
-report gives +18.2 ps of setup at SS at 666.7 ps, +92.2 ps at 740.7 ps and +7.8 ps of hold at FF. The power check
-of the 1.5 GHz grade passed, but no power or drop figure was reported before the stop.
+report gives +18.2 ps of setup at SS at 666.7 ps, +92.2 ps at 740.7 ps and +7.8 ps of hold at FF. The power and
+static drop checks passed at both grades, but no power or drop figure was reported before the stop.
 
 ========================================  ====================  ====================  ====================
 Figure                                    1.5 GHz, route-9      1.35 GHz, route-9     1.35 GHz, route-8
@@ -920,8 +920,8 @@ Figure                                    1.5 GHz, route-9      1.35 GHz, route-
 Setup at SS, functional (sign-off)        +23.1 ps              +97.1 ps              +29.8 ps
 Hold at FF, functional (sign-off)         +6.0 ps               +6.0 ps               +5.5 ps
 Setup at SS, shift (sign-off)             +157.7 ps             +231.7 ps             +237.7 ps
-Workload power at TT, leakage             not yet reported      not yet reported      215.3 mW, 4.534 mW
-Static IR drop, VDD / VSS                 not yet reported      not yet reported      2.10% / 2.15%
+Workload power at TT, leakage             passed, no figure     passed, no figure     215.3 mW, 4.534 mW
+Static IR drop, VDD / VSS                 passed, no figure     passed, no figure     2.10% / 2.15%
 Tightest bus hop, setup at SS             +79.1 ps              +153.1 ps, by period  +91.6 ps
 Failing classes                           none                  none                  six at 666.7 ps
 SLVT share of cells                       10.4%                 10.4%                 6.9%

@@ -160,9 +160,9 @@ Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid down
-to those pins adds its own drop. Route-9's grid check passes at both grades (signoff-9, 7 of 7 items at each), and the
-1.5 GHz grade's power check passed (4 of 4 items), but its static drop and its workload power were not reported at
-either grade before signoff-9 was stopped. On route-8 the
+to those pins adds its own drop. Route-9's grid check passes at both grades (signoff-9, 7 of 7 items at each), and its
+power and static drop checks passed at both grades, but the figures of its static drop and workload power were not
+reported before signoff-9 was stopped. On route-8 the
 block dropped 2.10% on VDD and 2.15% on VSS at 215.3 mW at 1.35 GHz (signoff-8). Of that power, 47.9 mW was in the
 cells at workload activity and 167.4 mW in the 34 macros, which is the 39.6 mW that the requirements assume plus
 127.8 mW that the macros' Liberty views give at the same activity. The macros' share is an estimate. At 1.5 GHz the

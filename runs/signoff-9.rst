@@ -8,9 +8,9 @@ then the sign-off command's whole run of each grade side by side (``signoff/hokk
 them. The layout it built is route-9: the same DEF as the working copy's grade-1C, and a GDS that differs only in
 its header. The pending list was empty.
 
-The run was stopped about four hours after it started, before it ended. The two whole runs were
-still in their gate-level runs, their mutants and the default draw of the DRC sample (35 and 44 of its 156
-windows done), so neither gave a verdict, no figure was recorded in ``runs/signoff.csv``, and release 3.0 is not
+The run was stopped about 3 h 40 min after it started, before it ended. The two whole runs were
+still in their gate-level runs, their mutants and the default draw of the DRC sample (50 and 57 of its 156
+windows done at the last look), so neither gave a verdict, no figure was recorded in ``runs/signoff.csv``, and release 3.0 is not
 signed off. Every check that had ended had passed. An earlier start of the same command on commit e7fbd99 was
 stopped after about 40 minutes, because its 1.5 GHz power workload would have run at 740.7 ps (review R6-8).
 
@@ -43,15 +43,14 @@ Checks that had ended, in the order the logs give them (all PASS; frozen, rebuil
 =====================  =====================================  =====================================
 Grade                  Passed                                 Not finished
 =====================  =====================================  =====================================
-1.35 GHz (740.7 ps)    lock, design, size, structure,         drc, gatesim, mutants, power, ir,
-                       placement, crossings, equiv, grid,     goals, faults, levels, record
+1.35 GHz (740.7 ps)    lock, design, size, structure,         drc, gatesim, mutants, goals, faults,
+                       placement, crossings, equiv, grid,     levels, record
                        lvs, electrical, parasitics, slack
                        (42 of 42), corners, rtl, bench (15
                        of 15), coverage, exceptions, clocks
                        (16 of 16), constrained, sdc, macros,
-                       routing
-1.5 GHz (666.7 ps)     the same, and power (4 of 4)           drc, gatesim, mutants, ir, goals,
-                                                              faults, levels, record
+                       routing, power, ir
+1.5 GHz (666.7 ps)     the same                               the same
 =====================  =====================================  =====================================
 
 The worst slack in the slack check's own timing reports (``build/signoff/NAME/timing/MODE/CORNER/sta.tsv``), in ps:
@@ -69,8 +68,8 @@ Output setup, func, SS     +116.5                 +175.6                 not rec
 
 At both grades the worst setup path runs in column 1's product stage (``b_weight[61]`` to ``c_product[15][10]``), and
 the worst hold path at FF from column 3's write-back landing register to its h register. The shift mode's worst
-setup is the one-period bound from ``hclk`` into the sequencer's read data. The power and drop of either grade were
-not reported before the stop, since the figures are written with the verdict.
+setup is the one-period bound from ``hclk`` into the sequencer's read data. The power and static drop checks passed
+at both grades, but their figures are written with the verdict, so none was reported before the stop.
 
 Release runs
 ------------

@@ -49,8 +49,8 @@ not finished; its slack figures are those of the slack check's own timing report
 | Utilization | at most 62% of the L's free area; outline fixed at RTL freeze | 57.6% | (one layout) | 56.6% | route-9, `make layout-report` |
 | Layers | signals M1 to M7, power M8 and M9 | held | held | held | signoff-9 (routing) |
 | SLVT share | at most 28% of cells | 10.4% of cells | (one layout) | 6.9% | route-9, `make layout-report` |
-| Static IR drop | 3% per rail | grid passed; drop not yet reported | not yet reported | VDD 2.10%, VSS 2.15% | signoff-9 (ir) |
-| Workload power at TT | no limit | power check passed (4 of 4); figure not yet reported | not yet reported | 215.3 mW, leakage 4.534 mW | signoff-9 (power) |
+| Static IR drop | 3% per rail | ir check passed; figure not yet reported | ir check passed; figure not yet reported | VDD 2.10%, VSS 2.15% | signoff-9 (ir) |
+| Workload power at TT | no limit | power check passed (4 of 4); figure not yet reported | the same | 215.3 mW, leakage 4.534 mW | signoff-9 (power) |
 | Throughput | frame in 16,384 cycles at 8 columns | 12,288 cycles (8.19 us) | the same cycles (9.10 us) | 12,288 | signoff-9 (bench, workload run) |
 | Recurrence round trip | at most 22 cycles | 19 cycles | the same | 19 | signoff-9 (bench, loop run) |
 | Bus hops | one cycle each at SS | 30 of 30 at 666.7 ps, tightest +79.1 ps; hold +34.1 ps at SS, +9.2 ps at FF | 74 ps more setup, hold the same | tightest +91.6 ps | route-9, `make bus-hops` |
@@ -119,8 +119,8 @@ plan and integration notes at 666.7 ps; hand-off views and timing models of both
 Open, or known and not fixed:
 
 - Release 3.0 is not signed off: `make signoff` from a clean checkout of 36a2faa has to run to its end at both
-  grades (its gate-level runs, mutants, default DRC draw, power and drop at 1.35 GHz, drop at 1.5 GHz, goals,
-  faults and record did not finish), and then both grades' release runs. The whole runs side by side took over
+  grades (its gate-level runs, mutants, default DRC draw, goals, faults, levels and record did not finish, and
+  the power and drop figures are written only with the verdict), and then both grades' release runs. The whole runs side by side took over
   3 hours on this machine, and four sign-off runs at once did not fit in its memory (`runs/signoff-9.rst`).
 - The spare reach stays 50 um, the 74 ps of one tenth of the 1.35 GHz period. At 1.5 GHz that is 11.1% of the
   period; one tenth would give 46.0 um, and route-9's greatest register distance is 47.0 um (review R6-7).
