@@ -64,11 +64,12 @@ HOP_DROPS counts one per discarded hop.
 The feature buffer holds four complete hops. ``feat_tready`` falls at the edge that accepts the 64th beat of the
 fourth unread hop and stays low while four complete hops wait that the engine has not finished reading. It is also
 low during ``rst_n`` and rises at the edge at which ``engine_rst`` falls. Otherwise it is high, also while beats are
-being dropped. HOP_DROPS counts up two edges after the beat that discards a hop. A hop's
+being dropped. HOP_DROPS counts up two edges after the beat that discards a hop (the beat with the early ``feat_tlast``, or the
+64th beat when it has none). A hop's
 slot is freed once the engine's context build has read its 64 features. The engine builds the context of the
 oldest waiting hop whenever one of its two context regions is free, also while ENABLE is 0, during the state
 clear and while the load grant is out. With ENABLE at 0 the DSP can therefore send six hops (two built into
-contexts, four in the buffer), and the seventh waits. STATUS counts only the hops in the buffer. A built context
+contexts, four in the buffer), and the seventh waits. STATUS counts only the complete hops in the buffer. A built context
 waits in the engine for its frame, so it can be up to two frames old when it is used.
 
 Gain stream
@@ -86,8 +87,8 @@ loses and repeats no gain. The engine starts a B2-T step only while the FIFO's f
 in flight. Back-pressure therefore delays the B2-T pass and the next frame but does not stop the array within a step.
 
 With ``gain_tready`` high, the gain of band b is pushed 29 ``clk`` cycles after the first beat of its B2-T step,
-one gain every S cycles (48 at eight columns), so beats leave about every 96 cycles. A beat is on the port 2
-cycles after the push of its second gain when the FIFO was empty. ``gain_tlast`` follows the beat count of each hop,
+one gain every S cycles (48 at eight columns), so beats leave about every 96 cycles. When the FIFO was empty, a
+beat's ``gain_tvalid`` is first sampled high on the 2nd ``clk`` edge after the edge that pushes its second gain. ``gain_tlast`` follows the beat count of each hop,
 which ``rst_n`` clears.
 
 AHB-Lite
@@ -121,7 +122,8 @@ Offset   Name            Access  Reset        Bits
 0x0008   FEAT_SHIFT      RW      0            [3:0] right shift of the features before saturation
 0x000C   LOAD            RW      0            [0] REQ, [1] GRANT (read only, the grant as the slave trusts it),
                                               [2] LOST (read only, cleared by a word read of LOAD)
-0x0010   STATUS          RO      0x2, then 0  [0] BUSY, [1] CLEARING, [2] GRANT (engine view), [6:4] hops waiting
+0x0010   STATUS          RO      0x2, then 0  [0] BUSY, [1] CLEARING, [2] GRANT (engine view), [6:4] complete hops
+                                              waiting in the buffer
 0x0014   FRAMES          RO      0            frames completed since ``rst_n`` (32 bits, wraps)
 0x0018   FRAME_CYCLES    RO      0            clk cycles of the last frame, first issued beat to last gain
 0x001C   HOP_DROPS       RO      0            [15:0] hops discarded by the receiver (wraps)
@@ -204,29 +206,42 @@ and nothing is sent.
 Ordering and wait states
 ------------------------
 
-Writes to engine registers, to LOAD and to the weight window cross in an 8-entry asynchronous FIFO, one a cycle
-with no wait state while it is not full. The engine applies them in order. A read of an engine register is
-launched only after all earlier writes have been applied, because the slave holds ``ahb_hreadyout`` low until the
-FIFO is empty as seen from ``hclk``. It then crosses by request and acknowledge, and the data is held stable until
+Writes to CTRL, FEAT_SHIFT, LOAD and the weight window cross in an 8-entry asynchronous FIFO, one a cycle with no
+wait state while it is not full. A write to a read-only register does not enter it. The engine applies the writes
+in order. A read of an engine register is launched only after all earlier writes have been applied, because the
+slave holds ``ahb_hreadyout`` low until the FIFO is empty as seen from ``hclk``. It then crosses by request and acknowledge, and the data is held stable until
 it is taken. The engine answers on the ``clk`` edge after it sees the request, and the slave takes the data with
 the acknowledge. A read therefore returns the value of the last write before it. ID and LOAD are read in the
 slave. A write enters the FIFO without a wait state while fewer than eight entries are unreleased as ``hclk``
 sees them, and an entry is released only when the engine pops it.
 
-====================================================  ==========================================
-Transfer                                              Wait states
-====================================================  ==========================================
-IDLE, BUSY, ``ahb_hsel`` low                          0
-Write with room in the FIFO                           0
-Write with the FIFO full                              until the engine pops an entry
-Read of ID or LOAD                                    0
-Write of LOAD while not armed                         until the FIFO is empty and the grant is seen low
-Read of an engine register, FIFO empty                4 (data phase of 5 cycles)
-Read of an engine register right after a write        6 (data phase of 7 cycles)
-Read of an engine register behind more writes         the above plus the writes' draining time
-ERROR                                                 1 (the first cycle of the two-cycle response)
-Transfer sampled in bus reset                         until ``bus_rst`` falls, then ERROR
-====================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Transfer
+     - Wait states
+   * - IDLE, BUSY, ``ahb_hsel`` low
+     - 0
+   * - Write with room in the FIFO, or to a read-only register
+     - 0
+   * - Write with the FIFO full
+     - until the engine pops an entry
+   * - Read of ID or LOAD
+     - 0
+   * - Write of LOAD while not armed
+     - until the FIFO is empty and the grant is seen low
+   * - Read of an engine register, FIFO empty
+     - 4 (data phase of 5 cycles)
+   * - Read of an engine register right after a write of CTRL, FEAT_SHIFT or LOAD (its address phase sampled on
+       the edge that ends the write's data phase)
+     - 6; one cycle later 5; later 4
+   * - Read of an engine register behind more writes, or behind a weight write
+     - the above plus the writes' draining time
+   * - ERROR
+     - 1 (the first cycle of the two-cycle response)
+   * - Transfer sampled in bus reset
+     - until ``bus_rst`` falls, then ERROR
 
 ERROR
 -----
@@ -251,7 +266,8 @@ ERROR
    * - Engine read waiting for its data, or write waiting for room in the FIFO, when ``cross_rst_hclk`` rises
      - ERROR
    * - Transfer whose address phase was sampled while ``bus_rst`` was high
-     - ``ahb_hreadyout`` low until ``bus_rst`` falls, then the two-cycle ERROR
+     - ``ahb_hreadyout`` low until ``bus_rst`` falls, then the two-cycle ERROR, whose first cycle begins at the
+       edge at which ``bus_rst`` falls
 
 ID and LOAD get OKAY also while the engine side is in reset. A LOAD write then changes only the slave's copy of
 REQ.
@@ -440,6 +456,8 @@ Cases where a reset meets a write:
    * - ``rst_n`` with no write waiting, no push on R - 3 to R and no pop after the release synchronizer's first
        stage sampled on R - 3
      - Unchanged.
+   * - A lone write pushed on R - 4 or earlier into an empty FIFO
+     - Popped in time (on the 4th ``clk`` edge after the push), not lost, and the flag is unchanged.
    * - ``hresetn`` alone, with or without writes waiting
      - 0 from the first ``hclk`` edge with ``bus_rst`` high. Dropped writes are not recorded.
    * - ``rst_n`` and ``hresetn`` together, in either order and with any overlap
@@ -567,6 +585,8 @@ run passes with R = 17 (3 and 4 columns), 18 (6) and 19 (12).
 Latencies
 =========
 
+Latencies count ``clk`` edges from the edge of the first event to the first edge that samples the second.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 40 15
@@ -581,7 +601,7 @@ Latencies
      - 256 ``clk`` cycles from the first edge after ``engine_rst`` falls
      - resets
    * - Last accepted beat of a hop to its first ``gain_tvalid``, engine idle
-     - 9,621 ``clk`` cycles
+     - 193 S + 357 ``clk`` cycles (9,621 at eight columns)
      - workload
    * - Gain of band b pushed after the first beat of its B2-T step
      - 29 ``clk`` cycles
@@ -598,7 +618,7 @@ Latencies
    * - Engine register read, FIFO empty
      - 5 ``hclk`` cycles of data phase
      - ahb
-   * - Engine register read right after a write to it
+   * - Engine register read right after a write of CTRL, FEAT_SHIFT or LOAD
      - 7 ``hclk`` cycles of data phase
      - ahb
    * - Steady frame period P0 and FRAME_CYCLES, eight columns
