@@ -18,13 +18,17 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macros come with a typical view only, so they get twice the margin of the cells.
+# The SRAM macros come with a typical view only, so they get twice the margin of the cells. The timer scales a
+# setup or hold time by the check derate alone, so the macros' input checks grow by 10% at every corner too.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # test mode
-# Functional mode runs with scan shift off. The layout flow may set scan_en_free to leave the enable open, so that
-# shift paths get hold repair.
+# Functional mode runs with scan shift off. scan_en is static in both modes, since the tester changes it only while
+# both clocks are stopped, so it is held here and has no input delay. The layout flow may set scan_en_free to leave
+# the enable open, so that shift paths get hold repair.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -63,8 +67,8 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # scan ports, 30% of the period
 # Chain 0 holds the hclk flip-flops and chains 1 to 15 the clk ones, so each scan port is budgeted against the clock
-# of its own chain. scan_en reaches both domains and is budgeted against the shorter period.
-set clk_scan_inputs [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+# of its own chain.
+set clk_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]

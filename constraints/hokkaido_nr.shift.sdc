@@ -17,12 +17,16 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macros come with a typical view only, so they get twice the margin of the cells.
+# The SRAM macros come with a typical view only, so they get twice the margin of the cells. The timer scales a
+# setup or hold time by the check derate alone, so the macros' input checks grow by 10% at every corner too.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # test mode
-# Shift mode holds the scan enable high, which also opens every clock gate through its test enable.
+# Shift mode holds the scan enable high, which also opens every clock gate through its test enable. scan_en is
+# static, as in functional mode, so it has no input delay.
 set_case_analysis 1 [get_ports scan_en]
 
 # port electrical
@@ -54,8 +58,8 @@ set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
 
 # scan ports
 # Chain 0 holds the hclk flip-flops and chains 1 to 15 the clk ones, so each scan port is budgeted against the clock
-# of its own chain, and scan_en against clk.
-set clk_scan_inputs [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+# of its own chain.
+set clk_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]

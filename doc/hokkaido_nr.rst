@@ -704,16 +704,20 @@ Clocks
 at 200 MHz, asynchronous to it. In shift mode both run at 100 MHz
 with ``scan_en`` at 1. Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV on
 cells and nets, 10% on the fakeram macros (whose only view is typical), 22 ps setup and 8 ps hold uncertainty on
-all clocks in all modes. Each port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
+all clocks in all modes. The macros' 10% applies to their delays and to the setup and hold times at their inputs,
+so the 50 ps of the view is timed as 55 ps at every corner. Each port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
 
-========================  ==============  ==============
-Ports                     Input delay     Output delay
-========================  ==============  ==============
-``feat_*``, ``gain_*``    330 ps          300 ps
-``ahb_*``                 2.5 ns          2.25 ns
-``scan_*``                30% of period   30% of period
-all ports in shift        30% of period   30% of period
-========================  ==============  ==============
+===========================  ==============  ==============
+Ports                        Input delay     Output delay
+===========================  ==============  ==============
+``feat_*``, ``gain_*``       330 ps          300 ps
+``ahb_*``                    2.5 ns          2.25 ns
+``scan_in``, ``scan_out``    30% of period   30% of period
+all ports in shift           30% of period   30% of period
+===========================  ==============  ==============
+
+``scan_en`` has no budget in either mode. It is static, held at 0 in functional mode and at 1 in shift by case
+analysis, because the tester changes it only while both clocks are stopped, before the first shift or capture edge.
 
 The ``clk`` tree rises from the bottom edge below the hub and branches into both arms. The SRAM clock pins hang
 on the register tree, not on a separate tree, but each gets a ``BUFx12f`` of its own beside the nearest leaf
@@ -796,16 +800,9 @@ tree mends the misses and also pads the endpoints that meet hold narrowly, to ab
 absorbs most of what the global routes change. Both repairs may use the kit's delay cells (HB1xp67 to HB4xp67) for hold,
 where one cell stands in for two or three buffers, while setup repair keeps the platform's bar on them. The margins
 are kept by a hold repair on the routed layout, from its extracted parasitics, which read at most 7.5 ps above
-sign-off on ordinary endpoints and 6.2 ps at the SRAM inputs:
-
-=========================  ==========  ======================================================================
-Endpoints                  Margin      Reason
-=========================  ==========  ======================================================================
-ordinary (registers,       8 ps        the largest amount by which the routed layout's extraction read hold
-ports, clock gates)                    above sign-off's on route-5
-SRAM inputs                12 ps       8 ps, and 4 ps more because the macros' 50 ps hold time comes from a
-                                       typical view at every corner
-=========================  ==========  ======================================================================
+sign-off on ordinary endpoints and 6.2 ps at the SRAM inputs. Its margin is 8 ps at every endpoint, the largest
+amount by which the routed layout's extraction read hold above sign-off's on route-5. The SRAM inputs need no
+more, because the constraints already raise the macros' 50 ps hold time to 55 ps (section Clocks).
 
 The routed repair places its buffers between the cells that stand, legalizes them alone and routes their nets
 again, ahead of the fillers. The count of hold buffers by class of path, before and after this work, is in

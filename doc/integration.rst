@@ -190,9 +190,10 @@ an inverted output, and chains 0 and 1 do not (route-8, ``make scan-shift``). Th
 chain follows the clock tree, not their location, so neighbours in a chain can stand apart. The hand-off netlist gives the order. The flip-flops of the reset synchronizers and of the crossing synchronizers are
 on no chain. The tester shifts at 100 MHz on both clock ports with ``scan_en`` at 1, and the engine clock gate
 passes the clock while ``scan_en`` is 1. ``scan_en`` reaches every scan enable and the test enable of every clock
-gate through a buffer tree, and it must be held at 0 in functional mode. Each ``scan_in`` and ``scan_out`` is
-budgeted against the clock of its chain, and ``scan_en`` against ``clk``, in the hand-off constraints of mode
-``shift``.
+gate through a buffer tree. It is a static signal in both modes, held at 0 in mode ``func`` and at 1 in mode
+``shift`` by the hand-off constraints, and it is not timed inside the block. The tester therefore changes it only
+while both clocks are stopped and lets it settle before the first shift or capture edge. Each ``scan_in`` and
+``scan_out`` is budgeted against the clock of its chain in the hand-off constraints of mode ``shift``.
 
 After scan shift the tester applies ``hresetn`` before the block runs in functional mode, because ``rst_n`` alone
 leaves LOAD.LOST and the two registers that set it as the chain left them (*Hokkaido-NR interface*, section

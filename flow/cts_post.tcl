@@ -122,7 +122,7 @@ size_clock_gates 45.0
 # Where an SRAM's inputs miss that and their setup slack allows, its clock
 # buffer takes its input one level further up the tree, up to three levels.
 # Only buffers are climbed, so the SRAM stays behind its clock gate.
-set sram_hold_target [expr {$::env(HOLD_ECO_MARGIN) + $::env(HOLD_ECO_SRAM_EXTRA)}]
+set sram_hold_target $::env(HOLD_ECO_MARGIN)
 set sram_setup_floor 60.0
 set sram_slew_bound 54.0
 set moves {}

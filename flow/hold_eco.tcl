@@ -20,19 +20,11 @@ proc extract_and_read {spef} {
 define_process_corner -ext_model_index 0 X
 extract_and_read $::env(RESULTS_DIR)/5_2_route.spef
 
-# Margins
-# Ordinary endpoints get the largest amount by which this extraction read
-# hold above sign-off's on release 1.0. The SRAM inputs keep 4 ps more, since
-# their 50 ps hold comes from a typical view at every corner; it is given as
-# a larger hold uncertainty at the SRAM clock pins, for this repair only.
+# Margin
+# Every endpoint gets the largest amount by which this extraction read hold
+# above sign-off's on release 1.0. The SRAM inputs need no more, since the
+# constraints already raise their typical-only hold time by 10%.
 set margin $::env(HOLD_ECO_MARGIN)
-set sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend sram_clock_pins [get_pins "[$inst getName]/clk"]
-  }
-}
-set_clock_uncertainty -hold [expr {8.0 + $::env(HOLD_ECO_SRAM_EXTRA)}] $sram_clock_pins
 
 write_timing_report $::env(REPORTS_DIR)/5_3_before_eco.rpt "routed, extracted, before the hold repair"
 write_hold_endpoints $::env(REPORTS_DIR)/5_3_hold_before_eco.tsv fast
@@ -66,4 +58,3 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
 extract_and_read $::env(RESULTS_DIR)/5_3_eco.spef
 write_timing_report $::env(REPORTS_DIR)/5_3_after_eco.rpt "routed, extracted, after the hold repair"
 write_hold_endpoints $::env(REPORTS_DIR)/5_3_hold_after_eco.tsv fast
-set_clock_uncertainty -hold 8.0 $sram_clock_pins

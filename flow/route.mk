@@ -31,7 +31,6 @@ export HOLD_GRT_ARGS ?=
 # hold repair on the routed layout, ahead of the fillers
 export PRE_FILLCELL_TCL = $(FLOW_DIR)hold_eco.tcl
 export HOLD_ECO_MARGIN = 8
-export HOLD_ECO_SRAM_EXTRA = 4
 export HOLD_ECO_ARGS ?=
 
 # detailed route and fill
