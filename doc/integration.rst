@@ -50,12 +50,14 @@ propagated, since the tree is built.
 of the mode at the grade's engine period and once with the hand-off file. It requires the same worst setup and hold
 slack within 1 ps, the same number of endpoints with setup and with hold paths, and the same number of
 unconstrained endpoints. It also compares the worst setup and hold slack of every port within 1 ps, so that a
-budget left out of a hand-off file fails even where the block's worst paths lie elsewhere.
+budget left out of a hand-off file fails even where the block's worst paths lie elsewhere. Both comparisons are
+made with the clock reconvergence credit off in both runs, for the reason below.
 
 Two differences remain, and both are on the safe side. A budget given against the reference register lets the timer
 credit the clock path that an output's launching register shares with that register (clock reconvergence pessimism
 removal). A budget in numbers gets no such credit, so the hand-off files time an output path up to that credit more
-pessimistically, and the port comparison is made with the credit off in both runs. The real receiving register at
+pessimistically. Where an output path is the block's worst, that credit would show as a difference in the block's
+worst slack too, so neither comparison counts it. The real receiving register at
 the top does not share the block's tree, so the top should not count on that credit either. The largest credit on an
 output path is printed by ``make views-check``, and on route-8 it was 42.6 ps at the slow corner and 23.9 ps at the
 fast one. It has not yet been printed for route-9. The second difference is that the sign-off runs in OpenROAD,

@@ -1005,8 +1005,24 @@ if {$step eq "timing"} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
 
-  # whole block, with the clock reconvergence credit as at sign-off
+  # The largest reconvergence credit on an output port's path. An output budget against a register pin earns it,
+  # a budget in numbers does not.
   set figures [dict create]
+  set credit 0.0
+  foreach port [all_outputs] {
+    foreach side {max min} {
+      foreach end [find_timing_paths -to $port -path_delay $side] {
+        set credit [expr {max($credit, [sta::time_sta_ui [$end crpr]])}]
+      }
+    }
+  }
+  dict set figures output_crpr_ps [format %.3f $credit]
+
+  # whole block, without the clock reconvergence credit
+  # A budget against the reference register earns the credit and a budget in numbers does not, so the two SDCs
+  # time alike only with it off. Where an output path is the block's worst, its credit would otherwise show as a
+  # difference that the hand-off SDC cannot remove.
+  sta::set_crpr_enabled 0
   set endpoints [dict create]
   foreach {check side} {setup max hold min} {
     set worst ""
@@ -1021,7 +1037,7 @@ if {$step eq "timing"} {
       }
       dict set endpoints any,$pin 1
     }
-    dict set figures ${check}_ps [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+    dict set figures ${check}_no_credit_ps [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
     dict set figures ${check}_endpoints $count
   }
   dict set figures timed_endpoints [llength [dict keys $endpoints any,*]]
@@ -1054,20 +1070,7 @@ if {$step eq "timing"} {
   }
   dict set figures check_setup_unconstrained $listed_count
 
-  # The largest reconvergence credit on an output port's path. An output budget against a register pin earns it,
-  # a budget in numbers does not.
-  set credit 0.0
-  foreach port [all_outputs] {
-    foreach side {max min} {
-      foreach end [find_timing_paths -to $port -path_delay $side] {
-        set credit [expr {max($credit, [sta::time_sta_ui [$end crpr]])}]
-      }
-    }
-  }
-  dict set figures output_crpr_ps [format %.3f $credit]
-
-  # every port, without the reconvergence credit
-  sta::set_crpr_enabled 0
+  # every port, also without the reconvergence credit
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -1085,7 +1088,7 @@ if {$step eq "timing"} {
     puts $stream [list $key $value]
   }
   close $stream
-  foreach key {setup_ps hold_ps setup_endpoints hold_endpoints timed_endpoints unconstrained_endpoints
+  foreach key {setup_no_credit_ps hold_no_credit_ps setup_endpoints hold_endpoints timed_endpoints unconstrained_endpoints
       check_setup_unconstrained output_crpr_ps} {
     puts "FIGURE $grade $mode $corner [file tail $sdc_file] $key [dict get $figures $key]"
   }
@@ -1125,13 +1128,13 @@ if {$step eq "timing"} {
         fail "$key is in the hand-off's figures but not in the project's"
       }
     }
-    foreach key {setup_ps hold_ps setup_endpoints hold_endpoints timed_endpoints unconstrained_endpoints
+    foreach key {setup_no_credit_ps hold_no_credit_ps setup_endpoints hold_endpoints timed_endpoints unconstrained_endpoints
         check_setup_unconstrained} {
       puts [format "TABLE %-4s %-6s %-5s %-24s %12s %12s" $grade $mode $corner $key [dict get $reference $key] \
         [dict get $figures $key]]
     }
-    puts "ports: $ports setup and hold slacks compared within $tolerance ps, reconvergence credit off;\
-      the project's budgets give output paths up to [dict get $reference output_crpr_ps] ps of credit"
+    puts "block and ports: worst slacks and $ports port slacks compared within $tolerance ps, reconvergence credit\
+      off; the project's budgets give output paths up to [dict get $reference output_crpr_ps] ps of credit"
   }
   finish $title
 }
