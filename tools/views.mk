@@ -119,7 +119,7 @@ views_compare = echo "== constraints $(1) $(2) $(3)"; \
 	( $(call views_timing,$(1),$(2),$(3),$(VIEWS_DIR)/hokkaido_nr_$(1)_$(2)_$(3).sdc,$(VIEWS_WORK)/timing_handoff_$(1)_$(2)_$(3).txt,timing_handoff_$(1)_$(2)_$(3),$(VIEWS_WORK)/timing_project_$(1)_$(2)_$(3).txt) ) \
 	  || status=1;
 
-.PHONY: views views-check views-check-bad views-check-lib-bad views-check-sdc-bad views-check-lef-bad
+.PHONY: views views-check views-check-bad views-check-lib-bad views-check-sdc-bad views-check-block-bad views-check-lef-bad
 
 views: $(VIEWS_FLOW)
 	@status=0; for file in $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SPEF_SLOW) \
@@ -166,7 +166,7 @@ views-check:
 	  $(call views_compare,$(grade),$(mode),$(corner))))) \
 	test $$status = 0 && echo "views-check: PASS" || echo "views-check: FAIL"; exit $$status
 
-views-check-bad: views-check-lib-bad views-check-sdc-bad views-check-lef-bad
+views-check-bad: views-check-lib-bad views-check-sdc-bad views-check-block-bad views-check-lef-bad
 
 # The check must reject the 1.5 GHz grade's slow functional model without its gain_tvalid pin.
 views-check-lib-bad:
@@ -190,6 +190,17 @@ views-check-sdc-bad:
 	! ( $(call views_timing,1g5,func,slow,$(VIEWS_DIR)/bad/hokkaido_nr_1g5_func_slow.sdc,$(VIEWS_WORK)/timing_bad_1g5_func_slow.txt,timing_bad_1g5_func_slow,$(VIEWS_WORK)/timing_project_1g5_func_slow.txt) )
 	grep -q '^FAIL port,feat_tdata\[0\],setup: project [-0-9.]*, hand-off none' $(VIEWS_LOGS)/timing_bad_1g5_func_slow.log
 	@echo "views-check-sdc-bad: the check rejected the SDC without the feature inputs' setup budget"
+
+# The check must reject the 1.5 GHz grade's functional SDC at the slow corner with 10 ps less setup uncertainty,
+# which moves the block's worst setup slack, not only a port's.
+views-check-block-bad:
+	mkdir -p $(VIEWS_DIR)/bad $(VIEWS_LOGS) $(VIEWS_WORK)
+	awk '/^set_clock_uncertainty -setup 22 / { sub(/ 22 /, " 12 "); changed++ } { print } END { exit changed != 1 }' \
+	  $(VIEWS_DIR)/hokkaido_nr_1g5_func_slow.sdc > $(VIEWS_DIR)/bad/hokkaido_nr_1g5_func_slow.uncertainty.sdc
+	@( $(call views_timing,1g5,func,slow,$(VIEWS_FUNC_SDC),$(VIEWS_WORK)/timing_project_1g5_func_slow.txt,timing_project_1g5_func_slow) )
+	! ( $(call views_timing,1g5,func,slow,$(VIEWS_DIR)/bad/hokkaido_nr_1g5_func_slow.uncertainty.sdc,$(VIEWS_WORK)/timing_bad_block_1g5_func_slow.txt,timing_bad_block_1g5_func_slow,$(VIEWS_WORK)/timing_project_1g5_func_slow.txt) )
+	grep -q '^FAIL setup_no_credit_ps: project [-0-9.]*, hand-off [-0-9.]*' $(VIEWS_LOGS)/timing_bad_block_1g5_func_slow.log
+	@echo "views-check-block-bad: the check rejected the SDC with less setup uncertainty"
 
 # The check must reject an abstract with an M3 obstruction over the whole box, and one that lacks an overlap shape.
 views-check-lef-bad:
