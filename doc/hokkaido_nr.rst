@@ -1035,7 +1035,7 @@ measures the greatest such distance on the routed layout. The weaker NOR2xp33 ge
 change with a long wire uses the NAND2, an AOI or the BUFx2 as its driver.
 
 The reach is kept at 50 um at both speed grades, so at 1.5 GHz the same 74 ps is 11.1% of the period. One tenth of
-666.7 ps would give 46.0 um by the formula above, and route-9's greatest distance is 47.0 um, so at the faster grade a
+666.7 ps would give 46.0 um by the formula above, and route-10's greatest distance is 46.5 um, so at the faster grade a
 change that reaches the farthest registers may need a buffer or a retimed neighbour. Moving clusters for 46 um is
 left open (review R6-7).
 

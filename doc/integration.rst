@@ -51,7 +51,10 @@ of the mode at the grade's engine period and once with the hand-off file. It req
 slack within 1 ps, the same number of endpoints with setup and with hold paths, and the same number of
 unconstrained endpoints. It also compares the worst setup and hold slack of every port within 1 ps, so that a
 budget left out of a hand-off file fails even where the block's worst paths lie elsewhere. Both comparisons are
-made with the clock reconvergence credit off in both runs, for the reason below.
+made with the clock reconvergence credit off in both runs, for the reason below. Without the credit the block's own
+worst slack is negative (setup -21.0 ps at SS at 666.7 ps, hold -19.5 ps at SS and -18.3 ps at FF, route-10,
+``make views-check``), so the top must time the block with clock reconvergence pessimism removal on, as the
+sign-off does.
 
 Two differences remain, and both are on the safe side. A budget given against the reference register lets the timer
 credit the clock path that an output's launching register shares with that register (clock reconvergence pessimism
@@ -59,11 +62,11 @@ removal). A budget in numbers gets no such credit, so the hand-off files time an
 pessimistically. Where an output path is the block's worst, that credit would show as a difference in the block's
 worst slack too, so neither comparison counts it. The real receiving register at
 the top does not share the block's tree, so the top should not count on that credit either. The largest credit on an
-output path is printed by ``make views-check``, and on route-8 it was 42.6 ps at the slow corner and 23.9 ps at the
-fast one. It has not yet been printed for route-9. The second difference is that the sign-off runs in OpenROAD,
-whose copy of the procedures can pick another register near the mean than the router's session does, so the hand-off
-budgets may differ from the sign-off's by a few ps. The reference registers of the final layout are in the headers
-of the hand-off files.
+output path is printed by ``make views-check``. On route-10 it is 38.7 ps at the slow corner and 18.4 ps at the fast
+one (route-10, ``make views-check``), against 42.6 and 23.9 ps on route-8. The second difference is that the
+sign-off runs in OpenROAD, whose copy of the procedures can pick another register near the mean than the router's
+session does, so the hand-off budgets may differ from the sign-off's by a few ps. The reference registers of the
+final layout are in the headers of the hand-off files.
 
 Timing models
 -------------
@@ -78,21 +81,21 @@ The shift models carry the same arcs as the functional ones. ``scan_en`` is held
 kit's scan flip-flops keep their data and scan-input checks whatever the enable is, so the mode shows only in the
 periods and budgets of the hand-off constraints, which the top applies with the model of the same grade and mode.
 The grade, too, shows only in the constraints, so the models of the two grades carry the same arcs and differ in
-their library name alone. On route-8 the worst ``gain_tdata`` clock-to-output was 569.4 ps in both slow models and
-314.0 ps in both fast ones (``make views-check``). The models of route-9 have not yet been read back by ``make
-views-check``, so its figures are not given here.
+their library name alone. On route-10 the worst ``gain_tdata`` clock-to-output is 553.5 ps in the four slow models
+and 314.8 ps in the four fast ones (route-10, ``make views-check``), against 569.4 and 314.0 ps on route-8.
 
 The models carry no on-chip variation. They are characterized from the nominal delays of their corner, so the
-worst ``gain_tdata`` clock-to-output of the slow model is 5% below the derated figure that the block's own timing
-reports. The specification asks for 5% OCV at every corner, and the block is signed off with derates of 0.95
-(early) and 1.05 (late) on the delays of its cells and nets. The top must therefore derate the block's instance by
+worst ``gain_tdata`` clock-to-output of the slow model is about 5% below the derated figure that the block's own
+timing reports (553.5 ps against 580.7 ps, route-10, ``make views-check``). The specification asks for 5% OCV at
+every corner, and the block is signed off with derates of 0.95 (early) and 1.05 (late) on the delays of its cells
+and nets. The top must therefore derate the block's instance by
 the same 0.95 and 1.05 on cell delays, as it derates its own cells, because each arc of the model stands for cells
-and nets of the block that the sign-off derates. The 10% derate that the project gives the SRAM macros, which have
-a typical view only, does not apply, because no port path of the block starts or ends at a macro (``make
-port-macros`` on route-8's layout with the functional constraints at the slow corner, which must find the paths
-between registers and macros and fails when the flip-flops are counted as macros). A derated setup or
-hold check of the model is only an approximation of the checks inside the block, so a port path with little slack
-at the top is timed flat, with the netlist and SPEF.
+and nets of the block that the sign-off derates. The 10% derate that the project gives the SRAM macros' delays and
+their setup and hold checks, since the macros have a typical view only, does not apply, because no port path of the
+block starts or ends at a macro (route-10, ``make port-macros`` with the functional constraints at the slow corner,
+which must find the paths between registers and macros and fails when the flip-flops are counted as macros). A
+derated setup or hold check of the model is only an approximation of the checks inside the block, so a port path
+with little slack at the top is timed flat, with the netlist and SPEF.
 
 Outline and pins
 ================
@@ -139,19 +142,22 @@ Clocks and timing at the top
 ==========  ==================================  ==================================
 Clock       Slow corner (SS)                    Fast corner (FF)
 ==========  ==================================  ==================================
-``clk``     317 to 371 ps, SRAMs 282 to 354 ps  190 to 224 ps, SRAMs 173 to 216 ps
-``hclk``    149 to 154 ps                       86 to 91 ps
+``clk``     343 to 387 ps, SRAMs 289 to 385 ps  205 to 230 ps, SRAMs 174 to 236 ps
+``hclk``    150 to 156 ps                       87 to 92 ps
 ==========  ==================================  ==================================
 
-These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-9. They are the
+These are the clock arrivals at the registers after the port, from ``make layout-report`` on route-10. They are the
 same at both speed grades, since one layout and one tree serve both. The SRAM clocks are taken from higher up the
-tree where their inputs need it, so they arrive up to 35 ps before the registers. The port budgets of the
+tree where their inputs need it, so they arrive up to 54 ps before the registers. The port budgets of the
 constraints count from the registers' mean clock arrival, so the block's views already contain this latency.
 
-The flow's own final timing of route-9 meets setup on ``clk`` at the slow corner with 18.2 ps to spare at 666.7 ps
-and 92.2 ps at 740.7 ps, and hold at the fast corner with 7.8 ps at both grades (8.0 ps on ``hclk``). The sign-off's
-slack check on route-9 (signoff-9) passed at both grades, with +23.1 ps of setup at the slow corner at 666.7 ps,
-+97.1 ps at 740.7 ps and +6.0 ps of hold at the fast corner at both, from its own timing reports. Release 2.0's sign-off (signoff-8) gave
+The flow's own final timing of route-10 meets setup on ``clk`` at the slow corner with 20.8 ps to spare at 666.7 ps
+and 94.8 ps at 740.7 ps, and hold at the fast corner with 5.0 ps at both grades (8.4 ps on ``hclk``). The sign-off's
+slack check on route-10 (signoff-10) passed at 1.35 GHz, with +102.3 ps of setup at the slow corner at 740.7 ps and
++3.4 ps of hold at the fast corner, from its own timing reports. Its slack at 1.5 GHz is not yet reported. The worst
+hold path at the fast corner runs from the input ``scan_in[5]`` to the scan input of the write FIFO's
+``read_data[12]`` register, timed with a minimum input delay of 0, and the worst hold at an output port is +52.8 ps
+at ``ahb_hrdata[9]`` (signoff-10, 1.35 GHz). Release 2.0's sign-off (signoff-8) gave
 +29.8 ps for setup at the slow corner and +5.5 ps for hold at the fast corner. Its worst hold path ran from the
 input ``feat_tdata[38]`` to the feature buffer's write register, timed with a minimum input delay of 0, and the
 worst hold path at an output port, from a column's h register to ``scan_out[13]``, had 54.0 ps at the fast corner.
@@ -162,9 +168,8 @@ Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid down
-to those pins adds its own drop. Route-9's grid check passes at both grades (signoff-9, 7 of 7 items at each), and its
-power and static drop checks passed at both grades, but the figures of its static drop and workload power were not
-reported before signoff-9 was stopped. On route-8 the
+to those pins adds its own drop. Route-10's grid check passes at 1.35 GHz (signoff-10, 7 of 7 items). Its grid check
+at 1.5 GHz, its static drop and its workload power at both grades are not yet reported. On route-8 the
 block dropped 2.10% on VDD and 2.15% on VSS at 215.3 mW at 1.35 GHz (signoff-8). Of that power, 47.9 mW was in the
 cells at workload activity and 167.4 mW in the 34 macros, which is the 39.6 mW that the requirements assume plus
 127.8 mW that the macros' Liberty views give at the same activity. The macros' share is an estimate. At 1.5 GHz the
@@ -188,7 +193,7 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 466 ``hclk`` flip-flops,
 the flag's three among them, and shifts on ``hclk``. Chains 1 to 15 hold the ``clk`` flip-flops, 1,411 or 1,412
 each, and shift on ``clk``. Chains 2 to 15 invert from input to output, because the kit's scan flip-flop has only
-an inverted output, and chains 0 and 1 do not (route-8, ``make scan-shift``). The order of the flip-flops in a
+an inverted output, and chains 0 and 1 do not (route-10, ``make scan-shift``). The order of the flip-flops in a
 chain follows the clock tree, not their location, so neighbours in a chain can stand apart. The hand-off netlist gives the order. The flip-flops of the reset synchronizers and of the crossing synchronizers are
 on no chain. The tester shifts at 100 MHz on both clock ports with ``scan_en`` at 1, and the engine clock gate
 passes the clock while ``scan_en`` is 1. ``scan_en`` reaches every scan enable and the test enable of every clock
@@ -210,14 +215,14 @@ and the SPEF like any other cell, fixed in place with their inputs tied low (the
 high) through their cluster's own tie cells and their outputs open. They reach no port and no clock, so the
 abstract and the timing models do not show them. A chip-level flow must keep them: they have no load, and a tool
 that removes dangling cells would take them out. The 110 spare flip-flops have their clock pins tied low and are
-on no scan chain. None of the spare cells is in use (route-9, ``make layout-report``).
+on no scan chain. None of the spare cells is in use (route-10, ``make layout-report``).
 
 Changes since release 2.0
 =========================
 
 Release 3.0 has the RTL of release 2.0, synthesized and laid out anew with the engine clock at 666.7 ps. Its one
-layout, route-9, is signed off at two speed grades (*Hokkaido-NR block specification*, section Speed grades). For
-the integrator the following changed.
+layout, route-10, serves two speed grades, each with a sign-off configuration of its own (*Hokkaido-NR block
+specification*, section Speed grades). For the integrator the following changed.
 
 =========  ===========  ================================  ==========================================
 Grade      ``clk``      Sign-off configuration            Hand-off constraints and models
@@ -234,17 +239,27 @@ Grade      ``clk``      Sign-off configuration            Hand-off constraints a
   the engine cycle inside the block and the gain outputs 366.7 ps, against 410.7 and 440.7 ps at 1.35 GHz. ``hclk``
   stays at 200 MHz and scan shift at 100 MHz. The two grades' files differ only in the engine period and the bounds
   that the constraints derive from it.
-- The clock tree is built anew. ``clk`` reaches the registers 317 to 371 ps after the port at SS, against 326 to
-  394 ps on route-8, and the SRAM clocks lead the registers by up to 35 ps, against 59 ps. ``hclk`` arrives later
-  than before, 149 to 154 ps against 131 to 137 ps. The arrivals are the same at both grades (section Clocks and
+- The clock tree is built anew. ``clk`` reaches the registers 343 to 387 ps after the port at SS, against 326 to
+  394 ps on route-8, and the SRAM clocks lead the registers by up to 54 ps, against 59 ps. ``hclk`` arrives later
+  than before, 150 to 156 ps against 131 to 137 ps. The arrivals are the same at both grades (section Clocks and
   timing at the top), and the views already contain them.
 - The outline, the pins, the supply grid, the macros, the station regions and the spare clusters come from release
-  2.0's floorplan scripts unchanged. Placement, tree and routing are new, so every view is rebuilt from route-9 and
+  2.0's floorplan scripts unchanged. Placement, tree and routing are new, so every view is rebuilt from route-10 and
   no view of release 2.0 may be mixed with them.
 - The netlist is new. Synthesis keeps the same 21,666 registers (run record grade-1), and the 16 chains are
   stitched anew on the new layout, so their order differs from release 2.0's and test patterns must be made again
-  from the hand-off netlist. The scan figures in section Scan are route-8's and have not been taken again on
-  route-9.
+  from the hand-off netlist. The chains keep release 2.0's lengths and inversions (section Scan).
+- The SRAM macros' 10% derate now covers their setup and hold checks as well as their delays. The hand-off
+  constraints of both modes give the two fakeram masters ``set_timing_derate -cell_check`` 1.10, early and late,
+  so the 50 ps setup and hold times of their typical-only view are timed as 55 ps at every corner. A top that times
+  the block flat must keep these lines for the block's macros. With the derate the SRAM inputs keep +102.3 ps of
+  setup at SS at 740.7 ps and +5.6 ps of hold at FF, the worst over every SRAM input pin (signoff-10, 1.35 GHz).
+  Their setup at 666.7 ps is not yet reported. The block's worst setup at 740.7 ps is itself an SRAM input
+  (``wd_in[49]`` of time-state bank 2). Its worst hold at FF is not an SRAM input but the +3.4 ps path from
+  ``scan_in[5]`` to the write FIFO's ``read_data[12]`` register (section Clocks and timing at the top).
+- ``scan_en`` has no input delay in either mode's hand-off constraints, where release 2.0's files budgeted it like
+  the ``clk`` scan inputs. It is held by case analysis, at 0 in mode ``func`` and at 1 in mode ``shift``, so the
+  top gives it no budget and the tester changes it only while both clocks are stopped (section Scan).
 - The cycle counts are unchanged. A frame takes 12,288 cycles at eight columns, which is 8.19 us at 1.5 GHz and
   9.10 us at 1.35 GHz, and the round trip of the frequency recurrence stays 19 cycles.
 
@@ -252,32 +267,32 @@ Cost of the 1.5 GHz grade
 -------------------------
 
 The cells are shared, so both grades carry what synthesis and layout at 666.7 ps added, and only the power
-differs between them. Synthesis at 666.7 ps uses more SLVT cells and larger drives, and route-9 carries more hold
+differs between them. Synthesis at 666.7 ps uses more SLVT cells and larger drives, and route-10 carries more hold
 buffers than route-8.
 
 =====================================  ===================  ===================  ==================================
-Figure                                 route-9 (3.0)        route-8 (2.0)        Source on route-9
+Figure                                 route-10 (3.0)       route-8 (2.0)        Source on route-10
 =====================================  ===================  ===================  ==================================
-Logic cells, spares and fill apart     75,083               72,770               ``make layout-report``
-Logic cell area                        13,718.7 um2         13,477.5 um2         ``make layout-report``
-Hold buffers                           3,312                2,222                ``make hold-classes``
+Logic cells, spares and fill apart     75,216               72,770               ``make layout-report``
+Logic cell area                        13,663.2 um2         13,477.5 um2         ``make layout-report``
+Hold buffers                           3,125                2,222                ``make hold-classes``
 SLVT share of logic cells (of area)    10.4% (5.3%)         6.9% (2.7%)          ``make layout-report``
-Utilization, whole L                   57.6%                56.6%                ``make layout-report``
-Leakage at TT                          4.544 mW             4.534 mW             ``make spare-power``
-Workload power at TT, 1.35 GHz         not yet reported     215.3 mW             signoff-9, not finished
-Workload power at TT, 1.5 GHz          not yet reported     not run              signoff-9, not finished
-Static drop VDD / VSS, 1.35 GHz        not yet reported     2.10% / 2.15%        signoff-9, not finished
-Static drop VDD / VSS, 1.5 GHz         not yet reported     not run              signoff-9, not finished
+Utilization, whole L                   57.4%                56.6%                ``make layout-report``
+Leakage at TT                          4.538 mW             4.534 mW             ``make spare-power``
+Workload power at TT, 1.35 GHz         not yet reported     215.3 mW             signoff-10, not finished
+Workload power at TT, 1.5 GHz          not yet reported     not run              signoff-10, not finished
+Static drop VDD / VSS, 1.35 GHz        not yet reported     2.10% / 2.15%        signoff-10, not finished
+Static drop VDD / VSS, 1.5 GHz         not yet reported     not run              signoff-10, not finished
 =====================================  ===================  ===================  ==================================
 
-Route-9 has 2,313 more logic cells than route-8 (3.2%) and 241.2 um2 more cell area (1.8%). Nearly half of the
-added cells are hold buffers, most of them at the SRAM inputs (2,309 against 1,200). The SLVT share stays far
-below the limit of 28%.
+Route-10 has 2,446 more logic cells than route-8 (3.4%) and 185.7 um2 more cell area (1.4%). Of the added cells
+903 are hold buffers. The SRAM inputs carry 2,341 of them against 1,200 on route-8, while the other classes fell
+from 1,022 to 784. The SLVT share stays far below the limit of 28%.
 
-Route-8's leakage, power and drop are signoff-8's at 1.35 GHz, and route-9's leakage comes from ``make
+Route-8's leakage, power and drop are signoff-8's at 1.35 GHz, and route-10's leakage comes from ``make
 spare-power``, a different run at the same corner, so the two leakage figures agree only to within the tools'
-difference. The leakage does not depend on the grade. The workload power and the static drop of route-9 at each
-grade are left to its sign-off runs.
+difference. The leakage does not depend on the grade. The workload power and the static drop of route-10 at each
+grade are left to signoff-10.
 
 Changes since release 1.3
 =========================
@@ -302,18 +317,18 @@ Release 2.0 is a new base-layer revision. For the integrator the following chang
 Known limitations
 =================
 
-- The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate and are
-  estimates. Their power is the figure that the requirements assume plus what their Liberty views give, and is
-  an estimate too.
-- The figures in these notes are route-9's where its runs give them, each naming its run. The views-check figures
-  (reconvergence credit, clock-to-output of the models), the scan figures and the DRC draws below are still
-  route-8's, although ``views-check`` and ``make scan-shift`` passed on route-9 and seeds 2 and 3 of the DRC draw
-  passed on it (signoff-9). Route-9's power and static drop are not yet reported.
-- The sign-off's DRC deck checks a sample of the die's windows in each run, 156 of 780. route-8 was checked at
-  the default draw and two more (signoff-8 and seeds 2 and 3), and none found a violation or a marker outside the
-  15 rules that stock blocks break too. The runs do not say where their windows lie, so the three draws cover at
-  most 468 of the 780 windows and may overlap. Three draws on route-7 (signoff-5 and seeds 2 and 3) and four on
-  route-5 (signoff-3 and three more seeds) had found the same.
+- The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate on the macros'
+  delays and on their setup and hold times, and are estimates. Their power is the figure that the requirements
+  assume plus what their Liberty views give, and is an estimate too.
+- Signoff-10 has not given its verdict, so release 3.0 is not yet signed off. Route-10's workload power, static
+  drop and DRC draws are not yet reported, and neither are the sign-off's slack and grid figures at 1.5 GHz. For
+  that grade these notes give the flow's own final timing only.
+- The sign-off's DRC deck checks a sample of the die's windows in each run, 156 of 780. On route-10 the default
+  draw and two more (seeds 2 and 3) have not yet reported. Route-8 was checked at the default draw and two more
+  (signoff-8 and seeds 2 and 3), and none found a violation or a marker outside the 15 rules that stock blocks
+  break too. The runs do not say where their windows lie, so three draws cover at most 468 of the 780 windows and
+  may overlap. Three draws on route-7 (signoff-5 and seeds 2 and 3) and four on route-5 (signoff-3 and three more
+  seeds) had found the same.
 - No placer has been seen to honour the abstract's overlap shapes, and OpenROAD reads the overlap layer only from a
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).

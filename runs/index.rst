@@ -75,6 +75,9 @@ grade-1      route-8 at 666.7 ps       -44.2   -5717  +5.5   34        0      13
 grade-1A     GDS at 666.7 ps           +21.9   0      +7.8   12        0      13,723  ``grade-1.rst``
 route-9      GDS, release 3.0          +18.2   0      +7.8   12        0      13,719  ``route-9.rst``
 signoff-9    whole sign-off, stopped   +23.1   0      +6.0   12        0      13,719  ``signoff-9.rst``
+derate-1     route-9, SRAM check       +23.1   0      +4.6   12        0      13,719  ``route-10.rst``
+             derate
+route-10     GDS, release 3.0          +20.8   0      +5.0   7         0      13,663  ``route-10.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -154,6 +157,10 @@ gives route-9 +92.2 ps.
 signoff-9 is ``make signoff`` of route-9 from a clean checkout of 36a2faa with both grades' whole runs. Every check
 that ended passed, slack among them, but it was stopped before either whole run gave its verdict; its WNS and hold
 are the 1.5 GHz slack check's, from that check's own timing reports.
+derate-1 is the sign-off command's slack, sdc, constrained and exceptions checks of both grades on route-9 with the
+constraints of commit d215240, which give the SRAM macros' setup and hold checks the 10% derate; its WNS and hold
+are the sign-off's at 666.7 ps. route-10 is the flow with those constraints, the layout of release 3.0, and its WNS
+and hold are the flow's final report at 666.7 ps, as for route-9.
 
 Releases
 --------
