@@ -905,25 +905,32 @@ cycles at eight columns.
 Results
 -------
 
-The release layout is route-9 (``runs/route-9.rst``), the plan's build, and its whole sign-off at both grades is
-signoff-9 (``runs/signoff-9.rst``), which had passed every check that ended, slack among them, when it was stopped
-before its verdict. Its slack figures below come from the slack check's own timing reports. The flow's own final
-report gives +18.2 ps of setup at SS at 666.7 ps, +92.2 ps at 740.7 ps and +7.8 ps of hold at FF. The power and
-static drop checks passed at both grades, but no power or drop figure was reported before the stop.
+The release layout is route-10 (``runs/route-10.rst``), the plan's build with the constraints of section Clocks,
+and its whole sign-off at both grades is signoff-10 (``runs/signoff-10.rst``), which gave SIGNOFF PASS at each.
+The slack figures below come from the slack check's own timing reports, and the SRAM rows take the worst over every
+SRAM macro input pin, timed against the 55 ps checks. The flow's own final report gives +20.8 ps of setup at SS at
+666.7 ps, +94.8 ps at 740.7 ps and +5.0 ps of hold at FF.
 
 ========================================  ====================  ====================  ====================
-Figure                                    1.5 GHz, route-9      1.35 GHz, route-9     1.35 GHz, route-8
+Figure                                    1.5 GHz, route-10     1.35 GHz, route-10    1.35 GHz, route-8
 ========================================  ====================  ====================  ====================
-Setup at SS, functional (sign-off)        +23.1 ps              +97.1 ps              +29.8 ps
-Hold at FF, functional (sign-off)         +6.0 ps               +6.0 ps               +5.5 ps
-Setup at SS, shift (sign-off)             +157.7 ps             +231.7 ps             +237.7 ps
-Workload power at TT, leakage             passed, no figure     passed, no figure     215.3 mW, 4.534 mW
-Static IR drop, VDD / VSS                 passed, no figure     passed, no figure     2.10% / 2.15%
-Tightest bus hop, setup at SS             +79.1 ps              +153.1 ps, by period  +91.6 ps
+Setup at SS, functional (sign-off)        +28.3 ps              +102.3 ps             +29.8 ps
+Hold at FF, functional (sign-off)         +3.4 ps               +3.4 ps               +5.5 ps
+SRAM inputs, setup at SS                  +28.3 ps              +102.3 ps             not timed so
+SRAM inputs, hold at FF                   +5.6 ps               +5.6 ps               not timed so
+Setup at SS, shift (sign-off)             +163.8 ps             +237.8 ps             +237.7 ps
+Workload power at TT, leakage             236.0 mW, 4.568 mW    217.4 mW, 4.568 mW    215.3 mW, 4.534 mW
+Static IR drop, VDD / VSS                 2.27% / 2.33%         2.10% / 2.15%         2.10% / 2.15%
+Tightest bus hop, setup at SS             +82.7 ps              +156.7 ps, by period  +91.6 ps
 Failing classes                           none                  none                  six at 666.7 ps
 SLVT share of cells                       10.4%                 10.4%                 6.9%
-Logic cells, hold buffers                 75,083, 3,312         75,083, 3,312         72,770, 2,222
+Logic cells, hold buffers                 75,216, 3,125         75,216, 3,125         72,770, 2,222
 ========================================  ====================  ====================  ====================
+
+At both grades the worst setup path ends at an SRAM input (``wd_in[49]`` of time-state bank 2) and the worst hold
+path at FF runs from the port ``scan_in[5]`` into the first register of its chain. The SRAM inputs' figures rest on
+the macros' typical-only view and are estimates, and so are the macros' share of the power (181.1 mW at 1.5 GHz)
+and the drop.
 
 Power
 =====

@@ -153,8 +153,8 @@ constraints count from the registers' mean clock arrival, so the block's views a
 
 The flow's own final timing of route-10 meets setup on ``clk`` at the slow corner with 20.8 ps to spare at 666.7 ps
 and 94.8 ps at 740.7 ps, and hold at the fast corner with 5.0 ps at both grades (8.4 ps on ``hclk``). The sign-off's
-slack check on route-10 (signoff-10) passed at 1.35 GHz, with +102.3 ps of setup at the slow corner at 740.7 ps and
-+3.4 ps of hold at the fast corner, from its own timing reports. Its slack at 1.5 GHz is not yet reported. The worst
+slack check on route-10 (signoff-10) passed at both grades, with +28.3 ps of setup at the slow corner at 666.7 ps,
++102.3 ps at 740.7 ps and +3.4 ps of hold at the fast corner at both, from its own timing reports. The worst
 hold path at the fast corner runs from the input ``scan_in[5]`` to the scan input of the write FIFO's
 ``read_data[12]`` register, timed with a minimum input delay of 0, and the worst hold at an output port is +52.8 ps
 at ``ahb_hrdata[9]`` (signoff-10, 1.35 GHz). Release 2.0's sign-off (signoff-8) gave
@@ -168,12 +168,13 @@ Supply and power
 ================
 
 The static drop limit of 3% is allotted to the block entirely, from its M9 pins to each cell. The chip's grid down
-to those pins adds its own drop. Route-10's grid check passes at 1.35 GHz (signoff-10, 7 of 7 items). Its grid check
-at 1.5 GHz, its static drop and its workload power at both grades are not yet reported. On route-8 the
-block dropped 2.10% on VDD and 2.15% on VSS at 215.3 mW at 1.35 GHz (signoff-8). Of that power, 47.9 mW was in the
-cells at workload activity and 167.4 mW in the 34 macros, which is the 39.6 mW that the requirements assume plus
-127.8 mW that the macros' Liberty views give at the same activity. The macros' share is an estimate. At 1.5 GHz the
-switching power rises with the clock, by about 11% at the same activity per cycle, and the drop with the current.
+to those pins adds its own drop. Route-10's grid check passes at both grades (signoff-10, 7 of 7 items at each).
+At 1.35 GHz the block drops 2.10% on VDD and 2.15% on VSS at 217.4 mW of workload power at TT, and at 1.5 GHz
+2.27% and 2.33% at 236.0 mW (signoff-10). Both drops peak at weight macros, of column 6 on VDD and of column 3 on
+VSS. At 1.35 GHz 50.0 mW of the power is in the cells at workload activity and 167.4 mW in the 34 macros, which is
+the 39.6 mW that the requirements assume plus what the macros' Liberty views give at the same activity. At 1.5 GHz
+the cells take 54.9 mW and the macros 181.1 mW. The macros' share and the drop are estimates. Route-8 dropped 2.10%
+and 2.15% at 215.3 mW (signoff-8).
 
 Resets and bus
 ==============
@@ -253,9 +254,9 @@ Grade      ``clk``      Sign-off configuration            Hand-off constraints a
   constraints of both modes give the two fakeram masters ``set_timing_derate -cell_check`` 1.10, early and late,
   so the 50 ps setup and hold times of their typical-only view are timed as 55 ps at every corner. A top that times
   the block flat must keep these lines for the block's macros. With the derate the SRAM inputs keep +102.3 ps of
-  setup at SS at 740.7 ps and +5.6 ps of hold at FF, the worst over every SRAM input pin (signoff-10, 1.35 GHz).
-  Their setup at 666.7 ps is not yet reported. The block's worst setup at 740.7 ps is itself an SRAM input
-  (``wd_in[49]`` of time-state bank 2). Its worst hold at FF is not an SRAM input but the +3.4 ps path from
+  setup at SS at 740.7 ps, +28.3 ps at 666.7 ps and +5.6 ps of hold at FF, the worst over every SRAM input pin
+  (signoff-10). The block's worst setup at both grades is itself an SRAM input (``wd_in[49]`` of time-state
+  bank 2). Its worst hold at FF is not an SRAM input but the +3.4 ps path from
   ``scan_in[5]`` to the write FIFO's ``read_data[12]`` register (section Clocks and timing at the top).
 - ``scan_en`` has no input delay in either mode's hand-off constraints, where release 2.0's files budgeted it like
   the ``clk`` scan inputs. It is held by case analysis, at 0 in mode ``func`` and at 1 in mode ``shift``, so the
@@ -279,10 +280,10 @@ Hold buffers                           3,125                2,222               
 SLVT share of logic cells (of area)    10.4% (5.3%)         6.9% (2.7%)          ``make layout-report``
 Utilization, whole L                   57.4%                56.6%                ``make layout-report``
 Leakage at TT                          4.538 mW             4.534 mW             ``make spare-power``
-Workload power at TT, 1.35 GHz         not yet reported     215.3 mW             signoff-10, not finished
-Workload power at TT, 1.5 GHz          not yet reported     not run              signoff-10, not finished
-Static drop VDD / VSS, 1.35 GHz        not yet reported     2.10% / 2.15%        signoff-10, not finished
-Static drop VDD / VSS, 1.5 GHz         not yet reported     not run              signoff-10, not finished
+Workload power at TT, 1.35 GHz         217.4 mW             215.3 mW             signoff-10 (power)
+Workload power at TT, 1.5 GHz          236.0 mW             not run              signoff-10 (power)
+Static drop VDD / VSS, 1.35 GHz        2.10% / 2.15%        2.10% / 2.15%        signoff-10 (ir)
+Static drop VDD / VSS, 1.5 GHz         2.27% / 2.33%        not run              signoff-10 (ir)
 =====================================  ===================  ===================  ==================================
 
 Route-10 has 2,446 more logic cells than route-8 (3.4%) and 185.7 um2 more cell area (1.4%). Of the added cells
@@ -291,8 +292,7 @@ from 1,022 to 784. The SLVT share stays far below the limit of 28%.
 
 Route-8's leakage, power and drop are signoff-8's at 1.35 GHz, and route-10's leakage comes from ``make
 spare-power``, a different run at the same corner, so the two leakage figures agree only to within the tools'
-difference. The leakage does not depend on the grade. The workload power and the static drop of route-10 at each
-grade are left to signoff-10.
+difference (signoff-10 gives 4.568 mW at both grades). The leakage does not depend on the grade.
 
 Changes since release 1.3
 =========================
@@ -320,15 +320,11 @@ Known limitations
 - The SRAM macros have typical timing views only. Paths that touch them are timed with a 10% derate on the macros'
   delays and on their setup and hold times, and are estimates. Their power is the figure that the requirements
   assume plus what their Liberty views give, and is an estimate too.
-- Signoff-10 has not given its verdict, so release 3.0 is not yet signed off. Route-10's workload power, static
-  drop and DRC draws are not yet reported, and neither are the sign-off's slack and grid figures at 1.5 GHz. For
-  that grade these notes give the flow's own final timing only.
-- The sign-off's DRC deck checks a sample of the die's windows in each run, 156 of 780. On route-10 the default
-  draw and two more (seeds 2 and 3) have not yet reported. Route-8 was checked at the default draw and two more
-  (signoff-8 and seeds 2 and 3), and none found a violation or a marker outside the 15 rules that stock blocks
-  break too. The runs do not say where their windows lie, so three draws cover at most 468 of the 780 windows and
-  may overlap. Three draws on route-7 (signoff-5 and seeds 2 and 3) and four on route-5 (signoff-3 and three more
-  seeds) had found the same.
+- The sign-off's DRC deck checks a sample of the die's windows in each run, 156 of 780. Route-10 was checked at
+  the default draw (signoff-10, at both grades) and at seeds 2 and 3, and none found a violation or a marker
+  outside the 15 rules that stock blocks break too. The runs do not say where their windows lie, so the three
+  draws cover at most 468 of the 780 windows and may overlap. Earlier draws on route-8, route-7 and route-5 had
+  found the same.
 - No placer has been seen to honour the abstract's overlap shapes, and OpenROAD reads the overlap layer only from a
   merged copy of the technology LEF (section Outline and pins).
 - The timing models hold no on-chip variation, so the top derates them (section Timing models).

@@ -78,6 +78,7 @@ signoff-9    whole sign-off, stopped   +23.1   0      +6.0   12        0      13
 derate-1     route-9, SRAM check       +23.1   0      +4.6   12        0      13,719  ``route-10.rst``
              derate
 route-10     GDS, release 3.0          +20.8   0      +5.0   7         0      13,663  ``route-10.rst``
+signoff-10   whole sign-off, PASS      +28.3   0      +3.4   7         0      13,663  ``signoff-10.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -161,6 +162,9 @@ derate-1 is the sign-off command's slack, sdc, constrained and exceptions checks
 constraints of commit d215240, which give the SRAM macros' setup and hold checks the 10% derate; its WNS and hold
 are the sign-off's at 666.7 ps. route-10 is the flow with those constraints, the layout of release 3.0, and its WNS
 and hold are the flow's final report at 666.7 ps, as for route-9.
+signoff-10 is ``make signoff`` of route-10 from a clean checkout of f9dfa96: SIGNOFF PASS at 1.35 GHz with every
+own check and both extra DRC draws passed, and SIGNOFF PASS at 1.5 GHz from the same whole run repeated in that
+checkout after the first was killed for lack of memory. Its WNS and hold are the 1.5 GHz slack check's.
 
 Releases
 --------
@@ -175,8 +179,8 @@ Release  Commit    Layout and sign-off runs         Content
          3d078b2   release-4, release-5             and change script in ``eco/``; 3d078b2 holds its formal check
 2.0      9be92e3   route-8, signoff-8, release-6    flag in the RTL, bus stations held at the arm mouths, spare
                                                     sites by query, hold repair at its causes
-3.0      36a2faa   route-9, signoff-9 (stopped)     candidate, not signed off: one layout at 666.7 ps for the
-                                                    1.35 GHz and 1.5 GHz grades
+3.0      f9dfa96   route-10, signoff-10             one layout at 666.7 ps for the 1.35 GHz and 1.5 GHz grades,
+                                                    the SRAM macros' check derate and a static ``scan_en``
 =======  ========  ===============================  ===========================================================
 
 The RTL was frozen at commit 1f9b82f with the outline. Up to release 1.3 ``make`` built release 1.2's layout and
