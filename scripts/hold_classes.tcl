@@ -169,9 +169,9 @@ proc worst_of {dump endpoints} {
   return [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
 }
 
-# Endpoints under 0 ps and under the margin before repair, by class over the
-# whole block
-set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 12}]
+# Endpoints under 0 ps and under the routed repair's margin before repair, by
+# class over the whole block
+set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 8}]
 foreach class $classes {
   set failing($class) 0
   set under($class) 0
