@@ -73,12 +73,14 @@ signoff-8    whole sign-off, PASS      +29.8   0      +5.5   34        0      13
 release-6    release run, PASS         +29.8   0      +5.5   34        0      13,478  ``signoff-8.rst``
 grade-1      route-8 at 666.7 ps       -44.2   -5717  +5.5   34        0      13,478  ``grade-1.rst``
 grade-1A     GDS at 666.7 ps           +21.9   0      +7.8   12        0      13,723  ``grade-1.rst``
-route-9      GDS, release 3.0          +18.2   0      +7.8   12        0      13,719  ``route-9.rst``
+route-9      GDS, 3.0 candidate        +18.2   0      +7.8   12        0      13,719  ``route-9.rst``
 signoff-9    whole sign-off, stopped   +23.1   0      +6.0   12        0      13,719  ``signoff-9.rst``
 derate-1     route-9, SRAM check       +23.1   0      +4.6   12        0      13,719  ``route-10.rst``
              derate
 route-10     GDS, release 3.0          +20.8   0      +5.0   7         0      13,663  ``route-10.rst``
 signoff-10   whole sign-off, PASS      +28.3   0      +3.4   7         0      13,663  ``signoff-10.rst``
+release-7    release run, 1.35 GHz     +102.3  0      +3.4   7         0      13,663  ``signoff-10.rst``
+release-8    release run, 1.5 GHz      +28.3   0      +3.4   7         0      13,663  ``signoff-10.rst``
 ===========  ========================  ======  =====  =====  ========  =====  ======  ==================
 
 synth-1's slack is the synthesis tool's estimate with wires; place-1's is with ideal clocks after placement and
@@ -152,7 +154,7 @@ with 30 checks, ``record`` among them.
 
 From grade-1 on, the engine clock is 666.7 ps, the 1.5 GHz grade's. grade-1 is the sign-off command's slack check
 of route-8 at that period, whose WNS and TNS are the sign-off's. grade-1A is the whole flow at 666.7 ps before the
-clock gate fix, and route-9 (the trial's grade-1C) the flow with it, which is the layout of release 3.0. Their
+clock gate fix, and route-9 (the trial's grade-1C) the flow with it, which was the candidate layout of release 3.0. Their
 WNS is the flow's final report with the project's constraints read again at 666.7 ps; at 740.7 ps the same report
 gives route-9 +92.2 ps.
 signoff-9 is ``make signoff`` of route-9 from a clean checkout of 36a2faa with both grades' whole runs. Every check
@@ -165,6 +167,8 @@ and hold are the flow's final report at 666.7 ps, as for route-9.
 signoff-10 is ``make signoff`` of route-10 from a clean checkout of f9dfa96: SIGNOFF PASS at 1.35 GHz with every
 own check and both extra DRC draws passed, and SIGNOFF PASS at 1.5 GHz from the same whole run repeated in that
 checkout after the first was killed for lack of memory. Its WNS and hold are the 1.5 GHz slack check's.
+release-7 and release-8 are the release runs of the 1.35 GHz and 1.5 GHz grades that followed in the same checkout,
+each SIGNOFF PASS with 30 checks, ``record`` among them, and each with its own grade's WNS.
 
 Releases
 --------
@@ -179,8 +183,8 @@ Release  Commit    Layout and sign-off runs         Content
          3d078b2   release-4, release-5             and change script in ``eco/``; 3d078b2 holds its formal check
 2.0      9be92e3   route-8, signoff-8, release-6    flag in the RTL, bus stations held at the arm mouths, spare
                                                     sites by query, hold repair at its causes
-3.0      f9dfa96   route-10, signoff-10             one layout at 666.7 ps for the 1.35 GHz and 1.5 GHz grades,
-                                                    the SRAM macros' check derate and a static ``scan_en``
+3.0      f9dfa96   route-10, signoff-10,            one layout at 666.7 ps for the 1.35 GHz and 1.5 GHz grades,
+                   release-7, release-8             the SRAM macros' check derate and a static ``scan_en``
 =======  ========  ===============================  ===========================================================
 
 The RTL was frozen at commit 1f9b82f with the outline. Up to release 1.3 ``make`` built release 1.2's layout and

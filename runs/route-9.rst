@@ -1,5 +1,7 @@
-route-9: the layout of release 3.0
-==================================
+route-9: the candidate layout of release 3.0
+============================================
+
+Release 3.0 was built again with the SRAM macros' check derate as route-10 (``route-10.rst``).
 
 route-9 is the whole flow at the 1.5 GHz grade: synthesis and layout with the engine clock at 666.7 ps, release
 2.0's RTL, floorplan, stations and spare clusters, and one change in the tree stage, where a one-wide clock gate

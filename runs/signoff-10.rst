@@ -85,8 +85,17 @@ columns 6 and 3. The macros' power and drop rest on their Liberty views and the 
 Release runs
 ------------
 
-Each grade's release run (``--release``) was started in the same checkout once its whole run had passed, on the
-figures that the whole run had recorded. Their outcome is in the section below, once they end.
+Each grade's release run followed in the same checkout once its whole run had passed, on the figures that the
+whole run had recorded in that checkout's ``runs/signoff.csv``: ``signoff run signoff/NAME.toml --release -j J --out
+build/signoff-release-NAME``, the 1.35 GHz one at 6 jobs beside the repeated 1.5 GHz whole run (release-7, 76
+minutes) and the 1.5 GHz one at 7 jobs (release-8, 69 minutes). Both recomputed every recorded figure within the
+record check's bounds::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hokkaido_nr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hokkaido_nr_1g5: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Not checked
 -----------

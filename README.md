@@ -21,8 +21,10 @@ and at 1.5 GHz (666.7 ps), from one layout (route-10) built at 666.7 ps. The RTL
 checkout of f9dfa96, `make signoff` (signoff-10, `runs/signoff-10.rst`) passed every own check, both extra DRC
 draws and the 1.35 GHz whole run with SIGNOFF PASS. Its 1.5 GHz whole run was killed for lack of memory while a CI
 trial ran beside it, so `make signoff` itself exited with an error; the same whole run, repeated in that checkout,
-gave SIGNOFF PASS. Both recorded their figures in `runs/signoff.csv`. The release runs of both grades are in
-`runs/signoff-10.rst`. Later commits change documents and records only.
+gave SIGNOFF PASS. Both recorded their figures in `runs/signoff.csv`, and both grades' release runs that followed in
+the same checkout gave SIGNOFF PASS with the record check (release-7 and release-8, `runs/signoff-10.rst`). Later
+commits change documents and records, and the margin that `make hold-classes` counts endpoints against (8 ps where
+it was 12).
 
 The constraints of both modes now give the SRAM macros' setup and hold checks the 10% derate of their typical-only
 view (a 55 ps hold time where the view gives 50), and `scan_en` is static in both modes with no budget
