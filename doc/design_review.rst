@@ -437,7 +437,7 @@ made at 740.7 ps to compare.
        setup in signoff-8 against +21.5 ps in the flow's final report).
      - minor
      - The row should name the hub path and give grade-1C's figures (R6-1), which close with both extractions.
-       Done: the class table names the hub path with both figures, and the bus plan gives route-9's (grade-1C).
+       Done: the class table names the hub path with both figures, and the bus plan gives the release layout's.
      - ``make bus-hops`` on grade-1C
    * - R6-3
      - Hold buffers. grade-1C holds 3,312 against route-8's 2,222: SRAM inputs 2,309 against 1,200, ports 335
@@ -534,7 +534,8 @@ made at 740.7 ps to compare.
      - minor
      - The fix works on grade-1C. The text should say what the script does, and a gate left over the aim at
        ICGx5 or of another flavour should be reported, not passed over. The specification now says what the
-       script does. Open: the script still passes over such a gate without a word; route-9 has none, since every gate is LVT and the largest is ICGx2.
+       script does. Open: the script still passes over such a gate without a word. route-9 had none, and route-10
+       has none either, since its tree stage took no gate up a size and all 1,570 gates are ``ICGx1`` LVT.
      - ``make layout-report`` on grade-1C; the tree stage's log
    * - R6-11
      - The engine period in the constraints and the configurations. Both SDC files stop with an error when
